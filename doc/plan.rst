@@ -1,0 +1,408 @@
+========================
+Alkaid-WFQ specification
+========================
+
+Alkaid-WFQ decides, every cycle, which function of a many-function PCIe Gen5 x16 endpoint sends
+its next transaction layer packet header. The queue engines deliver headers on the west edge.
+Each header waits in its function's queue in SRAM, and only the head of each queue competes, by
+its weighted fair queueing finish tag, in a pipelined tournament tree. Granted headers leave on
+the east edge to the transmit transaction layer, one per cycle. A head whose class lacks
+flow-control credit sits out without being reordered, and the headers of one function leave in
+the order in which they arrived.
+
+The block is one flat level, ``alkaid_wfq``, in ASAP7 at 1.0 GHz (the Gen5 x16 line on a 512-bit
+datapath needs 984 MHz). It holds eight headers for each of 128 functions in four 256x128
+single-port SRAMs and two copies of each function's state in four 64x64 register files. The
+ports, the header format, the configuration registers and the rules seen at the ports are given
+in the Alkaid-WFQ interface document, which is the second part of this specification.
+
+=====================  ======================================================================
+Module                 Job
+=====================  ======================================================================
+``wfq_intake``         two-entry intake buffer, header parse, function range check
+``wfq_config``         configuration writes, reciprocal divider (``wfq_recip_div``)
+``wfq_queue_ctrl``     head pointer, count and busy flag of each function
+``wfq_hdr_store``      four header banks, their write queues, ECC encoders
+``wfq_func_state``     copies I and G of the function state, write owner, pending weights
+``wfq_tag_intake``     tags of a new head for an idle function
+``wfq_grant_loop``     tags of the next head after a grant, virtual time, state writes
+``wfq_sorter``         leaves, tournament tree, root and grant register
+``wfq_credit_gate``    credit counters, eligibility status, large-head hold
+``wfq_egress``         ECC correction, ID rebuild, error reports, slot return
+=====================  ======================================================================
+
+Clocking and reset
+==================
+
+There is one clock domain. All flip-flops and the eight macros run on ``clk`` (1.0 ns). In shift
+mode the scan clock ``shift_clk`` (10 ns) is defined on the same port. The clock tree is built
+from a root at the centre of the block and balanced to the leaves' clock gates and the macros'
+clock pins. Clock gates are instances of ``wfq_clock_gate`` and take ``scan_en`` as their test
+enable.
+
+The endpoint's reset controller delivers ``rst_n`` synchronous to ``clk``. The block therefore has
+no synchronizer and no clock-domain crossing. ``rst_n`` is registered once (``rst <= ~rst_n``) and
+``rst`` is distributed as data to the control registers, which reset synchronously. Wide datapath
+registers are not reset unless they drive an output. ``in_ready`` also takes ``rst_n`` directly and
+falls in the cycle after ``rst_n`` first falls.
+
+``rst_n`` must be low for at least 2 cycles. In the first, the reset register loads. At the end of
+the second, one edge with ``rst`` high has cleared the control registers, and the first cycle with
+``rst_n`` high already shows the control outputs at their reset values. No register needs more,
+because each control register takes ``rst`` directly and each clock gate is enabled while ``rst``
+is high. ``rst_n`` is asserted only together with the link's flow-control initialization.
+
+A reset returns every queue, tag, credit count, pending weight and configuration register to its
+reset value:
+
+* The intake buffer, head pointers, counts, busy flags, write queues and grant pipeline empty.
+  The header banks keep contents that no pointer reaches any more.
+* The leaves become invalid with tag 0, and virtual time ``V`` returns to 0.
+* The six credit types become unconfigured with a count of 0, and the hold counters clear.
+* The pending weights clear, the divider stops and the bus number returns to 0.
+* When ``rst`` falls, a walk through the 64 rows of all four register files writes a last finish
+  tag of 0 and the reciprocal 65280 (weight 1) to both copies of the function state.
+  ``in_ready`` stays low until the walk ends.
+
+Because ``in_ready`` is registered, a header accepted in the cycle in which ``rst_n`` first falls
+is lost with everything else queued. The queue engines must restore 8 slot credits per function
+whenever ``rst_n`` is asserted, and ignore ``in_free_*`` while it is low.
+
+Pipeline
+========
+
+A header is handshaken in cycle A and taken from the intake buffer in A+1 (E) when the buffer was
+empty. A grant is registered in cycle G.
+
+=======  ======================================================================================
+Cycle    Intake and intake tag path
+=======  ======================================================================================
+A        handshake, header into the intake buffer
+A+1 (E)  parse, range check, configuration write, or enqueue at the queue controller
+A+2      ECC encode into store register W0, push to the bank's write queue, copy I read
+A+3      copy I word decoded
+A+4      start tag ``S``
+A+5      product ``cost x R``
+A+6      finish tag ``F``, leaf write port A
+A+7      leaf holds the new head (stage-1 input)
+A+8      stage-1 register (stage 2 in A+9, stage 3 in A+10)
+A+11     root register, grant select with the exact credit check
+A+12     grant register (G), credits consumed, copy G read
+=======  ======================================================================================
+
+=======  ======================================================================================
+Cycle    Grant loop and egress
+=======  ======================================================================================
+G+1      copy G decoded, dequeue at the queue controller
+G+2      bank reads of the granted slot and the next slot, write-queue bypass search
+G+3      bank data registered
+G+4      next header's class and cost decoded, egress ECC decode
+G+5      next head's ``R`` (pending or copy G), ``cost x R``, state write, ``V`` update,
+         ID rebuild and drop decision
+G+6      next head's ``F``, egress outputs registered (``eg_valid``)
+G+7      leaf write port B
+G+8      next head at the stage-1 input
+=======  ======================================================================================
+
+The budgets follow from this plan. Idle latency is counted from the handshake to the cycle in
+which ``eg_valid`` shows the header, for an empty arbiter with open credits.
+
+=========================================================  ===========  =====
+Figure (cycles)                                            Plan         Bound
+=========================================================  ===========  =====
+Idle latency (A to A+18)                                   18           22
+Tag loop, grant register to next head at stage-1 input     8            12
+Stage-1 input to grant register                            5
+Lone backlogged function, grant to grant                   13           17
+One stage-1 group, grant to grant (see Sorter)             at least 6
+=========================================================  ===========  =====
+
+We keep the four spare cycles of idle latency for wire pipelining across the die. A lone
+backlogged function is granted once in 8 + 5 = 13 cycles and its headers leave 13 cycles apart.
+The loop bound of 12 would allow 17.
+
+A header for an idle function starts the intake tag path. A header for a busy function joins its
+queue and becomes a head through the grant loop. The queue controller takes one enqueue and one
+dequeue per cycle. When both name one function in one cycle and the dequeue empties it, the new
+header becomes the next head through the grant loop. A header for a function that a grant
+emptied 2 to 5 cycles earlier waits in the intake buffer until the grant's state write (G+5) has
+landed in copy I, and its start tag then comes from the granted finish tag. The grant loop keeps
+the last five grants for this check. When the next header is still in W0 or a write queue, the
+grant loop's read takes it from there.
+
+Tags
+====
+
+Tags and virtual time ``V`` are 32-bit values on a ring. Tag ``a`` is earlier than tag ``b`` when
+bit 31 of ``a - b`` is 1, which is correct while the two lie within 2^31 of each other.
+
+A head with ``d`` data credits (0 to 256) costs ``c = 1 + d``, from 1 to 257. A weight ``w`` of 1
+to 255 is held as its reciprocal ``R = floor(65280 / w)``, from 65280 at weight 1 down to 256 at
+weight 255. The step ``c x R`` is at most 257 x 65280 = 16,776,960, which is below
+2^24 = 16,777,216 and fits a 24-bit product.
+
+The start tag is ``S = max(V, F_last)``, or ``V`` when the function's leaf is expired, and the
+finish tag is ``F = S + c x R``. For a head made by the grant loop, ``F_last`` is the granted head's
+finish tag ``F_g``. After each grant, ``V = max(V, S_g)``, where ``S_g = F_g - c_g x R_g`` is
+rebuilt in the grant loop. Copy G always holds the reciprocal that tagged the current head, which
+makes ``S_g`` exact.
+
+Live tags lie less than 2^25 ahead of ``V``. A start tag is either ``V`` or the finish tag of the
+function's previous head. That head was granted, and its start tag was at most ``V``, which puts
+its finish tag below ``V + 2^24``. One more step keeps the new finish tag below ``V + 2^25``, and
+``V`` only moves forward. For the same reason ``V`` moves by less than 2^24 per grant.
+
+Tags that stop moving fall behind ``V``. This matters for the last finish tag of an idle function
+and for a head held back by a long credit stall. Each leaf compares the top three bits of its tag
+with ``V`` in each cycle and takes the tag as stale when ``(V[31:29] - tag[31:29]) mod 8`` is 2 or
+3. A tag ahead of ``V`` gives 0 or 7 and a tag less than 2^29 behind gives 0 or 1, and neither is
+flagged. A tag between 2^30 and 3 x 2^29 behind ``V`` is always flagged, and since ``V`` moves less
+than 2^24 per cycle, a falling tag cannot skip this window. A valid stale leaf has its tag
+rewritten to ``V`` in the next cycle. An invalid stale leaf sets its expired flag, which stays
+until the leaf is written and makes that function's next start tag ``V``. The leaf keeps its tag
+when it is invalidated at a grant, and an idle leaf therefore ages with the function's last
+finish tag.
+
+A tag is at most 2^30 + 2^25 behind ``V`` when it is rewritten, and any two live tags are less
+than 2^30 + 2^26 apart. That is 2^30 - 2^26 (60 maximum steps of ``V``) short of the 2^31 at which
+the compare would fail.
+
+Header store
+============
+
+Four 256x128 single-port banks (``wfq_hdr_sram``) hold eight slots for each of 128 functions,
+whatever ``NUM_FUNCS`` is. Header ``k`` of a function after reset takes slot ``i = k mod 8``, and
+slot ``i`` of function ``f`` lies in bank ``(i + f) mod 4``, row ``2f + floor(i / 4)``. The offset
+by ``f`` spreads functions that start together at slot 0 over the four banks, and the two reads
+of one grant (the granted slot and the next) always fall in different banks. An entry holds the
+header without its ID field, plus its class, as two (64,57) SEC-DED codewords. Its layout is
+given under Stored form in the interface document.
+
+At peak there are two reads and one write per cycle over the four banks. Reads have priority. An
+encoded header waits in its bank's write queue of 6 entries and is written in a cycle in which
+that bank is not read. A read whose bank and row match an entry in W0 or in the queue takes the
+youngest matching entry instead of the bank's word. The queue controller enqueues a header only
+when its bank's queue has room for it, counting the entry in W0. A queue cannot overflow, and
+``in_ready`` falls behind a full queue instead.
+
+Function state
+==============
+
+Four 64x64 register files (``wfq_state_rf``) hold two copies of each function's state word.
+Copy I is read by the intake tag path and copy G by the grant loop. Each copy has one macro for
+functions 0 to 63 and one for 64 to 127, with function ``f`` in row ``f mod 64``. A state word is
+one (64,57) codeword of the last finish tag (32 bits) and the weight reciprocal (16 bits). Both
+copies receive the same writes, and either can rebuild the other. The write mask is tied on
+because the code covers the whole word. A read of the row written in the same cycle returns the
+old word. The kit's model has the wrong ports, and ``wfq_state_rf`` comes with our own model.
+
+One write owner in ``wfq_func_state`` merges all writes to both copies. A lower-priority write
+waits for a free cycle. The priority is:
+
+1. the reset walk,
+2. the grant loop's state write (last finish tag and reciprocal), made at G+5 when the grant
+   empties the function or applies a pending weight,
+3. the repair write of a word rebuilt from the other copy,
+4. the weight write of an idle function.
+
+A weight write arrives from the divider 18 cycles after its configuration header is taken. For a
+busy function (one with a head in the tag paths, the tree or the grant loop) it goes into that
+function's pending entry, and a later write replaces it. A weight write therefore never waits
+for a grant. The grant loop reads and clears the entry at G+5 for the next head's tag, and its
+state write carries the new reciprocal into both copies. Copy G then again holds the reciprocal
+of the current head. For an idle function the weight is written at once by reading copy I,
+merging the reciprocal and writing both copies, and no intake tag path starts meanwhile. A weight
+write within 5 cycles after a grant of that function waits until the grant's state write has
+landed and is then handled as above. The pending entries (a valid bit and a 16-bit reciprocal
+for each function) are 2,176 flip-flops, counted in the size.
+
+Credits and eligibility
+=======================
+
+The credit gate keeps a counter for each of the six credit types (PH, PD, NPH, NPD, CPLH, CPLD).
+Class ``c`` (0 posted, 1 non-posted, 2 completion) uses one header type and one data type. Each
+counter holds the limits written so far (each write adds new minus old), plus credits returned
+on ``cr_*`` and refunded by egress drops, minus credits consumed. A grant consumes one header
+credit and ``d`` data credits of its class in the grant cycle. The rules seen at the ports are
+given under Credits in the interface document.
+
+A head of class ``c`` with ``d`` data credits is eligible when the class is not held, its header
+type is configured and unlimited or has a credit, and its data type is unlimited or shows at
+least ``d`` credits. A head without data needs only a header credit. A poisoned head (class 3) is
+always eligible and consumes nothing. The gate registers a status per class (header credit
+present, data unlimited, data count clamped to 0 to 511, hold), and each stage of the tree
+applies it. Candidates of a class that has just run dry thus drop out of the tournaments in
+flight. Because the status lags the counters by a cycle, the root checks its two candidates
+against the counters after the current grant and grants the better one that passes.
+
+Large heads
+-----------
+
+A head that needs many data credits could wait forever behind small heads of its class that take
+the credits as they return. To avoid this, a head is called blocked when it is valid, its class
+has a header credit, and its data type is limited and shows fewer than ``d`` credits. Per class,
+when some head of the class has been blocked for 32 consecutive cycles, the class enters hold,
+and no head of the class is eligible, in the tree or at the root. The hold ends when no head of
+the class is blocked any longer, or when every data credit of the class has been returned,
+since nothing is outstanding then and waiting longer cannot help. The counter then restarts.
+
+The blocked flags are ORed over the leaves per class in two register stages, and the hold starts
+at most 36 cycles after a head is first blocked. Allowing for the tournaments in flight, no head
+of the class is granted from 40 cycles after that. A held class consumes no data credit, and the
+hold ends at the latest two cycles after the partner has returned the data credits that were
+outstanding when it began. The blocked head then has its credits and competes by its tag like
+any other head. Header credits of the class are not consumed during the hold either, and the
+hold cannot end for lack of a header credit. A head with more data credits than its type's limit
+can never be granted. A data limit must therefore be 0 or at least the credits of the largest
+TLP that the queue engines send (256 for a 4 KB payload).
+
+Sorter
+======
+
+There is one leaf per function, holding ``{valid, F, class, d, expired}`` behind its own clock
+gate. Function ``f`` sits at tree position ``p = (f mod 4) x (NUM_FUNCS / 4) + floor(f / 4)``, and
+neighbouring functions meet late in the tree. Stage 1 takes four leaves to the best one. Stages 2
+and 3 take four candidates or pairs to the best two, and the root takes the two stage-3 pairs to
+the best two. Candidates are ordered by the wrap-safe compare, and equal tags go to the lower
+tree position. Inputs of nodes beyond ``NUM_FUNCS`` are invalid.
+
+When the grant register holds function ``f``, stages 2 and 3 and the root mask ``f`` at their inputs
+in that cycle. Stage 1 and the leaves see the grant one cycle later, from a register of the grant
+placed among the leaves, because a same-cycle broadcast to the far stage-1 nodes would not meet
+1 ns. The leaf is invalidated then, and stage 2 also masks the previous grant. No tournament in
+flight can grant ``f`` twice. Above stage 1 each node keeps its best two. A masked winner leaves
+its runner-up instead of a hole, and a run of grants from one subtree still gives one grant per
+cycle. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
+the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
+
+We keep only the best at stage 1, for area and timing, and this bounds the service order. The functions
+``16m + q``, ``16m + q + 4``, ``16m + q + 8`` and ``16m + q + 12`` (``q`` 0 to 3) share a stage-1
+node. Such a group gets at most one grant in any 6 consecutive cycles. When the group's winner is
+granted in cycle G, stage 1 masks it in G+1, the runner-up is in the stage-1 register in G+2, and
+it reaches the grant register in G+6. Four heavy functions in one group share at most a sixth of
+the grants, whatever their weights. Any 24 backlogged functions span at least 6 groups, which
+allow one grant per cycle between them, and the loop allows 24 / 13 grants per cycle. Neither
+bound keeps 24 backlogged functions below one grant per cycle.
+
+Errors
+======
+
+The header store and the function state use the (64,57) extended Hamming code, which corrects one
+error and detects two per codeword (Kodér a dekodér samoopravného kódu pro programovatelné
+paměti typu ROM, section 3.4).
+
+* Egress decodes both codewords of each granted header. A corrected error is reported on
+  ``eg_err_corr``. An uncorrectable header is dropped. Its slot is freed, the credits its grant
+  took are refunded, and ``eg_err_drop`` names its function. A corrupt address, type or length
+  cannot be made safe to send by poisoning it.
+* The grant loop decodes only codeword 0 of the next header, for its class and length. If it is
+  uncorrectable, the next head is poisoned (class 3, ``d`` = 0). It is tagged with cost 1, wins in
+  its turn without taking credit, and egress drops and reports it.
+* An uncorrectable state word in copy I is read again from copy G. The intake tag path moves the
+  head to a repair slot, holds new intake tag paths, and asks the root for one cycle without a
+  grant, which frees copy G's read port. An uncorrectable copy G word in the grant loop is read
+  again from copy I at G+3. A word rebuilt from the other copy is written back to both copies and
+  reported on ``eg_err_corr``.
+* When both copies are bad, the word becomes a last finish tag of ``V`` and weight 1 (``R`` 65280),
+  is written to both copies, and the loss is reported on ``eg_err_drop`` with the function. A
+  wrong ``R`` in the grant loop moves ``V`` at most to the granted finish tag, which is a live tag,
+  and the tag ranges hold.
+* A single error in a state word is corrected on use and not reported. The next state write of
+  that function replaces the word.
+
+Size
+====
+
+Counted node by node at 128 leaves, the tree is 30,000 to 40,000 cells, the leaves about 17,000
+and the rest of the block about 17,000 before the 2,176 flip-flops of the pending weights. That
+is 64,000 to 74,000 cells at 128 leaves and 52,000 to 59,000 at 96, against about 50,000
+planned. The sorter sets the size, and the range is wide. ``NUM_FUNCS`` (96, 112 or 128, a
+multiple of 16) is therefore set from the first synthesis, to the legal value whose cell count
+comes nearest 50,000. If 96 is still well above it, the planned size is corrected to the count
+and nothing is cut. The header store and function state keep the 128-function size whatever
+``NUM_FUNCS`` is.
+
+The cell count by unit and the value of ``NUM_FUNCS`` chosen from it are recorded in the run
+record of the first synthesis.
+
+Floorplan
+=========
+
+The outline is a rectangle twice as wide (west to east) as it is tall, at 50% starting
+utilization counted as (standard cells + macros) / core. The macros take 6,554 um2 (four
+16.72 x 84 um banks and four 8.36 x 28 um register files). With ``A`` the standard-cell area of
+the scan netlist, ``W x H = 2 (A + 6,554)`` and ``W = 2H``, which gives
+
+    ``H = sqrt(A + 6,554) um`` and ``W = 2H``,
+
+rounded up to whole rows and sites. For ``A`` from 6,600 to 8,500 um2 this gives 230 x 115 to
+245 x 123 um. The outline figures are fixed at RTL freeze and are stated in the run record until
+then. The x positions below are for a 230 um core and scale with its width.
+
+===========  ==========  =============================================================================
+Band         x (um)      Contents
+===========  ==========  =============================================================================
+West band    0 to 28     intake, configuration and divider, ECC encoders, first write-path register,
+                         copy I
+Sorter       28 to 95    leaves in a north and a south half, the tree between them, root and credit
+                         gate near x 85 to 90 at mid-height
+East field   112 to 230  four header banks, copy G, grant loop datapath, egress ECC, east-edge
+                         registers
+===========  ==========  =============================================================================
+
+The banks stand upright (84 um tall) flush with the north core edge, leaving the strip below them
+with tapped rows. Their signal pins lie along one long edge on M4, and they stand in two pairs,
+MY then R0, whose pins face a shared channel. The field needs about 102 um for banks, two channels
+and halos, and about 117 um with hold buffers and the east-edge registers. Copy G stands at the
+south edge below the banks, which needs a core at least 117 um tall (84 + 5 + 28). On a lower
+core its two macros go below the two pin channels instead, where only the banks' halos overlap
+them. Copy I stands in the west band. The macros have halos of at least 5 um. The fakeram pins
+need about 50 ps of hold at every corner, and the channels leave room for hold buffers.
+
+Pins are on the west and east edges only. Intake, ``in_free_*``, ``clk``, ``rst_n``, ``scan_en``
+and ``scan_in`` are on the west edge. Egress, credit return and ``scan_out`` are on the east edge.
+
+Signals use M1 to M7, and M8 and M9 carry only power. In ASAP7, M4 and M6 run horizontally. The
+128-bit write path therefore runs west to east over the sorter on M4 and M6, with a register
+halfway, and the tracks taken by the M6 straps are counted against it. The macros block M1 to M4
+only.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the SRAMs' M4 pins, and
+M7, M8 and M9 straps. It is fed from bumps on a 40 um checkerboard over the whole outline, VDD and
+VSS alternating. Static drop must stay within 3% per rail at 1.25 times the power of the peak
+workload. Static drop is linear in current, which makes the limit 3 / 1.25 = 2.4% at peak power.
+The peak workload has every function backlogged with single-cycle posted writes, all credits
+open and a grant each cycle. Its activity comes from the testbench's sustained run, with SRAM
+power of 3.0 mW per bank and 1.2 mW per register file. Each strap costs signal tracks, and the
+strap pitch is derived from this budget and recorded with the IR map in the run record.
+
+Scan and test
+=============
+
+In the scan netlist the flip-flops are scan flip-flops, and ``A`` above includes them. They form 8
+chains, stitched by location from ``scan_in`` on the west edge to ``scan_out`` on the east.
+``scan_en`` selects shift and is also the test enable of the clock gates, which lets gated
+flip-flops shift. In shift mode ``scan_en`` is 1 by case analysis and ``shift_clk`` runs at 10 ns.
+
+Modes and constraints
+=====================
+
+===========================  =============================================  ========================
+Item                         ``func``                                       ``shift``
+===========================  =============================================  ========================
+Clock on port ``clk``        ``clk``, 1.000 ns                              ``shift_clk``, 10.000 ns
+Uncertainty, setup and hold  30 ps and 8 ps                                 30 ps and 8 ps
+``scan_en``                  0 by case analysis                             1 by case analysis
+Input delay                  ``cr_*`` 500 ps, other inputs 400 ps           4.0 ns (40%)
+Output delay                 450 ps                                         4.0 ns (40%)
+Port drive and load          ``BUFx4_ASAP7_75t_L``, 10 fF                   the same
+===========================  =============================================  ========================
+
+Setup and hold are met at SS (0.63 V, 100 C) and FF in both modes, with 5% OCV and extracted
+parasitics. LVT cells are used freely, and SLVT cells make up at most 32% of cells. We keep the
+block flat because its cells and eight macros fit one run, and the tree root and the grant loop
+need the whole block in one timing view. There is no hierarchy to time flat, and the IR-drop
+limit is not shared with a lower level.
