@@ -1,0 +1,139 @@
+// Best-two node of the sorter tree, registered.
+//
+// N candidate slots in tree-position order. PAIRED = 0: N single candidates
+// (stage 2: the four stage-1 outputs). PAIRED = 1: N/2 best-two pairs, slot 2k
+// the first and slot 2k+1 the second of pair k, first already ahead of second
+// (stage 3: four stage-2 pairs, N = 8; root: two stage-3 pairs, N = 4).
+//
+// A candidate takes part when valid, not masked (function equal to mask a or
+// mask b, each with its own valid) and eligible by the registered credit status.
+// Order: tag_before, ties to the lower slot (lower slots hold lower positions).
+// Every needed pair is compared in parallel (within a pair the order is known);
+// a candidate is first when no other taking part is ahead of it and second when
+// exactly one is. A dropped first therefore lets its runner-up move up.
+// Outputs: index 0 the first, index 1 the second (ahead of nothing but first).
+module wfq_best2_node
+  import wfq_pkg::*;
+#(
+  parameter int N = 4,
+  parameter bit PAIRED = 1'b0
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [N-1:0]                  in_valid,
+  input  logic [N-1:0][TAG_W-1:0]       in_tag,
+  input  logic [N-1:0][1:0]             in_cls,
+  input  logic [N-1:0][DCRED_W-1:0]     in_dcred,
+  input  logic [N-1:0][FUNC_W-1:0]      in_func,
+  // masks by function number
+  input  logic                          ma_valid,
+  input  logic [FUNC_W-1:0]             ma_func,
+  input  logic                          mb_valid,
+  input  logic [FUNC_W-1:0]             mb_func,
+  // registered credit status, per class 0..2
+  input  logic [2:0]                    st_hdr_ok,
+  input  logic [2:0]                    st_dunl,
+  input  logic [2:0][DCRED_W-1:0]       st_dsat,
+  // best two, registered
+  output logic [1:0]                    o_valid,
+  output logic [1:0][TAG_W-1:0]         o_tag,
+  output logic [1:0][1:0]               o_cls,
+  output logic [1:0][DCRED_W-1:0]       o_dcred,
+  output logic [1:0][FUNC_W-1:0]        o_func
+);
+
+  // class 3 is always eligible
+  function automatic logic elig(input logic [1:0] c, input logic [DCRED_W-1:0] d,
+                                input logic [2:0] hok, input logic [2:0] dunl,
+                                input logic [2:0][DCRED_W-1:0] dsat);
+    logic [3:0] hok4;
+    logic [3:0] dunl4;
+    logic [3:0][DCRED_W-1:0] dsat4;
+    hok4 = {1'b1, hok};
+    dunl4 = {1'b1, dunl};
+    dsat4 = {{DCRED_W{1'b1}}, dsat};
+    return hok4[c] && (dunl4[c] || (d <= dsat4[c]));
+  endfunction
+
+  logic [N-1:0]        v;
+  logic [N-1:0][N-1:0] beats;   // beats[j][i]: slot j is ahead of slot i
+  logic [N-1:0]        first;
+  logic [N-1:0]        second;
+  logic [1:0][TAG_W-1:0]   m_tag;
+  logic [1:0][1:0]         m_cls;
+  logic [1:0][DCRED_W-1:0] m_dcred;
+  logic [1:0][FUNC_W-1:0]  m_func;
+
+  for (genvar i = 0; i < N; i++) begin : g_v
+    logic masked;
+    assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func));
+    assign v[i] = in_valid[i] && !masked && elig(in_cls[i], in_dcred[i], st_hdr_ok, st_dunl, st_dsat);
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_row
+    for (genvar j = 0; j < N; j++) begin : g_col
+      if (j > i && PAIRED && (i / 2 == j / 2)) begin : g_pair
+        // second of a pair is never ahead of its first
+        assign beats[j][i] = 1'b0;
+      end else if (j > i) begin : g_cmp
+        // the later slot is ahead only if its tag is strictly earlier
+        assign beats[j][i] = tag_before(in_tag[j], in_tag[i]);
+      end else if (j < i) begin : g_mir
+        assign beats[j][i] = !beats[i][j];
+      end else begin : g_self
+        assign beats[j][i] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_rank
+    logic [N-1:0] lost;       // lost[j]: slot j takes part and is ahead of slot i
+    logic         two;        // two or more are ahead
+    for (genvar j = 0; j < N; j++) begin : g_l
+      assign lost[j] = v[j] && beats[j][i];
+    end
+    always_comb begin
+      two = 1'b0;
+      for (int a = 0; a < N; a++) begin
+        for (int b = a + 1; b < N; b++) begin
+          two = two | (lost[a] & lost[b]);
+        end
+      end
+    end
+    assign first[i] = v[i] && !(|lost);
+    assign second[i] = v[i] && (|lost) && !two;
+  end
+
+  always_comb begin
+    m_tag = '0;
+    m_cls = '0;
+    m_dcred = '0;
+    m_func = '0;
+    for (int i = 0; i < N; i++) begin
+      m_tag[0] = m_tag[0] | ({TAG_W{first[i]}} & in_tag[i]);
+      m_cls[0] = m_cls[0] | ({2{first[i]}} & in_cls[i]);
+      m_dcred[0] = m_dcred[0] | ({DCRED_W{first[i]}} & in_dcred[i]);
+      m_func[0] = m_func[0] | ({FUNC_W{first[i]}} & in_func[i]);
+      m_tag[1] = m_tag[1] | ({TAG_W{second[i]}} & in_tag[i]);
+      m_cls[1] = m_cls[1] | ({2{second[i]}} & in_cls[i]);
+      m_dcred[1] = m_dcred[1] | ({DCRED_W{second[i]}} & in_dcred[i]);
+      m_func[1] = m_func[1] | ({FUNC_W{second[i]}} & in_func[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      o_valid <= 2'b00;
+    end else begin
+      o_valid <= {|second, |first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    o_tag <= m_tag;
+    o_cls <= m_cls;
+    o_dcred <= m_dcred;
+    o_func <= m_func;
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+// Clock gate wrapper: the only way to gate a clock in Alkaid-WFQ.
+// gated_clk = clk while (enable | test_enable) was high before the rising edge
+// (latch-based integrated clock gate of the kit).
+module wfq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

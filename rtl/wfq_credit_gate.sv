@@ -1,0 +1,129 @@
+// Credit gate: per credit type (0 PH, 1 PD, 2 NPH, 3 NPD, 4 CPLH, 5 CPLD) a
+// configured flag, the limit last written (0 = unlimited) and the available
+// count, kept from reset as
+//     avail = sum of limit deltas + returned + refunded - consumed,
+// where a limit write adds (new - old), old being 0 before the first write.
+// Header counts are 9-bit and data counts 13-bit two's complement: the partner
+// never returns more than was consumed, so avail <= limit (255 / 4095), and a
+// lowered limit can leave it negative (down to -255 / -4095) until returns come.
+// Under an unlimited limit the count keeps running (and may wrap); it is not
+// looked at. Class c uses header type 2c and data type 2c+1; class 3 consumes
+// and refunds nothing.
+//
+// Consumption: the grant record (gr_*), 1 header credit and gr_dcred data
+// credits, applied at the end of the cycle in which gr_valid is 1.
+// Exact check (ex_*, combinational, for the root's grant select): the counts
+// after the current grant record's consumption (returns of this cycle are not
+// counted yet). A limited type whose limit is written in this cycle has no
+// counted credit in the check, so a lowered limit cannot be overdrawn (an
+// unlimited type stays unlimited in that cycle; PCIe never changes one).
+//   ex_hdr_ok[c]: header type configured and (unlimited or count >= 1)
+//   ex_dunl[c]:   data type configured and unlimited
+//   ex_dsat[c]:   data count clamped to 0..511 (0 if not configured)
+// A head of class c with dcred d passes when
+//   ex_hdr_ok[c] && (ex_dunl[c] || d <= ex_dsat[c]).
+// Registered status (st_*) for the tree stages: ex_* delayed by one cycle.
+module wfq_credit_gate
+  import wfq_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  // limit writes from configuration (header types use lim_value[7:0])
+  input  logic                          lim_we,
+  input  logic [2:0]                    lim_sel,
+  input  logic [11:0]                   lim_value,
+  // credit returns (registered by the top)
+  input  logic [7:0]                    cr_ph,
+  input  logic [11:0]                   cr_pd,
+  input  logic [7:0]                    cr_nph,
+  input  logic [11:0]                   cr_npd,
+  input  logic [7:0]                    cr_cplh,
+  input  logic [11:0]                   cr_cpld,
+  // consumption: the grant record
+  input  logic                          gr_valid,
+  input  logic [1:0]                    gr_class,
+  input  logic [DCRED_W-1:0]            gr_dcred,
+  // refund of a dropped header's credits (egress)
+  input  logic                          rf_valid,
+  input  logic [1:0]                    rf_class,
+  input  logic [DCRED_W-1:0]            rf_dcred,
+  // exact check values (combinational)
+  output logic [2:0]                    ex_hdr_ok,
+  output logic [2:0]                    ex_dunl,
+  output logic [2:0][DCRED_W-1:0]       ex_dsat,
+  // registered status for the tree
+  output logic [2:0]                    st_hdr_ok,
+  output logic [2:0]                    st_dunl,
+  output logic [2:0][DCRED_W-1:0]       st_dsat,
+  // available counts (for observation)
+  output logic [2:0][8:0]               cnt_h,
+  output logic [2:0][12:0]              cnt_d
+);
+
+  logic [2:0]        cfg_h;
+  logic [2:0]        cfg_d;
+  logic [2:0][7:0]   lim_h;
+  logic [2:0][11:0]  lim_d;
+  logic [2:0][7:0]   cr_h;
+  logic [2:0][11:0]  cr_d;
+
+  assign cr_h = {cr_cplh, cr_nph, cr_ph};
+  assign cr_d = {cr_cpld, cr_npd, cr_pd};
+
+  for (genvar c = 0; c < 3; c++) begin : g_cls
+    logic        we_h;
+    logic        we_d;
+    logic        con;
+    logic        ref_c;
+    logic [8:0]  delta_h;
+    logic [12:0] delta_d;
+    logic [8:0]  eff_h;
+    logic [12:0] eff_d;
+    logic [12:0] con_d;
+    logic [12:0] ref_d;
+
+    assign we_h = lim_we && (lim_sel == 3'(2 * c));
+    assign we_d = lim_we && (lim_sel == 3'(2 * c + 1));
+    assign con = gr_valid && (gr_class == 2'(c));
+    assign ref_c = rf_valid && (rf_class == 2'(c));
+    assign con_d = {13{con}} & 13'(gr_dcred);
+    assign ref_d = {13{ref_c}} & 13'(rf_dcred);
+    assign delta_h = {9{we_h}} & (9'(lim_value[7:0]) - 9'(lim_h[c]));
+    assign delta_d = {13{we_d}} & (13'(lim_value) - 13'(lim_d[c]));
+
+    // counts after the current grant's consumption
+    assign eff_h = cnt_h[c] - 9'(con);
+    assign eff_d = cnt_d[c] - con_d;
+
+    assign ex_hdr_ok[c] = cfg_h[c] && ((lim_h[c] == 8'd0) || (!we_h && !eff_h[8] && (eff_h != 9'd0)));
+    assign ex_dunl[c] = cfg_d[c] && (lim_d[c] == 12'd0);
+    assign ex_dsat[c] = (!cfg_d[c] || we_d || eff_d[12]) ? '0
+                        : (|eff_d[11:9]) ? '1
+                        : eff_d[8:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cfg_h[c] <= 1'b0;
+        cfg_d[c] <= 1'b0;
+        lim_h[c] <= '0;
+        lim_d[c] <= '0;
+        cnt_h[c] <= '0;
+        cnt_d[c] <= '0;
+        st_hdr_ok[c] <= 1'b0;
+        st_dunl[c] <= 1'b0;
+        st_dsat[c] <= '0;
+      end else begin
+        cfg_h[c] <= cfg_h[c] || we_h;
+        cfg_d[c] <= cfg_d[c] || we_d;
+        lim_h[c] <= we_h ? lim_value[7:0] : lim_h[c];
+        lim_d[c] <= we_d ? lim_value : lim_d[c];
+        cnt_h[c] <= eff_h + 9'(cr_h[c]) + 9'(ref_c) + delta_h;
+        cnt_d[c] <= eff_d + 13'(cr_d[c]) + ref_d + delta_d;
+        st_hdr_ok[c] <= ex_hdr_ok[c];
+        st_dunl[c] <= ex_dunl[c];
+        st_dsat[c] <= ex_dsat[c];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,851 @@
+// Unit bench of wfq_sorter + wfq_credit_gate.
+//
+// The bench keeps an independent cycle model of the contract (leaves, stage 1
+// with the one-cycle-late grant mask, best-two stages 2 and 3 and root with the
+// likely-next-grant mask, grant select with the exact credit check, credit gate
+// as limit - outstanding) and
+// compares, every cycle: the grant record, expired_out, the credit counts, the
+// exact check values and the registered status. The model picks candidates by
+// a linear scan (strictly earlier tag replaces, so ties go to the lower tree
+// position), not by the RTL's pairwise ranks.
+// Independent properties: a head is granted at most once and only while it is
+// in the tree; no grant without credit (counts before the grant's consumption);
+// returns never exceed what the partner holds.
+//
+// +test=random   random writes, credits, refunds, limit rewrites, inhibit, V
+//                jumps (stale rewrite, expiry), class 3 heads, a mid-run reset
+// +test=scarce   few header credits coming back slowly (finding 2 shape)
+// +test=stale    V runs ahead of heads of a class without credit; checks that
+//                rewrites and expiries happen
+// +test=rate     +set=first|random|grouped|all|rate24|heavy4, +nb=N backlogged
+//                functions (rate24: the specification's rate24 flows, 8..15 heavy;
+//                heavy4: review finding 14; grouped: whole stage-1 groups),
+//                unlimited credits, refill 7 cycles after each grant; prints
+//                FIGURE grant_rate_N; the rate must be 1.0 (+minrate=PERMILLE)
+// +seed=N +cycles=N
+`timescale 1ns/1ps
+module sorter_tb;
+  import wfq_pkg::*;
+
+  parameter int NF = 128;
+  localparam int Q = NF / 4;
+  localparam int N1 = NF / 4;
+  localparam int N2 = NF / 16;
+
+  typedef struct packed {
+    logic        v;
+    logic [31:0] tag;
+    logic [1:0]  cls;
+    logic [8:0]  dc;
+    logic [6:0]  fn;
+  } cand_t;
+
+  // ------------------------------------------------------------------ DUT
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #0.5 clk = ~clk;
+
+  logic [31:0] vtime = '0;
+  logic        wa_valid = 0, wb_valid = 0;
+  logic [6:0]  wa_func = 0, wb_func = 0;
+  logic [31:0] wa_tag = 0, wb_tag = 0;
+  logic [1:0]  wa_class = 0, wb_class = 0;
+  logic [8:0]  wa_dcred = 0, wb_dcred = 0;
+  logic        grant_inhibit = 0;
+  logic        lim_we = 0;
+  logic [2:0]  lim_sel = 0;
+  logic [11:0] lim_value = 0;
+  logic [7:0]  cr_ph = 0, cr_nph = 0, cr_cplh = 0;
+  logic [11:0] cr_pd = 0, cr_npd = 0, cr_cpld = 0;
+  logic        rf_valid = 0;
+  logic [1:0]  rf_class = 0;
+  logic [8:0]  rf_dcred = 0;
+
+  logic [2:0]       ex_hdr_ok, ex_dunl, st_hdr_ok, st_dunl;
+  logic [2:0][8:0]  ex_dsat, st_dsat;
+  logic [2:0][8:0]  cnt_h;
+  logic [2:0][12:0] cnt_d;
+  logic             gr_valid;
+  logic [6:0]       gr_func;
+  logic [31:0]      gr_tag;
+  logic [1:0]       gr_class;
+  logic [8:0]       gr_dcred;
+  logic [127:0]     expired_out;
+
+  wfq_sorter #(.NUM_FUNCS(NF)) dut (
+    .clk, .rst, .scan_en(1'b0), .vtime,
+    .wa_valid, .wa_func, .wa_tag, .wa_class, .wa_dcred,
+    .wb_valid, .wb_func, .wb_tag, .wb_class, .wb_dcred,
+    .grant_inhibit,
+    .st_hdr_ok, .st_dunl, .st_dsat, .ex_hdr_ok, .ex_dunl, .ex_dsat,
+    .gr_valid, .gr_func, .gr_tag, .gr_class, .gr_dcred, .expired_out
+  );
+
+  wfq_credit_gate gate (
+    .clk, .rst, .lim_we, .lim_sel, .lim_value,
+    .cr_ph, .cr_pd, .cr_nph, .cr_npd, .cr_cplh, .cr_cpld,
+    .gr_valid, .gr_class, .gr_dcred,
+    .rf_valid, .rf_class, .rf_dcred,
+    .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat,
+    .cnt_h, .cnt_d
+  );
+
+  // --------------------------------------------------------------- random
+  int unsigned seed = 1;
+  function automatic int unsigned rnd();
+    seed = seed ^ (seed << 13);
+    seed = seed ^ (seed >> 17);
+    seed = seed ^ (seed << 5);
+    return seed;
+  endfunction
+  function automatic int urange(int lo, int hi);
+    return lo + int'(rnd() % 32'(hi - lo + 1));
+  endfunction
+  function automatic bit chance(int permille);
+    return int'(rnd() % 1000) < permille;
+  endfunction
+
+  function automatic bit tb_before(logic [31:0] a, logic [31:0] b);
+    logic [31:0] d;
+    d = a - b;
+    return d[31];
+  endfunction
+  function automatic logic [31:0] tmax(logic [31:0] a, logic [31:0] b);
+    return tb_before(a, b) ? b : a;
+  endfunction
+  function automatic int fpos(int p);
+    return (p % Q) * 4 + p / Q;
+  endfunction
+
+  // ---------------------------------------------------------------- model
+  bit          m_lv[NF];
+  logic [31:0] m_ltag[NF];
+  logic [1:0]  m_lcls[NF];
+  logic [8:0]  m_ldc[NF];
+  bit          m_lexp[NF];
+  bit          m_gpv;
+  logic [6:0]  m_gpf;
+  cand_t       m_s1[N1];
+  cand_t       m_s2[N2][2];
+  cand_t       m_s3[2][2];
+  cand_t       m_rt[2];
+  cand_t       m_gr;
+  bit          m_cfg[6];
+  int          m_lim[6];
+  int          m_out[6];      // consumed - returned - refunded (gate's view)
+  bit          m_st_hok[3], m_st_dunl[3];
+  int          m_st_dsat[3];
+  bit          m_ex_hok[3], m_ex_dunl[3];
+  int          m_ex_dsat[3];
+
+  cand_t cbuf[8];
+  int    cn;
+
+  function automatic int wrap_s(int x, int bits);
+    int m;
+    m = x & ((1 << bits) - 1);
+    if (m >= (1 << (bits - 1))) m = m - (1 << bits);
+    return m;
+  endfunction
+  function automatic int mcnt_h(int c);
+    return wrap_s(m_lim[2*c] - m_out[2*c], 9);
+  endfunction
+  function automatic int mcnt_d(int c);
+    return wrap_s(m_lim[2*c+1] - m_out[2*c+1], 13);
+  endfunction
+
+  function automatic bit elig_st(logic [1:0] c, logic [8:0] d);
+    if (c == 2'd3) return 1'b1;
+    return m_st_hok[c] && (m_st_dunl[c] || int'(d) <= m_st_dsat[c]);
+  endfunction
+  function automatic bit elig_ex(logic [1:0] c, logic [8:0] d);
+    if (c == 2'd3) return 1'b1;
+    return m_ex_hok[c] && (m_ex_dunl[c] || int'(d) <= m_ex_dsat[c]);
+  endfunction
+
+  // best two of cbuf[0..cn-1] by scan
+  function automatic void best2(output cand_t o0, output cand_t o1);
+    int b0, b1;
+    b0 = -1;
+    b1 = -1;
+    for (int i = 0; i < cn; i++)
+      if (cbuf[i].v && (b0 < 0 || tb_before(cbuf[i].tag, cbuf[b0].tag))) b0 = i;
+    for (int i = 0; i < cn; i++)
+      if (i != b0 && cbuf[i].v && (b1 < 0 || tb_before(cbuf[i].tag, cbuf[b1].tag))) b1 = i;
+    o0 = (b0 >= 0) ? cbuf[b0] : '0;
+    o1 = (b1 >= 0) ? cbuf[b1] : '0;
+  endfunction
+
+  function automatic void model_reset();
+    for (int f = 0; f < NF; f++) begin
+      m_lv[f] = 0;
+      m_ltag[f] = '0;
+      m_lexp[f] = 0;
+    end
+    m_gpv = 0;
+    for (int k = 0; k < N1; k++) m_s1[k] = '0;
+    for (int j = 0; j < N2; j++) begin
+      m_s2[j][0] = '0;
+      m_s2[j][1] = '0;
+    end
+    for (int m = 0; m < 2; m++) begin
+      m_s3[m][0] = '0;
+      m_s3[m][1] = '0;
+    end
+    m_rt[0] = '0;
+    m_rt[1] = '0;
+    m_gr = '0;
+    for (int t = 0; t < 6; t++) begin
+      m_cfg[t] = 0;
+      m_lim[t] = 0;
+      m_out[t] = 0;
+    end
+    for (int c = 0; c < 3; c++) begin
+      m_st_hok[c] = 0;
+      m_st_dunl[c] = 0;
+      m_st_dsat[c] = 0;
+    end
+  endfunction
+
+  // exact check values from the current state and this cycle's inputs
+  function automatic void calc_ex();
+    for (int c = 0; c < 3; c++) begin
+      bit con, weh, wed;
+      int eh, ed;
+      con = m_gr.v && m_gr.cls == 2'(c);
+      weh = lim_we && lim_sel == 3'(2 * c);
+      wed = lim_we && lim_sel == 3'(2 * c + 1);
+      eh = wrap_s(mcnt_h(c) - int'(con), 9);
+      ed = wrap_s(mcnt_d(c) - (con ? int'(m_gr.dc) : 0), 13);
+      m_ex_hok[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || (!weh && eh > 0));
+      m_ex_dunl[c] = m_cfg[2*c+1] && m_lim[2*c+1] == 0;
+      if (!m_cfg[2*c+1] || wed || ed < 0) m_ex_dsat[c] = 0;
+      else if (ed > 511) m_ex_dsat[c] = 511;
+      else m_ex_dsat[c] = ed;
+    end
+  endfunction
+
+  // one clock edge of the model; calc_ex() must have run for this cycle
+  function automatic void model_step(int ret[6]);
+    bit          n_lv[NF];
+    logic [31:0] n_ltag[NF];
+    logic [1:0]  n_lcls[NF];
+    logic [8:0]  n_ldc[NF];
+    bit          n_lexp[NF];
+    cand_t       n_s1[N1];
+    cand_t       n_s2[N2][2];
+    cand_t       n_s3[2][2];
+    cand_t       n_rt[2];
+    cand_t       n_gr;
+    bit          ok0, ok1;
+    cand_t       pd;
+    if (rst) begin
+      model_reset();
+      return;
+    end
+    // leaves
+    for (int f = 0; f < NF; f++) begin
+      bit ha, hb, wr, gph, stale;
+      logic [2:0] age;
+      ha = wa_valid && wa_func == 7'(f);
+      hb = wb_valid && wb_func == 7'(f);
+      wr = ha || hb;
+      gph = m_gpv && m_gpf == 7'(f);
+      age = vtime[31:29] - m_ltag[f][31:29];
+      stale = (age == 3'd2) || (age == 3'd3);
+      n_lv[f] = wr || (m_lv[f] && !gph);
+      n_lexp[f] = !wr && (m_lexp[f] || (!m_lv[f] && stale));
+      n_ltag[f] = hb ? wb_tag : ha ? wa_tag : (m_lv[f] && stale && !gph) ? vtime : m_ltag[f];
+      n_lcls[f] = hb ? wb_class : ha ? wa_class : m_lcls[f];
+      n_ldc[f] = hb ? wb_dcred : ha ? wa_dcred : m_ldc[f];
+    end
+    // stage 1: previous-grant mask only
+    for (int k = 0; k < N1; k++) begin
+      cand_t dummy;
+      cn = 4;
+      for (int i = 0; i < 4; i++) begin
+        int f;
+        f = fpos(4 * k + i);
+        cbuf[i].tag = m_ltag[f];
+        cbuf[i].cls = m_lcls[f];
+        cbuf[i].dc = m_ldc[f];
+        cbuf[i].fn = 7'(f);
+        cbuf[i].v = m_lv[f] && !(m_gpv && m_gpf == 7'(f)) && elig_st(m_lcls[f], m_ldc[f]);
+      end
+      best2(n_s1[k], dummy);
+    end
+    // stage 2: current and previous grant
+    for (int j = 0; j < N2; j++) begin
+      cn = 4;
+      for (int i = 0; i < 4; i++) begin
+        cbuf[i] = m_s1[4*j+i];
+        cbuf[i].v = cbuf[i].v && !(m_gr.v && cbuf[i].fn == m_gr.fn) && !(m_gpv && cbuf[i].fn == m_gpf)
+                    && elig_st(cbuf[i].cls, cbuf[i].dc);
+      end
+      best2(n_s2[j][0], n_s2[j][1]);
+    end
+    // likely next grant: first root candidate that is not the current grant
+    if (m_rt[0].v && !(m_gr.v && m_rt[0].fn == m_gr.fn)) pd = m_rt[0];
+    else if (m_rt[1].v && !(m_gr.v && m_rt[1].fn == m_gr.fn)) pd = m_rt[1];
+    else pd = '0;
+    // stage 3: current grant and likely next grant
+    for (int m = 0; m < 2; m++) begin
+      cn = 0;
+      for (int q = 0; q < 4; q++) begin
+        if (4 * m + q < N2) begin
+          for (int s = 0; s < 2; s++) begin
+            cbuf[cn] = m_s2[4*m+q][s];
+            cbuf[cn].v = cbuf[cn].v && !(m_gr.v && cbuf[cn].fn == m_gr.fn) && !(pd.v && cbuf[cn].fn == pd.fn)
+                         && elig_st(cbuf[cn].cls, cbuf[cn].dc);
+            cn++;
+          end
+        end
+      end
+      best2(n_s3[m][0], n_s3[m][1]);
+    end
+    // root: current grant and likely next grant
+    cn = 4;
+    for (int i = 0; i < 4; i++) begin
+      cbuf[i] = m_s3[i/2][i%2];
+      cbuf[i].v = cbuf[i].v && !(m_gr.v && cbuf[i].fn == m_gr.fn) && !(pd.v && cbuf[i].fn == pd.fn)
+                  && elig_st(cbuf[i].cls, cbuf[i].dc);
+    end
+    best2(n_rt[0], n_rt[1]);
+    // grant select
+    ok0 = m_rt[0].v && !(m_gr.v && m_rt[0].fn == m_gr.fn) && elig_ex(m_rt[0].cls, m_rt[0].dc);
+    ok1 = m_rt[1].v && !(m_gr.v && m_rt[1].fn == m_gr.fn) && elig_ex(m_rt[1].cls, m_rt[1].dc);
+    n_gr = ok0 ? m_rt[0] : m_rt[1];
+    n_gr.v = (ok0 || ok1) && !grant_inhibit;
+    // credits
+    for (int c = 0; c < 3; c++) begin
+      if (m_gr.v && m_gr.cls == 2'(c)) begin
+        m_out[2*c] += 1;
+        m_out[2*c+1] += int'(m_gr.dc);
+      end
+      if (rf_valid && rf_class == 2'(c)) begin
+        m_out[2*c] -= 1;
+        m_out[2*c+1] -= int'(rf_dcred);
+      end
+      m_st_hok[c] = m_ex_hok[c];
+      m_st_dunl[c] = m_ex_dunl[c];
+      m_st_dsat[c] = m_ex_dsat[c];
+    end
+    for (int t = 0; t < 6; t++) m_out[t] -= ret[t];
+    if (lim_we) begin
+      m_cfg[lim_sel] = 1;
+      m_lim[lim_sel] = (lim_sel[0] == 1'b0) ? int'(lim_value[7:0]) : int'(lim_value);
+    end
+    // commit
+    m_gpv = m_gr.v;
+    m_gpf = m_gr.fn;
+    m_gr = n_gr;
+    m_rt = n_rt;
+    m_s3 = n_s3;
+    m_s2 = n_s2;
+    m_s1 = n_s1;
+    m_lv = n_lv;
+    m_ltag = n_ltag;
+    m_lcls = n_lcls;
+    m_ldc = n_ldc;
+    m_lexp = n_lexp;
+  endfunction
+
+  // ---------------------------------------------------------------- bench
+  string       test;
+  int          cycles;
+  int          errors = 0;
+  int          cyc = 0;
+  bit          checking = 0;
+
+  // function heads
+  localparam int IDLE = 0, TREE = 1, LOOP = 2;
+  int          hstate[NF];
+  logic [31:0] hstep[NF];      // cost * R of the head in the tree
+  logic [31:0] hlast[NF];      // last finish tag of an idle function
+  int          recip[NF];
+  int          fcost[NF];      // fixed dcred per function (rate flows), -1 random
+  bit          inset[NF];      // backlogged set (rate test)
+
+  // schedules, by cycle (mod 16)
+  bit          sb_valid[16];
+  logic [6:0]  sb_func[16];
+  logic [31:0] sb_ftag[16];
+  logic [31:0] sb_step[16];
+  bit          sb_refill[16];
+  bit          sv_valid[16];
+  logic [31:0] sv_s[16];
+  bit          sr_valid[16];
+  logic [1:0]  sr_class[16];
+  logic [8:0]  sr_dcred[16];
+
+  int          pout[6];        // partner's outstanding (sent, not returned)
+  int          ret[6];
+
+  // knobs
+  int p_wa = 300, p_refill = 850, p_inhib = 20, p_drop = 30, p_cls3 = 30, p_ret = 200, p_limw = 2;
+  int p_vjump = 2;
+  int cfg_at = 150;
+  int reset_at = -1;
+  bit all_unlimited = 0;
+  int minrate = 1000;
+  int hdr_lim_max = 24;
+  int nb = 24;
+  string set_kind;
+
+  // statistics
+  int n_grants = 0, n_grants_win = 0, win_cycles = 0, win_start = 0, win_end = 0;
+  int n_rewrite = 0, n_expire = 0, n_inhib = 0, n_refund = 0, n_limw = 0, n_cls3 = 0, n_two = 0;
+  int n_blocked = 0;
+  int n_bigjump = 0, n_hitstale = 0, n_age3 = 0;
+  int jump_at = -1, last_jump = 0;
+  logic [31:0] jump_to;
+
+  task automatic err(string msg);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d: %s", cyc, msg);
+  endtask
+
+  function automatic logic [8:0] rand_dcred();
+    int r;
+    r = urange(0, 99);
+    if (r < 40) return 9'd0;
+    if (r < 85) return 9'(urange(1, 16));
+    if (r < 97) return 9'(urange(17, 255));
+    return 9'd256;
+  endfunction
+
+  function automatic logic [1:0] rand_class();
+    if (chance(p_cls3)) return 2'd3;
+    return 2'(urange(0, 2));
+  endfunction
+
+  // check registered outputs against the model, and the properties
+  task automatic check_outputs();
+    // nothing unknown after reset (four-state simulators)
+    if ($isunknown({gr_valid, expired_out, cnt_h, cnt_d, st_hdr_ok, st_dunl, st_dsat}))
+      err("unknown value on gr_valid, expired_out, counts or status");
+    if (gr_valid === 1'b1 && $isunknown({gr_func, gr_tag, gr_class, gr_dcred}))
+      err("unknown value in a valid grant record");
+    // grant record
+    if (gr_valid !== m_gr.v) begin
+      err($sformatf("gr_valid %0b model %0b (model func %0d)", gr_valid, m_gr.v, m_gr.fn));
+    end else if (gr_valid && (gr_func !== m_gr.fn || gr_tag !== m_gr.tag || gr_class !== m_gr.cls
+                              || gr_dcred !== m_gr.dc)) begin
+      err($sformatf("grant f%0d tag %h cls %0d dc %0d, model f%0d tag %h cls %0d dc %0d",
+                    gr_func, gr_tag, gr_class, gr_dcred, m_gr.fn, m_gr.tag, m_gr.cls, m_gr.dc));
+    end
+    for (int f = 0; f < 128; f++) begin
+      bit e;
+      e = (f < NF) ? m_lexp[f] : 1'b0;
+      if (expired_out[f] !== e) err($sformatf("expired_out[%0d] %0b model %0b", f, expired_out[f], e));
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (int'($signed(cnt_h[c])) != mcnt_h(c))
+        err($sformatf("cnt_h[%0d] %0d model %0d", c, $signed(cnt_h[c]), mcnt_h(c)));
+      if (int'($signed(cnt_d[c])) != mcnt_d(c))
+        err($sformatf("cnt_d[%0d] %0d model %0d", c, $signed(cnt_d[c]), mcnt_d(c)));
+      if (st_hdr_ok[c] !== m_st_hok[c] || st_dunl[c] !== m_st_dunl[c] || int'(st_dsat[c]) != m_st_dsat[c])
+        err($sformatf("status[%0d] %0b %0b %0d model %0b %0b %0d", c, st_hdr_ok[c], st_dunl[c], st_dsat[c],
+                      m_st_hok[c], m_st_dunl[c], m_st_dsat[c]));
+      // limited types: the count is exactly limit - outstanding, in range
+      if (m_cfg[2*c] && m_lim[2*c] != 0 && (m_lim[2*c] - m_out[2*c] < -255 || m_lim[2*c] - m_out[2*c] > 255))
+        err($sformatf("header count of class %0d out of range", c));
+    end
+    if (gr_valid) begin
+      int f;
+      f = int'(gr_func);
+      n_grants++;
+      if (cyc >= win_start && cyc < win_end) n_grants_win++;
+      if (f >= NF) begin
+        err($sformatf("grant of function %0d out of range", f));
+      end else begin
+        if (hstate[f] != TREE) err($sformatf("function %0d granted without a head in the tree (state %0d)", f, hstate[f]));
+        hstate[f] = LOOP;
+        // no grant without credit: counts before this grant's consumption
+        if (gr_class != 2'd3) begin
+          int c;
+          c = int'(gr_class);
+          if (!m_cfg[2*c] || (m_lim[2*c] != 0 && m_lim[2*c] - m_out[2*c] < 1))
+            err($sformatf("grant f%0d class %0d without header credit", f, c));
+          if (gr_dcred != 0 && (!m_cfg[2*c+1] || (m_lim[2*c+1] != 0 && m_lim[2*c+1] - m_out[2*c+1] < int'(gr_dcred))))
+            err($sformatf("grant f%0d class %0d dcred %0d without data credit", f, c, gr_dcred));
+        end else begin
+          n_cls3++;
+        end
+        // stale test: a V jump that makes this head stale in its invalidate cycle
+        if (test == "stale" && jump_at < 0 && cyc - last_jump > 30 && chance(300) && jump_safe()) begin
+          jump_at = cyc + 1;
+          // one random call per statement: operand order is not fixed by the language
+          jump_to = gr_tag + (chance(500) ? 32'h4000_0000 : 32'h6000_0000);
+          jump_to = jump_to + 32'(urange(0, 1 << 20));
+        end
+        // grant loop: V update at G+5, refund at G+6, leaf write (or idle) at G+7
+        sv_valid[(cyc + 5) % 16] = 1;
+        sv_s[(cyc + 5) % 16] = gr_tag - hstep[f];
+        sb_valid[(cyc + 7) % 16] = 1;
+        sb_func[(cyc + 7) % 16] = gr_func;
+        sb_ftag[(cyc + 7) % 16] = gr_tag;
+        sb_refill[(cyc + 7) % 16] = (test == "rate") ? 1'b1 : chance(p_refill);
+        if (gr_class != 2'd3 && chance(p_drop)) begin
+          sr_valid[(cyc + 6) % 16] = 1;
+          sr_class[(cyc + 6) % 16] = gr_class;
+          sr_dcred[(cyc + 6) % 16] = gr_dcred;
+        end else if (gr_class != 2'd3) begin
+          pout[2*int'(gr_class)] += 1;
+          pout[2*int'(gr_class)+1] += int'(gr_dcred);
+        end
+      end
+    end
+  endtask
+
+  // print the pipeline when a backlogged run misses a grant (+debug)
+  bit debug = 0;
+  int dfrom = -1, dto = -2;
+  task automatic dump_state();
+    string l;
+    $display("---- cycle %0d: gr=%0b f%0d gp=%0b f%0d", cyc, m_gr.v, m_gr.fn, m_gpv, m_gpf);
+    $display("  rt: %0b f%0d %h | %0b f%0d %h", m_rt[0].v, m_rt[0].fn, m_rt[0].tag, m_rt[1].v, m_rt[1].fn, m_rt[1].tag);
+    for (int m = 0; m < 2; m++)
+      $display("  s3[%0d]: %0b f%0d %h | %0b f%0d %h", m, m_s3[m][0].v, m_s3[m][0].fn, m_s3[m][0].tag,
+               m_s3[m][1].v, m_s3[m][1].fn, m_s3[m][1].tag);
+    for (int j = 0; j < N2; j++)
+      if (m_s2[j][0].v)
+        $display("  s2[%0d]: %0b f%0d %h | %0b f%0d %h", j, m_s2[j][0].v, m_s2[j][0].fn, m_s2[j][0].tag,
+                 m_s2[j][1].v, m_s2[j][1].fn, m_s2[j][1].tag);
+    l = "  s1:";
+    for (int k = 0; k < N1; k++)
+      if (m_s1[k].v) l = {l, $sformatf(" [%0d]f%0d", k, m_s1[k].fn)};
+    $display("%s", l);
+    l = "  leaves:";
+    for (int f = 0; f < NF; f++)
+      if (m_lv[f]) l = {l, $sformatf(" f%0d:%h", f, m_ltag[f])};
+    $display("%s", l);
+  endtask
+
+  task automatic check_ex();
+    if ($isunknown({ex_hdr_ok, ex_dunl, ex_dsat})) err("unknown value on the exact check");
+    for (int c = 0; c < 3; c++) begin
+      if (ex_hdr_ok[c] !== m_ex_hok[c] || ex_dunl[c] !== m_ex_dunl[c] || int'(ex_dsat[c]) != m_ex_dsat[c])
+        err($sformatf("exact[%0d] %0b %0b %0d model %0b %0b %0d", c, ex_hdr_ok[c], ex_dunl[c], ex_dsat[c],
+                      m_ex_hok[c], m_ex_dunl[c], m_ex_dsat[c]));
+    end
+  endtask
+
+  task automatic bench_reset_state();
+    for (int f = 0; f < NF; f++) begin
+      hstate[f] = IDLE;
+      hlast[f] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      sb_valid[i] = 0;
+      sv_valid[i] = 0;
+      sr_valid[i] = 0;
+    end
+    for (int t = 0; t < 6; t++) pout[t] = 0;
+  endtask
+
+  // configuration of the limits (cycle by cycle through cfg_step)
+  int cfg_next = 6;   // next type to configure; 6 = done
+  task automatic start_config();
+    cfg_next = 0;
+  endtask
+
+  function automatic int rand_limit(int t);
+    if (all_unlimited || chance(120)) return 0;
+    if (t[0] == 1'b0) return urange(1, hdr_lim_max);
+    return (chance(200)) ? urange(1, 4) : urange(8, (test == "scarce") ? 64 : 900);
+  endfunction
+
+  task automatic drive_inputs();
+    logic [31:0] s, step;
+    int f, slot;
+    // defaults
+    wa_valid = 0;
+    wb_valid = 0;
+    lim_we = 0;
+    rf_valid = 0;
+    grant_inhibit = 0;
+    for (int t = 0; t < 6; t++) ret[t] = 0;
+    slot = cyc % 16;
+
+    if (reset_at >= 0 && cyc >= reset_at && cyc < reset_at + 3) begin
+      rst = 1;
+      bench_reset_state();
+      if (cyc == reset_at + 2) begin
+        cfg_next = 6;
+        cfg_at = cyc + 40;
+      end
+    end else begin
+      rst = 0;
+    end
+
+    // V: grant-loop update, and jumps
+    if (sv_valid[slot]) begin
+      vtime = tmax(vtime, sv_s[slot]);
+      sv_valid[slot] = 0;
+    end
+    if (test != "rate" && chance(p_vjump)) vtime = vtime + 32'h1000_0000 + 32'(urange(0, 1 << 20));
+    if (cyc == jump_at) begin
+      if (tb_before(vtime, jump_to)) begin
+        vtime = jump_to;
+        n_bigjump++;
+        last_jump = cyc;
+      end
+      jump_at = -1;
+    end
+
+    // limits
+    if (cyc == cfg_at) start_config();
+    if (cfg_next < 6) begin
+      // the stale test leaves NPH unconfigured: class 1 heads never get credit
+      if (!(test == "stale" && cfg_next == 2)) begin
+        lim_we = 1;
+        lim_sel = 3'(cfg_next);
+        lim_value = 12'(rand_limit(cfg_next));
+        n_limw++;
+      end
+      cfg_next++;
+    end else if (m_cfg[0] && chance(p_limw)) begin
+      // rewrite a limited type with another limit (never to or from unlimited)
+      int t;
+      t = urange(0, 5);
+      if (m_cfg[t] && m_lim[t] != 0) begin
+        lim_we = 1;
+        lim_sel = 3'(t);
+        lim_value = (t % 2 == 0) ? 12'(urange(1, hdr_lim_max)) : 12'(urange(1, 900));
+        n_limw++;
+      end
+    end
+
+    // returns from the partner (never more than it holds)
+    for (int t = 0; t < 6; t++) begin
+      if (pout[t] > 0 && chance(p_ret)) begin
+        int cap;
+        cap = (t % 2 == 0) ? 255 : 4095;
+        ret[t] = urange(1, (pout[t] < cap) ? pout[t] : cap);
+        if (test == "scarce" && t % 2 == 0) ret[t] = 1;
+        pout[t] -= ret[t];
+      end
+    end
+    cr_ph = 8'(ret[0]);
+    cr_pd = 12'(ret[1]);
+    cr_nph = 8'(ret[2]);
+    cr_npd = 12'(ret[3]);
+    cr_cplh = 8'(ret[4]);
+    cr_cpld = 12'(ret[5]);
+
+    // refund of a dropped header
+    if (sr_valid[slot]) begin
+      rf_valid = 1;
+      rf_class = sr_class[slot];
+      rf_dcred = sr_dcred[slot];
+      sr_valid[slot] = 0;
+      n_refund++;
+    end else if (chance(50)) begin
+      rf_class = 2'd3;   // a refund record of class 3 is ignored
+      rf_dcred = 9'(urange(0, 256));
+      rf_valid = (test == "random");
+    end
+
+    // port B: grant loop, 7 cycles after the grant
+    if (sb_valid[slot]) begin
+      f = int'(sb_func[slot]);
+      sb_valid[slot] = 0;
+      if (!rst && sb_refill[slot]) begin
+        wb_valid = 1;
+        wb_func = 7'(f);
+        wb_class = (test == "rate") ? 2'(urange(0, 2)) : rand_class();
+        wb_dcred = (fcost[f] >= 0) ? 9'(fcost[f]) : rand_dcred();
+        step = 32'((1 + int'(wb_dcred)) * recip[f]);
+        wb_tag = tmax(vtime, sb_ftag[slot]) + step;
+        hstep[f] = step;
+        hstate[f] = TREE;
+      end else if (!rst) begin
+        hstate[f] = IDLE;
+        hlast[f] = sb_ftag[slot];
+      end
+    end
+
+    // port A: intake path for an idle function
+    if (!rst) begin
+      if (test == "rate") begin
+        for (int k = 0; k < NF; k++) begin
+          f = (cyc * 7 + k) % NF;
+          if (inset[f] && hstate[f] == IDLE) break;
+          f = -1;
+        end
+      end else begin
+        f = chance(p_wa) ? urange(0, NF - 1) : -1;
+        if (f >= 0 && hstate[f] != IDLE) f = -1;
+      end
+      if (f >= 0) begin
+        s = expired_out[f] ? vtime : tmax(vtime, hlast[f]);
+        wa_valid = 1;
+        wa_func = 7'(f);
+        wa_class = (test == "rate") ? 2'(urange(0, 2)) : rand_class();
+        wa_dcred = (fcost[f] >= 0) ? 9'(fcost[f]) : rand_dcred();
+        step = 32'((1 + int'(wa_dcred)) * recip[f]);
+        wa_tag = s + step;
+        hstep[f] = step;
+        hstate[f] = TREE;
+        if (test == "stale" && chance(500)) wa_class = 2'd1;   // class 1 never gets credit there
+      end
+    end
+    if (wa_valid && wb_valid) n_two++;
+
+    if (!rst && chance(p_inhib)) begin
+      grant_inhibit = 1;
+      n_inhib++;
+    end
+  endtask
+
+  // a big V jump keeps every compare within half the ring only if each leaf that
+  // is neither expired nor of class 1 (never eligible in the stale test) is recent
+  function automatic bit jump_safe();
+    for (int f = 0; f < NF; f++) begin
+      logic [2:0] age;
+      age = vtime[31:29] - m_ltag[f][31:29];
+      if (!(m_lv[f] ? m_lcls[f] == 2'd1 : m_lexp[f]) && age != 3'd0 && age != 3'd7) return 0;
+    end
+    return 1;
+  endfunction
+
+  // observe leaf events for the stale test (through the model)
+  task automatic count_events();
+    for (int f = 0; f < NF; f++) begin
+      logic [2:0] age;
+      age = vtime[31:29] - m_ltag[f][31:29];
+      if ((age == 3'd2 || age == 3'd3) && !(wa_valid && wa_func == 7'(f)) && !(wb_valid && wb_func == 7'(f))) begin
+        if (m_lv[f] && !(m_gpv && m_gpf == 7'(f))) n_rewrite++;
+        if (!m_lv[f] && !m_lexp[f]) n_expire++;
+        if (m_lv[f] && m_gpv && m_gpf == 7'(f)) n_hitstale++;
+        if (age == 3'd3 && !m_lexp[f]) n_age3++;
+      end
+    end
+  endtask
+
+  initial begin
+    int s;
+    if (!$value$plusargs("test=%s", test)) test = "random";
+    if ($value$plusargs("seed=%d", s)) seed = 32'(s) * 32'd2654435761 + 32'd12345;
+    if (seed == 0) seed = 1;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = (test == "rate") ? 5000 : 20000;
+    if (!$value$plusargs("set=%s", set_kind)) set_kind = "first";
+    void'($value$plusargs("nb=%d", nb));
+    void'($value$plusargs("minrate=%d", minrate));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("dfrom=%d", dfrom));
+    void'($value$plusargs("dto=%d", dto));
+
+    for (int f = 0; f < NF; f++) begin
+      int w;
+      w = (test == "rate") ? 16 : urange(1, 255);
+      fcost[f] = -1;
+      // rate24 flows of the specification's scenario: 24 adjacent functions, 8..15 heavy
+      if (test == "rate" && set_kind == "rate24") begin
+        w = (f >= 8 && f < 16) ? 255 : (f % 2 == 1) ? 16 : 8;
+        fcost[f] = (f >= 8 && f < 16) ? 32 : 1;
+      end
+      if (test == "rate" && set_kind == "heavy4") begin
+        // review finding 14: 0..3 at weight 255, 4..23 at weight 1, cost 2
+        w = (f < 4) ? 255 : 1;
+        fcost[f] = 1;
+      end
+      recip[f] = 65280 / w;
+      inset[f] = 0;
+    end
+    if (test == "random") reset_at = cycles / 2;
+    if (test == "scarce") begin
+      hdr_lim_max = 4;
+      p_ret = 60;
+      p_vjump = 0;
+    end
+    if (test == "stale") begin
+      p_vjump = 3;
+      all_unlimited = 1;
+      p_limw = 0;
+      p_cls3 = 0;
+      p_drop = 0;
+    end
+    if (test == "rate") begin
+      all_unlimited = 1;
+      p_inhib = 0;
+      p_drop = 0;
+      p_limw = 0;
+      p_vjump = 0;
+      p_cls3 = 0;
+      cfg_at = 2;
+      win_start = 600;
+      win_end = cycles;
+      // the backlogged set
+      if (set_kind == "first" || set_kind == "rate24" || set_kind == "heavy4") begin
+        for (int f = 0; f < nb; f++) inset[f] = 1;
+      end else if (set_kind == "all") begin
+        for (int f = 0; f < NF; f++) inset[f] = 1;
+        nb = NF;
+      end else if (set_kind == "grouped") begin
+        // whole stage-1 groups: f, f+4, f+8, f+12 share a stage-1 node
+        for (int k = 0; k < nb; k++) inset[(k / 16) * 16 + (k % 4) * 4 + (k % 16) / 4] = 1;
+      end else begin
+        int placed;
+        placed = 0;
+        while (placed < nb) begin
+          int f;
+          f = urange(0, NF - 1);
+          if (!inset[f]) begin
+            inset[f] = 1;
+            placed++;
+          end
+        end
+      end
+    end
+    bench_reset_state();
+    model_reset();
+
+    // reset
+    rst = 1;
+    repeat (3) @(negedge clk);
+    checking = 1;
+    for (cyc = 0; cyc < cycles; cyc++) begin
+      @(negedge clk);
+      check_outputs();
+      if (debug && test == "rate" && cyc >= win_start && !gr_valid) dump_state();
+      if (cyc >= dfrom && cyc <= dto) dump_state();
+      drive_inputs();
+      #0.1;
+      calc_ex();
+      check_ex();
+      if (test == "stale") count_events();
+      model_step(ret);
+      if (errors > 20) break;
+    end
+    if (test == "stale") begin
+      int nlim;
+      $display("stale: %0d rewrites, %0d expiries, %0d big jumps, %0d stale in the invalidate cycle, %0d first seen at age 3",
+               n_rewrite, n_expire, n_bigjump, n_hitstale, n_age3);
+      if (n_rewrite == 0 || n_expire == 0 || n_hitstale == 0 || n_age3 == 0)
+        err("stale test missed one of: rewrite, expiry, stale at invalidate, age 3");
+    end
+    $display("%s NF=%0d: %0d cycles, %0d grants (%0d class 3), %0d inhibit, %0d refunds, %0d limit writes, %0d cycles with both write ports",
+             test, NF, cycles, n_grants, n_cls3, n_inhib, n_refund, n_limw, n_two);
+    if (test == "rate") begin
+      int pm;
+      win_cycles = win_end - win_start;
+      pm = (n_grants_win * 1000) / win_cycles;
+      $display("FIGURE grant_rate_%0d %0d.%03d (set %s, %0d of %0d cycles granted)", nb, pm / 1000, pm % 1000,
+               set_kind, n_grants_win, win_cycles);
+      if (pm < minrate) err($sformatf("grant rate %0d/1000 below %0d/1000", pm, minrate));
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #10000000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
