@@ -164,9 +164,12 @@ states, before the first limit write and under an unlimited limit too.
   ignored.
 * A limit lowered below what is outstanding leaves the count negative, and nothing that needs that
   type is granted until returns lift it again.
-* Per class, when a head has lacked data credits for 40 cycles while its class had a header
-  credit, no header of that class is granted until the class's heads all fit its data credits, or
-  until every data credit of the class has been returned.
+* Per class, once some head has lacked data credits for 35 cycles while its class had a header
+  credit (gaps of fewer than 8 cycles, in which the head fits but loses the credits to a grant
+  already in the tree, do not restart the count), no header of that class is granted until the
+  class's heads all fit its data credits, or until every data credit of the class has been
+  returned. A head that needs more than its type's limit can never be granted and costs its class
+  about 2 of every 34 cycles.
 
 For a limited type, the credits of the headers sent on egress so far never exceed the limits
 written plus the credits returned in earlier cycles. A data limit must be 0 or at least the data

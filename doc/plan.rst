@@ -240,17 +240,20 @@ Large heads
 
 A head that needs many data credits could wait forever behind small heads of its class that take
 the credits as they return. To avoid this, a head is called blocked when it is valid, its class
-has a header credit, and its data type is limited and shows fewer than ``d`` credits. Per class,
-when some head of the class has been blocked for 32 consecutive cycles, the class enters hold,
-and no head of the class is eligible, in the tree or at the root. The hold ends when no head of
-the class is blocked any longer, or when every data credit of the class has been returned,
-since nothing is outstanding then and waiting longer cannot help. The counter then restarts.
+has a header credit, and its data type is limited and shows fewer than ``d`` credits. A blocked
+run of a class starts in a cycle with a blocked head and ends only after 8 cycles in a row with
+none, because a head that fits for a cycle or two can lose those credits to a grant already in
+the tree and be short again. In the run's 32nd cycle the class enters hold, and no head of the
+class is eligible, in the tree or at the root. A hold lasts at least 2 cycles, which clears the
+class from every stage of the tree. From its 2nd cycle it ends when the returns of the cycle
+cover every outstanding data credit of the class, and from its 4th cycle also when no head of
+the class is blocked any longer. The run then starts afresh.
 
-The blocked flags are ORed over the leaves per class in two register stages, and the hold starts
-at most 36 cycles after a head is first blocked. Allowing for the tournaments in flight, no head
-of the class is granted from 40 cycles after that. A held class consumes no data credit, and the
-hold ends at the latest two cycles after the partner has returned the data credits that were
-outstanding when it began. The blocked head then has its credits and competes by its tag like
+The blocked flags are ORed over the leaves per class in two register stages, so the hold starts
+34 cycles after a run starts. Allowing for the tournaments in flight, no head of the class is
+granted from 35 cycles after the run starts. A held class consumes no data credit, and the hold
+ends at the latest two cycles after the partner has returned the data credits that were
+outstanding when it began, and after two cycles when nothing was outstanding. The blocked head then has its credits and competes by its tag like
 any other head. Header credits of the class are not consumed during the hold either, and the
 hold cannot end for lack of a header credit. A head with more data credits than its type's limit
 can never be granted. A data limit must therefore be 0 or at least the credits of the largest

@@ -17,12 +17,30 @@
 // counted yet). A limited type whose limit is written in this cycle has no
 // counted credit in the check, so a lowered limit cannot be overdrawn (an
 // unlimited type stays unlimited in that cycle; PCIe never changes one).
-//   ex_hdr_ok[c]: header type configured and (unlimited or count >= 1)
+//   ex_hdr_ok[c]: class not held, header type configured and (unlimited or
+//                 count >= 1)
 //   ex_dunl[c]:   data type configured and unlimited
 //   ex_dsat[c]:   data count clamped to 0..511 (0 if not configured)
 // A head of class c with dcred d passes when
 //   ex_hdr_ok[c] && (ex_dunl[c] || d <= ex_dsat[c]).
 // Registered status (st_*) for the tree stages: ex_* delayed by one cycle.
+//
+// Large-head hold: a class is blocked while the sorter reports a head short of
+// data credits (data_short), its data type is limited and its header check
+// passes. A run starts in a blocked cycle and lasts until 8 cycles in a row are
+// not blocked. In the 32nd cycle of a run the class is held, which clears its
+// ex_hdr_ok and st_hdr_ok. From the second held cycle the hold ends when the
+// returns of the cycle bring back every data credit outstanding, and from the
+// fourth when no head is short, since data_short then reflects the counts after
+// the last grant of the class.
+// A head that fits for a cycle can still lose the credits to a grant already in
+// the tree and be short again about five cycles later. Runs therefore bridge
+// gaps of up to 7 cycles. For the same reason a hold lasts at least two cycles,
+// which is what it takes to clear the class from every stage of the tree, even
+// when nothing is outstanding at its start.
+// data_short is two cycles behind the status, so the header check and the
+// limited flag are delayed to match. While held the header check is not looked
+// at, so that the hold cannot end for lack of a header credit.
 module wfq_credit_gate
   import wfq_pkg::*;
 (
@@ -47,6 +65,8 @@ module wfq_credit_gate
   input  logic                          rf_valid,
   input  logic [1:0]                    rf_class,
   input  logic [DCRED_W-1:0]            rf_dcred,
+  // heads short of data credits, per class (sorter)
+  input  logic [2:0]                    data_short,
   // exact check values (combinational)
   output logic [2:0]                    ex_hdr_ok,
   output logic [2:0]                    ex_dunl,
@@ -66,6 +86,7 @@ module wfq_credit_gate
   logic [2:0][11:0]  lim_d;
   logic [2:0][7:0]   cr_h;
   logic [2:0][11:0]  cr_d;
+  logic [2:0]        hold;
 
   assign cr_h = {cr_cplh, cr_nph, cr_ph};
   assign cr_d = {cr_cpld, cr_npd, cr_pd};
@@ -81,6 +102,18 @@ module wfq_credit_gate
     logic [12:0] eff_d;
     logic [12:0] con_d;
     logic [12:0] ref_d;
+    logic        hdr_raw;
+    logic [12:0] next_d;
+    logic [13:0] owed_d;
+    logic [13:0] back_d;
+    logic [2:0]  hdr_seen;
+    logic [2:0]  lim_seen;
+    logic        blocked;
+    logic        waiting;
+    logic        returned;
+    logic [4:0]  run_cycles;
+    logic [2:0]  gap_cycles;
+    logic [1:0]  held_cycles;
 
     assign we_h = lim_we && (lim_sel == 3'(2 * c));
     assign we_d = lim_we && (lim_sel == 3'(2 * c + 1));
@@ -95,11 +128,25 @@ module wfq_credit_gate
     assign eff_h = cnt_h[c] - 9'(con);
     assign eff_d = cnt_d[c] - con_d;
 
-    assign ex_hdr_ok[c] = cfg_h[c] && ((lim_h[c] == 8'd0) || (!we_h && !eff_h[8] && (eff_h != 9'd0)));
+    assign hdr_raw = cfg_h[c] && ((lim_h[c] == 8'd0) || (!we_h && !eff_h[8] && (eff_h != 9'd0)));
+    assign ex_hdr_ok[c] = hdr_raw && !hold[c];
     assign ex_dunl[c] = cfg_d[c] && (lim_d[c] == 12'd0);
     assign ex_dsat[c] = (!cfg_d[c] || we_d || eff_d[12]) ? '0
                         : (|eff_d[11:9]) ? '1
                         : eff_d[8:0];
+
+    assign next_d = eff_d + 13'(cr_d[c]) + ref_d + delta_d;
+
+    // hold
+    // The returned test is used only from the second held cycle, when the class
+    // consumes nothing, and limit writes change the count and the limit alike,
+    // so comparing this cycle's returns with what is owed keeps the limit write
+    // and the grant out of this path.
+    assign owed_d = 14'(lim_d[c]) - {cnt_d[c][12], cnt_d[c]};
+    assign back_d = 14'(cr_d[c]) + {1'b0, ref_d};
+    assign returned = $signed(back_d) >= $signed(owed_d);
+    assign blocked = data_short[c] && lim_seen[2] && hdr_seen[2];
+    assign waiting = data_short[c] && lim_seen[2];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -112,16 +159,44 @@ module wfq_credit_gate
         st_hdr_ok[c] <= 1'b0;
         st_dunl[c] <= 1'b0;
         st_dsat[c] <= '0;
+        hdr_seen <= '0;
+        lim_seen <= '0;
+        hold[c] <= 1'b0;
+        run_cycles <= '0;
+        gap_cycles <= '0;
+        held_cycles <= '0;
       end else begin
         cfg_h[c] <= cfg_h[c] || we_h;
         cfg_d[c] <= cfg_d[c] || we_d;
         lim_h[c] <= we_h ? lim_value[7:0] : lim_h[c];
         lim_d[c] <= we_d ? lim_value : lim_d[c];
         cnt_h[c] <= eff_h + 9'(cr_h[c]) + 9'(ref_c) + delta_h;
-        cnt_d[c] <= eff_d + 13'(cr_d[c]) + ref_d + delta_d;
+        cnt_d[c] <= next_d;
         st_hdr_ok[c] <= ex_hdr_ok[c];
         st_dunl[c] <= ex_dunl[c];
         st_dsat[c] <= ex_dsat[c];
+        hdr_seen <= {hdr_seen[1:0], hdr_raw};
+        lim_seen <= {lim_seen[1:0], lim_d[c] != 12'd0};
+        if (hold[c]) begin
+          hold[c] <= !(returned && (held_cycles != 2'd0)) && (waiting || (held_cycles != 2'd3));
+          held_cycles <= (held_cycles == 2'd3) ? held_cycles : held_cycles + 2'd1;
+          run_cycles <= '0;
+          gap_cycles <= '0;
+        end else if (run_cycles == 5'd0) begin
+          run_cycles <= {4'd0, blocked};
+          gap_cycles <= '0;
+          held_cycles <= '0;
+        end else if (!blocked && (gap_cycles == 3'd7)) begin
+          run_cycles <= '0;
+          gap_cycles <= '0;
+        end else if (run_cycles == 5'd31) begin
+          hold[c] <= 1'b1;
+          run_cycles <= '0;
+          gap_cycles <= '0;
+        end else begin
+          run_cycles <= run_cycles + 5'd1;
+          gap_cycles <= blocked ? 3'd0 : gap_cycles + 3'd1;
+        end
       end
     end
   end

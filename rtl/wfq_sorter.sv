@@ -23,6 +23,8 @@
 // Every stage applies eligibility from the credit gate's registered status st_*.
 // Leaf visible in cycle t (written in t-1) -> grant record valid in t+5.
 // expired_out is 128 bits wide; bits NUM_FUNCS and above are 0.
+// data_short[c]: some head of class c was short of data credits by the status
+// of cycle t, seen in t+2 after a register at stage 1 and one per stage-2 group.
 module wfq_sorter
   import wfq_pkg::*;
 #(
@@ -58,7 +60,9 @@ module wfq_sorter
   output logic [TAG_W-1:0]              gr_tag,
   output logic [1:0]                    gr_class,
   output logic [DCRED_W-1:0]            gr_dcred,
-  output logic [NUM_FUNCS_MAX-1:0]      expired_out
+  output logic [NUM_FUNCS_MAX-1:0]      expired_out,
+  // heads short of data credits, per class (to the credit gate)
+  output logic [2:0]                    data_short
 );
 
   localparam int Q = NUM_FUNCS / 4;       // positions per quarter
@@ -88,6 +92,8 @@ module wfq_sorter
   logic [N1-1:0][1:0]                  s1_cls;
   logic [N1-1:0][DCRED_W-1:0]          s1_dcred;
   logic [N1-1:0][FUNC_W-1:0]           s1_func;
+  logic [N1-1:0][2:0]                  s1_short;
+  logic [N2-1:0][2:0]                  s2_short;
 
   logic [7:0][1:0]                     s2_valid;
   logic [7:0][1:0][TAG_W-1:0]          s2_tag;
@@ -176,7 +182,8 @@ module wfq_sorter
       .o_tag    (s1_tag[k]),
       .o_cls    (s1_cls[k]),
       .o_dcred  (s1_dcred[k]),
-      .o_func   (s1_func[k])
+      .o_func   (s1_func[k]),
+      .o_short  (s1_short[k])
     );
   end
 
@@ -213,6 +220,24 @@ module wfq_sorter
       assign s2_cls[j] = '0;
       assign s2_dcred[j] = '0;
       assign s2_func[j] = '0;
+    end
+  end
+
+  // short of data credits, second register
+  for (genvar j = 0; j < N2; j++) begin : g_short
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s2_short[j] <= '0;
+      end else begin
+        s2_short[j] <= s1_short[4*j] | s1_short[4*j+1] | s1_short[4*j+2] | s1_short[4*j+3];
+      end
+    end
+  end
+
+  always_comb begin
+    data_short = '0;
+    for (int j = 0; j < N2; j++) begin
+      data_short = data_short | s2_short[j];
     end
   end
 

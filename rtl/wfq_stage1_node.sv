@@ -8,6 +8,9 @@
 // parallel; the winner is the input that no other valid input beats.
 // Only the winner's index is registered: F0 is a multiple of 16 plus the
 // quarter (0..3), so o_func = F0 + 4 * index is wiring.
+// o_short[c] flags a valid, unmasked head of class c that needs more data credits
+// than the status shows. It feeds the large-head hold in the credit gate, so it
+// must not depend on the header status, which carries the hold.
 module wfq_stage1_node
   import wfq_pkg::*;
 #(
@@ -29,22 +32,16 @@ module wfq_stage1_node
   output logic [TAG_W-1:0]              o_tag,
   output logic [1:0]                    o_cls,
   output logic [DCRED_W-1:0]            o_dcred,
-  output logic [FUNC_W-1:0]             o_func
+  output logic [FUNC_W-1:0]             o_func,
+  // heads short of data credits, per class, registered
+  output logic [2:0]                    o_short
 );
 
-  // class 3 is always eligible
-  function automatic logic elig(input logic [1:0] c, input logic [DCRED_W-1:0] d,
-                                input logic [2:0] hok, input logic [2:0] dunl,
-                                input logic [2:0][DCRED_W-1:0] dsat);
-    logic [3:0] hok4;
-    logic [3:0] dunl4;
-    logic [3:0][DCRED_W-1:0] dsat4;
-    hok4 = {1'b1, hok};
-    dunl4 = {1'b1, dunl};
-    dsat4 = {{DCRED_W{1'b1}}, dsat};
-    return hok4[c] && (dunl4[c] || (d <= dsat4[c]));
-  endfunction
-
+  logic [3:0]      hok4;
+  logic [3:0]      dunl4;
+  logic [3:0][DCRED_W-1:0] dsat4;
+  logic [3:0]      fits;
+  logic [3:0]      live;
   logic [3:0]      v;
   logic [3:0][3:0] beats;   // beats[j][i]: input j is ahead of input i
   logic [3:0]      win;
@@ -54,8 +51,30 @@ module wfq_stage1_node
   logic [1:0]         m_idx;
   logic [1:0]         o_idx;
 
+  // class 3 is always eligible
+  assign hok4 = {1'b1, st_hdr_ok};
+  assign dunl4 = {1'b1, st_dunl};
+  assign dsat4 = {{DCRED_W{1'b1}}, st_dsat};
+
   for (genvar i = 0; i < 4; i++) begin : g_v
-    assign v[i] = in_valid[i] && !in_mask[i] && elig(in_cls[i], in_dcred[i], st_hdr_ok, st_dunl, st_dsat);
+    assign fits[i] = in_dcred[i] <= dsat4[in_cls[i]];
+    assign live[i] = in_valid[i] && !in_mask[i];
+    assign v[i] = live[i] && hok4[in_cls[i]] && (dunl4[in_cls[i]] || fits[i]);
+  end
+
+  // short of data credits
+  for (genvar c = 0; c < 3; c++) begin : g_short
+    logic [3:0] hit;
+    for (genvar i = 0; i < 4; i++) begin : g_in
+      assign hit[i] = live[i] && (in_cls[i] == 2'(c)) && !fits[i];
+    end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        o_short[c] <= 1'b0;
+      end else begin
+        o_short[c] <= |hit;
+      end
+    end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_row

@@ -3,14 +3,15 @@
 // The bench keeps an independent cycle model of the contract (leaves, stage 1
 // with the one-cycle-late grant mask, best-two stages 2 and 3 and root with the
 // likely-next-grant mask, grant select with the exact credit check, credit gate
-// as limit - outstanding) and
-// compares, every cycle: the grant record, expired_out, the credit counts, the
-// exact check values and the registered status. The model picks candidates by
-// a linear scan (strictly earlier tag replaces, so ties go to the lower tree
-// position), not by the RTL's pairwise ranks.
+// as limit - outstanding, large-head hold) and compares, every cycle: the grant
+// record, expired_out, the credit counts, the exact check values, the registered
+// status, data_short and the hold. The model picks candidates by a linear scan
+// (strictly earlier tag replaces, so ties go to the lower tree position), not by
+// the RTL's pairwise ranks.
 // Independent properties: a head is granted at most once and only while it is
 // in the tree; no grant without credit (counts before the grant's consumption);
-// returns never exceed what the partner holds.
+// returns never exceed what the partner holds; no grant of a class in the cycle
+// after it was held.
 //
 // +test=random   random writes, credits, refunds, limit rewrites, inhibit, V
 //                jumps (stale rewrite, expiry), class 3 heads, a mid-run reset
@@ -22,6 +23,17 @@
 //                heavy4: review finding 14; grouped: whole stage-1 groups),
 //                unlimited credits, refill 7 cycles after each grant; prints
 //                FIGURE grant_rate_N; the rate must be 1.0 (+minrate=PERMILLE)
+// +test=large    posted data credits scarce: 23 backlogged 4-credit posted
+//                writers at weight 1, 4 non-posted readers at weight 255, and
+//                from cycle +lgat=N (300) function 9 with 32-credit writes at
+//                weight 255, its first head given the earliest posted tag. PD
+//                limit +dlimit=N (32), 4 credits back every +rgap=N (4) cycles,
+//                other types unlimited. The first large head must be granted
+//                within 52 + rgap * ceil(dlimit / 4) cycles of its leaf write,
+//                later ones within 24 times that. Hold checks: held by 36
+//                cycles after a run of blocked cycles starts, no posted grant
+//                from 40 cycles after until the hold ends, hold off in the
+//                cycle after the last outstanding credit comes back.
 // +seed=N +cycles=N
 `timescale 1ns/1ps
 module sorter_tb;
@@ -71,6 +83,7 @@ module sorter_tb;
   logic [1:0]       gr_class;
   logic [8:0]       gr_dcred;
   logic [127:0]     expired_out;
+  logic [2:0]       data_short;
 
   wfq_sorter #(.NUM_FUNCS(NF)) dut (
     .clk, .rst, .scan_en(1'b0), .vtime,
@@ -78,14 +91,14 @@ module sorter_tb;
     .wb_valid, .wb_func, .wb_tag, .wb_class, .wb_dcred,
     .grant_inhibit,
     .st_hdr_ok, .st_dunl, .st_dsat, .ex_hdr_ok, .ex_dunl, .ex_dsat,
-    .gr_valid, .gr_func, .gr_tag, .gr_class, .gr_dcred, .expired_out
+    .gr_valid, .gr_func, .gr_tag, .gr_class, .gr_dcred, .expired_out, .data_short
   );
 
   wfq_credit_gate gate (
     .clk, .rst, .lim_we, .lim_sel, .lim_value,
     .cr_ph, .cr_pd, .cr_nph, .cr_npd, .cr_cplh, .cr_cpld,
     .gr_valid, .gr_class, .gr_dcred,
-    .rf_valid, .rf_class, .rf_dcred,
+    .rf_valid, .rf_class, .rf_dcred, .data_short,
     .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat,
     .cnt_h, .cnt_d
   );
@@ -137,6 +150,12 @@ module sorter_tb;
   int          m_st_dsat[3];
   bit          m_ex_hok[3], m_ex_dunl[3];
   int          m_ex_dsat[3];
+  bit          m_ex_hraw[3];   // header check without the hold
+  bit          m_sh1[3], m_sh2[3];            // data_short after one and two registers
+  bit          m_hdrq[3][3], m_limq[3][3];    // [delay][class], delay 0 = status cycle
+  bit          m_hold[3];
+  int          m_run[3], m_gap[3], m_held[3];
+  int          n_hold = 0;     // holds entered
 
   cand_t cbuf[8];
   int    cn;
@@ -204,6 +223,16 @@ module sorter_tb;
       m_st_hok[c] = 0;
       m_st_dunl[c] = 0;
       m_st_dsat[c] = 0;
+      m_sh1[c] = 0;
+      m_sh2[c] = 0;
+      m_hold[c] = 0;
+      m_run[c] = 0;
+      m_gap[c] = 0;
+      m_held[c] = 0;
+      for (int k = 0; k < 3; k++) begin
+        m_hdrq[k][c] = 0;
+        m_limq[k][c] = 0;
+      end
     end
   endfunction
 
@@ -217,7 +246,8 @@ module sorter_tb;
       wed = lim_we && lim_sel == 3'(2 * c + 1);
       eh = wrap_s(mcnt_h(c) - int'(con), 9);
       ed = wrap_s(mcnt_d(c) - (con ? int'(m_gr.dc) : 0), 13);
-      m_ex_hok[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || (!weh && eh > 0));
+      m_ex_hraw[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || (!weh && eh > 0));
+      m_ex_hok[c] = m_ex_hraw[c] && !m_hold[c];
       m_ex_dunl[c] = m_cfg[2*c+1] && m_lim[2*c+1] == 0;
       if (!m_cfg[2*c+1] || wed || ed < 0) m_ex_dsat[c] = 0;
       else if (ed > 511) m_ex_dsat[c] = 511;
@@ -239,6 +269,8 @@ module sorter_tb;
     cand_t       n_gr;
     bit          ok0, ok1;
     cand_t       pd;
+    bit          n_sh1[3];
+    bit          lim_now[3];
     if (rst) begin
       model_reset();
       return;
@@ -259,6 +291,14 @@ module sorter_tb;
       n_lcls[f] = hb ? wb_class : ha ? wa_class : m_lcls[f];
       n_ldc[f] = hb ? wb_dcred : ha ? wa_dcred : m_ldc[f];
     end
+    // heads short of data credits by the status, before the hold
+    for (int c = 0; c < 3; c++) begin
+      n_sh1[c] = 0;
+      lim_now[c] = m_lim[2*c+1] != 0;
+    end
+    for (int f = 0; f < NF; f++)
+      if (m_lv[f] && !(m_gpv && m_gpf == 7'(f)) && m_lcls[f] != 2'd3 && int'(m_ldc[f]) > m_st_dsat[m_lcls[f]])
+        n_sh1[m_lcls[f]] = 1;
     // stage 1: previous-grant mask only
     for (int k = 0; k < N1; k++) begin
       cand_t dummy;
@@ -335,6 +375,46 @@ module sorter_tb;
       m_cfg[lim_sel] = 1;
       m_lim[lim_sel] = (lim_sel[0] == 1'b0) ? int'(lim_value[7:0]) : int'(lim_value);
     end
+    // hold: in the 32nd cycle of a run of blocked cycles that ends after 8 cycles
+    // without; ends from the second held cycle when every data credit is back (by
+    // the counts after this cycle), or from the fourth when nothing is short
+    for (int c = 0; c < 3; c++) begin
+      bit blocked, waiting, back;
+      int cd;
+      blocked = m_sh2[c] && m_limq[2][c] && m_hdrq[2][c];
+      waiting = m_sh2[c] && m_limq[2][c];
+      cd = mcnt_d(c);
+      back = cd >= 0 && cd >= m_lim[2*c+1];
+      if (m_hold[c]) begin
+        m_hold[c] = !(back && m_held[c] > 0) && (waiting || m_held[c] < 3);
+        if (m_held[c] < 3) m_held[c]++;
+        m_run[c] = 0;
+        m_gap[c] = 0;
+      end else if (m_run[c] == 0) begin
+        m_run[c] = blocked;
+        m_gap[c] = 0;
+        m_held[c] = 0;
+      end else if (!blocked && m_gap[c] == 7) begin
+        m_run[c] = 0;
+        m_gap[c] = 0;
+      end else if (m_run[c] == 31) begin
+        m_hold[c] = 1;
+        m_run[c] = 0;
+        m_gap[c] = 0;
+        n_hold++;
+      end else begin
+        m_run[c]++;
+        m_gap[c] = blocked ? 0 : m_gap[c] + 1;
+      end
+      for (int k = 2; k > 0; k--) begin
+        m_hdrq[k][c] = m_hdrq[k-1][c];
+        m_limq[k][c] = m_limq[k-1][c];
+      end
+      m_hdrq[0][c] = m_ex_hraw[c];
+      m_limq[0][c] = lim_now[c];
+      m_sh2[c] = m_sh1[c];
+      m_sh1[c] = n_sh1[c];
+    end
     // commit
     m_gpv = m_gr.v;
     m_gpf = m_gr.fn;
@@ -364,6 +444,7 @@ module sorter_tb;
   logic [31:0] hlast[NF];      // last finish tag of an idle function
   int          recip[NF];
   int          fcost[NF];      // fixed dcred per function (rate flows), -1 random
+  int          fclass[NF];     // fixed class per function (large test), -1 random
   bit          inset[NF];      // backlogged set (rate test)
 
   // schedules, by cycle (mod 16)
@@ -391,6 +472,9 @@ module sorter_tb;
   int hdr_lim_max = 24;
   int nb = 24;
   string set_kind;
+  int dlimit = 32;
+  int rgap = 4;
+  localparam int LARGE = 9;    // function of the large head
 
   // statistics
   int n_grants = 0, n_grants_win = 0, win_cycles = 0, win_start = 0, win_end = 0;
@@ -399,6 +483,22 @@ module sorter_tb;
   int n_bigjump = 0, n_hitstale = 0, n_age3 = 0;
   int jump_at = -1, last_jump = 0;
   logic [31:0] jump_to;
+
+  // large test: the current large head and its checks
+  int          lg_at = 300;      // cycle of the first large head
+  int          lg_bound;         // wait bound of the first large head
+  bit          lg_first = 0;     // the waiting head is the first
+  int          lg_write = -1;    // cycle of its leaf write, -1 when none waits
+  int          lg_blocked = -1;  // first cycle of its current run of blocked cycles
+  int          lg_gap = 0;       // cycles in a row it was not blocked
+  bit          lg_held = 0;      // the posted class was held during that run
+  bit          lg_over = 0;      // and that hold has ended
+  bit          lg_late = 0;      // already reported as late
+  int          lg_release = -1;  // cycle in which the hold must be off
+  int          hold_start = -1;  // first cycle of the current posted hold
+  int          lg_wait_first = -1;
+  int          lg_grants = 0, lg_wait_max = 0, lg_wait_sum = 0, lg_hold_cycles = 0, lg_np_in_hold = 0;
+  bit          hold_prev[3];
 
   task automatic err(string msg);
     errors++;
@@ -433,6 +533,13 @@ module sorter_tb;
                               || gr_dcred !== m_gr.dc)) begin
       err($sformatf("grant f%0d tag %h cls %0d dc %0d, model f%0d tag %h cls %0d dc %0d",
                     gr_func, gr_tag, gr_class, gr_dcred, m_gr.fn, m_gr.tag, m_gr.cls, m_gr.dc));
+    end
+    // hold and the short flags
+    for (int c = 0; c < 3; c++) begin
+      if (gate.hold[c] !== m_hold[c]) err($sformatf("hold[%0d] %0b model %0b", c, gate.hold[c], m_hold[c]));
+      if (data_short[c] !== m_sh2[c]) err($sformatf("data_short[%0d] %0b model %0b", c, data_short[c], m_sh2[c]));
+      if (gr_valid && gr_class == 2'(c) && hold_prev[c])
+        err($sformatf("grant f%0d of class %0d in the cycle after the class was held", gr_func, c));
     end
     for (int f = 0; f < 128; f++) begin
       bit e;
@@ -472,6 +579,19 @@ module sorter_tb;
         end else begin
           n_cls3++;
         end
+        // large test: waits, and no other posted grant while held
+        if (test == "large" && gr_class == 2'd0 && lg_write >= 0) begin
+          if (f == LARGE) begin
+            if (lg_grants == 0) lg_wait_first = cyc - lg_write;
+            lg_grants++;
+            lg_wait_sum += cyc - lg_write;
+            if (cyc - lg_write > lg_wait_max) lg_wait_max = cyc - lg_write;
+            lg_write = -1;
+          end else if (lg_blocked >= 0 && cyc >= lg_blocked + 40 && (lg_first || !lg_over)) begin
+            err($sformatf("posted grant f%0d %0d cycles after the large head was first blocked", f, cyc - lg_blocked));
+          end
+        end
+        if (test == "large" && gr_class == 2'd1 && gate.hold[0]) lg_np_in_hold++;
         // stale test: a V jump that makes this head stale in its invalidate cycle
         if (test == "stale" && jump_at < 0 && cyc - last_jump > 30 && chance(300) && jump_safe()) begin
           jump_at = cyc + 1;
@@ -485,7 +605,7 @@ module sorter_tb;
         sb_valid[(cyc + 7) % 16] = 1;
         sb_func[(cyc + 7) % 16] = gr_func;
         sb_ftag[(cyc + 7) % 16] = gr_tag;
-        sb_refill[(cyc + 7) % 16] = (test == "rate") ? 1'b1 : chance(p_refill);
+        sb_refill[(cyc + 7) % 16] = (test == "rate" || test == "large") ? 1'b1 : chance(p_refill);
         if (gr_class != 2'd3 && chance(p_drop)) begin
           sr_valid[(cyc + 6) % 16] = 1;
           sr_class[(cyc + 6) % 16] = gr_class;
@@ -495,6 +615,60 @@ module sorter_tb;
           pout[2*int'(gr_class)+1] += int'(gr_dcred);
         end
       end
+    end
+    if (gate.hold[0] && !hold_prev[0]) hold_start = cyc;
+    for (int c = 0; c < 3; c++) hold_prev[c] = gate.hold[c];
+  endtask
+
+  // the tag, or one before the earliest posted head in the leaves or on port B
+  function automatic logic [31:0] earliest_posted(logic [31:0] tag);
+    for (int f = 0; f < NF; f++)
+      if (m_lv[f] && m_lcls[f] == 2'd0 && !tb_before(tag, m_ltag[f])) tag = m_ltag[f] - 32'd1;
+    if (wb_valid && wb_class == 2'd0 && !tb_before(tag, wb_tag)) tag = wb_tag - 32'd1;
+    return tag;
+  endfunction
+
+  task automatic lg_new_head();
+    if (test != "large") return;
+    lg_first = lg_grants == 0;
+    lg_write = cyc;
+    lg_blocked = -1;
+    lg_gap = 0;
+    lg_late = 0;
+  endtask
+
+  // large test: blocked, held and late checks of the waiting large head, by the
+  // model's status without the hold (which matches the gate's, checked above).
+  // A run of blocked cycles ends after 8 cycles without, or when its hold ends
+  // and a later head has to try again. The first head has the earliest posted
+  // tag and must win as soon as the hold ends. A later head can find up to 23
+  // earlier writers, each of which can cost it one more hold.
+  task automatic check_large();
+    bit blocked;
+    int bound;
+    if (gate.hold[0]) lg_hold_cycles++;
+    // a hold lasts at least two cycles
+    if (cyc == lg_release && gate.hold[0] && hold_start > cyc - 2) lg_release = hold_start + 2;
+    if (cyc == lg_release && gate.hold[0] !== 1'b0)
+      err("posted class still held in the cycle after every data credit came back");
+    if (lg_write < 0) return;
+    blocked = m_lv[LARGE] && m_hdrq[0][0] && m_limq[0][0] && int'(m_ldc[LARGE]) > m_st_dsat[0];
+    lg_gap = blocked ? 0 : lg_gap + 1;
+    if (lg_blocked >= 0 && !lg_held && lg_gap >= 8) lg_blocked = -1;
+    if (lg_blocked >= 0 && lg_over && !lg_first) lg_blocked = -1;
+    if (lg_blocked < 0 && blocked) begin
+      lg_blocked = cyc;
+      lg_held = 0;
+      lg_over = 0;
+    end
+    if (lg_blocked >= 0 && gate.hold[0]) lg_held = 1;
+    if (lg_held && !gate.hold[0]) lg_over = 1;
+    if (lg_blocked >= 0 && cyc == lg_blocked + 36 && !lg_held)
+      err($sformatf("posted class not held 36 cycles after the large head was first blocked (cycle %0d)", lg_blocked));
+    bound = lg_first ? lg_bound : 24 * lg_bound;
+    if (!lg_late && cyc - lg_write > bound) begin
+      lg_late = 1;
+      err($sformatf("large head of f%0d written in cycle %0d not granted within %0d cycles", LARGE, lg_write, bound));
     end
   endtask
 
@@ -551,6 +725,7 @@ module sorter_tb;
   endtask
 
   function automatic int rand_limit(int t);
+    if (test == "large") return (t == 1) ? dlimit : 0;
     if (all_unlimited || chance(120)) return 0;
     if (t[0] == 1'b0) return urange(1, hdr_lim_max);
     return (chance(200)) ? urange(1, 4) : urange(8, (test == "scarce") ? 64 : 900);
@@ -624,8 +799,15 @@ module sorter_tb;
         cap = (t % 2 == 0) ? 255 : 4095;
         ret[t] = urange(1, (pout[t] < cap) ? pout[t] : cap);
         if (test == "scarce" && t % 2 == 0) ret[t] = 1;
+        if (test == "large" && t == 1) ret[t] = 0;
         pout[t] -= ret[t];
       end
+    end
+    // large test: 4 posted data credits every rgap cycles
+    if (test == "large" && cyc % rgap == 0 && pout[1] > 0) begin
+      ret[1] = (pout[1] < 4) ? pout[1] : 4;
+      pout[1] -= ret[1];
+      if (pout[1] == 0) lg_release = cyc + 1;
     end
     cr_ph = 8'(ret[0]);
     cr_pd = 12'(ret[1]);
@@ -654,12 +836,13 @@ module sorter_tb;
       if (!rst && sb_refill[slot]) begin
         wb_valid = 1;
         wb_func = 7'(f);
-        wb_class = (test == "rate") ? 2'(urange(0, 2)) : rand_class();
+        wb_class = (fclass[f] >= 0) ? 2'(fclass[f]) : (test == "rate") ? 2'(urange(0, 2)) : rand_class();
         wb_dcred = (fcost[f] >= 0) ? 9'(fcost[f]) : rand_dcred();
         step = 32'((1 + int'(wb_dcred)) * recip[f]);
         wb_tag = tmax(vtime, sb_ftag[slot]) + step;
         hstep[f] = step;
         hstate[f] = TREE;
+        if (f == LARGE) lg_new_head();
       end else if (!rst) begin
         hstate[f] = IDLE;
         hlast[f] = sb_ftag[slot];
@@ -668,7 +851,7 @@ module sorter_tb;
 
     // port A: intake path for an idle function
     if (!rst) begin
-      if (test == "rate") begin
+      if (test == "rate" || test == "large") begin
         for (int k = 0; k < NF; k++) begin
           f = (cyc * 7 + k) % NF;
           if (inset[f] && hstate[f] == IDLE) break;
@@ -678,16 +861,19 @@ module sorter_tb;
         f = chance(p_wa) ? urange(0, NF - 1) : -1;
         if (f >= 0 && hstate[f] != IDLE) f = -1;
       end
+      if (test == "large" && cyc == lg_at) f = LARGE;
       if (f >= 0) begin
         s = expired_out[f] ? vtime : tmax(vtime, hlast[f]);
         wa_valid = 1;
         wa_func = 7'(f);
-        wa_class = (test == "rate") ? 2'(urange(0, 2)) : rand_class();
+        wa_class = (fclass[f] >= 0) ? 2'(fclass[f]) : (test == "rate") ? 2'(urange(0, 2)) : rand_class();
         wa_dcred = (fcost[f] >= 0) ? 9'(fcost[f]) : rand_dcred();
         step = 32'((1 + int'(wa_dcred)) * recip[f]);
         wa_tag = s + step;
+        if (test == "large" && f == LARGE) wa_tag = earliest_posted(wa_tag);
         hstep[f] = step;
         hstate[f] = TREE;
+        if (f == LARGE) lg_new_head();
         if (test == "stale" && chance(500)) wa_class = 2'd1;   // class 1 never gets credit there
       end
     end
@@ -729,7 +915,7 @@ module sorter_tb;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if ($value$plusargs("seed=%d", s)) seed = 32'(s) * 32'd2654435761 + 32'd12345;
     if (seed == 0) seed = 1;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = (test == "rate") ? 5000 : 20000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = (test == "rate" || test == "large") ? 5000 : 20000;
     if (!$value$plusargs("set=%s", set_kind)) set_kind = "first";
     void'($value$plusargs("nb=%d", nb));
     void'($value$plusargs("minrate=%d", minrate));
@@ -751,8 +937,15 @@ module sorter_tb;
         w = (f < 4) ? 255 : 1;
         fcost[f] = 1;
       end
+      fclass[f] = -1;
+      // large test: posted writers 0..23 (the large head at LARGE), non-posted reads 24..27
+      if (test == "large") begin
+        w = (f == LARGE || f >= 24) ? 255 : 1;
+        fcost[f] = (f == LARGE) ? 32 : (f < 24) ? 4 : 0;
+        fclass[f] = (f < 24) ? 0 : 1;
+      end
       recip[f] = 65280 / w;
-      inset[f] = 0;
+      inset[f] = (test == "large") && f < 28 && f != LARGE;
     end
     if (test == "random") reset_at = cycles / 2;
     if (test == "scarce") begin
@@ -766,6 +959,18 @@ module sorter_tb;
       p_limw = 0;
       p_cls3 = 0;
       p_drop = 0;
+    end
+    if (test == "large") begin
+      void'($value$plusargs("dlimit=%d", dlimit));
+      void'($value$plusargs("rgap=%d", rgap));
+      void'($value$plusargs("lgat=%d", lg_at));
+      lg_bound = 52 + rgap * ((dlimit + 3) / 4);
+      p_inhib = 0;
+      p_drop = 0;
+      p_limw = 0;
+      p_vjump = 0;
+      p_cls3 = 0;
+      cfg_at = 2;
     end
     if (test == "rate") begin
       all_unlimited = 1;
@@ -809,6 +1014,7 @@ module sorter_tb;
     for (cyc = 0; cyc < cycles; cyc++) begin
       @(negedge clk);
       check_outputs();
+      if (test == "large") check_large();
       if (debug && test == "rate" && cyc >= win_start && !gr_valid) dump_state();
       if (cyc >= dfrom && cyc <= dto) dump_state();
       drive_inputs();
@@ -828,6 +1034,15 @@ module sorter_tb;
     end
     $display("%s NF=%0d: %0d cycles, %0d grants (%0d class 3), %0d inhibit, %0d refunds, %0d limit writes, %0d cycles with both write ports",
              test, NF, cycles, n_grants, n_cls3, n_inhib, n_refund, n_limw, n_two);
+    if (test == "large") begin
+      $display("large: PD limit %0d, 4 credits back every %0d cycles; f%0d first head granted after %0d cycles (bound %0d)",
+               dlimit, rgap, LARGE, lg_wait_first, lg_bound);
+      $display("large: f%0d granted %0d times, wait mean %0d max %0d (bound of later heads %0d)", LARGE, lg_grants,
+               (lg_grants > 0) ? lg_wait_sum / lg_grants : 0, lg_wait_max, 24 * lg_bound);
+      $display("large: posted class held %0d cycles, %0d non-posted grants meanwhile", lg_hold_cycles, lg_np_in_hold);
+      if (lg_grants == 0) err("the large head was never granted");
+    end
+    $display("holds entered: %0d", n_hold);
     if (test == "rate") begin
       int pm;
       win_cycles = win_end - win_start;
