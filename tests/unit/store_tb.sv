@@ -1,4 +1,4 @@
-// Unit testbench of the queue controller and header store, against a model of per-function FIFOs and bank queues.
+// Queue controller and header store against a model of per-function FIFOs and bank queues
 `timescale 1ns / 1ps
 
 module store_tb;
@@ -1018,7 +1018,7 @@ module store_tb;
     $display("  egress read from W0 (never expected) %0d", loc_eg[LOC_W0]);
 
     if (errors == 0) begin
-      $display("FIGURE store_cycles %0d", cycle);
+      $display("%0d cycles", cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
