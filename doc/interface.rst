@@ -185,15 +185,16 @@ given under Tags in the plan part. A head with more data credits or a smaller we
 tag. Over a long run the cost served to continuously backlogged functions (``1 + d`` summed over
 their headers) is in proportion to their weights. Two limits apply to this. A function leaves at
 most one header every 13 cycles, and the four functions ``16m + q + 4j`` (``j`` 0 to 3) of one
-stage-1 group leave at most one header in any 6 cycles between them. Equal tags go to the lower
+stage-1 group leave one header in 5 cycles between them while the group's winner changes only
+through its own grants. Equal tags go to the lower
 tree position, ``(f mod 4) x (NUM_FUNCS / 4) + floor(f / 4)``.
 
 ==================================================================  ===========================
 Timing at the ports                                                 Cycles
 ==================================================================  ===========================
-Handshake to ``eg_valid``, idle arbiter, open credits               18 (bound 22)
+Handshake to ``eg_valid``, idle arbiter, open credits               at most 19 (bound 22)
 A lone backlogged function, one ``eg_valid`` to its next            13 (bound 17)
-A stage-1 group, one ``eg_valid`` to the group's next               at least 6
+A stage-1 group, one ``eg_valid`` to the group's next               at least 5
 24 or more functions backlogged, credits open                       one header every cycle
 Grant (credits consumed) to ``eg_valid``                            6
 ``eg_valid`` or egress ``eg_err_drop`` to ``in_free_valid``         1

@@ -114,7 +114,7 @@ Idle latency (A to A+18)                                   18           22
 Tag loop, grant register to next head at stage-1 input     8            12
 Stage-1 input to grant register                            5
 Lone backlogged function, grant to grant                   13           17
-One stage-1 group, grant to grant (see Sorter)             at least 6
+One stage-1 group, grant to grant (see Sorter)             5
 =========================================================  ===========  =====
 
 We keep the four spare cycles of idle latency for wire pipelining across the die. A lone
@@ -230,10 +230,11 @@ A head of class ``c`` with ``d`` data credits is eligible when the class is not 
 type is configured and unlimited or has a credit, and its data type is unlimited or shows at
 least ``d`` credits. A head without data needs only a header credit. A poisoned head (class 3) is
 always eligible and consumes nothing. The gate registers a status per class (header credit
-present, data unlimited, data count clamped to 0 to 511, hold), and each stage of the tree
-applies it. Candidates of a class that has just run dry thus drop out of the tournaments in
-flight. Because the status lags the counters by a cycle, the root checks its two candidates
-against the counters after the current grant and grants the better one that passes.
+present, exactly one header credit of a limited type, data unlimited, data count clamped to 0
+to 511, hold), and each stage of the tree applies it. Candidates of a class that has just run dry
+thus drop out of the tournaments in flight. Because the status lags the counters by a cycle, the
+root checks its two candidates against the counters after the current grant and grants the
+better one that passes.
 
 Large heads
 -----------
@@ -278,14 +279,39 @@ its runner-up instead of a hole, and a run of grants from one subtree still give
 cycle. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
 the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
 
+The root also names the likely next grant. It is the first of its two candidates that is not the
+current grant, passing over one whose class has a single header credit that the current grant
+takes. The exact counts are not looked at, which keeps this path short. Stage 3 and the root mask
+the likely next grant one cycle early, so that its copies leave their best-two places to other
+heads. A register among the leaves takes it as well, and stage 1 hides that head in the cycle of
+its grant. A wrong guess only hides a head for one cycle.
+
+A class with exactly one header credit takes at most one of the two places of each best-two
+register, because its second head could not be granted next. The other place keeps a head of
+another class. After the last credit is taken, the status lags by a cycle and the tree still
+holds heads of the dry class, but the root then grants those other heads instead of idling while
+the tree refills.
+
 We keep only the best at stage 1, for area and timing, and this bounds the service order. The functions
 ``16m + q``, ``16m + q + 4``, ``16m + q + 8`` and ``16m + q + 12`` (``q`` 0 to 3) share a stage-1
-node. Such a group gets at most one grant in any 6 consecutive cycles. When the group's winner is
-granted in cycle G, stage 1 masks it in G+1, the runner-up is in the stage-1 register in G+2, and
-it reaches the grant register in G+6. Four heavy functions in one group share at most a sixth of
-the grants, whatever their weights. Any 24 backlogged functions span at least 6 groups, which
-allow one grant per cycle between them, and the loop allows 24 / 13 grants per cycle. Neither
-bound keeps 24 backlogged functions below one grant per cycle.
+node. When the group's winner is granted in cycle G, stage 1 hides it in G as the likely grant and
+masks it from G+1, the runner-up is in the stage-1 register in G+1, and it reaches the grant
+register in G+5 (G+6 when the guess missed the winner). A group whose stage-1 winner changes only
+through its own grants therefore gets at most one grant in any 5 consecutive cycles, and four
+heavy functions in one group share about a fifth of the grants, whatever their weights. Any other
+change of the winner puts one more head of the group into the tree while the copies of the old
+winner are still on their way up. Such a change is a new head with an earlier tag, a change of
+credit status, a stale rewrite or a likely grant that is not granted. Each can let one more
+header of the group through, as little as one cycle after the previous one.
+
+The group limit must cover what the weights ask of a group, or its light functions fall behind
+``V`` and take the group's turns ahead of a heavy function's new head. Take 24 backlogged
+functions at equal costs, 4 at weight 255 in four groups and 20 at weight 1. The loop holds each
+heavy function to 1 / 13 of the grants and each light one gets 9 / 260, so a group with one heavy
+and three light functions asks for 47 / 260, about 0.18 grants per cycle, which a fifth covers and
+a sixth would not. Any 24 backlogged functions span at least 6 groups, which allow 6 / 5 grants per
+cycle between them, and the loop allows 24 / 13 grants per cycle. Neither bound keeps 24
+backlogged functions below one grant per cycle.
 
 Errors
 ======

@@ -273,7 +273,7 @@ class WfqModel:
 # Service order
 
 LOOP_RATE = 1 / 13      # one header of a function every 13 cycles at most
-GROUP_RATE = 1 / 6      # one header of a stage-1 group every 6 cycles at most
+GROUP_RATE = 1 / 5      # one header of a stage-1 group every 5 cycles at most
 
 
 def stage1_group(func):

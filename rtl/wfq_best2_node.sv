@@ -11,6 +11,10 @@
 // Every needed pair is compared in parallel (within a pair the order is known);
 // a candidate is first when no other taking part is ahead of it and second when
 // exactly one is. A dropped first therefore lets its runner-up move up.
+// A class with exactly one header credit (st_one) gets at most one of the two
+// places: its heads behind its best one do not take part for the second place,
+// and two heads of that class ahead of a candidate count as one. The ranks stay
+// one level deep because the class test of a pair does not depend on the tags.
 // Outputs: index 0 the first, index 1 the second (ahead of nothing but first).
 module wfq_best2_node
   import wfq_pkg::*;
@@ -34,6 +38,8 @@ module wfq_best2_node
   input  logic [2:0]                    st_hdr_ok,
   input  logic [2:0]                    st_dunl,
   input  logic [2:0][DCRED_W-1:0]       st_dsat,
+  // classes with exactly one header credit
+  input  logic [2:0]                    st_one,
   // best two, registered
   output logic [1:0]                    o_valid,
   output logic [1:0][TAG_W-1:0]         o_tag,
@@ -57,6 +63,8 @@ module wfq_best2_node
 
   logic [N-1:0]        v;
   logic [N-1:0][N-1:0] beats;   // beats[j][i]: slot j is ahead of slot i
+  logic [N-1:0][N-1:0] kin;     // kin[j][i]: slots j and i hold one class with one credit
+  logic [3:0]          one4;
   logic [N-1:0]        first;
   logic [N-1:0]        second;
   logic [1:0][TAG_W-1:0]   m_tag;
@@ -68,6 +76,15 @@ module wfq_best2_node
     logic masked;
     assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func));
     assign v[i] = in_valid[i] && !masked && elig(in_cls[i], in_dcred[i], st_hdr_ok, st_dunl, st_dsat);
+  end
+
+  // class 3 is never short of header credit
+  assign one4 = {1'b0, st_one};
+
+  for (genvar i = 0; i < N; i++) begin : g_kin_row
+    for (genvar j = 0; j < N; j++) begin : g_kin_col
+      assign kin[j][i] = (in_cls[j] == in_cls[i]) && one4[in_cls[i]];
+    end
   end
 
   for (genvar i = 0; i < N; i++) begin : g_row
@@ -88,20 +105,22 @@ module wfq_best2_node
 
   for (genvar i = 0; i < N; i++) begin : g_rank
     logic [N-1:0] lost;       // lost[j]: slot j takes part and is ahead of slot i
-    logic         two;        // two or more are ahead
+    logic [N-1:0] kin_lost;   // and holds the same one-credit class as slot i
+    logic         two;        // two or more are ahead, not counting kin twice
     for (genvar j = 0; j < N; j++) begin : g_l
       assign lost[j] = v[j] && beats[j][i];
+      assign kin_lost[j] = lost[j] && kin[j][i];
     end
     always_comb begin
       two = 1'b0;
       for (int a = 0; a < N; a++) begin
         for (int b = a + 1; b < N; b++) begin
-          two = two | (lost[a] & lost[b]);
+          two = two | (lost[a] & lost[b] & !kin[a][b]);
         end
       end
     end
     assign first[i] = v[i] && !(|lost);
-    assign second[i] = v[i] && (|lost) && !two;
+    assign second[i] = v[i] && (|lost) && !two && !(|kin_lost);
   end
 
   always_comb begin

@@ -24,6 +24,8 @@
 // A head of class c with dcred d passes when
 //   ex_hdr_ok[c] && (ex_dunl[c] || d <= ex_dsat[c]).
 // Registered status (st_*) for the tree stages: ex_* delayed by one cycle.
+// st_hdr_one[c]: the header type is limited and its count after the grant was
+// exactly 1, so at most one head of the class can be granted before returns.
 //
 // Large-head hold: a class is blocked while the sorter reports a head short of
 // data credits (data_short), its data type is limited and its header check
@@ -75,6 +77,7 @@ module wfq_credit_gate
   output logic [2:0]                    st_hdr_ok,
   output logic [2:0]                    st_dunl,
   output logic [2:0][DCRED_W-1:0]       st_dsat,
+  output logic [2:0]                    st_hdr_one,
   // available counts (for observation)
   output logic [2:0][8:0]               cnt_h,
   output logic [2:0][12:0]              cnt_d
@@ -159,6 +162,7 @@ module wfq_credit_gate
         st_hdr_ok[c] <= 1'b0;
         st_dunl[c] <= 1'b0;
         st_dsat[c] <= '0;
+        st_hdr_one[c] <= 1'b0;
         hdr_seen <= '0;
         lim_seen <= '0;
         hold[c] <= 1'b0;
@@ -175,6 +179,7 @@ module wfq_credit_gate
         st_hdr_ok[c] <= ex_hdr_ok[c];
         st_dunl[c] <= ex_dunl[c];
         st_dsat[c] <= ex_dsat[c];
+        st_hdr_one[c] <= (lim_h[c] != 8'd0) && (eff_h == 9'd1);
         hdr_seen <= {hdr_seen[1:0], hdr_raw};
         lim_seen <= {lim_seen[1:0], lim_d[c] != 12'd0};
         if (hold[c]) begin

@@ -1,6 +1,7 @@
 // Sorter root: the two stage-3 pairs -> best two (registered, masking the current
 // grant and the likely next grant pd_*, eligibility by the registered credit
-// status), then the grant select:
+// status, at most one head of a class with one header credit), then the grant
+// select:
 // the first of the two that is not the current grant and passes the exact credit
 // check (ex_*: counts after the current grant's consumption; class 3 always
 // passes) is registered as the grant record, unless grant_inhibit.
@@ -19,13 +20,15 @@ module wfq_root
   input  logic [2:0]                    st_hdr_ok,
   input  logic [2:0]                    st_dunl,
   input  logic [2:0][DCRED_W-1:0]       st_dsat,
+  input  logic [2:0]                    st_hdr_one,
   // exact credit state after the current grant (combinational, credit gate)
   input  logic [2:0]                    ex_hdr_ok,
   input  logic [2:0]                    ex_dunl,
   input  logic [2:0][DCRED_W-1:0]       ex_dsat,
   input  logic                          grant_inhibit,
   // the likely next grant: the first root candidate that is not the current
-  // grant (credit not looked at), masked by stage 3 and the root as well
+  // grant and whose header credit the current grant does not take (exact
+  // counts not looked at), masked by stage 3 and the root as well
   output logic                          pd_valid,
   output logic [FUNC_W-1:0]             pd_func,
   // grant record
@@ -74,6 +77,7 @@ module wfq_root
     .st_hdr_ok(st_hdr_ok),
     .st_dunl  (st_dunl),
     .st_dsat  (st_dsat),
+    .st_one   (st_hdr_one),
     .o_valid  (rt_valid),
     .o_tag    (rt_tag),
     .o_cls    (rt_cls),
@@ -82,14 +86,23 @@ module wfq_root
   );
 
   logic [1:0] live;
+  logic [1:0] likely;
+  logic [3:0] one4;
 
+  // class 3 never runs out of header credit
+  assign one4 = {1'b0, st_hdr_one};
+
+  // The likely next grant passes over an entry whose class loses its last
+  // header credit to the current grant. Otherwise the entry granted instead
+  // would stay unmasked and come back as a duplicate in the root register.
   for (genvar k = 0; k < 2; k++) begin : g_ok
     assign live[k] = rt_valid[k] && !(gr_valid && (rt_func[k] == gr_func));
+    assign likely[k] = live[k] && !(gr_valid && (gr_class == rt_cls[k]) && one4[rt_cls[k]]);
     assign ok[k] = live[k] && elig(rt_cls[k], rt_dcred[k], ex_hdr_ok, ex_dunl, ex_dsat);
   end
 
-  assign pd_valid = |live;
-  assign pd_func = live[0] ? rt_func[0] : rt_func[1];
+  assign pd_valid = |likely;
+  assign pd_func = likely[0] ? rt_func[0] : rt_func[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

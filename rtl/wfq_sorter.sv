@@ -3,7 +3,8 @@
 // Tree position of function f: p = (f % 4) * (NUM_FUNCS / 4) + f / 4.
 // Stage 1 (NUM_FUNCS/4 nodes):  4 leaves -> best one; masks the previous grant
 //                               (gp_*, a register of the grant record) and the
-//                               leaves invalidate on it.
+//                               leaves invalidate on it. It also hides the
+//                               likely grant of the cycle (likely_*, below).
 // Stage 2 (NUM_FUNCS/16 nodes): 4 stage-1 outputs -> best two; masks the current
 //                               and the previous grant.
 // Stage 3 (2 nodes):            4 stage-2 pairs -> best two; masks the current
@@ -14,12 +15,19 @@
 //                               and the likely next grant; grant select with the
 //                               exact credit check.
 // pd_* (likely next grant) = the first root register entry that is not the
-// current grant, credit not looked at. Masking it one cycle early keeps the
-// copies of a head that is about to be granted out of stage 3 and the root, so
-// that their best-two slots carry other heads; without it 24 backlogged
-// functions 0..23 lost about one grant in 1,000 cycles, and six full stage-1
-// groups lost 4%. A wrong guess (the entry fails
-// the credit check) only hides that head from stage 3 and the root for a cycle.
+// current grant and whose class keeps a header credit after it (exact counts
+// not looked at). Masking it one cycle early keeps the copies of a head that
+// is about to be granted out of stage 3 and the root, so that their best-two
+// slots carry other heads; without it 24 backlogged functions 0..23 lost about
+// one grant in 1,000 cycles, and six full stage-1 groups lost 4%. A wrong
+// guess (the entry fails the credit check) only hides that head for a cycle.
+// likely_* is pd_* registered among the leaves, so that in cycle G stage 1
+// already hides the head granted in G (gp_* masks it in G+1). The runner-up of
+// a stage-1 group then reaches the grant register in G+5 instead of G+6.
+// Every best-two register (stages 2, 3 and root) holds at most one head of a
+// class that has exactly one header credit (st_hdr_one), because a second one
+// could not be granted next, and the other place keeps a head of another class
+// for the cycles after that credit is taken.
 // Every stage applies eligibility from the credit gate's registered status st_*.
 // Leaf visible in cycle t (written in t-1) -> grant record valid in t+5.
 // expired_out is 128 bits wide; bits NUM_FUNCS and above are 0.
@@ -51,6 +59,7 @@ module wfq_sorter
   input  logic [2:0]                    st_hdr_ok,
   input  logic [2:0]                    st_dunl,
   input  logic [2:0][DCRED_W-1:0]       st_dsat,
+  input  logic [2:0]                    st_hdr_one,
   input  logic [2:0]                    ex_hdr_ok,
   input  logic [2:0]                    ex_dunl,
   input  logic [2:0][DCRED_W-1:0]       ex_dsat,
@@ -72,6 +81,7 @@ module wfq_sorter
   // leaves, by tree position
   logic [NUM_FUNCS-1:0]                lf_valid;
   logic [NUM_FUNCS-1:0]                lf_mask;
+  logic [NUM_FUNCS-1:0]                lf_hide;
   logic [NUM_FUNCS-1:0][TAG_W-1:0]     lf_tag;
   logic [NUM_FUNCS-1:0][1:0]           lf_cls;
   logic [NUM_FUNCS-1:0][DCRED_W-1:0]   lf_dcred;
@@ -81,10 +91,14 @@ module wfq_sorter
   logic                gp_valid;
   logic [FUNC_W-1:0]   gp_func;
 
+  // likely grant of this cycle, registered among the leaves
+  logic                likely_valid;
+  logic [FUNC_W-1:0]   likely_func;
+
   // function-number decode for the leaves: 3-to-8 and 4-to-16 predecoders,
   // then one AND per leaf and port
-  logic [7:0]          wa_hi, wb_hi, gp_hi;
-  logic [15:0]         wa_lo, wb_lo, gp_lo;
+  logic [7:0]          wa_hi, wb_hi, gp_hi, likely_hi;
+  logic [15:0]         wa_lo, wb_lo, gp_lo, likely_lo;
 
   // stage outputs
   logic [N1-1:0]                       s1_valid;
@@ -114,13 +128,16 @@ module wfq_sorter
   always_ff @(posedge clk) begin
     if (rst) begin
       gp_valid <= 1'b0;
+      likely_valid <= 1'b0;
     end else begin
       gp_valid <= gr_valid;
+      likely_valid <= pd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     gp_func <= gr_func;
+    likely_func <= pd_func;
   end
 
   // ---------------------------------------------------------------- leaves
@@ -128,16 +145,19 @@ module wfq_sorter
     assign wa_hi[i] = wa_valid && (wa_func[6:4] == 3'(i));
     assign wb_hi[i] = wb_valid && (wb_func[6:4] == 3'(i));
     assign gp_hi[i] = gp_valid && (gp_func[6:4] == 3'(i));
+    assign likely_hi[i] = likely_valid && (likely_func[6:4] == 3'(i));
   end
   for (genvar i = 0; i < 16; i++) begin : g_dec_lo
     assign wa_lo[i] = (wa_func[3:0] == 4'(i));
     assign wb_lo[i] = (wb_func[3:0] == 4'(i));
     assign gp_lo[i] = (gp_func[3:0] == 4'(i));
+    assign likely_lo[i] = (likely_func[3:0] == 4'(i));
   end
 
   for (genvar f = 0; f < NUM_FUNCS; f++) begin : g_leaf
     localparam int P = (f % 4) * Q + f / 4;
     assign lf_mask[P] = gp_hi[f/16] && gp_lo[f%16];
+    assign lf_hide[P] = likely_hi[f/16] && likely_lo[f%16];
     wfq_leaf u_leaf (
       .clk     (clk),
       .rst     (rst),
@@ -172,6 +192,7 @@ module wfq_sorter
       .rst      (rst),
       .in_valid (lf_valid[4*k+:4]),
       .in_mask  (lf_mask[4*k+:4]),
+      .in_hide  (lf_hide[4*k+:4]),
       .in_tag   (lf_tag[4*k+:4]),
       .in_cls   (lf_cls[4*k+:4]),
       .in_dcred (lf_dcred[4*k+:4]),
@@ -208,6 +229,7 @@ module wfq_sorter
         .st_hdr_ok(st_hdr_ok),
         .st_dunl  (st_dunl),
         .st_dsat  (st_dsat),
+        .st_one   (st_hdr_one),
         .o_valid  (s2_valid[j]),
         .o_tag    (s2_tag[j]),
         .o_cls    (s2_cls[j]),
@@ -261,6 +283,7 @@ module wfq_sorter
       .st_hdr_ok(st_hdr_ok),
       .st_dunl  (st_dunl),
       .st_dsat  (st_dsat),
+      .st_one   (st_hdr_one),
       .o_valid  (s3_valid[m]),
       .o_tag    (s3_tag[m]),
       .o_cls    (s3_cls[m]),
@@ -281,6 +304,7 @@ module wfq_sorter
     .st_hdr_ok    (st_hdr_ok),
     .st_dunl      (st_dunl),
     .st_dsat      (st_dsat),
+    .st_hdr_one   (st_hdr_one),
     .ex_hdr_ok    (ex_hdr_ok),
     .ex_dunl      (ex_dunl),
     .ex_dsat      (ex_dsat),

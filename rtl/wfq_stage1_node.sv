@@ -3,14 +3,16 @@
 // Inputs are in tree-position order; input i holds function F0 + 4*i (the
 // interleaved placement puts functions f, f+4, f+8, f+12 side by side).
 // An input takes part when it is valid, not masked by the one-cycle-late grant
-// mask (in_mask, from the leaf) and eligible by the registered credit status.
+// mask (in_mask, from the leaf), not hidden as the likely grant of this cycle
+// (in_hide) and eligible by the registered credit status.
 // Order: tag_before, ties to the lower input. All six pairs are compared in
 // parallel; the winner is the input that no other valid input beats.
 // Only the winner's index is registered: F0 is a multiple of 16 plus the
 // quarter (0..3), so o_func = F0 + 4 * index is wiring.
 // o_short[c] flags a valid, unmasked head of class c that needs more data credits
 // than the status shows. It feeds the large-head hold in the credit gate, so it
-// must not depend on the header status, which carries the hold.
+// must not depend on the header status, which carries the hold, nor on in_hide,
+// which is only a guess.
 module wfq_stage1_node
   import wfq_pkg::*;
 #(
@@ -20,6 +22,7 @@ module wfq_stage1_node
   input  logic                          rst,
   input  logic [3:0]                    in_valid,
   input  logic [3:0]                    in_mask,
+  input  logic [3:0]                    in_hide,
   input  logic [3:0][TAG_W-1:0]         in_tag,
   input  logic [3:0][1:0]               in_cls,
   input  logic [3:0][DCRED_W-1:0]       in_dcred,
@@ -59,7 +62,7 @@ module wfq_stage1_node
   for (genvar i = 0; i < 4; i++) begin : g_v
     assign fits[i] = in_dcred[i] <= dsat4[in_cls[i]];
     assign live[i] = in_valid[i] && !in_mask[i];
-    assign v[i] = live[i] && hok4[in_cls[i]] && (dunl4[in_cls[i]] || fits[i]);
+    assign v[i] = live[i] && !in_hide[i] && hok4[in_cls[i]] && (dunl4[in_cls[i]] || fits[i]);
   end
 
   // short of data credits

@@ -252,16 +252,14 @@ def test_stage1_groups():
 
 
 def test_capped_shares_of_the_heavy_adjacent_case():
-    # 0 to 3 held at 1/13 by the loop; each of their groups holds 1/6, which
-    # leaves (1/6 - 1/13) / 3 to each light there and 1/24 to the other eight
+    # 0 to 3 held at 1/13 by the loop; their groups then ask for 47/260,
+    # under the 1/5 a group allows, so the lights share the rest equally
     shares, held = m.capped_shares(m.review14_flows())
-    assert held == set(range(16))
+    assert held == set(range(4))
     for func in range(4):
         assert shares[func] == pytest.approx(1 / 13)
-    for func in range(4, 16):
-        assert shares[func] == pytest.approx(7 / 234)
-    for func in range(16, 24):
-        assert shares[func] == pytest.approx(1 / 24)
+    for func in range(4, 24):
+        assert shares[func] == pytest.approx(9 / 260)
 
 
 def test_capped_shares_without_limits_are_fluid():

@@ -1,13 +1,14 @@
 // Unit bench of wfq_sorter + wfq_credit_gate.
 //
 // The bench keeps an independent cycle model of the contract (leaves, stage 1
-// with the one-cycle-late grant mask, best-two stages 2 and 3 and root with the
-// likely-next-grant mask, grant select with the exact credit check, credit gate
-// as limit - outstanding, large-head hold) and compares, every cycle: the grant
-// record, expired_out, the credit counts, the exact check values, the registered
-// status, data_short and the hold. The model picks candidates by a linear scan
-// (strictly earlier tag replaces, so ties go to the lower tree position), not by
-// the RTL's pairwise ranks.
+// with the one-cycle-late grant mask and the likely grant of the cycle hidden,
+// best-two stages 2 and 3 and root with the likely-next-grant mask and at most
+// one head of a class with one header credit, grant select with the exact
+// credit check, credit gate as limit - outstanding, large-head hold) and
+// compares, every cycle: the grant record, expired_out, the credit counts, the
+// exact check values, the registered status, data_short and the hold. The model
+// picks candidates by a linear scan (strictly earlier tag replaces, so ties go
+// to the lower tree position), not by the RTL's pairwise ranks.
 // Independent properties: a head is granted at most once and only while it is
 // in the tree; no grant without credit (counts before the grant's consumption);
 // returns never exceed what the partner holds; no grant of a class in the cycle
@@ -15,14 +16,25 @@
 //
 // +test=random   random writes, credits, refunds, limit rewrites, inhibit, V
 //                jumps (stale rewrite, expiry), class 3 heads, a mid-run reset
-// +test=scarce   few header credits coming back slowly (finding 2 shape)
+// +test=scarce   few header credits coming back slowly
 // +test=stale    V runs ahead of heads of a class without credit; checks that
 //                rewrites and expiries happen
-// +test=rate     +set=first|random|grouped|all|rate24|heavy4, +nb=N backlogged
-//                functions (rate24: the specification's rate24 flows, 8..15 heavy;
-//                heavy4: review finding 14; grouped: whole stage-1 groups),
-//                unlimited credits, refill 7 cycles after each grant; prints
-//                FIGURE grant_rate_N; the rate must be 1.0 (+minrate=PERMILLE)
+// +test=rate     +set=first|random|grouped|all|rate24|heavy4|group4|scarceph,
+//                +nb=N backlogged functions (rate24: the specification's rate24
+//                flows, 8..15 heavy; grouped: whole stage-1 groups), unlimited
+//                credits, refill 7 cycles after each grant; prints FIGURE
+//                grant_rate_N; the rate must be 1.0 (+minrate=PERMILLE,
+//                +maxrate=PERMILLE).
+//                heavy4: 0..3 at weight 255 beside 4..23 at weight 1, cost 2;
+//                each of 0..3 must be granted every 14.5 cycles on average at
+//                most (the tag loop allows 13) and never wait more than 22.
+//                group4: the four functions of one stage-1 group, equal tag
+//                steps, so that a new head never displaces the group's winner;
+//                the group must be granted exactly once every 5 cycles.
+//                scarceph: 8 posted and 16 completion functions over 12
+//                stage-1 groups, PH limit 4 and one PH credit back every 10
+//                cycles, other types unlimited; the posted class must take at
+//                least 0.09 of the cycles and at most its credits.
 // +test=large    posted data credits scarce: 23 backlogged 4-credit posted
 //                writers at weight 1, 4 non-posted readers at weight 255, and
 //                from cycle +lgat=N (300) function 9 with 32-credit writes at
@@ -73,7 +85,7 @@ module sorter_tb;
   logic [1:0]  rf_class = 0;
   logic [8:0]  rf_dcred = 0;
 
-  logic [2:0]       ex_hdr_ok, ex_dunl, st_hdr_ok, st_dunl;
+  logic [2:0]       ex_hdr_ok, ex_dunl, st_hdr_ok, st_dunl, st_hdr_one;
   logic [2:0][8:0]  ex_dsat, st_dsat;
   logic [2:0][8:0]  cnt_h;
   logic [2:0][12:0] cnt_d;
@@ -90,7 +102,7 @@ module sorter_tb;
     .wa_valid, .wa_func, .wa_tag, .wa_class, .wa_dcred,
     .wb_valid, .wb_func, .wb_tag, .wb_class, .wb_dcred,
     .grant_inhibit,
-    .st_hdr_ok, .st_dunl, .st_dsat, .ex_hdr_ok, .ex_dunl, .ex_dsat,
+    .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one, .ex_hdr_ok, .ex_dunl, .ex_dsat,
     .gr_valid, .gr_func, .gr_tag, .gr_class, .gr_dcred, .expired_out, .data_short
   );
 
@@ -99,7 +111,7 @@ module sorter_tb;
     .cr_ph, .cr_pd, .cr_nph, .cr_npd, .cr_cplh, .cr_cpld,
     .gr_valid, .gr_class, .gr_dcred,
     .rf_valid, .rf_class, .rf_dcred, .data_short,
-    .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat,
+    .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one,
     .cnt_h, .cnt_d
   );
 
@@ -138,6 +150,8 @@ module sorter_tb;
   bit          m_lexp[NF];
   bit          m_gpv;
   logic [6:0]  m_gpf;
+  bit          m_lkv;          // likely grant of this cycle, hidden at stage 1
+  logic [6:0]  m_lkf;
   cand_t       m_s1[N1];
   cand_t       m_s2[N2][2];
   cand_t       m_s3[2][2];
@@ -151,6 +165,7 @@ module sorter_tb;
   bit          m_ex_hok[3], m_ex_dunl[3];
   int          m_ex_dsat[3];
   bit          m_ex_hraw[3];   // header check without the hold
+  bit          m_ex_one[3], m_st_one[3];   // exactly one header credit, limited type
   bit          m_sh1[3], m_sh2[3];            // data_short after one and two registers
   bit          m_hdrq[3][3], m_limq[3][3];    // [delay][class], delay 0 = status cycle
   bit          m_hold[3];
@@ -182,7 +197,12 @@ module sorter_tb;
     return m_ex_hok[c] && (m_ex_dunl[c] || int'(d) <= m_ex_dsat[c]);
   endfunction
 
-  // best two of cbuf[0..cn-1] by scan
+  function automatic bit one_credit(logic [1:0] c);
+    return c != 2'd3 && m_st_one[c];
+  endfunction
+
+  // best two of cbuf[0..cn-1] by scan; the second is not of the first's class
+  // when that class has one header credit
   function automatic void best2(output cand_t o0, output cand_t o1);
     int b0, b1;
     b0 = -1;
@@ -190,7 +210,8 @@ module sorter_tb;
     for (int i = 0; i < cn; i++)
       if (cbuf[i].v && (b0 < 0 || tb_before(cbuf[i].tag, cbuf[b0].tag))) b0 = i;
     for (int i = 0; i < cn; i++)
-      if (i != b0 && cbuf[i].v && (b1 < 0 || tb_before(cbuf[i].tag, cbuf[b1].tag))) b1 = i;
+      if (i != b0 && cbuf[i].v && !(b0 >= 0 && cbuf[i].cls == cbuf[b0].cls && one_credit(cbuf[i].cls))
+          && (b1 < 0 || tb_before(cbuf[i].tag, cbuf[b1].tag))) b1 = i;
     o0 = (b0 >= 0) ? cbuf[b0] : '0;
     o1 = (b1 >= 0) ? cbuf[b1] : '0;
   endfunction
@@ -202,6 +223,7 @@ module sorter_tb;
       m_lexp[f] = 0;
     end
     m_gpv = 0;
+    m_lkv = 0;
     for (int k = 0; k < N1; k++) m_s1[k] = '0;
     for (int j = 0; j < N2; j++) begin
       m_s2[j][0] = '0;
@@ -223,6 +245,7 @@ module sorter_tb;
       m_st_hok[c] = 0;
       m_st_dunl[c] = 0;
       m_st_dsat[c] = 0;
+      m_st_one[c] = 0;
       m_sh1[c] = 0;
       m_sh2[c] = 0;
       m_hold[c] = 0;
@@ -248,6 +271,7 @@ module sorter_tb;
       ed = wrap_s(mcnt_d(c) - (con ? int'(m_gr.dc) : 0), 13);
       m_ex_hraw[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || (!weh && eh > 0));
       m_ex_hok[c] = m_ex_hraw[c] && !m_hold[c];
+      m_ex_one[c] = m_lim[2*c] != 0 && eh == 1;
       m_ex_dunl[c] = m_cfg[2*c+1] && m_lim[2*c+1] == 0;
       if (!m_cfg[2*c+1] || wed || ed < 0) m_ex_dsat[c] = 0;
       else if (ed > 511) m_ex_dsat[c] = 511;
@@ -299,7 +323,7 @@ module sorter_tb;
     for (int f = 0; f < NF; f++)
       if (m_lv[f] && !(m_gpv && m_gpf == 7'(f)) && m_lcls[f] != 2'd3 && int'(m_ldc[f]) > m_st_dsat[m_lcls[f]])
         n_sh1[m_lcls[f]] = 1;
-    // stage 1: previous-grant mask only
+    // stage 1: previous-grant mask, likely grant hidden
     for (int k = 0; k < N1; k++) begin
       cand_t dummy;
       cn = 4;
@@ -310,7 +334,8 @@ module sorter_tb;
         cbuf[i].cls = m_lcls[f];
         cbuf[i].dc = m_ldc[f];
         cbuf[i].fn = 7'(f);
-        cbuf[i].v = m_lv[f] && !(m_gpv && m_gpf == 7'(f)) && elig_st(m_lcls[f], m_ldc[f]);
+        cbuf[i].v = m_lv[f] && !(m_gpv && m_gpf == 7'(f)) && !(m_lkv && m_lkf == 7'(f))
+                    && elig_st(m_lcls[f], m_ldc[f]);
       end
       best2(n_s1[k], dummy);
     end
@@ -324,10 +349,12 @@ module sorter_tb;
       end
       best2(n_s2[j][0], n_s2[j][1]);
     end
-    // likely next grant: first root candidate that is not the current grant
-    if (m_rt[0].v && !(m_gr.v && m_rt[0].fn == m_gr.fn)) pd = m_rt[0];
-    else if (m_rt[1].v && !(m_gr.v && m_rt[1].fn == m_gr.fn)) pd = m_rt[1];
-    else pd = '0;
+    // likely next grant: first root candidate that is not the current grant and
+    // whose class does not lose its only header credit to the current grant
+    pd = '0;
+    for (int k = 1; k >= 0; k--)
+      if (m_rt[k].v && !(m_gr.v && m_rt[k].fn == m_gr.fn)
+          && !(m_gr.v && m_gr.cls == m_rt[k].cls && one_credit(m_rt[k].cls))) pd = m_rt[k];
     // stage 3: current grant and likely next grant
     for (int m = 0; m < 2; m++) begin
       cn = 0;
@@ -369,6 +396,7 @@ module sorter_tb;
       m_st_hok[c] = m_ex_hok[c];
       m_st_dunl[c] = m_ex_dunl[c];
       m_st_dsat[c] = m_ex_dsat[c];
+      m_st_one[c] = m_ex_one[c];
     end
     for (int t = 0; t < 6; t++) m_out[t] -= ret[t];
     if (lim_we) begin
@@ -418,6 +446,8 @@ module sorter_tb;
     // commit
     m_gpv = m_gr.v;
     m_gpf = m_gr.fn;
+    m_lkv = pd.v;
+    m_lkf = pd.fn;
     m_gr = n_gr;
     m_rt = n_rt;
     m_s3 = n_s3;
@@ -469,6 +499,7 @@ module sorter_tb;
   int reset_at = -1;
   bit all_unlimited = 0;
   int minrate = 1000;
+  int maxrate = 1000;
   int hdr_lim_max = 24;
   int nb = 24;
   string set_kind;
@@ -478,6 +509,8 @@ module sorter_tb;
 
   // statistics
   int n_grants = 0, n_grants_win = 0, win_cycles = 0, win_start = 0, win_end = 0;
+  int n_posted_win = 0;
+  int win_count[NF], win_last[NF], gap_sum[NF], gap_max[NF];   // grants of each function in the window
   int n_rewrite = 0, n_expire = 0, n_inhib = 0, n_refund = 0, n_limw = 0, n_cls3 = 0, n_two = 0;
   int n_blocked = 0;
   int n_bigjump = 0, n_hitstale = 0, n_age3 = 0;
@@ -522,7 +555,7 @@ module sorter_tb;
   // check registered outputs against the model, and the properties
   task automatic check_outputs();
     // nothing unknown after reset (four-state simulators)
-    if ($isunknown({gr_valid, expired_out, cnt_h, cnt_d, st_hdr_ok, st_dunl, st_dsat}))
+    if ($isunknown({gr_valid, expired_out, cnt_h, cnt_d, st_hdr_ok, st_dunl, st_dsat, st_hdr_one}))
       err("unknown value on gr_valid, expired_out, counts or status");
     if (gr_valid === 1'b1 && $isunknown({gr_func, gr_tag, gr_class, gr_dcred}))
       err("unknown value in a valid grant record");
@@ -551,18 +584,30 @@ module sorter_tb;
         err($sformatf("cnt_h[%0d] %0d model %0d", c, $signed(cnt_h[c]), mcnt_h(c)));
       if (int'($signed(cnt_d[c])) != mcnt_d(c))
         err($sformatf("cnt_d[%0d] %0d model %0d", c, $signed(cnt_d[c]), mcnt_d(c)));
-      if (st_hdr_ok[c] !== m_st_hok[c] || st_dunl[c] !== m_st_dunl[c] || int'(st_dsat[c]) != m_st_dsat[c])
-        err($sformatf("status[%0d] %0b %0b %0d model %0b %0b %0d", c, st_hdr_ok[c], st_dunl[c], st_dsat[c],
-                      m_st_hok[c], m_st_dunl[c], m_st_dsat[c]));
+      if (st_hdr_ok[c] !== m_st_hok[c] || st_dunl[c] !== m_st_dunl[c] || int'(st_dsat[c]) != m_st_dsat[c]
+          || st_hdr_one[c] !== m_st_one[c])
+        err($sformatf("status[%0d] %0b %0b %0d %0b model %0b %0b %0d %0b", c, st_hdr_ok[c], st_dunl[c], st_dsat[c],
+                      st_hdr_one[c], m_st_hok[c], m_st_dunl[c], m_st_dsat[c], m_st_one[c]));
       // limited types: the count is exactly limit - outstanding, in range
       if (m_cfg[2*c] && m_lim[2*c] != 0 && (m_lim[2*c] - m_out[2*c] < -255 || m_lim[2*c] - m_out[2*c] > 255))
         err($sformatf("header count of class %0d out of range", c));
     end
     if (gr_valid) begin
       int f;
-      f = int'(gr_func);
       n_grants++;
-      if (cyc >= win_start && cyc < win_end) n_grants_win++;
+      f = int'(gr_func);
+      if (cyc >= win_start && cyc < win_end) begin
+        n_grants_win++;
+        if (gr_class == 2'd0) n_posted_win++;
+        if (f < NF) begin
+          if (win_count[f] > 0) begin
+            gap_sum[f] += cyc - win_last[f];
+            if (cyc - win_last[f] > gap_max[f]) gap_max[f] = cyc - win_last[f];
+          end
+          win_count[f]++;
+          win_last[f] = cyc;
+        end
+      end
       if (f >= NF) begin
         err($sformatf("grant of function %0d out of range", f));
       end else begin
@@ -726,6 +771,7 @@ module sorter_tb;
 
   function automatic int rand_limit(int t);
     if (test == "large") return (t == 1) ? dlimit : 0;
+    if (test == "rate" && set_kind == "scarceph") return (t == 0) ? 4 : 0;
     if (all_unlimited || chance(120)) return 0;
     if (t[0] == 1'b0) return urange(1, hdr_lim_max);
     return (chance(200)) ? urange(1, 4) : urange(8, (test == "scarce") ? 64 : 900);
@@ -802,6 +848,11 @@ module sorter_tb;
         if (test == "large" && t == 1) ret[t] = 0;
         pout[t] -= ret[t];
       end
+    end
+    // scarceph: one posted header credit every 10 cycles
+    if (test == "rate" && set_kind == "scarceph" && cyc % 10 == 0 && pout[0] > 0) begin
+      ret[0] = 1;
+      pout[0] -= 1;
     end
     // large test: 4 posted data credits every rgap cycles
     if (test == "large" && cyc % rgap == 0 && pout[1] > 0) begin
@@ -919,6 +970,7 @@ module sorter_tb;
     if (!$value$plusargs("set=%s", set_kind)) set_kind = "first";
     void'($value$plusargs("nb=%d", nb));
     void'($value$plusargs("minrate=%d", minrate));
+    void'($value$plusargs("maxrate=%d", maxrate));
     debug = $test$plusargs("debug");
     void'($value$plusargs("dfrom=%d", dfrom));
     void'($value$plusargs("dto=%d", dto));
@@ -933,11 +985,19 @@ module sorter_tb;
         fcost[f] = (f >= 8 && f < 16) ? 32 : 1;
       end
       if (test == "rate" && set_kind == "heavy4") begin
-        // review finding 14: 0..3 at weight 255, 4..23 at weight 1, cost 2
         w = (f < 4) ? 255 : 1;
         fcost[f] = 1;
       end
       fclass[f] = -1;
+      if (test == "rate" && set_kind == "group4") begin
+        fcost[f] = 0;
+        fclass[f] = 2;
+      end
+      // scarceph: writes of 1 to 16 DW, every third spread function posted
+      if (test == "rate" && set_kind == "scarceph") begin
+        fcost[f] = 1 + f % 4;
+        fclass[f] = ((f / 16) * 8 + f % 16) % 3 == 0 ? 0 : 2;
+      end
       // large test: posted writers 0..23 (the large head at LARGE), non-posted reads 24..27
       if (test == "large") begin
         w = (f == LARGE || f >= 24) ? 255 : 1;
@@ -985,6 +1045,16 @@ module sorter_tb;
       // the backlogged set
       if (set_kind == "first" || set_kind == "rate24" || set_kind == "heavy4") begin
         for (int f = 0; f < nb; f++) inset[f] = 1;
+      end else if (set_kind == "group4") begin
+        for (int k = 0; k < 4; k++) inset[4 * k] = 1;
+        nb = 4;
+        minrate = 200;
+        maxrate = 200;
+      end else if (set_kind == "scarceph") begin
+        // eight functions of each block of sixteen: 12 stage-1 groups, two each
+        for (int k = 0; k < nb; k++) inset[(k / 8) * 16 + k % 8] = 1;
+        p_ret = 0;
+        minrate = 900;
       end else if (set_kind == "all") begin
         for (int f = 0; f < NF; f++) inset[f] = 1;
         nb = NF;
@@ -1050,6 +1120,26 @@ module sorter_tb;
       $display("FIGURE grant_rate_%0d %0d.%03d (set %s, %0d of %0d cycles granted)", nb, pm / 1000, pm % 1000,
                set_kind, n_grants_win, win_cycles);
       if (pm < minrate) err($sformatf("grant rate %0d/1000 below %0d/1000", pm, minrate));
+      if (pm > maxrate) err($sformatf("grant rate %0d/1000 above %0d/1000", pm, maxrate));
+      if (set_kind == "heavy4") begin
+        // the tag loop grants a lone function every 13 cycles here
+        for (int f = 0; f < 4; f++) begin
+          int mean100;
+          mean100 = (win_count[f] > 1) ? (100 * gap_sum[f]) / (win_count[f] - 1) : 0;
+          $display("heavy f%0d: %0d grants, mean interval %0d.%02d, worst %0d", f, win_count[f], mean100 / 100,
+                   mean100 % 100, gap_max[f]);
+          if (win_count[f] < 2 || mean100 > 1450 || gap_max[f] > 22)
+            err($sformatf("heavy f%0d served every %0d.%02d cycles, worst %0d", f, mean100 / 100, mean100 % 100,
+                          gap_max[f]));
+        end
+      end
+      if (set_kind == "scarceph") begin
+        int pp;
+        pp = (n_posted_win * 1000) / win_cycles;
+        $display("FIGURE posted_rate %0d.%03d (%0d posted grants)", pp / 1000, pp % 1000, n_posted_win);
+        if (pp < 90) err($sformatf("posted rate %0d/1000 below 90/1000", pp));
+        if (n_posted_win > win_cycles / 10 + 4) err("more posted grants than PH credits returned and the limit");
+      end
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
