@@ -1,0 +1,16 @@
+# Commands and options of the synthesis, layout, simulation and equivalence tools
+
+# Synthesis: gatesyn with the script beside this file
+SYNTH = gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
+
+# Place and route: laypnr takes the OpenROAD scripts in flow/
+PNR = laypnr -exit
+
+# Simulation
+SIM = poppy sim
+
+# Equivalence: eqcheck against a word-level reference of the RTL, both without the scan outputs
+EQUIV = python3 tools/eqcheck_run.py --ignore-cell TAPCELL_ASAP7_75t_L --budget 3600
+
+# Reports of the tools that the CI flow reads
+FLOW_CHECKS = python3 tools/flow_checks.py
