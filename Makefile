@@ -1,0 +1,124 @@
+# Alkaid-WFQ build: synthesis, floorplan and placement, checks
+#
+# Each stage keeps a SHA-256 stamp of its inputs and runs again only when that content changes.
+# build/ is a link to the build cache outside the checkout, so every path here stays relative.
+
+TOP := alkaid_wfq
+BUILD ?= build/$(TOP)
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export BUILD_DIR := $(BUILD)
+export PLATFORM_DIR THREADS
+
+include tools/tools.mk
+
+STAGE_COMMON := flow/setup.tcl flow/settings.tcl
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
+              $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_DIR = $(BUILD)/eqcheck
+NETLIST ?= place
+
+.PHONY: all synth floorplan place picture eqcheck early check-floorplan ci-flow test-floorplan-check clean-layout FORCE
+all: place
+
+# $(call stamp,FILES,WORDS): the target holds the SHA-256 of the files and words, and its date
+# moves only when that changes.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+endef
+
+# $(call timed,NAME,COMMAND): runs a stage with its log, and notes its wall time
+define timed
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1).log; exit $$status; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(RTL_FILES) $(SYNTH))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	@mkdir -p $(BUILD)/stages
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
+	$(call timed,synth,$(SYNTH) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $(BUILD))
+
+# Floorplan, macros, pins, power grid and scan flip-flops
+floorplan: $(BUILD)/scan.odb
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(STAGE_COMMON),$(PNR))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
+	$(call timed,floorplan,$(PNR) flow/floorplan.tcl)
+
+$(BUILD)/macros.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/macros.tcl $(STAGE_COMMON),$(PNR))
+$(BUILD)/macros.odb: $(BUILD)/macros.sha
+	$(call timed,macros,$(PNR) flow/macros.tcl)
+
+$(BUILD)/pins.sha: $(BUILD)/macros.odb FORCE
+	$(call stamp,$(BUILD)/macros.odb flow/pins.tcl $(STAGE_COMMON),$(PNR))
+$(BUILD)/pins.odb: $(BUILD)/pins.sha
+	$(call timed,pins,$(PNR) flow/pins.tcl)
+
+$(BUILD)/pdn.sha: $(BUILD)/pins.odb FORCE
+	$(call stamp,$(BUILD)/pins.odb flow/pdn.tcl $(STAGE_COMMON),$(PNR))
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sha
+	$(call timed,pdn,$(PNR) flow/pdn.tcl)
+
+$(BUILD)/scan.sha: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/scan_swap.tcl $(STAGE_COMMON),$(PNR))
+$(BUILD)/scan.odb: $(BUILD)/scan.sha
+	$(call timed,scan_swap,$(PNR) flow/scan_swap.tcl)
+
+# Placement with scan stitching and timing repair
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.sha: $(BUILD)/scan.odb FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_COMMON),$(PNR))
+$(BUILD)/place.odb: $(BUILD)/place.sha
+	$(call timed,place,$(PNR) flow/place.tcl)
+$(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb
+
+# Layout picture
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# A netlist (placed by default, NETLIST=synth for synthesis) against the RTL, with scan held
+# off and the scan outputs removed
+eqcheck: $(BUILD)/$(NETLIST).v
+	@start=$$(date +%s); $(EQUIV) --top $(TOP) --netlist $(BUILD)/$(NETLIST).v --work $(EQUIV_DIR) \
+	    --stages $(BUILD)/stages --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) $(RTL_FILES); status=$$?; \
+	echo "eqcheck $(NETLIST): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/times.txt; exit $$status
+
+# Sign-off's early check of constraints and taps on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings.tcl \
+	    --floorplan-def $(BUILD)/scan.def --limits signoff/$(TOP).limits.toml
+
+test-floorplan-check:
+	python3 -m pytest -q tests/test_check_floorplan.py
+
+# CI: synthesis through placement, failing on what the tools' reports show
+ci-flow: $(BUILD)/place.odb
+	$(FLOW_CHECKS) $(BUILD)
+
+clean-layout:
+	rm -f $(BUILD)/*.sha $(BUILD)/*.odb $(BUILD)/*.def
+
+FORCE:

@@ -1,0 +1,52 @@
+# Alkaid-WFQ layout settings, by stage
+
+# Floorplan
+set core_utilization 0.50
+set core_aspect 2.0
+# The x margin is twice the y margin, so that die and core are both twice as wide as tall.
+set core_margin_x 2.16
+set core_margin_y 1.08
+set tap_distance 25
+
+# Macros
+set macro_halo 5.0
+set bank_master fakeram_256x128
+set state_master fakeregfile_64x64
+set bank_pattern {*}
+set copy_i_pattern {*copy_i*}
+set copy_g_pattern {*copy_g*}
+# A pin channel keeps 6 um of rows between the two halos for the SRAM inputs' hold buffers.
+set bank_channel 16.0
+set east_margin 15.0
+set copy_i_x 0.0
+
+# Pins
+set pin_layers {M4 M6}
+set west_pins {clk rst_n scan_en scan_in* in_*}
+set east_pins {eg_* cr_* scan_out*}
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 7.2
+set m6_width 0.288
+set m6_pitch 7.2
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.0
+set m9_width 1.6
+set m9_pitch 10.0
+set sram_m5_pitch 2.4
+set bump_pitch 40.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.62
+set scan_chains 8
+set scan_column 10.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
