@@ -122,3 +122,18 @@ clean-layout:
 	rm -f $(BUILD)/*.sha $(BUILD)/*.odb $(BUILD)/*.def
 
 FORCE:
+
+# Landing checks, the README's test command: own tests, the sign-off command's function
+# checks, the flow through placement with its report checks, equivalence of the placed
+# netlist, the floorplan and scan targets, and the early constraint check
+SIGNOFF_JOBS ?= 6
+
+ci:
+	python3 -m pytest -q -p no:cacheprovider tests
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+.PHONY: ci

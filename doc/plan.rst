@@ -342,17 +342,19 @@ paměti typu ROM, section 3.4).
 Size
 ====
 
-Counted node by node at 128 leaves, the tree is 30,000 to 40,000 cells, the leaves about 17,000
-and the rest of the block about 17,000 before the 2,176 flip-flops of the pending weights. That
-is 64,000 to 74,000 cells at 128 leaves and 52,000 to 59,000 at 96, against about 50,000
-planned. The sorter sets the size, and the range is wide. ``NUM_FUNCS`` (96, 112 or 128, a
-multiple of 16) is therefore set from the first synthesis, to the legal value whose cell count
-comes nearest 50,000. If 96 is still well above it, the planned size is corrected to the count
-and nothing is cut. The header store and function state keep the 128-function size whatever
-``NUM_FUNCS`` is.
+The sorter sets the size. ``NUM_FUNCS`` (96, 112 or 128, a multiple of 16) is set from the first
+synthesis, to the legal value whose cell count comes nearest 50,000, and the planned size is
+corrected to the count if even 96 is well above it. Nothing is cut to reach a size. The header
+store and function state keep the 128-function size whatever ``NUM_FUNCS`` is.
 
-The cell count by unit and the value of ``NUM_FUNCS`` chosen from it are recorded in the run
-record of the first synthesis.
+The first synthesis counted 95,207 cells at 128 leaves (17,813 flip-flops), of which the sorter
+took about 58,000 (leaves 18,900, stage 1 23,400, stage 2 9,000, stage 3 5,600), the header store
+16,400, the queue controller 10,100 and the function state 9,200. At 96 leaves the block has
+83,227 cells and 15,771 flip-flops. ``NUM_FUNCS`` is therefore 96, and the planned size of the
+block is about 83,000 cells. The estimate of the plan was low mainly because same-polarity
+registers on ASAP7 (whose flip-flops have only an inverted output) each bring an inverter, and
+because the write queues and the per-function arrays need wide enable multiplexers. The run
+record of the first synthesis has the details.
 
 Floorplan
 =========

@@ -4,7 +4,7 @@
 // reads the winner for egress on the east edge and tags the function's next head; a function
 // whose class lacks credit sits out without being reordered.
 module alkaid_wfq #(
-  parameter int NUM_FUNCS = 128
+  parameter int NUM_FUNCS = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,

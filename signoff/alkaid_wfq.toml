@@ -2,7 +2,7 @@ include = ["signoff/alkaid_wfq.limits.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth/alkaid_wfq.v"
+synth = "build/alkaid_wfq/synth.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates and
+30 ps setup uncertainty; before the clock tree the clocks are ideal. Area is the standard-cell
+area without the 6,554 um2 of macros.
+
+=====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
+Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC    Area (um2)  Record
+=====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
+1      92109ff     synthesis    -472       -20,803    n/a       n/a        n/a    19,690      ``first_synthesis.rst``
+2      f8c7418     placement    0 (+47.9)  0          not run   n/a        n/a    15,071      ``first_synthesis.rst``
+3      f8c7418     placement    0          0          not run   n/a        n/a    13,460      ``first_synthesis.rst``
+=====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
+
+Runs 1 and 2 are at ``NUM_FUNCS`` = 128, run 3 at 96 (the value chosen from them).
