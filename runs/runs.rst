@@ -8,9 +8,11 @@ area without the 6,554 um2 of macros.
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC    Area (um2)  Record
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
-1      92109ff     synthesis    -472       -20,803    n/a       n/a        n/a    19,690      ``first_synthesis.rst``
+1      (92109ff)   synthesis    -472       -20,803    n/a       n/a        n/a    13,136      ``first_synthesis.rst``
 2      f8c7418     placement    0 (+47.9)  0          not run   n/a        n/a    15,071      ``first_synthesis.rst``
 3      f8c7418     placement    0          0          not run   n/a        n/a    13,460      ``first_synthesis.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
-Runs 1 and 2 are at ``NUM_FUNCS`` = 128, run 3 at 96 (the value chosen from them).
+Runs 1 and 2 are at ``NUM_FUNCS`` = 128, run 3 at 96 (the value chosen from them). Run 1 used the
+function-state unit as it stood just before commit 92109ff, and its area is synthesis's total of
+19,690 um2 less the macros. Run 3's area is the placed design area of 20,014 um2 less the macros.
