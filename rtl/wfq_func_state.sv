@@ -1,10 +1,9 @@
-// Function state: each function's last finish tag and weight reciprocal, held in two copies of
-// one codeword. Copy I is read by the intake tag path and copy G by the grant loop, and either
-// side reads the other copy to rebuild a word it cannot correct. We are the only writer of both
-// copies: the walk after reset, grant-loop writes, repair writes and weight changes of idle
-// functions each write the same row of both copies. A weight for a function with a head or a
-// grant in flight waits in that function's pending register until the grant loop tags its next
-// head, so copy G always holds the reciprocal that tagged the current head.
+// We keep each function's last finish tag and weight reciprocal in two copies. Copy I serves the
+// intake tag path and copy G the grant loop, and each side reads the other copy to rebuild a word
+// it cannot correct. This module is the only writer, and the walk after reset, grant-loop writes,
+// repair writes and weight changes of idle functions all go to the same row of both copies. A
+// weight for a function with a head or grant in flight waits in a pending register until the
+// grant loop tags that function's next head.
 module wfq_func_state
   import wfq_pkg::*;
 (
@@ -85,6 +84,7 @@ module wfq_func_state
   typedef enum logic [2:0] {
     WEIGHT_IDLE,
     WEIGHT_CHECK,
+    WEIGHT_WAIT,
     WEIGHT_INHIBIT,
     WEIGHT_READ,
     WEIGHT_MERGE,
@@ -101,6 +101,7 @@ module wfq_func_state
   logic                      config_lost;
 
   logic [5:0]                init_row;
+  logic                      init_last;
 
   logic                      read_i_en;
   logic [FUNC_W-1:0]         read_i_func;
@@ -122,6 +123,9 @@ module wfq_func_state
   logic [TAG_W-1:0]          write_tag;
   logic [RECIP_W-1:0]        write_recip;
   logic [63:0]               write_code;
+  logic [1:0]                store_half;
+  logic [5:0]                store_row;
+  logic [63:0]               store_code;
 
   logic [NUM_FUNCS_MAX-1:0]  pend_valid;
   logic [RECIP_W-1:0]        pend_table [NUM_FUNCS_MAX];
@@ -136,15 +140,21 @@ module wfq_func_state
   always_ff @(posedge clk) begin
     if (rst) begin
       init_row <= '0;
+      init_last <= 1'b0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
-      init_row <= init_row + 6'd1;
-      init_done <= init_row == 6'd63;
+    end else begin
+      if (!init_last) begin
+        init_row <= init_row + 6'd1;
+        init_last <= init_row == 6'd63;
+      end
+      init_done <= init_last;
     end
   end
 
   // copy I read port
-  assign weight_read = weight_state == WEIGHT_READ && !grant_repair_read_en && !intake_repair_read_en;
+  assign weight_read = weight_state == WEIGHT_READ
+                       && !grant_repair_read_en
+                       && !intake_repair_read_en;
   assign read_i_en = grant_repair_read_en || weight_read || intake_read_en;
 
   always_comb begin
@@ -179,7 +189,7 @@ module wfq_func_state
     end
   end
 
-  // write owner
+  // write owner, the walk first
   always_comb begin
     write_en = 1'b1;
     write_half = 2'b11;
@@ -188,27 +198,27 @@ module wfq_func_state
     write_recip = RECIP_ONE;
     repair_write_ack = 1'b0;
     weight_write = 1'b0;
-    if (!init_done) begin
-      write_en = 1'b1;
-    end else if (grant_write_valid) begin
-      write_half = grant_write_func[6] ? 2'b10 : 2'b01;
-      write_row = grant_write_func[5:0];
-      write_tag = grant_write_tag;
-      write_recip = grant_write_recip;
-    end else if (repair_write_valid) begin
-      write_half = repair_write_func[6] ? 2'b10 : 2'b01;
-      write_row = repair_write_func[5:0];
-      write_tag = repair_write_tag;
-      write_recip = repair_write_recip;
-      repair_write_ack = 1'b1;
-    end else if (weight_state == WEIGHT_WRITE) begin
-      write_half = wt_func[6] ? 2'b10 : 2'b01;
-      write_row = wt_func[5:0];
-      write_tag = weight_tag;
-      write_recip = wt_recip;
-      weight_write = 1'b1;
-    end else begin
-      write_en = 1'b0;
+    if (init_last) begin
+      if (grant_write_valid) begin
+        write_half = grant_write_func[6] ? 2'b10 : 2'b01;
+        write_row = grant_write_func[5:0];
+        write_tag = grant_write_tag;
+        write_recip = grant_write_recip;
+      end else if (repair_write_valid) begin
+        write_half = repair_write_func[6] ? 2'b10 : 2'b01;
+        write_row = repair_write_func[5:0];
+        write_tag = repair_write_tag;
+        write_recip = repair_write_recip;
+        repair_write_ack = 1'b1;
+      end else if (weight_state == WEIGHT_WRITE) begin
+        write_half = wt_func[6] ? 2'b10 : 2'b01;
+        write_row = wt_func[5:0];
+        write_tag = weight_tag;
+        write_recip = wt_recip;
+        weight_write = 1'b1;
+      end else begin
+        write_en = 1'b0;
+      end
     end
   end
 
@@ -217,15 +227,30 @@ module wfq_func_state
     .code (write_code)
   );
 
+  // The encoded word is registered before the register files, because copy I and copy G sit at
+  // opposite ends of the block. A write therefore lands at the end of the cycle after its request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_half <= '0;
+    end else begin
+      store_half <= write_en ? write_half : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_row <= write_row;
+    store_code <= write_code;
+  end
+
   // copy I, functions 0-63 and 64-127
   wfq_state_rf u_copy_i0 (
     .clk        (clk),
     .read_en    (read_i_en && !read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i0),
-    .write_en   (write_en && write_half[0]),
-    .write_addr (write_row),
-    .write_data (write_code)
+    .write_en   (store_half[0]),
+    .write_addr (store_row),
+    .write_data (store_code)
   );
 
   wfq_state_rf u_copy_i1 (
@@ -233,9 +258,9 @@ module wfq_func_state
     .read_en    (read_i_en && read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i1),
-    .write_en   (write_en && write_half[1]),
-    .write_addr (write_row),
-    .write_data (write_code)
+    .write_en   (store_half[1]),
+    .write_addr (store_row),
+    .write_data (store_code)
   );
 
   // copy G, functions 0-63 and 64-127
@@ -244,9 +269,9 @@ module wfq_func_state
     .read_en    (read_g_en && !read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g0),
-    .write_en   (write_en && write_half[0]),
-    .write_addr (write_row),
-    .write_data (write_code)
+    .write_en   (store_half[0]),
+    .write_addr (store_row),
+    .write_data (store_code)
   );
 
   wfq_state_rf u_copy_g1 (
@@ -254,9 +279,9 @@ module wfq_func_state
     .read_en    (read_g_en && read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g1),
-    .write_en   (write_en && write_half[1]),
-    .write_addr (write_row),
-    .write_data (write_code)
+    .write_en   (store_half[1]),
+    .write_addr (store_row),
+    .write_data (store_code)
   );
 
   // decoded read ports
@@ -305,7 +330,8 @@ module wfq_func_state
   end
 
   // Grants of this cycle and the last three still look up the pending weight four cycles after
-  // the grant. An older grant has looked it up, and its write lands before our read.
+  // the grant. An older grant has looked it up, and its write lands by the end of the cycle
+  // after next, before our read three cycles after the check.
   always_comb begin
     weight_in_flight = busy_vec[wt_func] || (gr_valid && gr_func == wt_func);
     for (int k = 0; k < 3; k++) begin
@@ -325,7 +351,10 @@ module wfq_func_state
           end
         end
         WEIGHT_CHECK: begin
-          weight_state <= weight_in_flight ? WEIGHT_IDLE : WEIGHT_INHIBIT;
+          weight_state <= weight_in_flight ? WEIGHT_IDLE : WEIGHT_WAIT;
+        end
+        WEIGHT_WAIT: begin
+          weight_state <= WEIGHT_INHIBIT;
         end
         WEIGHT_INHIBIT: begin
           weight_state <= WEIGHT_READ;
@@ -350,7 +379,7 @@ module wfq_func_state
     end
   end
 
-  // idle function: keep the last finish tag of the better copy
+  // last finish tag of the better copy
   always_ff @(posedge clk) begin
     if (weight_state == WEIGHT_MERGE) begin
       if (!copy_i_uncorr) begin
@@ -363,7 +392,8 @@ module wfq_func_state
     end
   end
 
-  assign config_corr = weight_state == WEIGHT_MERGE && (copy_i_corr || (copy_i_uncorr && !copy_g_uncorr));
+  assign config_corr = weight_state == WEIGHT_MERGE
+                       && (copy_i_corr || (copy_i_uncorr && !copy_g_uncorr));
   assign config_lost = weight_state == WEIGHT_MERGE && copy_i_uncorr && copy_g_uncorr;
 
   assign wt_ack = pend_set || weight_write;
@@ -371,9 +401,12 @@ module wfq_func_state
   // An idle function's weight is written from a read of both copies, so the intake path and the
   // grant register leave both read ports free during that read.
   assign start_block = intake_start_block || grant_start_block || weight_state != WEIGHT_IDLE;
-  assign grant_inhibit = intake_grant_inhibit || weight_state == WEIGHT_INHIBIT || weight_state == WEIGHT_READ;
+  assign grant_inhibit = intake_grant_inhibit
+                         || weight_state == WEIGHT_INHIBIT
+                         || weight_state == WEIGHT_READ;
 
-  // reports, one lost word a cycle; the grant loop's goes first
+  // Reports. Lost words go out one a cycle with the grant loop's first, and a later one waits in
+  // a register of its own source.
   assign config_behind = grant_lost || intake_lost || intake_lost_wait;
 
   always_ff @(posedge clk) begin
@@ -385,8 +418,10 @@ module wfq_func_state
     end else begin
       st_corr <= intake_corr || grant_corr || config_corr;
       st_lost <= grant_lost || intake_lost || intake_lost_wait || config_lost || config_lost_wait;
-      intake_lost_wait <= grant_lost ? intake_lost || intake_lost_wait : intake_lost && intake_lost_wait;
-      config_lost_wait <= config_behind ? config_lost || config_lost_wait : config_lost && config_lost_wait;
+      intake_lost_wait <= grant_lost ? intake_lost || intake_lost_wait
+                                     : intake_lost && intake_lost_wait;
+      config_lost_wait <= config_behind ? config_lost || config_lost_wait
+                                        : config_lost && config_lost_wait;
     end
   end
 
@@ -410,7 +445,7 @@ module wfq_func_state
     end
   end
 
-  // read ports are shared by protocol, never by arbitration
+  // read port sharing
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(intake_read_en && grant_repair_read_en));

@@ -1,10 +1,9 @@
-// Grant loop: from the grant register we rebuild the granted head's start tag, move virtual time
-// up to it, and tag the function's next head. The reciprocal that tagged the granted head comes
-// from copy G, or from copy I when copy G cannot be corrected, so the start tag is exact. The
-// next head takes its class and data credits from its stored header and the pending weight if
-// configuration left one, and its finish tag goes to leaf port B seven cycles after the grant.
-// When the grant empties the function, applies a pending weight or found copy G bad, the word
-// {granted finish tag, next reciprocal} is written to both copies five cycles after the grant.
+// The grant loop rebuilds the granted head's start tag, moves virtual time up to it, and tags the
+// function's next head. The granted head's reciprocal comes from copy G, or from copy I when copy G
+// cannot be corrected, so the start tag is exact. The next head takes its class and credits from
+// its stored header and a pending weight if there is one, and its finish tag reaches leaf port B
+// seven cycles after the grant. When the grant empties the function, applies a pending weight or
+// found copy G bad, we send {granted finish tag, next reciprocal} to both copies.
 module wfq_grant_loop
   import wfq_pkg::*;
 (
@@ -122,11 +121,12 @@ module wfq_grant_loop
   logic [10:0]           next_length;
   logic [1:0]            next_cls;
   logic [DCRED_W-1:0]    next_dcred;
+  logic [COST_W-1:0]     next_cost;
 
   logic                  g5_valid;
   logic [FUNC_W-1:0]     g5_func;
   logic [TAG_W-1:0]      g5_tag;
-  logic [DCRED_W-1:0]    g5_dcred;
+  logic [COST_W-1:0]     g5_cost;
   logic [RECIP_W-1:0]    g5_recip;
   logic                  g5_corr;
   logic                  g5_repair;
@@ -138,10 +138,9 @@ module wfq_grant_loop
   logic [RECIP_W-1:0]    g5_pend_recip;
   logic [1:0]            g5_next_cls;
   logic [DCRED_W-1:0]    g5_next_dcred;
+  logic [COST_W-1:0]     g5_next_cost;
   logic [RECIP_W-1:0]    recip_granted;
   logic [RECIP_W-1:0]    recip_next;
-  logic [COST_W-1:0]     cost_granted;
-  logic [COST_W-1:0]     cost_next;
 
   logic                  g6_valid;
   logic                  g6_next;
@@ -153,11 +152,11 @@ module wfq_grant_loop
   logic [STEP_W-1:0]     g6_step_next;
   logic [TAG_W-1:0]      start_granted;
 
-  // G: copy G read
+  // copy G read at G
   assign read_en = gr_valid;
   assign read_func = gr_func;
 
-  // G+1: dequeue; copy G decoded
+  // dequeue and copy G decode at G+1
   always_ff @(posedge clk) begin
     if (rst) begin
       g1_valid <= 1'b0;
@@ -194,7 +193,7 @@ module wfq_grant_loop
     g2_repair <= copy_g_uncorr;
   end
 
-  // G+2: a bad copy-G word keeps the intake path off copy I in the next cycle
+  // A bad copy-G word keeps the intake path off copy I at G+3.
   assign start_block = g2_valid && g2_repair;
 
   always_ff @(posedge clk) begin
@@ -217,7 +216,7 @@ module wfq_grant_loop
     g3_next <= deq_next;
   end
 
-  // G+3: copy I read for the repair
+  // copy I repair read at G+3
   assign repair_read_en = g3_valid && g3_repair;
   assign repair_read_func = g3_func;
 
@@ -241,7 +240,7 @@ module wfq_grant_loop
     g4_next <= g3_next;
   end
 
-  // G+4: egress record, pending weight, next header's class and data credits
+  // G+4 lookups and next header
   assign eg_in_valid = g4_valid;
   assign eg_in_func = g4_func;
   assign eg_in_class = g4_cls;
@@ -257,17 +256,20 @@ module wfq_grant_loop
     .err_uncorr (next_uncorr)
   );
 
-  // Fmt[1] marks data; Length 0 is 1024 DW, and the credits are Length / 4 rounded up
+  // next header's credits
   assign next_has_data = next_data[53];
   assign next_length = {next_data[32:23] == 10'd0, next_data[32:23]};
 
+  // The cost, one more than the credits, is formed here so that the multiply has its stage alone.
   always_comb begin
     if (next_uncorr) begin
       next_cls = CLS_CFG;
       next_dcred = '0;
+      next_cost = COST_W'(1);
     end else begin
       next_cls = next_data[56:55];
       next_dcred = next_has_data ? DCRED_W'((next_length + 11'd3) >> 2) : '0;
+      next_cost = next_has_data ? COST_W'((next_length + 11'd7) >> 2) : COST_W'(1);
     end
   end
 
@@ -282,31 +284,24 @@ module wfq_grant_loop
   always_ff @(posedge clk) begin
     g5_func <= g4_func;
     g5_tag <= g4_tag;
-    g5_dcred <= g4_dcred;
+    g5_cost <= g4_dcred + COST_W'(1);
     g5_recip <= g4_recip;
     g5_corr <= g4_corr;
     g5_repair <= g4_repair;
     g5_empty <= g4_empty;
     g5_next <= g4_next;
-    g5_copy_i_recip <= copy_i_recip;
+    g5_copy_i_recip <= copy_i_uncorr ? RECIP_ONE : copy_i_recip;
     g5_copy_i_uncorr <= copy_i_uncorr;
     g5_pend_hit <= pend_hit;
     g5_pend_recip <= pend_recip;
     g5_next_cls <= next_cls;
     g5_next_dcred <= next_dcred;
+    g5_next_cost <= next_cost;
   end
 
-  // G+5: reciprocals, state write, both products
-  always_comb begin
-    if (!g5_repair) begin
-      recip_granted = g5_recip;
-    end else if (!g5_copy_i_uncorr) begin
-      recip_granted = g5_copy_i_recip;
-    end else begin
-      recip_granted = RECIP_ONE;
-    end
-  end
-
+  // G+5 reciprocals, state write and products. With both copies bad, the reciprocal of weight 1
+  // took copy I's place at G+4.
+  assign recip_granted = g5_repair ? g5_copy_i_recip : g5_recip;
   assign recip_next = g5_pend_hit ? g5_pend_recip : recip_granted;
 
   assign grant_write_valid = g5_valid && (g5_empty || g5_pend_hit || g5_repair);
@@ -317,9 +312,6 @@ module wfq_grant_loop
   assign st_corr = g5_valid && (g5_repair ? !g5_copy_i_uncorr : g5_corr);
   assign st_lost = g5_valid && g5_repair && g5_copy_i_uncorr;
   assign st_lost_func = g5_func;
-
-  assign cost_granted = g5_dcred + COST_W'(1);
-  assign cost_next = g5_next_dcred + COST_W'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -336,12 +328,12 @@ module wfq_grant_loop
     g6_tag <= g5_tag;
     g6_next_cls <= g5_next_cls;
     g6_next_dcred <= g5_next_dcred;
-    g6_step_granted <= STEP_W'(cost_granted * recip_granted);
-    g6_step_next <= STEP_W'(cost_next * recip_next);
+    g6_step_granted <= STEP_W'(g5_cost * recip_granted);
+    g6_step_next <= STEP_W'(g5_next_cost * recip_next);
   end
 
-  // G+6: virtual time and the next finish tag. Using virtual time from before this grant's
-  // update is exact, because the granted start tag is never later than the granted finish tag.
+  // G+6 virtual time and next finish tag. Virtual time from before this grant's update is exact
+  // here, because the granted start tag is never later than the granted finish tag.
   assign start_granted = g6_tag - TAG_W'(g6_step_granted);
 
   always_ff @(posedge clk) begin

@@ -1,10 +1,9 @@
-// Intake tag path: the first head of an idle function gets its tags here. Copy I is read in the
-// start cycle, the start tag is virtual time or the last finish tag, whichever is later (virtual
-// time alone once the sorter has marked the function expired), the cost is multiplied by the
-// reciprocal, and the finish tag goes to sorter leaf port A five cycles after the start. A copy-I
-// word that cannot be corrected sends its head to a repair queue: new starts are blocked, one
-// grant cycle is given up to read copy G, and the head rejoins the path with that word, which is
-// also written back to both copies before the leaf is written.
+// The intake tag path tags the first head of an idle function. We read copy I in the start cycle,
+// take the later of virtual time and the last finish tag as the start tag (virtual time alone once
+// the sorter has marked the function expired), add cost times reciprocal, and write the finish tag
+// to leaf port A five cycles after the start. A copy-I word that cannot be corrected sends its head
+// to a repair queue, which blocks new starts, gives up one grant cycle to read copy G, and writes
+// the rebuilt word to both copies as the head rejoins the path.
 module wfq_tag_intake
   import wfq_pkg::*;
 (
@@ -120,7 +119,7 @@ module wfq_tag_intake
   logic [TAG_W-1:0]      t5_start;
   logic [STEP_W-1:0]     t5_step;
 
-  // T1: copy I read in the start cycle
+  // copy I read in the start cycle
   assign read_en = start_valid;
   assign read_func = start_func;
 
@@ -138,7 +137,7 @@ module wfq_tag_intake
     t2_dcred <= start_dcred;
   end
 
-  // T2: decoded copy I, or a repaired head rejoining
+  // T2 decode, or a repaired head rejoining
   assign repair_join = repair_state == REPAIR_JOIN;
 
   always_ff @(posedge clk) begin
@@ -157,7 +156,6 @@ module wfq_tag_intake
       t3_dcred <= queue_dcred[0];
       t3_tag <= repair_tag;
       t3_recip <= repair_recip;
-      t3_corr <= 1'b0;
       t3_uncorr <= repair_uncorr;
       t3_expired <= expired[queue_func[0]];
     end else begin
@@ -167,13 +165,13 @@ module wfq_tag_intake
       t3_dcred <= t2_dcred;
       t3_tag <= copy_i_tag;
       t3_recip <= copy_i_recip;
-      t3_corr <= copy_i_corr;
       t3_uncorr <= copy_i_uncorr;
       t3_expired <= expired[t2_func];
     end
+    t3_corr <= copy_i_corr;
   end
 
-  // T3: start tag; with both copies lost the head starts at virtual time with weight 1
+  // T3 start tag. With both copies lost the head starts at virtual time with weight 1.
   assign queue_push = t3_valid && !t3_repair && t3_uncorr;
   assign t3_lost = t3_valid && t3_repair && t3_uncorr;
   assign t3_start = (t3_expired || t3_lost) ? vtime : tag_max(vtime, t3_tag);
@@ -194,17 +192,17 @@ module wfq_tag_intake
     t4_dcred <= t3_dcred;
     t4_start <= t3_start;
     t4_recip <= t3_recip_used;
+    t4_cost <= t3_dcred + COST_W'(1);
   end
 
   assign st_corr = t3_valid && (t3_repair ? !t3_uncorr : t3_corr);
   assign st_lost = t3_lost;
   assign st_lost_func = t3_func;
 
-  // T4: cost times reciprocal
-  assign t4_cost = t4_dcred + COST_W'(1);
+  // T4 cost times reciprocal
   assign t4_step = STEP_W'(t4_cost * t4_recip);
 
-  // T5: finish tag
+  // T5 finish tag
   always_ff @(posedge clk) begin
     if (rst) begin
       t5_valid <= 1'b0;

@@ -1,6 +1,4 @@
-// Unit bench of the tag units (function state, intake tag path, grant loop) against a reference
-// of tags, virtual time, weights and state words, with queue control, the sorter leaves, the
-// header store and configuration modelled around them.
+// Unit bench of the tag units against a reference of tags, virtual time, weights and state words
 module tags_tb;
 
   import wfq_pkg::*;
@@ -272,7 +270,7 @@ module tags_tb;
     return word;
   endfunction
 
-  // status 0 clean, 1 corrected, 2 uncorrectable
+  // status 0 is clean, 1 corrected and 2 uncorrectable
   function automatic logic [56:0] ref_decode(input logic [63:0] word, output int status);
     logic [5:0]  syndrome;
     logic [56:0] data;
@@ -419,6 +417,7 @@ module tags_tb;
   logic [63:0] error_g [FUNCS];
   int          last_grant [FUNCS];
   int          last_empty [FUNCS];
+  int          last_weight [FUNCS];
 
   // configuration model
   int          weight_first;
@@ -473,6 +472,7 @@ module tags_tb;
   int          seen_write_lost;
   int          seen_write_g_bad;
   int          seen_lost_together;
+  int          seen_read_shared;
   int          seen_poison;
   int          seen_queue_two;
   int          seen_cycles_wrap;
@@ -515,6 +515,7 @@ module tags_tb;
       error_g[f] = '0;
       last_grant[f] = -100;
       last_empty[f] = -100;
+      last_weight[f] = -100;
     end
     for (int k = 0; k < RING; k++) begin
       grants[k].valid = 1'b0;
@@ -593,8 +594,10 @@ module tags_tb;
     return 1'b0;
   endfunction
 
+  // No read or write of the function's words at this edge or soon after. State writes land a
+  // cycle after their request.
   function automatic logic quiet(input int func, input int at);
-    if (at - last_grant[func] <= 8) begin
+    if (at - last_grant[func] <= 8 || at - last_weight[func] <= 2) begin
       return 1'b0;
     end
     if (wt_req && wt_func == 7'(func)) begin
@@ -603,7 +606,7 @@ module tags_tb;
     if (!busy[func]) begin
       return !starts[func].valid;
     end
-    return leaf_valid[func];
+    return leaf_valid[func] && leaf_cycle[func] < at;
   endfunction
 
   // one or two new error bits, never more than two in a word
@@ -641,18 +644,18 @@ module tags_tb;
 
   // Half the time, the function whose last finish tag is furthest ahead of virtual time, so
   // that a wrong last tag changes its next start tag.
-  function automatic int idle_quiet_function(input int at);
+  function automatic int idle_quiet_function(input int at, input logic ahead_first = 1'b0);
     int          func;
-    logic [31:0] lead;
+    logic [31:0] ahead;
     logic [31:0] best;
     func = -1;
     best = '0;
-    if (chance(500)) begin
+    if (ahead_first || chance(500)) begin
       for (int f = 0; f < FUNCS; f++) begin
-        lead = last_ref[f] - vtime_ref;
-        if (!busy[f] && quiet(f, at) && !stalled(f) && !lead[31] && lead >= best) begin
+        ahead = last_ref[f] - vtime_ref;
+        if (!busy[f] && quiet(f, at) && !stalled(f) && !ahead[31] && ahead >= best) begin
           func = f;
-          best = lead;
+          best = ahead;
         end
       end
       if (func >= 0) begin
@@ -681,6 +684,8 @@ module tags_tb;
   endfunction
 
   int forced_weight = -1;
+  int forced_weight_later = -1;
+  int forced_weight_at = 0;
   int forced_grant = -1;
   int forced_grant_cycle = -1;
   int forced_after = 0;
@@ -715,7 +720,7 @@ module tags_tb;
 
     // walk after reset
     if (now >= 1) begin
-      expect_equal("init_done", init_done, walk_start >= 0 && now >= walk_start + 64);
+      expect_equal("init_done", init_done, walk_start >= 0 && now >= walk_start + 65);
     end
     if (walk_start >= 0 && now == walk_start + 65) begin
       for (int copy = 0; copy < 2; copy++) begin
@@ -747,7 +752,7 @@ module tags_tb;
         expect_equal("egress class", eg_in_class, record.cls);
         expect_equal("egress credits", eg_in_dcred, record.dcred);
       end
-      // reports: one a unit and cycle, merged into one pulse a cycle
+      // reports, one a unit and cycle, merged into one pulse a cycle
       if (intake_corr) begin
         intake_corr_seen++;
       end
@@ -844,7 +849,7 @@ module tags_tb;
         end
       end
 
-      // G+6: granted start tag, virtual time, next finish tag
+      // granted start tag, virtual time and next finish tag at G+6
       record = grants[(now - 6) % RING];
       if (record.valid) begin
         granted_start = record.tag - 32'(({1'b0, record.dcred} + 10'd1) * record.recip_granted);
@@ -858,7 +863,7 @@ module tags_tb;
         end
       end
 
-      // G+4: pending weight lookup and the state write
+      // pending weight lookup and state write at G+4
       record = grants[(now - 4) % RING];
       if (record.valid) begin
         func = record.func;
@@ -881,7 +886,7 @@ module tags_tb;
         pend_ref[func] = 1'b0;
       end
 
-      // G+3: next header for G+4
+      // next header for G+4
       record = grants[(now - 3) % RING];
       if (record.valid && record.next) begin
         mask = '0;
@@ -934,7 +939,7 @@ module tags_tb;
               repeat_weight = func;
             end
           end else begin
-            if (now < weight_first + 5) begin
+            if (now < weight_first + 6) begin
               fail("idle weight written too early");
             end
             seen_write_idle++;
@@ -948,14 +953,14 @@ module tags_tb;
               if (count_g == 2) begin
                 lost_expected.push_back(func);
                 last_from_vtime[func] = 1'b1;
-                last_low[func] = weight_first + 4;
+                last_low[func] = weight_first + 5;
                 last_high[func] = now - 1;
                 seen_write_lost++;
               end
             end
             error_i[func] = '0;
             error_g[func] = '0;
-            match_config_corr(weight_first + 4, now, count_i == 1 || (count_i == 2 && count_g <= 1));
+            match_config_corr(weight_first + 5, now, count_i == 1 || (count_i == 2 && count_g <= 1));
           end
           offset = weight_first + 1 - last_grant[func];
           if (offset >= 0 && offset < 8) begin
@@ -963,6 +968,7 @@ module tags_tb;
           end
           weight_ref[func] = wt_recip;
           pend_ref[func] = 1'b1;
+          last_weight[func] = now;
         end
         wt_req <= 1'b0;
       end
@@ -973,7 +979,7 @@ module tags_tb;
       if (now % BURST_PERIOD == 0) begin
         case (burst_kind % 6)
           0: begin
-            // Bad copy-I words in a row fill the repair queue; the fourth start must wait.
+            // Bad copy-I words in a row fill the repair queue, and the fourth start must wait.
             for (int k = 0; k < 4; k++) begin
               func = idle_quiet_function(now);
               foreach (forced[j]) begin
@@ -1029,10 +1035,26 @@ module tags_tb;
             end
           end
           4: begin
-            func = idle_quiet_function(now);
-            if (func >= 0 && forced_weight < 0) begin
-              inject(0, func, 1);
-              forced_weight = func;
+            // An idle weight write over a corrected copy I, or one whose read of copy G must
+            // wait for a repair read in the same cycle
+            func = idle_quiet_function(now, burst_kind % 12 == 10);
+            if (func >= 0 && forced_weight < 0 && forced_weight_later < 0) begin
+              if (burst_kind % 12 == 10 && forced.size() == 0) begin
+                forced_weight_later = func;
+                func = idle_quiet_function(now);
+                if (func >= 0 && func != forced_weight_later) begin
+                  inject(0, forced_weight_later, 2);
+                  inject(0, func, 2);
+                  forced.push_back(func);
+                  forced_age = 0;
+                  forced_after = now;
+                end else begin
+                  forced_weight_later = -1;
+                end
+              end else begin
+                inject(0, func, 1);
+                forced_weight = func;
+              end
             end
           end
           default: begin
@@ -1043,6 +1065,7 @@ module tags_tb;
               inject(0, func, 2);
               if (forced.size() == 0) begin
                 forced_grant = func;
+                forced_grant_cycle = -1;
                 func = idle_quiet_function(now);
                 if (func >= 0) begin
                   inject(0, func, 2);
@@ -1143,6 +1166,11 @@ module tags_tb;
           if (forced_grant >= 0 && started.lost) begin
             forced_grant_cycle = now + 3;
           end
+          if (forced_weight_later >= 0 && started.repair) begin
+            forced_weight = forced_weight_later;
+            forced_weight_later = -1;
+            forced_weight_at = now;
+          end
           busy[func] = 1'b1;
           busy_vec[func] <= 1'b1;
           start_valid <= 1'b1;
@@ -1181,7 +1209,7 @@ module tags_tb;
     grants[(now + 1) % RING].valid = 1'b0;
     gr_valid <= 1'b0;
     grant_rate = draining ? 1000 : 600;
-    if ((traffic || draining) && !grant_inhibit && chance(grant_rate)) begin
+    if ((traffic || draining) && !grant_inhibit && (chance(grant_rate) || forced_grant_cycle == now + 1)) begin
       func = -1;
       if (forced_grant >= 0 && forced_grant_cycle == now + 1) begin
         if (leaf_valid[forced_grant]) begin
@@ -1189,27 +1217,31 @@ module tags_tb;
           seen_lost_together++;
         end
         forced_grant = -1;
+        forced_grant_cycle = -1;
       end else if (forced_grant >= 0 && forced_grant_cycle < 0 && forced.size() == 0) begin
         forced_grant = -1;
-      end else if (wt_req && weight_first + 1 == now + 1 && leaf_valid[wt_func] && leaf_cycle[wt_func] < now && chance(500)) begin
+      end else if (wt_req && weight_first + 1 == now + 1 && leaf_valid[wt_func] && leaf_cycle[wt_func] < now
+                   && chance(500)) begin
         func = int'(wt_func);
       end else if (forced_weight >= 0 && !wt_req) begin
         // a grant that empties its function, whose state write meets the coming weight write
         for (int f = 0; f < FUNCS; f++) begin
-          if (leaf_valid[f] && leaf_cycle[f] < now && fifo[f].size() == 1) begin
+          if (leaf_valid[f] && leaf_cycle[f] < now && fifo[f].size() == 1 && f != forced_grant) begin
             func = f;
           end
         end
       end else if (chance(500)) begin
         for (int f = 0; f < FUNCS; f++) begin
-          if (leaf_valid[f] && leaf_cycle[f] < now && (func < 0 || earlier(leaf_tag[f], leaf_tag[func]))) begin
+          if (leaf_valid[f] && leaf_cycle[f] < now && f != forced_grant
+              && (func < 0 || earlier(leaf_tag[f], leaf_tag[func]))) begin
             func = f;
           end
         end
       end else begin
         offset = random_below(FUNCS);
         for (int k = 0; k < FUNCS; k++) begin
-          if (func < 0 && leaf_valid[(offset + k) % FUNCS] && leaf_cycle[(offset + k) % FUNCS] < now) begin
+          if (func < 0 && leaf_valid[(offset + k) % FUNCS] && leaf_cycle[(offset + k) % FUNCS] < now
+              && (offset + k) % FUNCS != forced_grant) begin
             func = (offset + k) % FUNCS;
           end
         end
@@ -1252,7 +1284,7 @@ module tags_tb;
       end
     end
 
-    // expired marks of idle functions: stale tags, and now and then at random
+    // expired marks of idle functions, for stale tags and now and then at random
     if (traffic) begin
       for (int f = 0; f < FUNCS; f++) begin
         if (!busy[f] && !expired_ref[f]) begin
@@ -1271,9 +1303,12 @@ module tags_tb;
       func = -1;
       // After a weight write over bad words the function restarts as early as it can, to check
       // the last finish tag kept, and to race the start against a delayed state write.
-      if (forced_weight >= 0) begin
+      if (forced_weight >= 0 && now >= forced_weight_at) begin
         func = forced_weight;
         forced_weight = -1;
+        if (now == forced_weight_at) begin
+          seen_read_shared++;
+        end
         if (forced.size() == 0) begin
           forced.push_back(func);
           forced_age = 0;
@@ -1329,7 +1364,7 @@ module tags_tb;
     end
   end
 
-  // The read of a weight write is decoded between three cycles after the check and the cycle
+  // The read of a weight write is decoded between four cycles after the check and the cycle
   // before the acknowledge, and its report follows a cycle later. It shares its pulse with a
   // tag unit's report in the same cycle.
   task automatic match_config_corr(input int low, input int high, input logic wanted);
@@ -1433,6 +1468,7 @@ module tags_tb;
              seen_write_g_bad, seen_write_lost);
     $display("poisoned next heads %0d, expired starts %0d, lost at start and grant together %0d",
              seen_poison, seen_expired, seen_lost_together);
+    $display("weight writes that wait for a repair read of copy G %0d", seen_read_shared);
     $display("corrected reports: intake %0d, grant %0d, weight writes %0d of %0d; lost reports %0d",
              intake_corr_seen, grant_corr_seen, config_corr_seen, config_corr_expected, lost_seen.size());
 
@@ -1443,7 +1479,8 @@ module tags_tb;
         || seen_offset[4] == 0 || seen_offset[5] == 0 || seen_refill[7] == 0
         || seen_i_single == 0 || seen_i_rebuilt == 0 || seen_i_lost == 0 || seen_queue_two == 0
         || seen_g_single == 0 || seen_g_rebuilt == 0 || seen_g_lost == 0
-        || seen_write_i_bad == 0 || seen_write_g_bad == 0 || seen_write_lost == 0 || seen_lost_together == 0 || seen_poison == 0 || seen_expired == 0) begin
+        || seen_write_i_bad == 0 || seen_write_g_bad == 0 || seen_write_lost == 0
+        || seen_lost_together == 0 || seen_read_shared == 0 || seen_poison == 0 || seen_expired == 0) begin
       fail("a required case did not occur");
     end
 
