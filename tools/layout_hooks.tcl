@@ -2,8 +2,8 @@
 # through LAYOUT_HOOKS. Another OpenROAD-compatible tool gets its own file with these procedures.
 
 # Session settings
-# laypnr's repairs also buffer nets against crosstalk, which no limit of ours asks for and which
-# crowds the channels; the setting is kept in the database.
+# laypnr's repairs also buffer nets against crosstalk, which no limit of ours asks for. The
+# setting is kept in the database.
 proc hook_session {} {
     set_signoff_parts -noise_cures 0
 }
@@ -11,9 +11,4 @@ proc hook_session {} {
 # Clock figures: {clock first_arrival last_arrival skew largest_slew} in ps, derates included
 proc hook_clock_figures {} {
     return [cts::measure -by_clock]
-}
-
-# Timing repair on the extracted, routed design, with new routes for what it changes
-proc hook_routed_repair {rules hold_margin} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
