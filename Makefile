@@ -137,3 +137,6 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 .PHONY: ci
+
+# Clock tree, routing, final views and the whole sign-off
+include flow/backend.mk

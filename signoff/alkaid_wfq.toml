@@ -1,10 +1,10 @@
-include = ["signoff/alkaid_wfq.limits.toml"]
+include = ["signoff/alkaid_wfq.limits.toml", "signoff/alkaid_wfq.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/alkaid_wfq/synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/alkaid_wfq/final.def"
+gds = "build/alkaid_wfq/final.gds"
 
 # Modes
 [[mode]]
@@ -30,3 +30,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Injected memory errors and exact tags, in a bench of its own
+[[extra_bench]]
+top = "alkaid_wfq_fault_tb"
+files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_fault_tb.sv"]
+plusargs = [
+  "+test=headers +seed=21 +sram_flip_marked",
+  "+test=fuzz +seed=22 +sram_flip=40",
+  "+test=states +seed=23 +rf_flip=498:copy_i:2,1020:copy_g:2,2040:copy_:2",
+  "+test=order +seed=24",
+  "+test=order +seed=25",
+  "+test=refill +seed=26",
+  "+test=groups +seed=27",
+]
+
+# Function numbers stop at 127, so bit 7 of every function number that leaves is 0
+[[allow]]
+what = "constant_output"
+names = ["eg_func[7]", "eg_hdr[87]", "in_free_func[7]"]
+reason = "bit 7 of a rebuilt ID's function number and of the function outputs is 0 because functions stop at 127"
+
+# The ID in DW1[31:16] is stripped at intake and rebuilt at egress
+[[allow]]
+what = "unread_input"
+names = ["in_hdr[95]", "in_hdr[94]", "in_hdr[93]", "in_hdr[92]", "in_hdr[91]", "in_hdr[90]", "in_hdr[89]", "in_hdr[88]", "in_hdr[87]", "in_hdr[86]", "in_hdr[85]", "in_hdr[84]", "in_hdr[83]", "in_hdr[82]", "in_hdr[81]", "in_hdr[80]"]
+reason = "the requester or completer ID in DW1[31:16] is not stored; egress rebuilds it from the bus and function numbers"

@@ -1,0 +1,68 @@
+# Alkaid-WFQ back end: clock tree, routing, final database, GDS, hand-off views and sign-off
+#
+# Included by the Makefile, whose stamp and timed helpers it uses. Each layout stage keeps a
+# stamp of its inputs and runs again only when that content changes.
+
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+BACKEND_COMMON := flow/corners.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_HOOKS) flow/backend.mk Makefile tools/tools.mk
+VIEW_CORNERS := slow typical fast
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_ARGS ?= -j 4
+
+.PHONY: cts groute route final gds views signoff
+
+# Clock tree and timing repair
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON),$(PNR))
+$(BUILD)/cts.odb: $(BUILD)/cts.sha
+	$(call timed,cts,$(PNR) flow/cts.tcl)
+
+# Global routing and repair on its routes
+groute: $(BUILD)/groute.odb
+
+$(BUILD)/groute.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/groute.tcl $(BACKEND_COMMON),$(PNR))
+$(BUILD)/groute.odb: $(BUILD)/groute.sha
+	$(call timed,groute,$(PNR) flow/groute.tcl)
+
+# Fill, detailed routing and antenna check
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.sha: $(BUILD)/groute.odb FORCE
+	$(call stamp,$(BUILD)/groute.odb flow/route.tcl $(BACKEND_COMMON),$(PNR))
+$(BUILD)/route.odb: $(BUILD)/route.sha
+	$(call timed,route,$(PNR) flow/route.tcl)
+
+# Final database, DEF, netlist, parasitics, abstract and picture
+final: $(BUILD)/final.odb $(BUILD)/final.png
+
+$(BUILD)/final.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/final.tcl $(BACKEND_COMMON),$(PNR))
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	$(call timed,final,$(PNR) flow/final.tcl)
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc: $(BUILD)/final.odb
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# GDS: the final DEF with the cells' layouts, streamed by KLayout with the platform's layer map
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(call timed,gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd platform=$(PLATFORM_DIR) -rd gds=$@)
+
+# Timing views, one session a corner, from constraints without the drivers of the ports
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) $(BUILD)/final.lef
+
+$(BUILD)/views.sdc: constraints/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/views.sdc flow/views.tcl $(BACKEND_COMMON)
+	$(call timed,views_$*,VIEW_CORNER=$* $(PNR) flow/views.tcl)
+
+# Sign-off of the final layout, then the project's own checks; the verdict decides the exit
+signoff: final gds views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory check-floorplan
+	@exit $$(cat $(BUILD)/signoff.status)
