@@ -44,7 +44,9 @@
       "tb/wfq_tb_pkg.sv",
       "tb/alkaid_wfq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -61,7 +63,8 @@
       "+test=refill +seed=8",
       "+test=large +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=errors +seed=12 +sram_flip_marked +rf_flip=498:copy_i:2,1020:copy_g:2,2040:copy_:2"
     ]
   },
   "spec": "doc/plan.rst",

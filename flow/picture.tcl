@@ -1,5 +1,6 @@
 # Layout picture from a DEF: openroad -exit flow/picture.tcl, with QT_QPA_PLATFORM=offscreen
 set platform $::env(PLATFORM_DIR)
+if {![info exists ::env(PICTURE_RESOLUTION)]} { set ::env(PICTURE_RESOLUTION) 0.25 }
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef] {
     read_lef $platform/lef/$lef
@@ -19,5 +20,5 @@ gui::show {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.25 $::env(PICTURE_PNG)
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 } false

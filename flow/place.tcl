@@ -15,6 +15,10 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density $place_density -skip_io
 source flow/scan_stitch.tcl
 
+# Port buffers
+# Each port gets a buffer of its own, so that the outside driver and load meet one pin.
+buffer_ports -inputs -outputs
+
 # Buffering and legal placement
 estimate_parasitics -placement
 repair_design

@@ -1,10 +1,13 @@
 include = ["signoff/alkaid_wfq.limits.toml", "signoff/alkaid_wfq.bumps.toml"]
 design = "design.json"
 
+[vars]
+build = "build/alkaid_wfq"
+
 [files]
-synth = "build/alkaid_wfq/synth.v"
-def = "build/alkaid_wfq/final.def"
-gds = "build/alkaid_wfq/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -41,7 +44,7 @@ plusargs = [
   "+test=states +seed=23 +rf_flip=498:copy_i:2,1020:copy_g:2,2040:copy_:2",
   "+test=order +seed=24",
   "+test=order +seed=25",
-  "+test=refill +seed=26",
+  "+test=refills +seed=26",
   "+test=groups +seed=27",
 ]
 
