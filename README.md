@@ -23,8 +23,8 @@ rows are open and stand in [signoff/pending](signoff/pending).
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | met in both modes at SS, TT and FF (sign-off `slack`, 36 items) | closed |
-| Hold at FF (and SS, TT), 8 ps uncertainty | >= 0 | met (sign-off `slack`) | closed |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +62 ps at SS; met in both modes at SS, TT and FF (sign-off `slack`, 36 items) | closed |
+| Hold at FF (and SS, TT), 8 ps uncertainty | >= 0 | +1.1 ps at FF, +23 ps at SS | closed |
 | Scan shift clock | 100 MHz | met in mode `shift` | closed |
 | Port budgets (intake 400 ps, credits 500 ps, egress 450 ps) | as stated | sign-off `sdc`, `constrained`, `clocks` pass | closed |
 | Grant rate, 24 functions backlogged | 1.0 | 1.0 (`grant_rate_24`) | closed |
@@ -37,10 +37,10 @@ rows are open and stand in [signoff/pending](signoff/pending).
 | SLVT share | <= 32% of cells | 3.9% after placement (flow report) | closed |
 | Size | about 50,000 planned; limit 150,000 | 83,227 cells at synthesis; planned size corrected to about 83,000 | closed (see run record) |
 | Coverage | 90% lines and branches | pass | closed |
-| Mutants | 85% of 30, 70% of 20 | pass (two benches) | closed |
+| Mutants | 85% of 30, 70% of 20 | 90% and 95% (two benches) | closed |
 | DRC, LVS, equivalence, RTL match, crossings | clean | pass | closed |
-| Static IR drop at peak workload | <= 2.4% per rail | 2.87% VDD, 3.04% VSS at copy I's register files | **open** |
-| Port buffers | a buffer at each port | 8 `in_func` bits without one; fixed in `flow/place.tcl` after that run | **open** until the next whole run |
+| Static IR drop at peak workload (76.9 mW) | <= 2.4% per rail | 2.87% VDD, 3.04% VSS at copy I's register files | **open** |
+| Port buffers | a buffer at each port | 8 `in_func` bits without one; with port buffers added (run 5) `electrical` and `slack` pass when run alone | **open** until the next whole run |
 | Structure | no unlisted constant output or unread input | bit 7 of function numbers and the stripped ID bits, now listed with reasons | **open** until the next whole run |
 | Recorded figures | `runs/signoff.csv` | not yet recorded | **open** |
 
