@@ -12,7 +12,7 @@ set clock_buffer_cell BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set setup_margin 20
-set hold_margin 10
+set hold_margin 20
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM

@@ -1,4 +1,4 @@
-# Floorplan: outline, rows and taps from the scan netlist's area
+# Floorplan: the fixed outline, rows and taps
 source flow/setup.tcl
 set build $::env(BUILD_DIR)
 
@@ -35,7 +35,14 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+set derived_rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+
+# The outline has been fixed since RTL freeze, so that the bump feed points and the macro places
+# stay put. A netlist that has grown by more than two rows' worth stops here for a new outline.
+set rows $core_rows
+if {$derived_rows > $rows + 2} {
+    error "the scan netlist needs $derived_rows rows at [expr {100 * $core_utilization}]% and the fixed outline has $rows"
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_aspect * $core_height / $site_width - 1e-6) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -43,8 +50,8 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-          $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows, %d derived), utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height $rows $derived_rows [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Tracks
 source $platform/openRoad/make_tracks.tcl

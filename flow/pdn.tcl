@@ -40,12 +40,13 @@ set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 #   M5        0.12   7.2    3.9 ohm/um     0.8 mV  (M6 7.2 um apart)
 #   M6        0.288  7.2    1.3 ohm/um     0.6 mV  (M7 10.8 um apart)
 #   M7        0.544  10.8   0.74 ohm/um    0.5 mV  (M8 10 um apart)
-#   M8, M9    1.6    10     2.1 ohm/sq     4.3 mV  (a = 8 um, b = 32 um)
+#   M8, M9    2.0    10     1.7 ohm/sq     3.4 mV  (a = 8 um, b = 32 um)
 #
-# That is 6.7 mV, or 1.1% of 0.63 V. The closed forms leave out vias, cut rows and the macros'
-# shadows: the grid analysis of the placed design, fed at the bump points below, reads 1.0% at
-# 62 mW and so about 2.0% at 124 mW, within the budget. With M6 at 10.8 um it read 1.33% (2.7% at
-# 124 mW), and with M5 and M6 at 10.8 um 1.68%, so M5 and M6 stay at 7.2 um. M8 and M9 carry no
+# That is 5.7 mV, or 0.9% of 0.63 V. The closed forms leave out vias, cut rows and the macros'
+# shadows. With M6 at 10.8 um the placed design read a third more drop, so M5 and M6 stay at
+# 7.2 um. The first routed layout read 2.9% (VDD) and 3.0% (VSS) at 77 mW with 1.6 um M8 and M9
+# straps, worst at the register files. Straps of the layers' maximum width of 2.0 um and the
+# register files' own grid below brought the same layout to 1.7% and 1.9%. M8 and M9 carry no
 # signals, so they are dense at no cost in tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -67,11 +68,25 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
-# Dense M5 straps cross the horizontal M4 supply pins of every macro and reach the core's M6.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+# Dense M5 straps cross the horizontal M4 supply pins of every bank and reach the core's M6.
+define_pdn_grid -name sram -macro -cells $bank_master -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {$sram_m5_pitch / 2 - $m5_width}] -pitch $sram_m5_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Register file grid
+# A register file draws about as much as a bank (its two clock pins toggle in every cycle, and the
+# limits add 1.2 mW) from a tenth of the area. With only the core's M6 and M7 over it, its M5-M6
+# and M6-M7 via rows carried the current of the whole macro, and copy I read 2.9% at peak power.
+# Its own M5, M6 and M7 straps spread that current over more vias before it reaches M8.
+define_pdn_grid -name regfile -macro -cells $state_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile -layer M5 -width $m5_width -spacing [expr {$regfile_m5_pitch / 2 - $m5_width}] -pitch $regfile_m5_pitch -offset 0.3
+add_pdn_stripe -grid regfile -layer M6 -width $m6_width -spacing [expr {$regfile_m6_pitch / 2 - $m6_width}] -pitch $regfile_m6_pitch -offset 0.3
+add_pdn_stripe -grid regfile -layer M7 -width $m7_width -spacing [expr {$regfile_m7_pitch / 2 - $m7_width}] -pitch $regfile_m7_pitch -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
 

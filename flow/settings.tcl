@@ -3,6 +3,8 @@
 # Floorplan
 set core_utilization 0.50
 set core_aspect 2.0
+# Fixed at RTL freeze: 516 rows give the 278.64 x 139.32 um core that 50% gives the frozen scan netlist.
+set core_rows 516
 # The x margin is twice the y margin, so that die and core are both twice as wide as tall.
 set core_margin_x 2.16
 set core_margin_y 1.08
@@ -33,11 +35,14 @@ set m6_width 0.288
 set m6_pitch 7.2
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
+set m8_width 2.0
 set m8_pitch 10.0
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 10.0
 set sram_m5_pitch 2.4
+set regfile_m5_pitch 1.2
+set regfile_m6_pitch 2.4
+set regfile_m7_pitch 3.6
 set bump_pitch 40.0
 set bump_pad 16.0
 
