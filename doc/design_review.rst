@@ -38,6 +38,10 @@ The last column names the test or run that covers the fix and what it showed.
        nothing.
      - Bench runs ``preconfig`` and ``random``: ninth header stalls, no loss or duplicate.
        Passes.
+
+       ``make model``, message model: slot ownership (no header into an owned slot, no slot freed
+       twice), slot credits conserved. pipeline model: no slot written before its granted header is
+       read in G+2. Both pass.
    * - 4
      - The next-header fetch reads a slot before the intake write lands and gets a header eight
        slots old.
@@ -45,12 +49,18 @@ The last column names the test or run that covers the fix and what it showed.
      - The fetch takes the youngest queued or in-flight write of its row (write-queue bypass).
      - Bench run ``refill`` (headers 0 to 10 cycles apart, alternating classes) and the store
        unit bench. Pass.
+
+       ``make model``, pipeline model: the next-header fetch always returns the header now in the slot
+       (W0 and write-queue bypass, youngest match first, store mode with busy banks). Passes.
    * - 5
      - Unlimited credit after reset overflows the partner before configuration.
      - high
      - No credit until the first limit write; counts from reset; limit rewrites add new minus
        old.
      - Bench run ``preconfig``: no grant before the limits, partner never overdrawn. Passes.
+
+       ``make model``, message model: no grant before the limit writes, partner never over its
+       advertisement, a limit rewrite adds new minus old. Passes.
    * - 6
      - The four banks and their channels do not fit the east third of a 230 um outline.
      - high
@@ -63,6 +73,9 @@ The last column names the test or run that covers the fix and what it showed.
      - Stage 1 and the leaves mask one cycle late; stage 2 also masks the previous grant.
      - Sorter unit bench (no double grant over every run); routed timing at SS meets 1.0 ns
        (sign-off ``slack`` passes).
+
+       ``make model``, pipeline model: no head granted twice with stage 1 masking one cycle late, stage
+       2 masking the current and previous grant, the root the current one. Passes.
    * - 8
      - A refill right after an emptying grant reads a stale last finish tag.
      - medium
@@ -70,6 +83,9 @@ The last column names the test or run that covers the fix and what it showed.
        grant's state write lands.
      - Bench run ``refill`` (refills 1 to 8 cycles after emptying) and the tag unit bench.
        Pass.
+
+       ``make model``, pipeline model: the intake path never reads a stale last finish tag with a
+       5-cycle start stall (4 cycles also pass, 3 fail). Passes.
    * - 9
      - Weight writes race the grant loop's full-word writes, losing the weight or the tag.
      - medium
@@ -77,6 +93,9 @@ The last column names the test or run that covers the fix and what it showed.
        next tagged head; copy G keeps the recip of the current head.
      - Bench run ``weights`` and the tag unit bench (weight writes 0 to 5 cycles after a
        grant). Pass.
+
+       ``make model``, pipeline model: copy G always equals the reciprocal that tagged the head, and
+       every head tagged after a weight write uses it. Passes.
    * - 10
      - 257 x 65535 exceeds 2^24, so the tag step wraps.
      - medium
@@ -89,6 +108,9 @@ The last column names the test or run that covers the fix and what it showed.
        from the other copy.
      - ECC unit bench (every single and double error of both layouts); fault bench runs with
        errors injected into the memory models.
+
+       ``make model``, message model: a dropped header refunds its credits and frees its slot (no
+       deadlock). Passes.
    * - 12
      - ``in_ready`` ignores headers in flight, and a port-to-port path misses timing.
      - medium
@@ -129,26 +151,41 @@ The last column names the test or run that covers the fix and what it showed.
      - The specification states that a header accepted then is lost with the queue.
      - Bench run ``reset``: resets in mid-traffic and at the minimum length, access in the
        first cycle after. Passes.
+
+       ``make model``, message model: reset in any state with headers queued, in_free and egress in
+       flight. Passes.
    * - S1
      - A large head is starved by small writes of its class under scarce data credits.
      - high
      - Class hold after a 32-cycle blocked run, until every head fits or nothing is
        outstanding.
      - Bench run ``large`` and the sorter unit bench (16 limit and return-rate cases). Pass.
+
+       ``make model``, pipeline model: no posted grant during the hold, no deadlock (hold rule as 32
+       cycles scaled to 3, without the run hysteresis or minimum hold length). Passes.
    * - S2
      - A reset loses queued headers whose slot credits the engines never get back.
      - medium
      - The specification states that the queue engines restore eight slot credits per
        function whenever ``rst_n`` is asserted.
      - Bench run ``reset`` with full queues and an engine model that follows the rule. Passes.
+
+       ``make model``, message model: engines restore their slot credits at rst_n; credits conserved,
+       no in_free beyond the credits after a reset of 2 or more cycles. Passes.
    * - S3
      - An uncorrectable next header strands its function's later headers.
      - medium
      - It becomes a poisoned head (class 3, cost 1, no credit), granted and dropped at egress.
      - Fault bench runs with uncorrectable header words injected; tag unit bench.
+
+       ``make model``, pipeline model: uncorrectable next-header reads give poisoned heads, granted
+       without credit, and every later header leaves. Passes.
    * - S4
      - Pending weights block the configuration stream that carries the limits.
      - medium
      - One pending entry per function, a later write replaces, so a weight write never waits
        for a grant.
      - Tag unit bench (replaced pending weights); bench run ``weights``. Pass.
+
+       ``make model``, pipeline model: a weight write is taken within 4 cycles and never waits for a
+       grant. Passes.

@@ -224,10 +224,11 @@ Error reports
    * - Function number at or above ``NUM_FUNCS``
      - header dropped, ``eg_err_drop`` with ``in_func``, no ``in_free``
    * - Single error in a state word
-     - corrected on use, not reported
+     - corrected on use, ``eg_err_corr`` without a header
 
 ``eg_err_corr`` is high for one cycle per corrected event, and events that meet in one cycle merge
-into one pulse. ``eg_err_drop`` reports one event per cycle. An egress drop is reported first and
+into one pulse. A header dropped for one uncorrectable codeword also pulses ``eg_err_corr`` when its
+other codeword was corrected. ``eg_err_drop`` reports one event per cycle. An egress drop is reported first and
 in its own cycle, a state loss next and an out-of-range drop last, each waiting one cycle per
 report ahead of it. A second state loss that occurs while one still waits is not reported.
 

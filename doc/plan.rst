@@ -37,7 +37,8 @@ Clocking and reset
 There is one clock domain. All flip-flops and the eight macros run on ``clk`` (1.0 ns). In shift
 mode the scan clock ``shift_clk`` (10 ns) is defined on the same port. The clock tree is built
 from a root at the centre of the block and balanced to the leaves' clock gates and the macros'
-clock pins. Clock gates are instances of ``wfq_clock_gate`` and take ``scan_en`` as their test
+clock pins. It is built for 30 ps of skew, and the skew over all register and macro clock pins
+must stay within 100 ps at every corner in both modes. Clock gates are instances of ``wfq_clock_gate`` and take ``scan_en`` as their test
 enable.
 
 The endpoint's reset controller delivers ``rst_n`` synchronous to ``clk``. The block therefore has
@@ -211,8 +212,10 @@ function's pending entry, and a later write replaces it. A weight write therefor
 for a grant. The grant loop reads and clears the entry at G+5 for the next head's tag, and its
 state write carries the new reciprocal into both copies. Copy G then again holds the reciprocal
 of the current head. For an idle function the weight is written at once by reading copy I,
-merging the reciprocal and writing both copies, and no intake tag path starts meanwhile. A weight
-write within 5 cycles after a grant of that function waits until the grant's state write has
+merging the reciprocal and writing both copies, and no intake tag path starts meanwhile. A header
+of that function taken in the same cycle as the weight write is held as well, so that its tag
+path reads the merged word. A weight write within 5 cycles after a grant of that function (G+1 to
+G+5, the cycle of the grant's state write included) waits until the grant's state write has
 landed and is then handled as above. The pending entries (a valid bit and a 16-bit reciprocal
 for each function) are 2,176 flip-flops, counted in the size.
 
@@ -336,8 +339,43 @@ paměti typu ROM, section 3.4).
   is written to both copies, and the loss is reported on ``eg_err_drop`` with the function. A
   wrong ``R`` in the grant loop moves ``V`` at most to the granted finish tag, which is a live tag,
   and the tag ranges hold.
-* A single error in a state word is corrected on use and not reported. The next state write of
-  that function replaces the word.
+* A single error in a state word is corrected on use and reported on ``eg_err_corr``. The next
+  state write of that function replaces the word.
+* A header dropped for an uncorrectable codeword also reports ``eg_err_corr`` when its other
+  codeword was corrected.
+
+Protocol models
+===============
+
+Two Murphi models under ``make model`` check the protocol at the smallest size at which requests
+collide. Each runs in under five minutes.
+
+The message model has the queue engines, the block and the link partner exchange intake, slot
+returns, grants, credit returns, configuration writes and resets, with 2 functions of 2 slots and
+a one-entry intake buffer. It checks that no header is written into an owned slot or freed twice,
+that headers leave in order without loss or duplicate, that slot credits are conserved, that no
+credit is overdrawn and the partner is never sent beyond its advertisement, and that every queued
+header leaves once the engines stop. It leaves out tags and service order, the class hold, the
+poisoned next header, the bus number and the completion class.
+
+The pipeline model steps the grant pipeline cycle by cycle with the queue controller, the
+in-flight table, the stage masks (stage 1 one cycle late), the credit gate, the pending weight and
+two banks with their write queues. It has 2 functions and 2 slots, and shortens the intake tag
+path to 2 cycles and the class hold to 3. It checks that no head is granted twice, that a slot is
+not rewritten before its granted header has been read, that the next-header fetch returns the
+header now in the slot, that copy G holds the reciprocal that tagged the head, that no tag path
+reads a stale last finish tag, and that the pipeline always makes progress once the intake stops.
+It leaves out tag values and ``V``, the stale-tag rewrite, state-word repair, header credits, and
+egress after the bank read.
+
+Both models pass (3,785,118 and 1,101,036 states). Their earlier versions gave two decisions that
+are now part of Function state. A weight write for an idle function must also hold a header of
+that function taken in the same cycle, or its tag path reads the old reciprocal. A weight write
+in the cycle of a grant's state write (G+5) must wait a cycle, or one of the two writes is lost.
+The refill stall after an emptying grant (the grant's state write must land before the new
+header's copy I read) has one cycle of margin, since 4 cycles also pass the model and 3 fail.
+Broken variants of both models (stage masks removed, the stall shortened, the weight hold removed,
+and others) each fail, and each such counterexample is a case in the testbench.
 
 Size
 ====
@@ -366,9 +404,18 @@ the scan netlist, ``W x H = 2 (A + 6,554)`` and ``W = 2H``, which gives
 
     ``H = sqrt(A + 6,554) um`` and ``W = 2H``,
 
-rounded up to whole rows and sites. For ``A`` from 6,600 to 8,500 um2 this gives 230 x 115 to
-245 x 123 um. The outline figures are fixed at RTL freeze and are stated in the run record until
-then. The x positions below are for a 230 um core and scale with its width.
+rounded up to whole rows and sites. The frozen scan netlist has ``A`` = 12,808 um2, which gives
+the outline below. It is fixed in the flow's settings since RTL freeze, so that the macro places
+and the bump feed points stay put. The x positions in the band table are for a 230 um core and
+scale with the width.
+
+=====================  ==============================  =====================
+Outline                Width x height (um)             Rows and sites
+=====================  ==============================  =====================
+Core                   278.64 x 139.32                 516 rows, 5,160 sites
+Die                    282.96 x 141.48                 2.16 um margin east and west, 1.08 um north and south
+Starting utilization   49.9%                           (12,808 + 6,554) / 38,820 um2
+=====================  ==============================  =====================
 
 ===========  ==========  =============================================================================
 Band         x (um)      Contents
@@ -401,8 +448,10 @@ only.
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the SRAMs' M4 pins, and
-M7, M8 and M9 straps. It is fed from bumps on a 40 um checkerboard over the whole outline, VDD and
+The grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the banks' M4 pins, and
+M7, M8 and M9 straps. M8 and M9 straps are 2.0 um wide (the layers' maximum) at a 10 um pitch.
+A register file draws about as much current as a bank from a tenth of its area, so the register
+files have a denser grid of their own (M5 at 1.2 um, M6 at 2.4 um and M7 at 3.6 um pitch). It is fed from bumps on a 40 um checkerboard over the whole outline, VDD and
 VSS alternating. Static drop must stay within 3% per rail at 1.25 times the power of the peak
 workload. Static drop is linear in current, which makes the limit 3 / 1.25 = 2.4% at peak power.
 The peak workload has every function backlogged with single-cycle posted writes, all credits
