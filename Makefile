@@ -124,13 +124,13 @@ clean-layout:
 FORCE:
 
 # Landing checks, the README's test command: own tests, the sign-off command's function
-# checks, the flow through placement with its report checks, equivalence of the placed
+# checks with coverage and mutants, the flow through placement with its report checks, equivalence of the placed
 # netlist, the floorplan and scan targets, and the early constraint check
 SIGNOFF_JOBS ?= 6
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider tests
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
