@@ -14,3 +14,9 @@ EQUIV = python3 tools/eqcheck_run.py --ignore-cell TAPCELL_ASAP7_75t_L --budget 
 
 # Reports of the tools that the CI flow reads
 FLOW_CHECKS = python3 tools/flow_checks.py
+
+# Gate simulation
+# $(call SIM_GATE,TOP,INCLUDE FOLDERS,FILES AND PLUSARGS): four states with registers from x, the
+# cells' specify blocks off, and a time unit for files that set none
+SIM_THREADS ?= 4
+SIM_GATE = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top $(1) $(addprefix +incdir+,$(2)) $(3)
