@@ -144,6 +144,9 @@ include flow/backend.mk
 # Protocol models, outside CI
 include model/murphi/model.mk
 
+# Gate simulations of the final netlist
+include tests/final/final.mk
+
 # The README's picture of the final layout, half a micron a pixel
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -exit flow/picture.tcl > $(BUILD)/doc_picture.log 2>&1
