@@ -141,6 +141,9 @@ ci:
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
 
+# Own checks of the final layout: clock tree, static drop, outline, pins and threshold mix
+include flow/checks.mk
+
 # Protocol models, outside CI
 include model/murphi/model.mk
 

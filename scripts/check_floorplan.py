@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow settings to the floorplan and scan targets of the specification."""
+"""Holds a placed or final DEF and the flow settings to the floorplan, scan, layer and Vt targets of the specification."""
 import argparse
 import fnmatch
 import math
@@ -13,6 +13,7 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 KIT_LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef", "fakeregfile_64x64.lef"]
 TOLERANCE = 1e-3
+SLVT_SUFFIX = "_ASAP7_75t_SL"
 
 
 def read_settings(path):
@@ -31,20 +32,29 @@ def read_settings(path):
 
 def read_lef(paths):
     masters = {}
+    vias = {}
     for path in paths:
         name = None
+        via = None
         for line in open(path):
             words = line.split()
-            if name is None and len(words) == 2 and words[0] in ("MACRO", "SITE"):
+            if name is None and via is None and len(words) == 2 and words[0] in ("MACRO", "SITE"):
                 name = words[1]
                 masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name is None and via is None and len(words) >= 2 and words[0] == "VIA":
+                via = words[1]
+                vias[via] = set()
+            elif via and words[:1] == ["LAYER"]:
+                vias[via].add(words[1].rstrip(";"))
+            elif via and words == ["END", via]:
+                via = None
             elif name and words[:1] == ["CLASS"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"]:
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words == ["END", name]:
                 name = None
-    return masters
+    return masters, vias
 
 
 def statements(text, section):
@@ -58,7 +68,8 @@ def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"die": die, "rows": [], "components": {}, "pins": {}, "nets": {}, "wired_layers": {}}
+    design = {"die": die, "rows": [], "components": {}, "pins": {}, "nets": {}, "wired_layers": {}, "vias": {},
+              "net_vias": {}}
     for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         design["rows"].append((site, float(x) / units, float(y) / units, int(count_x), int(count_y),
@@ -87,10 +98,18 @@ def read_def(path):
             "direction": direction.group(1) if direction else "",
             "use": use.group(1) if use else "SIGNAL",
         }
+    for item in statements(text, "VIAS"):
+        words = item.split()
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", item)
+        design["vias"][words[1]] = set(layers.groups()) if layers else set(re.findall(r"\+ RECT (\S+)", item))
     for item in statements(text, "NETS"):
         name = item.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", item)
+        # Only the part ahead of the first option names pins. The points of a routed net's wires
+        # follow it, in the same brackets.
+        connections = re.split(r"\s\+\s", item.replace("+ SYNTHESIZED", ""), maxsplit=1)[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
         design["wired_layers"][name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
+        design["net_vias"][name] = set(re.findall(r"\) (\w+)(?=\s|$)", item))
     return design
 
 
@@ -124,7 +143,27 @@ def macro_box(component, masters):
     return x, y, x + width, y + height
 
 
-def check_outline(checker, design, floorplan, masters, settings):
+def areas(checker, design, masters):
+    """Standard-cell, macro and tap area, and the standard cells by master; fill and decap cells count as none."""
+    cells = macros = taps = 0.0
+    masters_used = {}
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            checker.fail("outline", f"no LEF for {component['master']}")
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+        elif "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
+            taps += area
+        elif "SPACER" not in master["class"]:
+            cells += area
+            masters_used[component["master"]] = masters_used.get(component["master"], 0) + 1
+    return cells, macros, taps, masters_used
+
+
+def check_outline(checker, design, floorplan, masters, settings, starting=True):
     lx, ly, ux, uy = design["die"]
     aspect = settings["core_aspect"]
     die_aspect = (ux - lx) / (uy - ly)
@@ -142,25 +181,35 @@ def check_outline(checker, design, floorplan, masters, settings):
                max(row[1] + row[3] * row[5] for row in rows), max(row[2] for row in rows) + height)
     if any(abs(a - b) > TOLERANCE for a, b in zip(row_box, core)):
         checker.fail("outline", f"the rows span {row_box}, not the core {core}")
-    cells = macros = taps = 0.0
-    for component in floorplan["components"].values():
-        master = masters.get(component["master"])
-        if master is None:
-            checker.fail("outline", f"no LEF for {component['master']}")
-            continue
-        area = master["size"][0] * master["size"][1]
-        if master["class"].startswith("BLOCK"):
-            macros += area
-        elif "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
-            taps += area
-        else:
-            cells += area
+    if not starting:
+        return
+    cells, macros, taps, _ = areas(checker, floorplan, masters)
     utilization = 100 * (cells + macros) / core_area
     target = 100 * settings["core_utilization"]
     checker.note(f"floorplan: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, "
                  f"macros {macros:.0f} um2, utilization {utilization:.1f}% ({100 * (cells + macros + taps) / core_area:.1f}% with taps)")
     if abs(utilization - target) > 2.0:
         checker.fail("utilization", f"{utilization:.1f}% at the floorplan, target {target:.0f}% +- 2 points")
+
+
+def check_final(checker, design, masters, settings, slvt_limit):
+    core = core_box(design, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, macros, taps, masters_used = areas(checker, design, masters)
+    utilization = 100 * (cells + macros) / core_area
+    ceiling = 100 * settings["place_density"]
+    count = sum(masters_used.values())
+    slvt = sum(number for master, number in masters_used.items() if master.endswith(SLVT_SUFFIX))
+    share = 100 * slvt / count if count else 0.0
+    checker.note(f"final: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, "
+                 f"macros {macros:.0f} um2, utilization {utilization:.1f}% ({100 * (cells + macros + taps) / core_area:.1f}% with taps)")
+    checker.note(f"final: {slvt} SLVT of {count} standard cells, {share:.1f}%")
+    # The placer spreads cells to the placement density at most, so a final layout above it has
+    # grown past what the floorplan was sized for.
+    if utilization > ceiling:
+        checker.fail("utilization", f"{utilization:.1f}% in the final layout, above the placement density of {ceiling:.0f}%")
+    if share > slvt_limit:
+        checker.fail("slvt", f"{share:.1f}% of the standard cells are SLVT ({slvt} of {count}), limit {slvt_limit:g}%")
 
 
 def check_macros(checker, design, masters, settings):
@@ -349,7 +398,7 @@ def check_scan(checker, design, settings):
     checker.note(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops")
 
 
-def check_layers(checker, design, settings, limits):
+def check_layers(checker, design, vias, settings, limits):
     top = settings["top_signal_layer"]
     top_number = int(top.lstrip("M"))
     signal_top = settings["signal_layers"].split("-")[1]
@@ -361,6 +410,12 @@ def check_layers(checker, design, settings, limits):
         high = [layer for layer in layers if layer.startswith("M") and int(layer[1:]) > top_number]
         if high:
             checker.fail("layers", f"signal net {net} is wired on {', '.join(sorted(high))}")
+        for via in design["net_vias"].get(net, ()):
+            layers = design["vias"].get(via) or vias.get(via, set())
+            high = [layer for layer in layers if re.fullmatch(r"M\d+", layer) and int(layer[1:]) > top_number]
+            if high:
+                checker.fail("layers", f"signal net {net} has via {via} up to {', '.join(sorted(high))}")
+                break
     for name, pin in design["pins"].items():
         for layer in pin["layers"]:
             if layer.startswith("M") and int(layer[1:]) > top_number and pin["use"] not in ("POWER", "GROUND"):
@@ -369,8 +424,11 @@ def check_layers(checker, design, settings, limits):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="placed", required=True, help="placed design")
+    parser.add_argument("--def", dest="placed", required=True, help="placed or final design")
     parser.add_argument("--floorplan-def", help="the same design before placement, for utilization at floorplan")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is the routed final layout: check utilization against the placement density and the SLVT share")
+    parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share of the standard cells in percent")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", help="the specification's limits file")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
@@ -378,27 +436,30 @@ def main():
 
     lefs = args.lef or [os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")),
                                      "lef", name) for name in KIT_LEFS]
-    masters = read_lef(lefs)
+    masters, vias = read_lef(lefs)
     settings = read_settings(args.settings)
     design = read_def(args.placed)
     floorplan = read_def(args.floorplan_def) if args.floorplan_def else design
     limits = tomllib.load(open(args.limits, "rb")) if args.limits else None
 
     checker = Checker()
-    check_outline(checker, design, floorplan, masters, settings)
+    check_outline(checker, design, floorplan, masters, settings, starting=not args.final or bool(args.floorplan_def))
+    if args.final:
+        check_final(checker, design, masters, settings, args.slvt_limit)
     check_macros(checker, design, masters, settings)
     check_pins(checker, design, settings)
     check_scan(checker, design, settings)
-    check_layers(checker, design, settings, limits)
+    check_layers(checker, design, vias, settings, limits)
 
+    name = "final check" if args.final else "floorplan check"
     for note in checker.notes:
         print(note)
     for fault in checker.faults:
         print(f"FAIL {fault}")
     if checker.faults:
-        print(f"floorplan check: {len(checker.faults)} faults")
+        print(f"{name}: {len(checker.faults)} faults")
         sys.exit(1)
-    print("floorplan check passed")
+    print(f"{name} passed")
 
 
 if __name__ == "__main__":

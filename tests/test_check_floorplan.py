@@ -1,24 +1,81 @@
-"""The floorplan check fails on a floorplan with known faults, and passes once they are mended."""
+"""The floorplan check fails on a floorplan with known faults, and passes once they are mended.
+The same holds for its checks of a routed final layout."""
 import pathlib
+import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
+CHAIN_ROWS = [8741, 24064, 39386, 54709, 70031, 85354, 100676, 115999]
+
+# Fill, SLVT cells and a via up to M8, beside the case's own cells
+FINAL_CELLS = """VERSION 5.8 ;
+MACRO FILLERBLOCK_ASAP7_75t_L
+  CLASS CORE SPACER ;
+  SIZE 20.000 BY 20.000 ;
+END FILLERBLOCK_ASAP7_75t_L
+MACRO BUFx2_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 0.324 BY 0.270 ;
+END BUFx2_ASAP7_75t_SL
+VIA VIA78 DEFAULT
+  LAYER M7 ;
+    RECT -0.016 -0.032 0.016 0.032 ;
+  LAYER V7 ;
+    RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M8 ;
+    RECT -0.032 -0.016 0.032 0.016 ;
+END VIA78
+END LIBRARY
+"""
 
 
-def run_check(def_file):
+def run_check(def_file, *options):
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(def_file),
          "--lef", str(CASES / "floorplan_cells.lef"), "--settings", str(ROOT / "flow" / "settings.tcl"),
-         "--limits", str(ROOT / "signoff" / "alkaid_wfq.limits.toml")],
+         "--limits", str(ROOT / "signoff" / "alkaid_wfq.limits.toml"), *options],
         capture_output=True, text=True)
+    assert "Traceback" not in result.stderr, result.stderr
     faults = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
-    return result.returncode, faults
+    return result.returncode, faults, result.stdout
+
+
+def mended_text():
+    text = (CASES / "floorplan_bad.def").read_text()
+    text = text.replace("( 182844 39456 ) N +", "( 182844 39456 ) FN +")
+    text = text.replace("+ LAYER M5 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 60000 124698 ) N ;",
+                        "+ LAYER M4 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 42 30000 ) N ;")
+    text = text.replace("    - chain7_c ( scan_out_buffer_7 Y ) + USE SIGNAL ;\n", "")
+    text = text.replace("( PIN scan_out[7] ) + USE SIGNAL", "( PIN scan_out[7] ) ( scan_out_buffer_7 Y ) + USE SIGNAL")
+    return text
+
+
+def routed_text():
+    """The mended case with wires on the chain nets, whose points stand in brackets like their pins."""
+    text = mended_text()
+    for chain, y in enumerate(CHAIN_ROWS):
+        text = re.sub(rf"^(    - chain{chain}_a .*?) \+ USE SIGNAL ;",
+                      rf"\1 + USE SIGNAL\n      + ROUTED M2 ( 100000 {y} ) ( 110000 * )\n      NEW M2 ( 110000 {y} ) VIA23 ;",
+                      text, flags=re.M)
+    return text
+
+
+def add_components(text, lines):
+    return text.replace("END COMPONENTS", "".join(f"    {line} ;\n" for line in lines) + "END COMPONENTS")
+
+
+def write_final(tmp_path, text):
+    lef = tmp_path / "final_cells.lef"
+    lef.write_text(FINAL_CELLS)
+    path = tmp_path / "final.def"
+    path.write_text(text)
+    return path, ["--final", "--lef", str(CASES / "floorplan_cells.lef"), "--lef", str(lef)]
 
 
 def test_bad_floorplan_fails_on_each_planted_fault():
-    code, faults = run_check(CASES / "floorplan_bad.def")
+    code, faults, _ = run_check(CASES / "floorplan_bad.def")
     assert code == 1
     assert faults == [
         "banks: orientations west to east are ['MY', 'R0', 'R0', 'R0'], expected MY, R0, MY, R0",
@@ -29,15 +86,70 @@ def test_bad_floorplan_fails_on_each_planted_fault():
 
 
 def test_mended_floorplan_passes(tmp_path):
-    text = (CASES / "floorplan_bad.def").read_text()
-    text = text.replace("( 182844 39456 ) N +", "( 182844 39456 ) FN +")
-    text = text.replace("+ LAYER M5 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 60000 124698 ) N ;",
-                        "+ LAYER M4 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 42 30000 ) N ;")
-    text = text.replace("    - chain7_c ( scan_out_buffer_7 Y ) + USE SIGNAL ;\n", "")
-    text = text.replace("( PIN scan_out[7] ) + USE SIGNAL", "( PIN scan_out[7] ) ( scan_out_buffer_7 Y ) + USE SIGNAL")
     mended = tmp_path / "mended.def"
-    mended.write_text(text)
-    code, faults = run_check(mended)
+    mended.write_text(mended_text())
+    code, faults, _ = run_check(mended)
     assert faults == []
     assert code == 0
 
+
+def test_routed_final_layout_passes_and_fill_is_no_cell_area(tmp_path):
+    # Fill as large as the logic would take utilization far above the placement density.
+    fill = [f"- fill_{index} FILLERBLOCK_ASAP7_75t_L + PLACED ( {30000 + 22000 * (index % 3)} {2000 + 17200 * (index // 3)} ) N"
+            for index in range(21)]
+    path, options = write_final(tmp_path, add_components(routed_text(), fill))
+    code, faults, output = run_check(path, *options)
+    assert faults == []
+    assert code == 0
+    assert "final: core 245.16 x 122.58 um, cells 8407 um2, macros 6554 um2, utilization 49.8%" in output
+    assert "final: 0 SLVT of 45 standard cells, 0.0%" in output
+    assert "scan: 8 chains of 2 to 2 flip-flops" in output
+    assert output.rstrip().endswith("final check passed")
+
+
+def test_final_layout_fails_on_each_planted_fault(tmp_path):
+    text = routed_text()
+    more_logic = [f"- logic_more_{index} BLOCKOFCELLS + PLACED ( 30000 2000 ) N" for index in range(10)]
+    slvt = [f"- fast_{index} BUFx2_ASAP7_75t_SL + PLACED ( 90000 {2000 + 270 * index} ) N" for index in range(30)]
+    text = add_components(text, more_logic + slvt)
+    text = text.replace("( 110000 8741 ) VIA23 ;", "( 110000 8741 ) VIA23\n      NEW M8 ( 110000 8741 ) ( * 20000 ) ;")
+    text = text.replace("( 110000 24064 ) VIA23 ;", "( 110000 24064 ) VIA23\n      NEW M7 ( 110000 24064 ) VIA78 ;")
+    text = text.replace("+ FIXED ( 249438 50000 ) N ;", "+ FIXED ( 42 50000 ) N ;")
+    path, options = write_final(tmp_path, text)
+    code, faults, _ = run_check(path, *options)
+    assert code == 1
+    assert faults == [
+        "utilization: 63.1% in the final layout, above the placement density of 62%",
+        "slvt: 35.3% of the standard cells are SLVT (30 of 85), limit 32%",
+        "pins: eg_valid is on the west edge, not east",
+        "layers: signal net chain0_a is wired on M8",
+        "layers: signal net chain1_a has via VIA78 up to M8",
+    ]
+
+
+def test_final_layout_fails_on_an_outline_of_another_aspect(tmp_path):
+    text = routed_text().replace("DIEAREA ( 0 0 ) ( 249480 124740 )", "DIEAREA ( 0 0 ) ( 249480 160000 )")
+    path, options = write_final(tmp_path, text)
+    code, faults, _ = run_check(path, *options)
+    assert code == 1
+    assert "outline: die is 249.48 x 160.00 um, aspect 1.559, not 2:1" in faults
+    assert "outline: core aspect 1.553, not 2:1" in faults
+
+
+def test_slvt_limit_is_an_option(tmp_path):
+    slvt = [f"- fast_{index} BUFx2_ASAP7_75t_SL + PLACED ( 90000 {2000 + 270 * index} ) N" for index in range(5)]
+    path, options = write_final(tmp_path, add_components(routed_text(), slvt))
+    assert run_check(path, *options)[:2] == (0, [])
+    code, faults, _ = run_check(path, *options, "--slvt-limit", "9.5")
+    assert code == 1
+    assert faults == ["slvt: 10.0% of the standard cells are SLVT (5 of 50), limit 9.5%"]
+
+
+def test_generated_via_above_the_top_layer_fails(tmp_path):
+    via = ("VIAS 1 ;\n    - via7_8_test + VIARULE M8_M7 + CUTSIZE 32 32  + LAYERS M7 V7 M8  + ROWCOL 1 2  ;\n"
+           "END VIAS\nCOMPONENTS")
+    text = routed_text().replace("COMPONENTS", via, 1)
+    path, options = write_final(tmp_path, text.replace("( 110000 39386 ) VIA23 ;", "( 110000 39386 ) via7_8_test ;"))
+    code, faults, _ = run_check(path, *options)
+    assert code == 1
+    assert faults == ["layers: signal net chain2_a has via via7_8_test up to M8"]

@@ -1,0 +1,113 @@
+# Clock insertion delay and skew of the final layout at one corner (VIEW_CORNER) in one mode (CLOCK_MODE)
+#
+# Each corner gets a session of its own, because the latencies of several corners loaded together mix.
+source flow/corners.tcl
+set build $::env(BUILD_DIR)
+set mode $::env(CLOCK_MODE)
+set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set process [lindex [dict values $corners] 0]
+
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $build/final.spef
+
+# The derates of the mode are taken off, so that the figures are those of the tree itself.
+unset_timing_derate
+
+# Clock pins of registers and macros
+# The clock gates' own clock pins are nodes of the tree, not its leaves. A register file's write
+# clock has no register behind it in its Liberty view, so the macros' pins are taken by pin type.
+set block [ord::get_db_block]
+set registers {}
+set macros {}
+set unclocked {}
+proc take_pin {pin group} {
+    set name [get_full_name $pin]
+    if {[llength [get_property $pin clocks]] == 0} {
+        lappend ::unclocked $name
+    } else {
+        dict set ::$group $name [get_property $pin arrival_max_rise]
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        take_pin $pin registers
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+            take_pin $pin macros
+        }
+    }
+}
+
+# Figures of a group of pins: count, min, max, mean, skew and the first and last pin
+proc spread {arrivals} {
+    set count [dict size $arrivals]
+    if {$count == 0} {
+        return [list 0 0 0 0 0 - -]
+    }
+    set first ""
+    set last ""
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        if {$first eq "" || $arrival < [dict get $arrivals $first]} {
+            set first $name
+        }
+        if {$last eq "" || $arrival > [dict get $arrivals $last]} {
+            set last $name
+        }
+        set sum [expr {$sum + $arrival}]
+    }
+    set low [dict get $arrivals $first]
+    set high [dict get $arrivals $last]
+    return [list $count $low $high [expr {$sum / $count}] [expr {$high - $low}] $first $last]
+}
+
+lassign [spread $registers] register_count register_min register_max register_mean register_skew register_first register_last
+lassign [spread $macros] macro_count macro_min macro_max macro_mean macro_skew macro_first macro_last
+set offset_min [expr {$macro_count ? $macro_min - $register_mean : 0}]
+set offset_max [expr {$macro_count ? $macro_max - $register_mean : 0}]
+
+# Verdict
+set faults {}
+if {$register_count == 0} {
+    lappend faults "no clocked register"
+}
+if {$register_skew > $skew_limit} {
+    lappend faults [format "register skew %.1f ps over %s ps" $register_skew $skew_limit]
+}
+if {$macro_skew > $skew_limit} {
+    lappend faults [format "macro skew %.1f ps over %s ps" $macro_skew $skew_limit]
+}
+if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] clock pins unclocked, such as [lindex $unclocked 0]"
+}
+set result [expr {[llength $faults] ? "fail" : "pass"}]
+
+# One row for the table, and the pins behind the figures in the log
+set clock [get_name [lindex [all_clocks] 0]]
+set out [open $build/clock_report/${process}_$mode.csv w]
+puts $out [join [list $process $mode $clock \
+    $register_count [format %.1f $register_min] [format %.1f $register_max] [format %.1f $register_mean] [format %.1f $register_skew] \
+    $macro_count [format %.1f $macro_min] [format %.1f $macro_max] [format %.1f $macro_mean] [format %.1f $macro_skew] \
+    [format %.1f $offset_min] [format %.1f $offset_max] [llength $unclocked] $skew_limit $result] ,]
+close $out
+
+puts [format "clock_report %s %s: registers %d, %.1f to %.1f ps, mean %.1f, skew %.1f (earliest %s, latest %s)" \
+          $process $mode $register_count $register_min $register_max $register_mean $register_skew $register_first $register_last]
+puts [format "clock_report %s %s: macros %d, %.1f to %.1f ps, mean %.1f, skew %.1f (earliest %s, latest %s)" \
+          $process $mode $macro_count $macro_min $macro_max $macro_mean $macro_skew $macro_first $macro_last]
+foreach name [lrange $unclocked 0 19] {
+    puts "clock_report $process $mode: unclocked $name"
+}
+foreach fault $faults {
+    puts "clock_report $process $mode: FAIL $fault"
+}
+if {[llength $faults]} {
+    exit 1
+}
