@@ -192,7 +192,7 @@ tree position, ``(f mod 4) x (NUM_FUNCS / 4) + floor(f / 4)``.
 ==================================================================  ===========================
 Timing at the ports                                                 Cycles
 ==================================================================  ===========================
-Handshake to ``eg_valid``, idle arbiter, open credits               at most 19 (bound 22)
+Handshake to ``eg_valid``, idle arbiter, open credits               19 (bound 22)
 A lone backlogged function, one ``eg_valid`` to its next            13 (bound 17)
 A stage-1 group, one ``eg_valid`` to the group's next               at least 5
 24 or more functions backlogged, credits open                       one header every cycle

@@ -84,11 +84,12 @@ A+2      ECC encode into store register W0, push to the bank's write queue, copy
 A+3      copy I word decoded
 A+4      start tag ``S``
 A+5      product ``cost x R``
-A+6      finish tag ``F``, leaf write port A
-A+7      leaf holds the new head (stage-1 input)
-A+8      stage-1 register (stage 2 in A+9, stage 3 in A+10)
-A+11     root register, grant select with the exact credit check
-A+12     grant register (G), credits consumed, copy G read
+A+6      finish tag ``F``
+A+7      leaf write port A, registered on the way from the west band to the leaves
+A+8      leaf holds the new head (stage-1 input)
+A+9      stage-1 register (stage 2 in A+10, stage 3 in A+11)
+A+12     root register, grant select with the exact credit check
+A+13     grant register (G), credits consumed, copy G read
 =======  ======================================================================================
 
 =======  ======================================================================================
@@ -111,14 +112,16 @@ which ``eg_valid`` shows the header, for an empty arbiter with open credits.
 =========================================================  ===========  =====
 Figure (cycles)                                            Plan         Bound
 =========================================================  ===========  =====
-Idle latency (A to A+18)                                   18           22
+Idle latency (A to A+19)                                   19           22
 Tag loop, grant register to next head at stage-1 input     8            12
 Stage-1 input to grant register                            5
 Lone backlogged function, grant to grant                   13           17
 One stage-1 group, grant to grant (see Sorter)             5
 =========================================================  ===========  =====
 
-We keep the four spare cycles of idle latency for wire pipelining across the die. A lone
+We keep the spare cycles of idle latency for wire pipelining across the die. One of the four
+registers the finish tag between the tag unit in the west band and the leaves (A+7), and three
+remain. A lone
 backlogged function is granted once in 8 + 5 = 13 cycles and its headers leave 13 cycles apart.
 The loop bound of 12 would allow 17.
 
