@@ -61,8 +61,12 @@ $(BUILD)/views.sdc: constraints/func.sdc
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/views.sdc flow/views.tcl $(BACKEND_COMMON)
 	$(call timed,views_$*,VIEW_CORNER=$* $(PNR) flow/views.tcl)
 
-# Sign-off of the final layout, then the project's own checks; the verdict decides the exit
+# Sign-off of the final layout, then the project's own checks of the final netlist and layout;
+# every part runs, and any failure fails the target
 signoff: final gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory check-floorplan
-	@exit $$(cat $(BUILD)/signoff.status)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory final-sims || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	echo "signoff and own checks: exit $$status"; exit $$status
