@@ -34,7 +34,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
-# Injected memory errors and exact tags, in a bench of its own
+# Injected memory errors and exact tags, in a bench of its own; the last run mixes single and
+# double state-word errors in each copy
 [[extra_bench]]
 top = "alkaid_wfq_fault_tb"
 files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_fault_tb.sv"]
@@ -46,6 +47,7 @@ plusargs = [
   "+test=order +seed=25",
   "+test=refills +seed=26",
   "+test=groups +seed=27",
+  "+test=states +seed=28 +rf_flip=498:copy_i:1,1020:copy_g:1,2040:copy_:1,4080:copy_i:2,4080:copy_g:1,652:copy_g:2,652:copy_i:1",
 ]
 
 # Function numbers stop at 127, so bit 7 of every function number that leaves is 0
