@@ -1,0 +1,113 @@
+RTL freeze and the sign-off after it
+====================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 763cb54, the last commit that changed ``rtl/``. The whole sign-off
+run of that RTL (run 4) asked for no RTL change, and the only later changes of the design were in
+the layout: port buffers, the fixed outline, the register-file grid and a larger hold margin. The
+main testbench alone covers 99.3% of the RTL's lines and 99.1% of its branches (sign-off
+``coverage`` on commit a154603), against the bar of 90%. From here on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded here.
+
+The outline that 50% utilization gives the frozen scan netlist (12,808 um2 of cells and 6,554 um2
+of macros) is a core of 278.64 x 139.32 um (516 rows) in a die of 282.96 x 141.48 um. It is fixed
+in ``flow/settings.tcl`` and given in the specification under Floorplan, and the floorplan stage
+stops if a later netlist needs more than two rows more. The bump feed points in
+``signoff/alkaid_wfq.bumps.toml`` are those of this outline.
+
+Static drop at the register files
+---------------------------------
+
+Run 4 missed the drop limit of 2.4% at peak power at the register files (2.87% VDD at copy I's
+lower file, 3.04% VSS at its upper one). The sign-off command's power table shows why: each
+register file draws 5.4 mW in its two clock pins, which toggle in every cycle, and the limits add
+1.2 mW, so 6.7 mW comes from 234 um2, about fifteen times the block's mean density. Only the
+core's M6 (7.2 um) and M7 (10.8 um) straps crossed each file, so the current of the whole macro
+passed through a few via rows.
+
+We compared grid changes on the run 5 layout with OpenROAD's grid analysis, the run 4
+per-instance power (with the SRAM figures of the limits added), the kit's layer resistances and
+the feed points of the bump file. Each line below is one analysis of both rails:
+
+===================================================================  ========  ========
+Grid change on the run 5 layout                                      VDD (%)   VSS (%)
+===================================================================  ========  ========
+None (reproduces sign-off's 2.87% and 3.04% within 0.04 points)      2.83      3.01
+Register-file grid: M5 2.4 um, M6 2.4 um, M7 3.6 um pitch            2.37      2.42
+The same with M5 at 1.2 um                                           2.22      2.26
+The same with the core's M7 at 5.4 um                                2.11      2.27
+M8 and M9 straps 2.0 um wide (from 1.6), no register-file grid       2.40      2.76
+Register-file grid (M5 1.2 um) and M8 and M9 straps 1.8 um wide      2.03      not run
+Register-file grid (M5 1.2 um) and M8 and M9 straps 2.0 um wide      1.68      1.88
+===================================================================  ========  ========
+
+The last line was taken (commit a46f5b2). It costs no signal track, since the register-file grid
+lies only over the files and M8 and M9 carry no signals, while a denser core M7 would have taken
+a fifth of M7's tracks. Clock gates on the register files' clock pins would have cut their power
+at the source, but that is an RTL change and the grid alone met the limit.
+
+Run 6: the frozen RTL on the fixed outline
+------------------------------------------
+
+The layout of commit a46f5b2 went from the synthesized netlist to GDS and timing views in about
+five minutes on eight threads. The 20 ps hold margin (10 ps before) took 11,551 hold buffers at
+the clock-tree stage, and 10,203 of the final netlist's 12,502 hold buffers drive a scan input.
+The standard-cell area grew from 13,687 to 14,365 um2 (53.9% utilization). The sign-off
+command's logic, layout, deck and timing groups then passed every check except the three pending
+rows that had become stale (structure, electrical and IR drop all passed), and those rows were
+removed.
+
+=================================  ==========================================
+Figure (run 6)                     Value
+=================================  ==========================================
+Setup slack, SS / TT / FF (func)   +57.5 / +253.1 / +330.8 ps
+Hold slack, SS / TT / FF (func)    +25.7 / +19.7 / +5.0 ps
+Static IR drop at 77.2 mW          1.71% VDD, 1.90% VSS (limit 2.4%)
+DRC, LVS                           pass, pass
+=================================  ==========================================
+
+The worst hold path at FF runs from ``u_func_state.store_code[43]`` into the write data of copy I's
+upper register file, whose pins need 50 ps of hold.
+
+The project's own checks of the same layout (``make final-sims layout-checks``) passed:
+
+=================================  ==========================================
+Check                              Result (run 6)
+=================================  ==========================================
+Scan shift, 8 chains               1,971 to 1,972 flip-flops, 15,771 in all, 2,048 bits a chain
+Reset from x                       no unknown control output in 143 cycles, ``in_ready`` after 67
+Latency on the final netlist       idle 19 cycles (bound 22), lone function 13 (bound 17)
+Clock skew, SS / TT / FF           registers at most 26.2 ps, macro pins 7.3 ps (bound 100 ps)
+Static drop at 1.25 x peak         1.99% VDD, 2.36% VSS at 98.8 mW (limit 3.0%)
+Outline, pins, layers, SLVT        pass; SLVT 1.4% of 99,315 cells
+=================================  ==========================================
+
+The own drop analysis reads the workload's activity from a simulation of the final netlist and
+runs the layout tool's solver, which read higher than the sign-off command's on the same input
+(3.66% against 2.88% on VDD on the run 5 layout), so its margin is conservative.
+
+Run 7: the whole sign-off
+-------------------------
+
+``make signoff`` on commit a154603 rebuilt nothing (every stage's inputs were unchanged, so the
+layout is run 6's), ran the sign-off command with five jobs in about 68 minutes with
+``--record``, and then the own checks above, which all passed again.
+
+.. code-block:: text
+
+   SIGNOFF FAIL alkaid_wfq (not signed off): 28 passed; failed: record; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row alkaid_wfq:record: remove the row
+           note: 24 figures were written to runs/signoff.csv, not compared
+
+Every check of the design passed: mutants caught 29 of 30 and 19 of 20 with both benches (28 and
+18 by the main bench alone), coverage 99.3% of lines and 99.1% of branches, the bench and the
+gate simulations of both netlists, equivalence and the RTL match, DRC and LVS, IR drop (1.71% VDD,
+1.90% VSS), and timing in both modes at SS, TT and FF. The only failure was the pending row for
+the record itself, which had nothing left to excuse once the run wrote ``runs/signoff.csv``. The
+row and the file ``signoff/pending`` were then removed, and two mutants that only the fault bench
+had caught were given main-bench tests (commit 7fb5085).
+
