@@ -189,3 +189,24 @@ The last column names the test or run that covers the fix and what it showed.
 
        ``make model``, pipeline model: a weight write is taken within 4 cycles and never waits for a
        grant. Passes.
+
+Known weaknesses of the verification
+------------------------------------
+
+These were found by the mutants check, by the testbench's own probes or by reasoning, and are
+not covered by a test that can fail on them.
+
+* A mutant that reads copy I's lower register file in every cycle survives both benches. Every
+  user of the read data takes it only in the cycle after its own read, which is still made, so
+  no port shows a difference. Only the read power rises.
+* A mutant that sticks bit 1 of the intake tag path's start tag at 1 is caught only by the fault
+  bench's exact-tag ``order`` run, not by the main testbench.
+* The weight races are judged by the function's share of grants after the race. That share shows
+  the weight used by later heads, but not a copy G reciprocal that differs from the one that
+  tagged the first head, nor a wrong last finish tag (the ``errors`` run's exact tags catch the
+  latter where weight writes meet grants).
+* Where two state-word error reports may merge into one ``eg_err_corr`` pulse, the fault bench
+  allows one missing pulse, because the specification gives no cycle for those reports.
+* No test puts a credit return, a limit write and a grant of the same type in one cycle.
+* 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle.
+  The specification promises one grant per cycle only from 24 functions, so nothing fails.
