@@ -111,3 +111,30 @@ the record itself, which had nothing left to excuse once the run wrote ``runs/si
 row and the file ``signoff/pending`` were then removed, and two mutants that only the fault bench
 had caught were given main-bench tests (commit 7fb5085).
 
+Run 8: SIGNOFF PASS
+-------------------
+
+``make signoff`` on commit 52c4adf again rebuilt nothing and ran the sign-off command with five
+jobs in about 65 minutes, then the own checks, which all passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 108 (control): rtl/wfq_func_state.sv:248: u_func_state.read_i_en stuck
+           at 1 in 'read_i_en && !read_i_func[6]', in the logic of u_func_state.u_copy_i0.read_en
+   PASS  record       26 of 26 items passed
+   signoff and own checks: exit 0
+
+The mutants check caught 30 of 30 and 19 of 20 with both benches. The figures equal run 7's,
+since the layout is the same, and ``record`` found all of them within 2% of
+``runs/signoff.csv``.
+
+A clean clone of commit 33a7697 passed the landing checks (``.ci/run``) in 16.5 minutes, and
+``make gds views`` in that clone then rebuilt the back end in 4.9 minutes. Its ``final.def``,
+``final.v``, ``final.spef``, slow timing view and bump feed points equal those of runs 6 to 8
+byte for byte. Its ``final.gds`` has the same size and differs in 1,688 bytes, starting in the
+library header's date fields.
+

@@ -15,9 +15,10 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 5      09a2f0c     route        +44.8      0          +1.3 FF   0          n/a    n/a         ``first_signoff.rst``
 6      a46f5b2     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 7      a154603     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
+8      52c4adf     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
-Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 7 at 96 (the value chosen from them). Run 4 is
+Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
 the first whole sign-off run (RTL of commit 763cb54, back end of commit 3a4f7e0); run 5 adds port
 buffers and was judged by the sign-off command's electrical, slack and clocks checks alone. Run 1 used the
 function-state unit as it stood just before commit 92109ff, and its area is synthesis's total of
@@ -26,3 +27,5 @@ Run 6 is the frozen RTL of commit 763cb54 on the fixed outline with the register
 by the sign-off command's logic, layout, deck and timing checks. Run 7 is the whole sign-off run
 of the same layout with the testbench of commit a154603, through ``make signoff``, which wrote
 ``runs/signoff.csv``.
+Run 8 is the whole run of the same layout on commit 52c4adf, with no pending row, and gave
+``SIGNOFF PASS``.
