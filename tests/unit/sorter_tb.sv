@@ -1,6 +1,6 @@
 // Unit bench of wfq_sorter + wfq_credit_gate.
 //
-// The bench keeps an independent cycle model of the contract (leaves, stage 1
+// The bench keeps an independent cycle model of the sorter plan (leaves, stage 1
 // with the one-cycle-late grant mask and the likely grant of the cycle hidden,
 // best-two stages 2 and 3 and root with the likely-next-grant mask and at most
 // one head of a class with one header credit, grant select with the exact
