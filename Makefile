@@ -66,7 +66,7 @@ $(BUILD)/macros.odb: $(BUILD)/macros.sha
 	$(call timed,macros,$(PNR) flow/macros.tcl)
 
 $(BUILD)/pins.sha: $(BUILD)/macros.odb FORCE
-	$(call stamp,$(BUILD)/macros.odb flow/pins.tcl $(STAGE_COMMON),$(PNR))
+	$(call stamp,$(BUILD)/macros.odb flow/pins.tcl flow/pins.csv $(STAGE_COMMON),$(PNR))
 $(BUILD)/pins.odb: $(BUILD)/pins.sha
 	$(call timed,pins,$(PNR) flow/pins.tcl)
 

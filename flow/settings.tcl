@@ -26,6 +26,8 @@ set copy_i_x 0.0
 set pin_layers {M4 M6}
 set west_pins {clk rst_n scan_en scan_in* in_*}
 set east_pins {eg_* cr_* scan_out*}
+set pin_min_distance 2
+set pin_file flow/pins.csv
 
 # Power grid
 set rail_width 0.018

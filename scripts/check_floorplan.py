@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+from pin_plan import PinFileError, read_pin_file
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 KIT_LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -323,6 +325,32 @@ def check_pins(checker, design, settings):
                 checker.fail("pins", f"{name} is on {layer}, not on {' or '.join(settings['pin_layers'])}")
 
 
+def check_pin_plan(checker, design, path):
+    """Every signal pin where the pin file puts it, on its layer, and no pin of the file left out."""
+    if not path:
+        checker.fail("pin file", "none given, and the settings set no pin_file")
+        return
+    try:
+        plan = read_pin_file(path)
+    except (PinFileError, OSError) as error:
+        checker.fail("pin file", str(error))
+        return
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["at"] is None:
+            continue
+        if name not in plan:
+            checker.fail("pins", f"{name} is not in {path}")
+            continue
+        row = plan[name]
+        x, y = pin["at"]
+        if pin["layers"] != [row["layer"]] or abs(x - row["x"]) > TOLERANCE or abs(y - row["y"]) > TOLERANCE:
+            checker.fail("pins", f"{name} is at ({x:.3f}, {y:.3f}) on {' '.join(pin['layers'])}, "
+                                 f"{path} puts it at ({row['x']:.3f}, {row['y']:.3f}) on {row['layer']}")
+    unknown = [name for name in plan if name not in design["pins"]]
+    if unknown:
+        checker.fail("pins", f"{path} names {len(unknown)} ports that the design lacks: {', '.join(unknown[:8])}")
+
+
 def check_scan(checker, design, settings):
     components = design["components"]
     readers = {}
@@ -431,6 +459,7 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share of the standard cells in percent")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", help="the specification's limits file")
+    parser.add_argument("--pins", help="pin file that every signal pin must follow; default pin_file of the settings")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
     args = parser.parse_args()
 
@@ -448,6 +477,7 @@ def main():
         check_final(checker, design, masters, settings, args.slvt_limit)
     check_macros(checker, design, masters, settings)
     check_pins(checker, design, settings)
+    check_pin_plan(checker, design, args.pins or settings.get("pin_file"))
     check_scan(checker, design, settings)
     check_layers(checker, design, vias, settings, limits)
 

@@ -1,5 +1,5 @@
 """The floorplan check fails on a floorplan with known faults, and passes once they are mended.
-The same holds for its checks of a routed final layout."""
+The same holds for its checks of a routed final layout and of the pins against the pin file."""
 import pathlib
 import re
 import subprocess
@@ -7,6 +7,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
+PINS = CASES / "floorplan_pins.csv"
 CHAIN_ROWS = [8741, 24064, 39386, 54709, 70031, 85354, 100676, 115999]
 
 # Fill, SLVT cells and a via up to M8, beside the case's own cells
@@ -31,11 +32,11 @@ END LIBRARY
 """
 
 
-def run_check(def_file, *options):
+def run_check(def_file, *options, pins=PINS):
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(def_file),
          "--lef", str(CASES / "floorplan_cells.lef"), "--settings", str(ROOT / "flow" / "settings.tcl"),
-         "--limits", str(ROOT / "signoff" / "alkaid_wfq.limits.toml"), *options],
+         "--limits", str(ROOT / "signoff" / "alkaid_wfq.limits.toml"), "--pins", str(pins), *options],
         capture_output=True, text=True)
     assert "Traceback" not in result.stderr, result.stderr
     faults = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
@@ -81,6 +82,7 @@ def test_bad_floorplan_fails_on_each_planted_fault():
         "banks: orientations west to east are ['MY', 'R0', 'R0', 'R0'], expected MY, R0, MY, R0",
         "pins: in_valid is on the north or south edge, not west",
         "pins: in_valid is on M5, not on M4 or M6",
+        f"pins: in_valid is at (60.000, 124.698) on M5, {PINS} puts it at (0.042, 30.000) on M4",
         "scan: the chain from scan_in[7] stops after 2 flip-flops",
     ]
 
@@ -122,6 +124,7 @@ def test_final_layout_fails_on_each_planted_fault(tmp_path):
         "utilization: 63.1% in the final layout, above the placement density of 62%",
         "slvt: 35.3% of the standard cells are SLVT (30 of 85), limit 32%",
         "pins: eg_valid is on the west edge, not east",
+        f"pins: eg_valid is at (0.042, 50.000) on M6, {PINS} puts it at (249.438, 50.000) on M6",
         "layers: signal net chain0_a is wired on M8",
         "layers: signal net chain1_a has via VIA78 up to M8",
     ]
@@ -153,3 +156,40 @@ def test_generated_via_above_the_top_layer_fails(tmp_path):
     code, faults, _ = run_check(path, *options)
     assert code == 1
     assert faults == ["layers: signal net chain2_a has via via7_8_test up to M8"]
+
+
+def test_pin_off_the_pin_file_fails(tmp_path):
+    # scan_in[3] one M4 track north, scan_out[5] on M6 instead of M4
+    text = mended_text().replace("+ FIXED ( 42 54709 ) N ;", "+ FIXED ( 42 54757 ) N ;")
+    text = re.sub(r"(- scan_out\[5\] .*?\+ LAYER) M4", r"\1 M6", text, flags=re.S)
+    moved = tmp_path / "moved.def"
+    moved.write_text(text)
+    code, faults, _ = run_check(moved)
+    assert code == 1
+    assert faults == [
+        f"pins: scan_in[3] is at (0.042, 54.757) on M4, {PINS} puts it at (0.042, 54.709) on M4",
+        f"pins: scan_out[5] is at (249.438, 85.354) on M6, {PINS} puts it at (249.438, 85.354) on M4",
+    ]
+
+
+def test_pin_file_and_design_naming_different_ports_fails(tmp_path):
+    mended = tmp_path / "mended.def"
+    mended.write_text(mended_text())
+    pins = tmp_path / "pins.csv"
+    pins.write_text(PINS.read_text().replace("clk,west,", "clock,west,"))
+    code, faults, _ = run_check(mended, pins=pins)
+    assert code == 1
+    assert faults == [f"pins: clk is not in {pins}", f"pins: {pins} names 1 ports that the design lacks: clock"]
+
+
+def test_unreadable_pin_file_fails(tmp_path):
+    mended = tmp_path / "mended.def"
+    mended.write_text(mended_text())
+    pins = tmp_path / "pins.csv"
+    pins.write_text(PINS.read_text() + "in_valid,west,M4,0.042,30.000,0.084,0.024\n")
+    code, faults, _ = run_check(mended, pins=pins)
+    assert code == 1
+    assert faults == [f"pin file: {pins}:22: in_valid is listed twice"]
+    code, faults, _ = run_check(mended, pins=tmp_path / "absent.csv")
+    assert code == 1
+    assert len(faults) == 1 and faults[0].startswith("pin file: [Errno 2]")
