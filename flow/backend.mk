@@ -9,7 +9,7 @@ VIEW_CORNERS := slow typical fast
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: cts groute route final gds views signoff
+.PHONY: cts groute route final gds views handoff signoff
 
 # Clock tree and timing repair
 cts: $(BUILD)/cts.odb
@@ -53,13 +53,48 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(call timed,gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd platform=$(PLATFORM_DIR) -rd gds=$@)
 
-# Timing views, one session a corner, from constraints without the drivers of the ports
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) $(BUILD)/final.lef
+# Hand-off views: abstract, timing views of both modes, constraints and the netlist with supplies.
+# Each timing view has a session of its own, from constraints without the drivers of the ports.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_LIBS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_pg.v $(TOP)_func.sdc $(TOP)_shift.sdc $(foreach view,$(HANDOFF_LIBS),$(TOP)_$(view).lib)
+HANDOFF_HEADER = python3 scripts/handoff_header.py
+VIEW_CORNER_OF = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 
-$(BUILD)/views.sdc: constraints/func.sdc
+views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+$(BUILD)/views_%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
-$(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/views.sdc flow/views.tcl $(BACKEND_COMMON)
-	$(call timed,views_$*,VIEW_CORNER=$* $(PNR) flow/views.tcl)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/handoff_header.py $(BACKEND_COMMON) \
+        $(BUILD)/views_func.sdc $(BUILD)/views_shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	$(call timed,views_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call VIEW_CORNER_OF,$(word 2,$(subst _, ,$*))) $(PNR) flow/views.tcl)
+	$(HANDOFF_HEADER) $@.raw $@ --generator "flow/views.tcl (make views)"
+	@rm -f $@.raw
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl scripts/handoff_header.py constraints/%.sdc $(BACKEND_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call timed,sdc_$*,VIEW_MODE=$* VIEW_CORNER=slow $(PNR) flow/handoff_sdc.tcl)
+	$(HANDOFF_HEADER) $@.raw $@ --generator "flow/handoff_sdc.tcl (make views)"
+	@rm -f $@.raw
+
+$(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/final.lef scripts/handoff_header.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
+
+$(HANDOFF_DIR)/$(TOP)_pg.v: $(BUILD)/final_pg.v scripts/handoff_header.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
+$(BUILD)/final_pg.v: $(BUILD)/final.odb
+
+# The committed hand-off views are copies of the built ones; the GDS, SPEF and logic netlist stay
+# build products, listed with their sizes and SHA-256 sums.
+handoff: views gds
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
+	@cd $(BUILD) && for file in final.gds final.spef final.v; do \
+	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 
 # Sign-off of the final layout, then the project's own checks of the final netlist and layout;
 # every part runs, and any failure fails the target

@@ -15,6 +15,10 @@ write_def $build/final.def
 
 # The hand-off netlist leaves out the cells without logic: fillers, decaps and taps.
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
+
+# The netlist for the chip's LVS keeps the supply pins and every cell with devices, taps and
+# decaps too; fillers hold none.
+write_verilog -include_pwr_gnd -remove_cells {FILLER*} $build/final_pg.v
 write_abstract_lef -bloat_occupied_layers $build/final.lef
 write_sdc -no_timestamp $build/final.sdc
 

@@ -44,5 +44,8 @@ for index in top.each_child_cell():
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
-layout.write(os.path.abspath(gds))
+# Without the library's dates, a rebuild of the same layout streams the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.abspath(gds), save_options)
 print(f"gds: {top.name} with {top.child_cells()} cells written to {gds}")
