@@ -141,8 +141,12 @@ ci:
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
 
-# Own checks of the final layout: clock tree, static drop, outline, pins and threshold mix
+# Own checks of the final layout: clock tree, static drop, outline, pins, threshold mix and the
+# read-back of the hand-off views
 include flow/checks.mk
+
+# Pictures of the floorplan and the static drop for the documents
+include flow/pictures.mk
 
 # Protocol models, outside CI
 include model/murphi/model.mk

@@ -11,7 +11,7 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 layout-checks:
 	@status=0; \
-	for check in clock-report ir-map check-final; do \
+	for check in clock-report ir-map check-final readback; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -114,3 +114,6 @@ check-final: $(BUILD)/final.odb $(BUILD)/final.def
 	faults=$$(grep -c '^FAIL ' $(BUILD)/check_final.log); \
 	echo "check-final: $$( [ $$status -eq 0 ] && echo pass || echo FAIL ), $$faults faults, $$(sed -n 's/.*utilization \([0-9.]*%\) (.*/utilization \1/p' $(BUILD)/check_final.log), $$(sed -n 's/^final: \(.*SLVT.*\)/\1/p' $(BUILD)/check_final.log) ($(BUILD)/check_final.log)"; \
 	exit $$status
+
+# Read-back of the committed hand-off views in a top level
+include flow/readback.mk

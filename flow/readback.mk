@@ -1,0 +1,88 @@
+# Alkaid-WFQ read-back of the hand-off views: abstract and Liberty in a top level against the routed block
+#
+# Included by flow/checks.mk. The views are the committed hand-off; the READBACK_* paths choose others.
+
+READBACK_LEF ?= handoff/$(TOP).lef
+READBACK_SLOW_LIB ?= handoff/$(TOP)_func_ss.lib
+READBACK_FAST_LIB ?= handoff/$(TOP)_func_ff.lib
+READBACK_DB ?= $(BUILD)/final.odb
+READBACK_SPEF ?= $(BUILD)/final.spef
+READBACK_LIMITS ?= signoff/$(TOP).limits.toml
+# With a pin file, each pin of the abstract must also stand where that file puts it.
+READBACK_PIN_FILE ?= flow/pins.csv
+READBACK_DIR ?= $(BUILD)/readback
+READBACK_CASE_DIR ?= $(READBACK_DIR)
+READBACK_SELFTEST = $(READBACK_DIR)/selftest
+READBACK_CORNERS := slow fast
+READBACK_BLOCK := $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/block_$(corner).csv)
+
+# The top's clock driver loads the view's clock pin as one 15 fF capacitance, where the block's
+# own driver sees the resistive net, and that moves every port's slack by 2.4 to 3.7 ps. With the
+# clock driver left out on both sides, the views agree with the block within 0.9 ps.
+READBACK_TOLERANCE_PS ?= 5
+
+READBACK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: readback readback-selftest
+
+# Port slack and pins of the routed block, one session a corner
+$(READBACK_DIR)/block_%.csv: $(READBACK_DB) $(READBACK_SPEF) flow/readback_block.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(READBACK_DIR)
+	@start=$$(date +%s); \
+	VIEW_CORNER=$* READBACK_DIR=$(READBACK_DIR) READBACK_DB=$(READBACK_DB) READBACK_SPEF=$(READBACK_SPEF) \
+	    $(PNR) flow/readback_block.tcl > $(READBACK_DIR)/block_$*.log 2>&1; status=$$?; \
+	echo "readback block $*: $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	if [ $$status -ne 0 ]; then rm -f $@ $(READBACK_DIR)/block_$*.txt; tail -20 $(READBACK_DIR)/block_$*.log; exit 1; fi
+$(READBACK_DIR)/block_%.txt: $(READBACK_DIR)/block_%.csv ;
+
+# The views in a top level, one session a corner, then the abstract and the slack against the block
+readback: $(READBACK_BLOCK) $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READBACK_FAST_LIB)
+	@mkdir -p $(READBACK_CASE_DIR)
+	@rm -f $(READBACK_CASE_DIR)/top_* $(READBACK_CASE_DIR)/view_* $(READBACK_CASE_DIR)/readback.* \
+	    $(READBACK_CASE_DIR)/lef.log $(READBACK_CASE_DIR)/slack.log
+	@start=$$(date +%s); status=0; \
+	for view in slow:$(READBACK_SLOW_LIB) fast:$(READBACK_FAST_LIB); do \
+	    corner=$${view%%:*}; \
+	    python3 scripts/readback_compare.py top --ports $(READBACK_DIR)/block_$$corner.csv \
+	        --reference $(READBACK_DIR)/block_$$corner.txt --limits $(READBACK_LIMITS) --constraints constraints/func.sdc \
+	        --verilog $(READBACK_CASE_DIR)/top_$$corner.v --sdc $(READBACK_CASE_DIR)/top_$$corner.sdc || status=1; \
+	    VIEW_CORNER=$$corner READBACK_LIB=$${view#*:} READBACK_LEF=$(READBACK_LEF) READBACK_CASE_DIR=$(READBACK_CASE_DIR) \
+	        $(PNR) flow/readback.tcl > $(READBACK_CASE_DIR)/view_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 scripts/readback_compare.py lef --lef $(READBACK_LEF) --block $(READBACK_DIR)/block_slow.csv \
+	    --reference $(READBACK_DIR)/block_slow.txt --settings flow/settings.tcl --pin-file '$(READBACK_PIN_FILE)' > $(READBACK_CASE_DIR)/lef.log 2>&1 || status=1; \
+	python3 scripts/readback_compare.py slack --corners $(READBACK_CORNERS) --tolerance $(READBACK_TOLERANCE_PS) \
+	    --block $(READBACK_BLOCK) --view $(foreach corner,$(READBACK_CORNERS),$(READBACK_CASE_DIR)/view_$(corner).csv) \
+	    --csv $(READBACK_CASE_DIR)/readback.csv --table $(READBACK_CASE_DIR)/readback.txt > $(READBACK_CASE_DIR)/slack.log 2>&1 || status=1; \
+	echo "readback $(READBACK_CASE_DIR): $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	grep -h '^FAIL' $(READBACK_CASE_DIR)/lef.log $(READBACK_CASE_DIR)/slack.log | head -10; \
+	tail -qn 1 $(READBACK_CASE_DIR)/lef.log $(READBACK_CASE_DIR)/slack.log; \
+	echo "readback: $$( [ $$status -eq 0 ] && echo pass || echo FAIL ), views $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READBACK_FAST_LIB)"; \
+	exit $$status
+
+# The check on bad views, each of which it must fail for the reason given
+readback-selftest: $(READBACK_BLOCK) $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READBACK_FAST_LIB)
+	@rm -rf $(READBACK_SELFTEST)
+	@mkdir -p $(READBACK_SELFTEST)/arc $(READBACK_SELFTEST)/north $(READBACK_SELFTEST)/corner $(READBACK_SELFTEST)/truncated
+	@python3 scripts/readback_compare.py drop-arc --pin 'cr_cpld[3]' --arc setup_rising $(READBACK_SLOW_LIB) $(READBACK_SELFTEST)/arc/slow.lib
+	@python3 scripts/readback_compare.py move-pin --pin eg_valid $(READBACK_LEF) $(READBACK_SELFTEST)/north/block.lef
+	@head -c 200000 $(READBACK_SLOW_LIB) > $(READBACK_SELFTEST)/truncated/slow.lib
+	@start=$$(date +%s); status=0; \
+	expect_failure() { \
+	    name=$$1; reason=$$2; shift 2; \
+	    $(MAKE) --no-print-directory -f $(READBACK_MAKEFILE) readback READBACK_CASE_DIR=$(READBACK_SELFTEST)/$$name "$$@" \
+	        > $(READBACK_SELFTEST)/$$name/make.log 2>&1; result=$$?; \
+	    if [ $$result -ne 0 ] && grep -qF -- "$$reason" $(READBACK_SELFTEST)/$$name/*.log; then \
+	        echo "readback-selftest $$name: fails as it must ($$reason)"; \
+	    else \
+	        echo "readback-selftest $$name: FAIL, exit $$result without '$$reason' ($(READBACK_SELFTEST)/$$name)"; status=1; \
+	    fi; \
+	}; \
+	expect_failure arc "setup of cr_cpld[3] is timed in the layout and not in the view" \
+	    READBACK_SLOW_LIB=$(READBACK_SELFTEST)/arc/slow.lib; \
+	expect_failure north "eg_valid is not on the east edge" READBACK_LEF=$(READBACK_SELFTEST)/north/block.lef; \
+	expect_failure corner "fast: worst hold" READBACK_FAST_LIB=$(READBACK_SLOW_LIB); \
+	expect_failure truncated "FAIL input: slow" READBACK_SLOW_LIB=$(READBACK_SELFTEST)/truncated/slow.lib; \
+	echo "readback-selftest: $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	echo "readback-selftest: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
