@@ -35,11 +35,14 @@ $(BUILD)/route.sha: $(BUILD)/groute.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.sha
 	$(call timed,route,$(PNR) flow/route.tcl)
 
+# Timing ECO on the extracted wires of the routed database
+include flow/eco.mk
+
 # Final database, DEF, netlist, parasitics, abstract and picture
 final: $(BUILD)/final.odb $(BUILD)/final.png
 
-$(BUILD)/final.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/final.tcl $(BACKEND_COMMON),$(PNR))
+$(BUILD)/final.sha: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/final.tcl $(BACKEND_COMMON),$(PNR))
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	$(call timed,final,$(PNR) flow/final.tcl)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc: $(BUILD)/final.odb
@@ -96,12 +99,14 @@ handoff: views gds
 	@cd $(BUILD) && for file in final.gds final.spef final.v; do \
 	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 
-# Sign-off of the final layout, then the project's own checks of the final netlist and layout;
-# every part runs, and any failure fails the target
+# Sign-off of the final layout, then the project's own checks of the final netlist and layout and
+# the ECO stage's test on a copy of the routed database; every part runs, and any failure fails
+# the target
 signoff: final gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final-sims || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-test || status=1; \
 	echo "signoff and own checks: exit $$status"; exit $$status

@@ -12,7 +12,11 @@ set clock_buffer_cell BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set setup_margin 20
-set hold_margin 20
+
+# Hold is repaired before routing on estimated wires, whose error on a path is up to 10 ps either
+# way (over 20 ps on some SRAM inputs), so a margin there buys buffers where none are needed. The
+# stage after routing repairs hold on extracted wires instead, with the ECO margin below.
+set hold_margin 0
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -50,4 +54,18 @@ proc report_corners {stage file} {
         puts $line
     }
     close $out
+}
+
+# ECO
+# Repair margins of the stage after detailed routing, in ps. On the same routed layout and
+# extracted wires, our hold slack at FF read at most 5.0 ps above sign-off's on the 27,327
+# endpoints with less than 50 ps, the most at SRAM inputs, so hold is repaired to 6 ps. Make
+# passes ECO_SETUP_MARGIN and ECO_HOLD_MARGIN from its command line to try other values.
+set eco_setup_margin 0
+set eco_hold_margin 6
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }

@@ -3,7 +3,7 @@ source flow/corners.tcl
 source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD_DIR)
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
