@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone. Each
 finding below came with a concrete failing case, worked through step by step, and the plan was
 fixed before the RTL was written. A second review of the plan added four cases (rows S1 to S4).
-The last column names the test or run that covers the fix and what it showed.
+Rows T1 to T5 are cases that the testbench lacked after the first signed-off layout, with the
+checks that now cover them. The last column names the test or run that covers the fix and what
+it showed.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +191,69 @@ The last column names the test or run that covers the fix and what it showed.
 
        ``make model``, pipeline model: a weight write is taken within 4 cycles and never waits for a
        grant. Passes.
+   * - T1
+     - Every set of 24 backlogged functions in the testbench used adjacent function numbers,
+       which span eight stage-1 groups. The fewest groups that 24 functions fill is six
+       (functions 0 to 15, 16, 17, 20, 21, 24, 25, 28 and 29), and four heavy functions in one
+       of them could take more than the group limit allows.
+     - medium
+     - Bench run ``rate24`` adds that set at equal weights and with 16, 20, 24 and 28 at weight
+       255, and ``grant_rate_24`` is the lowest rate of its four sets. The heavy group is
+       followed with reference tags. Each of its grants less than 5 cycles after the previous
+       one must follow a new head of the group that came ahead of its stage-1 winner, as Sorter
+       in the plan allows.
+     - Bench run ``rate24``: one grant a cycle in all four sets. The heavy group took 416 of
+       2,000 grants, and 39 of them came 3 cycles after the previous one, after 39 new heads that
+       tied the winner's tag from a lower tree position. Passes. With stage 1 hiding the likely
+       grant a cycle early (a copy of the RTL), 573 such grants against 30 new heads fail the
+       run.
+   * - T2
+     - No test measured the tag loop, so a next head that reached stage 1 more than 12 cycles
+       after its grant went unseen wherever other heads took its turns.
+     - medium
+     - Bench run ``rate24`` prints ``tag_loop_cycles``, the grant-to-grant interval less the 5
+       cycles from the stage-1 input to the grant register. It covers a lone function, heavy
+       functions 0 to 3 at weight 255, and a lone function's next header taken from 3 cycles
+       before its emptying grant up to that grant's cycle, and fails above 12. In the heavy
+       stage-1 group of T1 the group limit spaces the heads, so the ports do not show the loop
+       there.
+     - Bench run ``rate24``: 8 cycles in each case. Passes. A header taken 1 to 5 cycles after
+       the emptying grant waits for the state write, takes the intake tag path and reaches stage
+       1 13 cycles after the grant, which is a refill and not counted. With leaf port B written
+       five cycles late (a copy of the RTL) the figure is 13 and the run fails.
+   * - T3
+     - Copy I's lower register file read in every cycle (control mutant 108) survives both
+       benches, because each user takes the read data in the cycle after its own read, which is
+       still made.
+     - low
+     - Function state in the plan says when copy I and copy G are read. The register-file models
+       count the reads of each macro. Every run checks the counts against the headers, weight
+       writes and grants it sent (and the repairs where errors are injected), and run
+       ``latency`` checks them exactly for 13 headers and 4 weight writes on an idle arbiter,
+       then 200 idle cycles without a read.
+     - All runs pass. The mutant, in a copy of the RTL, fails all 12 runs of the main bench
+       (``latency``: copy I of functions 0 to 63 read 7,662 times, 4,658 allowed).
+   * - T4
+     - No test put a credit return, a limit write and a grant of one type in one cycle.
+     - medium
+     - Bench run ``credits`` grants a waiting head by a return of its credits in a known cycle,
+       and counts one more returned credit and a new limit from one cycle before to one cycle
+       after that grant, nine combinations each for PH (limit 2 to 5) and PD (4 to 10). With
+       returns held afterwards, exactly the new limit less what is outstanding must leave (4
+       and 7 one-credit headers), as Credits in the interface states.
+     - Bench run ``credits``: all three counted in every combination. Passes. A limit write
+       counted in the cycle before the grant holds that grant back 6 cycles, because the root's
+       check gives a type no credit in the cycle of its limit write.
+   * - T5
+     - A state write that reached copy I but not copy G would leave copy G with a reciprocal
+       other than the one that tagged the head, and the weight races judged only grant shares.
+     - medium
+     - The register-file models keep each word as written, before any injected error, and half
+       a cycle after a write the row must hold the same word in both copies. Every run of both
+       benches fails on a difference.
+     - No difference in any run. With copy G missing the weight writes of idle functions (a
+       copy of the RTL), 9 of the 12 runs fail, 6 of them on the copies (``latency``: reciprocal
+       480 in copy I, 65280 in copy G).
 
 Known weaknesses of the verification
 ------------------------------------
@@ -196,17 +261,20 @@ Known weaknesses of the verification
 These were found by the mutants check, by the testbench's own probes or by reasoning, and are
 not covered by a test that can fail on them.
 
-* A mutant that reads copy I's lower register file in every cycle survives both benches. Every
-  user of the read data takes it only in the cycle after its own read, which is still made, so
-  no port shows a difference. Only the read power rises.
 * A mutant that sticks bit 1 of the intake tag path's start tag at 1 is caught only by the fault
   bench's exact-tag ``order`` run, not by the main testbench.
-* The weight races are judged by the function's share of grants after the race. That share shows
-  the weight used by later heads, but not a copy G reciprocal that differs from the one that
-  tagged the first head, nor a wrong last finish tag (the ``errors`` run's exact tags catch the
-  latter where weight writes meet grants).
+* The weight races are judged by the function's share of grants after the race and, since row
+  T5, by the agreement of copy I and copy G after each write. A wrong last finish tag is caught
+  only where the ``errors`` run's exact tags meet weight writes.
 * Where two state-word error reports may merge into one ``eg_err_corr`` pulse, the fault bench
   allows one missing pulse, because the specification gives no cycle for those reports.
-* No test puts a credit return, a limit write and a grant of the same type in one cycle.
+* The testbench sees no internal signal, so ``tag_loop_cycles`` is measured at the ports, as the
+  grant-to-grant interval less the 5 cycles from the stage-1 input to the grant register. It is
+  exact when the next head wins at once and reads high otherwise. In the heavy stage-1 group of
+  row T1 the group limit spaces the grants, so the loop is not seen there. A header taken 1 to 5
+  cycles after its function's emptying grant reaches stage 1 13 cycles after that grant, by the
+  intake tag path, and is counted as a new arrival, not as the loop.
+* The read counts of row T3 are bounded loosely in dense runs such as ``workload``; only run
+  ``latency`` checks them exactly.
 * 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle.
   The specification promises one grant per cycle only from 24 functions, so nothing fails.

@@ -194,7 +194,7 @@ Timing at the ports                                                 Cycles
 ==================================================================  ===========================
 Handshake to ``eg_valid``, idle arbiter, open credits               19 (bound 22)
 A lone backlogged function, one ``eg_valid`` to its next            13 (bound 17)
-A stage-1 group, one ``eg_valid`` to the group's next               at least 5
+A stage-1 group, one ``eg_valid`` to the group's next               at least 5, as above
 24 or more functions backlogged, credits open                       one header every cycle
 Grant (credits consumed) to ``eg_valid``                            6
 ``eg_valid`` or egress ``eg_err_drop`` to ``in_free_valid``         1

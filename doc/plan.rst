@@ -200,6 +200,13 @@ copies receive the same writes, and either can rebuild the other. The write mask
 because the code covers the whole word. A read of the row written in the same cycle returns the
 old word. The kit's model has the wrong ports, and ``wfq_state_rf`` comes with our own model.
 
+Copy I is read in three cases only, once each: in the cycle after a header is enqueued for an
+idle function (A+2), for a weight write of an idle function, and at G+3 when the granted
+function's copy G word cannot be corrected. A header that becomes a head through the grant loop
+does not read it. The read enable of each copy I macro is low in every other cycle, because an
+extra read changes no result but costs read power. Copy G is read likewise only in each grant
+cycle (G), for a weight write of an idle function and for the repair of a copy I word.
+
 One write owner in ``wfq_func_state`` merges all writes to both copies. A lower-priority write
 waits for a free cycle. The priority is:
 

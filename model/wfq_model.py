@@ -314,12 +314,19 @@ def capped_shares(flows):
             groups.setdefault(stage1_group(func), []).append(func)
         for members in groups.values():
             loose = [f for f in members if f not in fixed]
-            if loose and sum(shares[f] for f in members) > GROUP_RATE * (1 + 1e-9):
+            if sum(shares[f] for f in members) <= GROUP_RATE * (1 + 1e-9):
+                continue
+            if loose:
                 room = GROUP_RATE - sum(fixed.get(f, 0.0) for f in members)
                 weight = sum(demand[f] for f in loose)
                 for func in loose:
                     fixed[func] = room * demand[func] / weight
-                changed = True
+            else:
+                # every member already held by the loop: the group limit holds them all
+                weight = sum(demand[f] for f in members)
+                for func in members:
+                    fixed[func] = GROUP_RATE * demand[func] / weight
+            changed = True
         if not changed:
             return shares, set(fixed)
 
@@ -415,6 +422,9 @@ def scenario_words(flows, window, warmup, flags=None, check_counts=True):
 
 
 SPREAD24 = list(range(0, 8)) + list(range(16, 24)) + list(range(32, 40))
+# six full stage-1 groups, the fewest that 24 functions can fill
+PACKED24 = list(range(16)) + [16, 17, 20, 21, 24, 25, 28, 29]
+PACKED_HEAVY = [16, 20, 24, 28]
 
 
 def rate24_flows():
@@ -433,6 +443,11 @@ def rate24_flows():
 def review14_flows():
     """Functions 0 to 3 at weight 255 and 4 to 23 at weight 1, all cost 2."""
     return {f: (255 if f < 4 else 1, 2) for f in range(24)}
+
+
+def packed24_flows(heavy):
+    """24 functions in six full stage-1 groups, cost 2; one group at weight 255 if heavy."""
+    return {f: (255 if heavy and f in PACKED_HEAVY else 1, 2) for f in PACKED24}
 
 
 def weights_flows(after):
@@ -519,6 +534,18 @@ def generate(folder):
     assert all(flags.get(f) == LOOP_CAPPED for f in range(4))
     write_words(os.path.join(folder, "rate24_heavy.hex"), words,
                 "functions 0 to 3 at weight 255 held by the tag loop, groups of four held to 1 in 6")
+
+    flows = packed24_flows(False)
+    words, _, _, flags = scenario_words(flows, 4000, 600)
+    assert not flags
+    write_words(os.path.join(folder, "rate24_packed.hex"), words,
+                "24 functions in six full stage-1 groups at equal weights")
+
+    flows = packed24_flows(True)
+    words, _, _, flags = scenario_words(flows, 2000, 600)
+    assert all(flags.get(f) == ONE_SIDED for f in PACKED_HEAVY)
+    write_words(os.path.join(folder, "rate24_packed_heavy.hex"), words,
+                "functions 16, 20, 24 and 28 of one stage-1 group at weight 255, held to 1 in 5 together")
 
     for after in (False, True):
         flows = weights_flows(after)
