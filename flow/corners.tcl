@@ -58,11 +58,12 @@ proc report_corners {stage file} {
 
 # ECO
 # Repair margins of the stage after detailed routing, in ps. On the same routed layout and
-# extracted wires, our hold slack at FF read at most 5.0 ps above sign-off's on the 27,327
-# endpoints with less than 50 ps, the most at SRAM inputs, so hold is repaired to 6 ps. Make
-# passes ECO_SETUP_MARGIN and ECO_HOLD_MARGIN from its command line to try other values.
+# extracted wires, our FF hold slack read up to 6.4 ps above sign-off's at the macros' inputs and
+# up to 4.6 ps elsewhere, so hold is repaired to 6 ps and to 10 ps at the macros. Make passes
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN from its command line to try other values.
 set eco_setup_margin 0
 set eco_hold_margin 6
+set eco_macro_hold_extra 4
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }

@@ -28,6 +28,35 @@ dict for {corner process} $corners {
 }
 read_sdc -mode shift constraints/shift.sdc
 set_mode func
+
+# Hold margin at the macros
+# The macros' clock pins get eco_macro_hold_extra of hold uncertainty on top of the constraints',
+# in both modes, because our hold slack at their inputs reads furthest above sign-off's.
+proc hold_uncertainty {sdc} {
+    set stream [open $sdc]
+    set text [read $stream]
+    close $stream
+    if {![regexp {set_clock_uncertainty -hold (\S+)} $text -> value]} {
+        error "eco: $sdc sets no hold uncertainty"
+    }
+    return $value
+}
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[llength [get_property $pin clocks]]} {
+            lappend macro_clock_pins $pin
+        }
+    }
+}
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {[hold_uncertainty constraints/$mode.sdc] + $eco_macro_hold_extra}] $macro_clock_pins
+}
+set_mode func
+puts "eco: [llength $macro_clock_pins] macro clock pins with $eco_macro_hold_extra ps more hold uncertainty"
+
 set scenes {}
 foreach mode {func shift} prefix {"" shift_} {
     foreach corner [dict keys $corners] {
@@ -114,7 +143,7 @@ extract_all $build/eco.spef
 set before [measure]
 set to_fix [misses $before]
 set report [open $build/eco_changes.txt w]
-puts $report "ECO on route.odb, margins: setup $eco_setup_margin ps, hold $eco_hold_margin ps\n"
+puts $report "ECO on route.odb, margins: setup $eco_setup_margin ps, hold $eco_hold_margin ps, and $eco_macro_hold_extra ps more at the macros' clock pins\n"
 slack_table $report "Before, on extracted wires of route.odb (ps, and violations of the limits)" $before
 if {![llength $to_fix]} {
     pass_through $report "nothing to fix"
