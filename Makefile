@@ -84,7 +84,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sha
 place: $(BUILD)/place.odb
 
 $(BUILD)/place.sha: $(BUILD)/scan.odb FORCE
-	$(call stamp,$(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_COMMON),$(PNR))
+	$(call stamp,$(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/func.sdc $(STAGE_COMMON),$(PNR))
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	$(call timed,place,$(PNR) flow/place.tcl)
 $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb

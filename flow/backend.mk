@@ -96,6 +96,7 @@ $(BUILD)/final_pg.v: $(BUILD)/final.odb
 handoff: views gds
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
+	python3 scripts/spare_list.py --def $(BUILD)/final.def --out doc/spares.csv
 	@cd $(BUILD) && for file in final.gds final.spef final.v; do \
 	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 

@@ -5,13 +5,13 @@
 LIMITS_FILE = signoff/$(TOP).limits.toml
 CHECK_TIMES = $(BUILD)/times.txt
 
-.PHONY: clock-report ir-map check-final layout-checks
+.PHONY: clock-report ir-map check-final layout-checks spare-list
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 layout-checks:
 	@status=0; \
-	for check in clock-report ir-map check-final readback; do \
+	for check in clock-report ir-map check-final readback spare-list; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -117,3 +117,9 @@ check-final: $(BUILD)/final.odb $(BUILD)/final.def
 
 # Read-back of the committed hand-off views in a top level
 include flow/readback.mk
+
+# The committed list of spare cells against the final layout; make handoff writes it again
+spare-list: $(BUILD)/final.def
+	@python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(BUILD)/spares.csv
+	@if cmp -s $(BUILD)/spares.csv doc/spares.csv; then echo "spare-list: pass, doc/spares.csv lists the spares of $(BUILD)/final.def"; \
+	else echo "spare-list: FAIL, doc/spares.csv differs from the spares of $(BUILD)/final.def"; exit 1; fi

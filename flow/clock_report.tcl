@@ -30,8 +30,11 @@ proc take_pin {pin group} {
         dict set ::$group $name [get_property $pin arrival_max_rise]
     }
 }
+# Spare flip-flops have their clock pins on a tie cell, so they are left out.
 foreach pin [all_registers -clock_pins] {
-    set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
     if {![$master isBlock] && ![string match ICG* [$master getName]]} {
         take_pin $pin registers
     }

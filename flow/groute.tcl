@@ -41,6 +41,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers on long register-file data nets can leave a slow edge behind.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
 check_overflow "incremental global routing" $report

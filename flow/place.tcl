@@ -14,6 +14,7 @@ unset_case_analysis [get_ports scan_en]
 # Global placement
 global_placement -timing_driven -density $place_density -skip_io
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # Port buffers
 # Each port gets a buffer of its own, so that the outside driver and load meet one pin.

@@ -57,3 +57,18 @@ set scan_column 10.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+
+# Spare cells
+# Each cluster holds the masters below with their counts, all LVT as most of the logic is, and one
+# tie cell for their inputs. The library has no two-input multiplexer, so AO22 with a spare inverter
+# on the select stands in for one. A register goes to the first region whose pattern it matches,
+# so the grant loop's share of the function state is named ahead of intake's.
+set spare_share 0.015
+set spare_cluster {INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tile 10.0
+set spare_regions {grant sorter intake egress}
+set spare_region_grant {u_grant_loop.* u_queue_ctrl.* u_func_state.u_copy_g* u_func_state.pend_*}
+set spare_region_sorter {u_sorter.*}
+set spare_region_intake {u_intake.* u_config.* u_tag_intake.* u_func_state.*}
+set spare_region_egress {u_egress.* u_credit_gate.* u_hdr_store.*}

@@ -362,7 +362,10 @@ def check_scan(checker, design, settings):
             if pin in ("QN", "Y"):
                 outputs_of[instance] = net
             readers.setdefault(net, []).append((instance, pin))
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flip-flops stay off the chains, with their inputs on a tie cell.
+    spares = {name for name, component in components.items()
+              if component["master"].startswith("SDFH") and name.startswith("spare_")}
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")} - spares
     plain = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
     if plain:
         checker.fail("scan", f"{len(plain)} registers are no scan flip-flops, such as {plain[0]}")
@@ -423,7 +426,15 @@ def check_scan(checker, design, settings):
     ends = [end for _, end in chains.values() if end]
     if len(set(ends)) != len(ends):
         checker.fail("scan", "two chains end at the same scan_out port")
-    checker.note(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops")
+    spare_inputs = {instance: net for net, pins in design["nets"].items() for instance, pin in pins
+                    if pin == "SI" and instance in spares}
+    for name in sorted(spares):
+        net = spare_inputs.get(name)
+        drivers = [instance for instance, pin in design["nets"].get(net, []) if pin in ("L", "H")]
+        if not drivers or not components[drivers[0]]["master"].startswith("TIE"):
+            checker.fail("scan", f"spare flip-flop {name} has its scan input on {net or 'no net'}, not on a tie cell")
+    checker.note(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops"
+                 f", {len(spares)} spare flip-flops off the chains")
 
 
 def check_layers(checker, design, vias, settings, limits):
