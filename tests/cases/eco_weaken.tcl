@@ -25,25 +25,9 @@ proc endpoint_slack {pin corner} {
 
 extract_all $build/eco_test_route.spef
 
-# Worst setup path at the slow corner
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -scenes slow] 0]
-set endpoint_pin [get_property $path endpoint]
-set endpoint [get_full_name $endpoint_pin]
-set before [dict create]
-foreach corner [dict keys $corners] {
-    dict set before $corner [endpoint_slack $endpoint_pin $corner]
-}
-
-# Its driver: of the gates on the path that have a smaller size, the one whose smallest size
-# costs the path most, found by trying each on the extracted wires. The smallest size is the least
-# area that is not dont_use, in the gate's own threshold where there is one.
-set driver ""
-set weakest [dict get $before slow]
-foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [get_cells -of_objects $pin]
-    set master [get_lib_cells -of_objects $inst]
+# Gates on a path that have a smaller size, each with the smallest one: the least area that is
+# not dont_use, in the gate's own threshold where there is one
+proc smallest_size {master} {
     set area [get_property $master area]
     set flavour [lindex [split [get_name $master] _] end]
     set smaller {}
@@ -52,34 +36,87 @@ foreach point [get_property $path points] {
         set same [expr {[lindex [split [get_name $cell] _] end] eq $flavour}]
         lappend smaller [list [get_property $cell area] [expr {!$same}] [get_name $cell]]
     }
-    if {![llength $smaller]} continue
-    set smallest [lindex [lsort -real -index 0 [lsort -integer -index 1 $smaller]] 0 2]
-    replace_cell $inst $smallest
-    set slack [endpoint_slack $endpoint_pin slow]
-    replace_cell $inst [get_name $master]
-    if {$slack < $weakest} {
-        set weakest $slack
-        set driver_inst $inst
-        set driver [get_full_name $inst]
-        set old_master [get_name $master]
-        set new_master $smallest
+    if {![llength $smaller]} {
+        return ""
+    }
+    return [lindex [lsort -real -index 0 [lsort -integer -index 1 $smaller]] 0 2]
+}
+
+# Greedy downsizing of one path's gates on the extracted wires, the costliest first, until the
+# path fails by 5 ps or no gate is left. Returns {slack {instance old new} ...}; the cells stay
+# downsized only when the path fails.
+proc weaken {endpoint_pin start_slack} {
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint_pin -scenes slow] 0]
+    set cells {}
+    set weakest $start_slack
+    while {$weakest > -5.0} {
+        set best ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            if {[lsearch -exact [lmap cell $cells {lindex $cell 0}] [get_full_name $inst]] >= 0} continue
+            set master [get_lib_cells -of_objects $inst]
+            set smallest [smallest_size $master]
+            if {$smallest eq ""} continue
+            replace_cell $inst $smallest
+            set slack [endpoint_slack $endpoint_pin slow]
+            replace_cell $inst [get_name $master]
+            if {$best eq "" || $slack < [lindex $best 0]} {
+                set best [list $slack $inst [get_name $master] $smallest]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] >= $weakest} break
+        lassign $best weakest inst old_master new_master
+        replace_cell $inst $new_master
+        lappend cells [list [get_full_name $inst] $old_master $new_master]
+        set path [lindex [find_timing_paths -path_delay max -to $endpoint_pin -scenes slow] 0]
+    }
+    if {$weakest > -5.0} {
+        foreach cell [lreverse $cells] {
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [lindex $cell 0]]] [lindex $cell 1]
+        }
+        return [list $weakest]
+    }
+    return [list $weakest {*}$cells]
+}
+
+# The first of the 20 worst setup paths at the slow corner that the downsizing makes fail
+set weakened_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow] {
+    set endpoint_pin [get_property $path endpoint]
+    set endpoint [get_full_name $endpoint_pin]
+    set before [dict create]
+    foreach corner [dict keys $corners] {
+        dict set before $corner [endpoint_slack $endpoint_pin $corner]
+    }
+    set result [weaken $endpoint_pin [dict get $before slow]]
+    if {[llength $result] > 1} {
+        set weakened_cells [lrange $result 1 end]
+        break
     }
 }
-if {$driver eq ""} {
-    error "eco_weaken: unable to weaken, no gate on the path to $endpoint has a smaller size that costs slack"
+if {![llength $weakened_cells]} {
+    error "eco_weaken: unable to weaken, no gate sizes make any of the 20 worst paths fail"
 }
 
 # Downsizing and routing
-# The smaller cell has its pins elsewhere, so the driver's nets lose their wires and are routed again.
-global_route -start_incremental
-replace_cell $driver_inst $new_master
+# The smaller cells have their pins elsewhere, so their nets lose their wires and are routed again.
+# The sizes go back first and change again inside the incremental routing, which follows them.
 set block [ord::get_db_block]
-foreach iterm [[$block findInst $driver] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach cell $weakened_cells {
+    [$block findInst [lindex $cell 0]] swapMaster [[ord::get_db] findMaster [lindex $cell 1]]
+}
+global_route -start_incremental
+foreach cell $weakened_cells {
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [lindex $cell 0]]] [lindex $cell 2]
+    foreach iterm [[$block findInst [lindex $cell 0]] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
 global_route -end_incremental
@@ -92,15 +129,16 @@ write_def $build/route.def
 extract_all $build/eco_test_route.spef
 set out [open $build/eco_test_path.txt w]
 puts $out "endpoint $endpoint"
-puts $out "driver $driver"
-puts $out "masters $old_master $new_master"
+foreach cell $weakened_cells {
+    puts $out "driver [join $cell { }]"
+}
 puts $out "router_violations $violations"
 foreach corner [dict keys $corners] {
     set after [endpoint_slack $endpoint_pin $corner]
     dict set weakened $corner $after
     puts $out [format "slack %s %.1f %.1f" $corner [dict get $before $corner] $after]
-    puts [format "eco_weaken: %s %s %s -> %s, slack at %s %.1f -> %.1f ps" \
-              $endpoint $driver $old_master $new_master $corner [dict get $before $corner] $after]
+    puts [format "eco_weaken: %s, %d gates downsized, slack at %s %.1f -> %.1f ps" \
+              $endpoint [llength $weakened_cells] $corner [dict get $before $corner] $after]
 }
 close $out
 if {[dict get $weakened slow] >= 0} {
