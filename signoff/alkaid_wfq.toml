@@ -61,3 +61,8 @@ reason = "bit 7 of a rebuilt ID's function number and of the function outputs is
 what = "unread_input"
 names = ["in_hdr[95]", "in_hdr[94]", "in_hdr[93]", "in_hdr[92]", "in_hdr[91]", "in_hdr[90]", "in_hdr[89]", "in_hdr[88]", "in_hdr[87]", "in_hdr[86]", "in_hdr[85]", "in_hdr[84]", "in_hdr[83]", "in_hdr[82]", "in_hdr[81]", "in_hdr[80]"]
 reason = "the requester or completer ID in DW1[31:16] is not stored; egress rebuilds it from the bus and function numbers"
+
+# Hand-off views, committed under handoff/ by make handoff
+[[rebuilt]]
+committed = "handoff/alkaid_wfq*"
+built = "$build/handoff/alkaid_wfq*"
