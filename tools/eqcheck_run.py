@@ -12,6 +12,13 @@ HERE = pathlib.Path(__file__).resolve().parent
 SCAN_OUTPUTS = ["scan_out"]
 # Findings of the reference that only an x-tolerant comparison can pass
 X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
+# Exit status when no verdict was reached, apart from eqcheck's 1 for a difference found
+NO_ANSWER = 3
+
+
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(NO_ANSWER)
 
 
 def without_ports(source, target, top, ports):
@@ -19,17 +26,17 @@ def without_ports(source, target, top, ports):
     text = source.read_text()
     header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit(f"{source}: no module {top}")
+        fail(f"{source}: no module {top}")
     names = [name.strip() for name in header.group(1).split(",")]
     kept = [name for name in names if name not in ports]
     if len(kept) != len(names) - len(ports):
-        sys.exit(f"{source}: the ports {ports} are not all in {top}")
+        fail(f"{source}: the ports {ports} are not all in {top}")
     text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
     for port in ports:
         text, count = re.subn(r"\boutput(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;",
                               r"wire\1" + port + ";", text, count=1)
         if count != 1:
-            sys.exit(f"{source}: no output declaration of {port}")
+            fail(f"{source}: no output declaration of {port}")
     target.write_text(text)
 
 
@@ -60,7 +67,7 @@ def main():
         reference += ["--remove-port", port]
     with open(work / "ref.log", "w") as log:
         if subprocess.run(reference + args.rtl, stdout=log, stderr=subprocess.STDOUT).returncode:
-            sys.exit(f"the reference failed, see {work / 'ref.log'}")
+            fail(f"the reference failed, see {work / 'ref.log'}")
 
     without_ports(args.netlist, inputs / "net.v", args.top, SCAN_OUTPUTS)
     hints = []
@@ -86,7 +93,8 @@ def main():
     verdict = [line for line in (work / "eqcheck.log").read_text().splitlines() if "Verdict:" in line]
     if verdict:
         print(verdict[-1].split("[eqcheck] ", 1)[-1])
-    sys.exit(result.returncode)
+    # eqcheck ends with 0 for equal and 1 for a difference found; anything else is no answer.
+    sys.exit(result.returncode if result.returncode in (0, 1) else NO_ANSWER)
 
 
 if __name__ == "__main__":
