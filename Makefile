@@ -141,6 +141,9 @@ ci:
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
 
+# Functional ECO on the spare cells, and its test
+include flow/functional_eco.mk
+
 # Own checks of the final layout: clock tree, static drop, outline, pins, threshold mix and the
 # read-back of the hand-off views
 include flow/checks.mk

@@ -9,7 +9,7 @@ VIEW_CORNERS := slow typical fast
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: cts groute route final gds views handoff signoff
+.PHONY: cts groute route final gds views handoff signoff release
 
 # Clock tree and timing repair
 cts: $(BUILD)/cts.odb
@@ -111,3 +111,8 @@ signoff: final gds views
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-test || status=1; \
 	echo "signoff and own checks: exit $$status"; exit $$status
+
+# The release run: the same sign-off with the sign-off command's release bars, under which nothing
+# may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"

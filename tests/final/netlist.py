@@ -40,7 +40,19 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
     def scan_flops(self):
-        return [name for name, item in self.cells.items() if SCAN_FLOP.match(item["cell"])]
+        spares = self.spare_flops()
+        return [name for name, item in self.cells.items() if SCAN_FLOP.match(item["cell"]) and name not in spares]
+
+    def spare_flops(self):
+        # Spare flip-flops stay off the chains while their scan input is on a tie cell.
+        spares = set()
+        for name, item in self.cells.items():
+            if not SCAN_FLOP.match(item["cell"]) or not name.startswith("spare_"):
+                continue
+            driver = self.driver.get(item["pins"].get("SI", ""))
+            if driver and self.cells[driver[0]]["cell"].startswith("TIE"):
+                spares.add(name)
+        return spares
 
     # Walks back from a scan output through buffers, inverters and scan flip-flops
     def trace(self, chain):
@@ -112,7 +124,7 @@ def chains(arguments):
     lengths = []
     polarity = 0
     known = 0
-    print(f"scan flip-flops in the netlist: {len(flops)}")
+    print(f"scan flip-flops in the netlist: {len(flops)}, and {len(netlist.spare_flops())} spare flip-flops off the chains")
     for chain in range(arguments.chains):
         found = netlist.trace(chain)
         lengths.append(len(found["flops"]))
