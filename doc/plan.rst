@@ -447,27 +447,92 @@ core its two macros go below the two pin channels instead, where only the banks'
 them. Copy I stands in the west band. The macros have halos of at least 5 um. The fakeram pins
 need about 50 ps of hold at every corner, and the channels leave room for hold buffers.
 
-Pins are on the west and east edges only. Intake, ``in_free_*``, ``clk``, ``rst_n``, ``scan_en``
-and ``scan_in`` are on the west edge. Egress, credit return and ``scan_out`` are on the east edge.
+Pins are on the west and east edges only, each at a fixed place that ``flow/pins.csv`` gives, so
+that the chip can floorplan against them and they stay put through layouts and ECOs. Intake,
+``in_free_*``, ``rst_n`` and ``scan_en`` are on the west edge south of copy I, facing the intake
+and tag path. Egress is on the east edge below the banks and credit return above it, level with
+the credit gate. Buses run south to north in bit order on M4 and M6 alternately. ``clk`` is at
+mid-height of the west edge, and ``scan_in[i]`` and ``scan_out[i]`` face the middle of chain band
+``i`` on M6, which passes over copy I. ``scripts/pin_plan.py`` writes the file from the macro
+placement, and the pin stage stops when a port is missing from it or it names one that does not
+exist.
 
 Signals use M1 to M7, and M8 and M9 carry only power. In ASAP7, M4 and M6 run horizontally. The
 128-bit write path therefore runs west to east over the sorter on M4 and M6, with a register
 halfway, and the tracks taken by the M6 straps are counted against it. The macros block M1 to M4
 only.
 
+Spare cells
+===========
+
+The layout carries 103 clusters of spare cells for metal-only changes, 1,236 cells in all, which
+is 1.5% of the logic cells at global placement and 1.2% of the final count. Each cluster holds
+two each of INVx1, BUFx2, NAND2x1 and NOR2x1, and one each of AOI21x1, OAI21x1, AO22x1 and SDFHx1,
+all LVT, because those are the sizes and the flavour that synthesis and repair use most. The
+library has no two-input multiplexer, so AO22 with a spare inverter on the select serves as one.
+The clusters are shared out by the logic cells of each region after global placement: 50 in the
+sorter, 24 in the grant loop with copy G, the queue controller and the pending weights, 24 in the
+header store with egress and the credit gate, and 5 in intake with copy I, the configuration and
+the tag path. Within a region they go where its cells are densest. One tie cell holds every input
+of a cluster low, clock and scan pins of its flip-flop included, and the outputs are open. The
+cells are kept from repair, stay off the scan chains and the clock tree, and are listed in
+``doc/spares.csv``.
+
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the banks' M4 pins, and
-M7, M8 and M9 straps. M8 and M9 straps are 2.0 um wide (the layers' maximum) at a 10 um pitch.
-A register file draws about as much current as a bank from a tenth of its area, so the register
-files have a denser grid of their own (M5 at 1.2 um, M6 at 2.4 um and M7 at 3.6 um pitch). It is fed from bumps on a 40 um checkerboard over the whole outline, VDD and
-VSS alternating. Static drop must stay within 3% per rail at 1.25 times the power of the peak
-workload. Static drop is linear in current, which makes the limit 3 / 1.25 = 2.4% at peak power.
-The peak workload has every function backlogged with single-cycle posted writes, all credits
-open and a grant each cycle. Its activity comes from the testbench's sustained run, with SRAM
-power of 3.0 mW per bank and 1.2 mW per register file. Each strap costs signal tracks, and the
-strap pitch is derived from this budget and recorded with the IR map in the run record.
+The grid carries VDD and VSS from bumps over the whole outline down to the rails of the cell rows.
+Bumps of 16 um stand on a 40 um checkerboard, VDD and VSS alternating, and each bump feeds the M9
+straps of its own net that pass under its pad, 140 feed points a rail. From M5 up every layer has
+straps of both nets, each VSS strap half a pitch from a VDD strap, so the pitches below are those
+of one net.
+
+=========  ==========  ==========  ===========  ==============================================
+Layer      Width (um)  Pitch (um)  Direction    Connects
+=========  ==========  ==========  ===========  ==============================================
+M1, M2     0.018       0.54        east-west    supply pins of the cells, on every row boundary
+M5         0.12        7.2         north-south  M2 rails (through via stacks) to M6
+M6         0.288       7.2         east-west    M5 to M7
+M7         0.544       10.8        north-south  M6 to M8
+M8         2.0         10          east-west    M7 to M9, from die edge to die edge
+M9         2.0         10          north-south  bumps to M8; the block's supply pins
+=========  ==========  ==========  ===========  ==============================================
+
+The macros block M1 to M4 and have grids of their own. Over each bank, M5 straps at a 2.4 um
+pitch cross the bank's M4 supply pins and reach the core's M6. A register file draws about as
+much current as a bank from a tenth of its area, so it has M5, M6 and M7 straps at 1.2, 2.4 and
+3.6 um pitch, which spread its current over more vias on the way to M8. M8 and M9 straps are 2.0
+um wide, the layers' maximum. These layers carry no signals, so the dense straps cost no routing
+tracks.
+
+Static drop must stay within 3% per rail at 1.25 times the power of the peak workload. Static
+drop is linear in current, which makes the limit 3 / 1.25 = 2.4% at peak power. The peak workload
+has every function backlogged with single-cycle posted writes, all credits open and a grant each
+cycle. Its activity comes from the testbench's sustained run, with SRAM power of 3.0 mW per bank
+and 1.2 mW per register file.
+
+.. figure:: ir_vdd.png
+
+   Static drop on VDD at 1.25 times the peak workload's power (run 9)
+
+.. figure:: ir_vss.png
+
+   Static drop on VSS at 1.25 times the peak workload's power (run 9)
+
+``make ir-pictures`` draws both maps from our own drop map (``make ir-map``). The map takes the
+activity of the workload's steady window on the final netlist, adds the SRAM power above, scales
+the power of every instance by 1.25 and solves each rail at the typical corner. Each square
+micron shows the worst drop at a cell pin within it. The dots are the feed points, and a ring
+marks the worst point. On run 9's layout, at 98.4 mW (1.25 times 78.7 mW by the map's count), the
+worst drop is 16.2 mV (2.31%) on VDD at a macro clock buffer between the register files of copy G
+(170.9, 26.2 um), and 15.3 mV (2.19%) on VSS beside it (175.7, 25.9 um).
+
+The sign-off command solves the grid at the peak workload's own power, 77.05 mW by its count,
+against 2.4%. In run 9 it read 11.8 mV (1.69%) on VDD at copy I0 and 13.3 mV (1.90%) on VSS at
+copy I1. Because the drop is linear in current, these figures times 1.25 (2.11% and 2.37%) are
+what a map at 1.25 times would read for the same distribution, against the map's 2.31% and
+2.19%. The two place the worst point at different register files, copy G in our map and copy I
+in sign-off's, and each stays under its limit.
 
 Scan and test
 =============
