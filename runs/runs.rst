@@ -16,6 +16,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 6      a46f5b2     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 7      a154603     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 8      52c4adf     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
+9      e8dc01f     sign-off     +56.2      0          +5.5 FF   0          0      13,740      ``closure.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -29,3 +30,8 @@ of the same layout with the testbench of commit a154603, through ``make signoff`
 ``runs/signoff.csv``.
 Run 8 is the whole run of the same layout on commit 52c4adf, with no pending row, and gave
 ``SIGNOFF PASS``.
+Run 9 is the whole run, with ``--record``, of the layout with fixed pins, spare cells and hold
+repaired after routing, on commit e8dc01f, and gave ``SIGNOFF PASS``. Its own checks passed except
+the scan simulation, whose netlist script counted the spare flip-flops as chain members; with
+that fixed (commit 8150a8f) the simulation passed on the same netlist. ``hold_correlation.rst``
+compares our hold figures with sign-off's, and ``drc_windows.rst`` records the DRC windows drawn.

@@ -1,0 +1,91 @@
+=========================
+Alkaid-WFQ release 1.0
+=========================
+
+Release 1.0 of ``alkaid_wfq`` is commit 8150a8f. It is the frozen RTL of commit 763cb54 with
+``NUM_FUNCS`` = 96, laid out flat in ASAP7 at 1.0 GHz on the fixed outline of 282.96 x 141.48 um,
+with eight SRAM macros, full scan, clock gating, pins fixed by ``flow/pins.csv``, 103 clusters of
+spare cells and a power grid fed from bumps above the block. ``make signoff`` rebuilds every view
+of it from the RTL, and the hand-off views are committed in ``handoff/``. Later commits add only
+documents and run records. The integration notes say how the chip takes the block over.
+
+Sign-off
+========
+
+Run 9 (``make signoff`` with ``--record``, commit e8dc01f) signed off the layout that this commit
+builds: ``SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, levels, faults,
+record``. The flow is deterministic, and a rebuild of release 1.0 from a clean checkout gives the
+same netlist, DEF, SPEF, views and GDS. The release run, ``make release`` on a clean checkout of
+commit 8150a8f with an empty build folder, is recorded in ``runs/release.rst``.
+
+=====================================  =====================  =========================================  ======
+Target                                 Required               Figure                                     Run
+=====================================  =====================  =========================================  ======
+Setup at SS, 5% OCV, 30 ps             >= 0 at 1.0 GHz        +56.2 ps (TT +260.5, FF +337.8)            9
+Hold, 8 ps, both modes                 >= 0                   +5.5 ps at FF (TT +10.9, SS +17.0)         9
+Scan shift at 100 MHz                  >= 0                   +5.56 ns at SS                             9
+Port budgets                           met                    ``sdc``, ``constrained``, ``clocks`` pass  9
+Grant rate, 24 functions               1.0                    1.0, lowest of four sets                   9
+Grant rate, peak workload              1.0                    1.0                                        9
+Idle latency                           <= 22 cycles           19 (RTL and final netlist)                 9
+Tag loop                               <= 12 cycles           8                                          9
+Die area                               <= 40,033.2 um2        40,033.2 um2                               9
+SLVT share                             <= 32%                 1.5%                                       9
+Cells                                  <= 100,000             82,527 at synthesis, 90,537 placed         9
+Static drop at peak, per rail          <= 2.4%                1.69% VDD, 1.90% VSS at 77.05 mW           9
+Own drop map at 1.25 x peak            <= 3.0%                2.31% VDD, 2.19% VSS at 98.4 mW            9
+Clock skew, own report                 <= 100 ps              35.4 ps registers, 25.2 ps macros          9
+Coverage, lines and branches           >= 90%                 99.55% and 99.41%                          9
+Mutants, all and control               >= 85%, >= 70%         30 of 30, 20 of 20                         9
+DRC, LVS                               clean                  0 markers judged, LVS pass                 9
+Equivalence, RTL, crossings, gates     pass                   pass                                       9
+Hand-off views against the rebuild     equal                  9 of 9                                     9
+Read-back of the views                 within 5 ps            2.6 ps                                     9
+=====================================  =====================  =========================================  ======
+
+Run 9's own checks all passed except the scan simulation, whose netlist script counted the spare
+flip-flops as chain members. Release 1.0 carries the fix, and the simulation then passed on run 9's
+netlist with 0 errors in 8 chains of 1,971 to 1,972 flip-flops.
+
+What was run and what was not
+=============================
+
+* DRC ran on the windows that ``runs/drc_windows.rst`` lists, the sign-off command's draw of run 9
+  and of the release run and further draws with other seeds, with no marker. The remaining windows
+  of the die were not checked.
+* The ECO stage's test (``make eco-test``) runs in every ``make signoff``. The functional ECO's test
+  (``make functional-eco-test``) ran on its own on run 9's layout.
+* The read-back reads the SS and FF functional views. The typical view and the two shift-mode
+  views are compared with the rebuild by ``rebuilt`` but not read back in a top level.
+* The power and drop figures rest on the SRAM power that the specification gives (3.0 mW a bank,
+  1.2 mW a register file), since the macros' views carry none, and on activity without cell
+  delays, so glitch power is left out.
+* The macros have one typical timing view, which every corner uses with a 10% derate, so paths that
+  touch them are estimates.
+* There is no device-level LVS deck for ASAP7. LVS traced the GDS's metal and vias to the cells'
+  pins, and the macros are black boxes.
+
+Known weaknesses and misses
+===========================
+
+No test fails. The weaknesses of the verification are listed in the design review, and in short:
+
+* One of the 30 mutants (a start-tag bit of the intake tag path) is caught only by the fault
+  testbench.
+* ``tag_loop_cycles`` is measured at the ports, as the grant-to-grant interval less 5 cycles, and
+  is not seen inside a stage-1 group whose grants the group limit spaces. A header taken 1 to 5
+  cycles after its function's emptying grant reaches stage 1 13 cycles after that grant, by the
+  intake tag path.
+* Copy I reads are counted exactly only in run ``latency``, and loosely elsewhere.
+* Where two state-word error reports may merge into one ``eg_err_corr`` pulse, the fault testbench
+  allows one missing pulse.
+* 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle;
+  one grant a cycle is promised only from 24 functions.
+
+Open
+====
+
+Nothing is pending against the limits. The DRC windows not drawn remain unchecked. The
+register files' clock pins toggle in every cycle and draw about 5.4 mW each, which gating by their
+port enables could save. That is an RTL change after freeze, and the grid meets its limit without
+it.
