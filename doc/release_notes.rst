@@ -16,7 +16,11 @@ Run 9 (``make signoff`` with ``--record``, commit e8dc01f) signed off the layout
 builds: ``SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, levels, faults,
 record``. The flow is deterministic, and a rebuild of release 1.0 from a clean checkout gives the
 same netlist, DEF, SPEF, views and GDS. The release run, ``make release`` on a clean checkout of
-commit 8150a8f with an empty build folder, is recorded in ``runs/release.rst``.
+commit 8150a8f with an empty build folder, ended in ``SIGNOFF PASS alkaid_wfq: 30 passed; not
+applicable: frozen, antenna, levels, faults`` with every own check passing, and gave every recorded
+figure of run 9 again. Under the release bars the main testbench alone caught 29 of 30 and 20 of
+20 mutants and covered 99.33% of lines and 99.12% of branches. It is recorded in
+``runs/release.rst``.
 
 =====================================  =====================  =========================================  ======
 Target                                 Required               Figure                                     Run

@@ -1,0 +1,55 @@
+Release run of release 1.0
+==========================
+
+The release run rebuilt commit 8150a8f from a clean clone with an empty build folder and ran
+``make release SIGNOFF_ARGS="-j 5"``, which is ``make signoff`` with the sign-off command's
+``--release`` bars, under which nothing may be open and mutants and coverage count the project's
+own testbench alone. It started at 05:38:23 UTC on 26 December and ended after 4,876 s with
+``make`` exit 0. The layout stages took 423 s of it, from synthesis to the last view.
+
+::
+
+    SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check after it passed: ``scan-sim`` (8 chains, 15,771 of 15,771 flip-flops, 2,048 bits
+each, 0 errors), ``reset-sim``, ``latency-final`` (19 and 13 cycles), ``clock-report`` (35.4 ps),
+``ir-map`` (2.31% and 2.19% at 98.4 mW), ``check-final``, ``readback`` (within 2.6 ps),
+``spare-list``, ``check-floorplan`` and ``eco-test`` (-14.4 ps repaired to +5.6 ps).
+
+Against run 9
+-------------
+
+The ``record`` check passed 27 of 27 items: every figure of ``runs/signoff.csv`` came out equal to
+run 9's, not merely within 2%. The ``rebuilt`` check found the nine committed views equal to the
+ones just built. The build products are the same bytes as run 9's build:
+
+=================  ============  ==================================================================
+File               Bytes         SHA-256
+=================  ============  ==================================================================
+``final.gds``      136,373,316   f66e4035165cc434917a708f03043e6be130f35a8ab11c0f25b7e7c2a51d29ec
+``final.spef``     122,887,771   700bb106acae20d0d9893070b8c52de51d368803cc3ec2bc301d7e0a2131b984
+``final.v``        12,464,190    ee0eca22bf9b73da9cb4fcaf6725de7136eba6f74ee35a070a279ac304d35d0e
+=================  ============  ==================================================================
+
+The GDS is streamed without the library's dates, so the rebuild gave the same file. Run 8's GDS,
+streamed with them, differed from its rebuild in 1,688 bytes.
+
+Two figures differ from run 9 because the release bars count the main testbench alone: mutants
+29 of 30 (the survivor is the start-tag bit of the intake tag path, which the fault testbench
+catches) and 20 of 20, and coverage 99.33% of lines and 99.12% of branches. The README gives both
+counts.
+
+The README was compared with the run line by line. Every figure in its status table that comes
+from a sign-off check or an own check is the release run's figure as well, and none needed a
+correction.
+
+Other checks of the release
+---------------------------
+
+``make functional-eco-test`` ran on its own on run 9's layout, which the release run rebuilt byte
+for byte, and passed: the ECO refused its own source folder, a misspelt net and one inverter more
+than there are spares, used one spare inverter with 3 nets routed again, and changed only M2 to
+M7 and V1 to V6. The changed netlist was equal to the patched RTL and differed from the unpatched
+one (exit 1), the ``frozen`` check passed on it and failed on the variant with a moved and an
+added cell. DRC windows are counted in ``drc_windows.rst``. The CI script passed on a clean clone
+of commit cae0bc2, which differs from the release only in documents, in 1,205 s.

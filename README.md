@@ -21,9 +21,10 @@ on the fixed outline of 282.96 x 141.48 um, with fixed pins, spare cells, the EC
 committed hand-off views in [handoff/](handoff/). The release notes are
 [doc/release_notes.rst](doc/release_notes.rst). `make signoff` with `--record` on commit e8dc01f (run 9,
 [runs/closure.rst](runs/closure.rst)) ended in `SIGNOFF PASS alkaid_wfq: 29 passed`, on the layout
-that release 1.0 rebuilds byte for byte; the release run is recorded in
-[runs/release.rst](runs/release.rst). Figures come from run 9 unless a row says otherwise. Nothing
-is pending.
+that release 1.0 rebuilds byte for byte. The release run, `make release` from a clean checkout
+of 8150a8f with an empty build folder, ended in `SIGNOFF PASS alkaid_wfq: 30 passed` with every
+own check passing ([runs/release.rst](runs/release.rst)). Figures come from run 9, and the release
+run gave the same, unless a row says otherwise. Nothing is pending.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
@@ -55,6 +56,7 @@ is pending.
 | DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC on the windows that [runs/drc_windows.rst](runs/drc_windows.rst) lists, not the whole die | closed |
 | Recorded figures | `runs/signoff.csv` | written by run 9 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 9: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) | closed |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release` on 8150a8f: SIGNOFF PASS, 30 passed, every own check passed, all recorded figures and the GDS equal to run 9's ([runs/release.rst](runs/release.rst)) | closed |
 
 The main testbench alone misses one of the 30 mutants (a start-tag bit of the intake tag path),
 which the fault testbench catches. It and the other known weaknesses are listed in
