@@ -54,9 +54,9 @@ netlist with 0 errors in 8 chains of 1,971 to 1,972 flip-flops.
 What was run and what was not
 =============================
 
-* DRC ran on the windows that ``runs/drc_windows.rst`` lists, the sign-off command's draw of run 9
-  and of the release run and further draws with other seeds, with no marker. The remaining windows
-  of the die were not checked.
+* DRC ran on 257 of the die's 435 windows, the union of the release run's draw and six further
+  seeds, with no marker judged (``runs/drc_windows.rst``). The other 178 windows, most of them
+  over the banks and in front of copy I, were not checked.
 * The ECO stage's test (``make eco-test``) runs in every ``make signoff``. The functional ECO's test
   (``make functional-eco-test``) ran on its own on run 9's layout.
 * The read-back reads the SS and FF functional views. The typical view and the two shift-mode
@@ -89,7 +89,7 @@ No test fails. The weaknesses of the verification are listed in the design revie
 Open
 ====
 
-Nothing is pending against the limits. The DRC windows not drawn remain unchecked. The
+Nothing is pending against the limits. The 178 DRC windows not drawn remain unchecked. The
 register files' clock pins toggle in every cycle and draw about 5.4 mW each, which gating by their
 port enables could save. That is an RTL change after freeze, and the grid meets its limit without
 it.

@@ -23,6 +23,6 @@ The union covers 257 of the 435 windows (59.1%), with no marker in any of them. 
 not drawn are listed in ``drc_windows.txt``, which ``scripts/drc_windows.py`` wrote from the
 windows' layouts. Most of them lie over the four banks in the north-east (columns 16 to 28, rows
 6 to 14), along the west edge in front of copy I (column 0) and along the south and north edges.
-The new windows fell from 87 to 9 a draw, so the draw favours windows with many cells, and more
-seeds would add few. Each seed took about 36 to 56 minutes on 2 or 3 cores. The windows not drawn
+The new windows fell from 87 to 9 a draw, and the windows over the banks were almost never drawn,
+so more seeds would add few. Each seed took about 36 to 56 minutes on 2 or 3 cores. The windows not drawn
 were not checked.

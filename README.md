@@ -53,7 +53,7 @@ run gave the same, unless a row says otherwise. Nothing is pending.
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 (29 and 20 by the main testbench alone) | closed |
 | Hand-off views | committed, rebuilt by every run | LEF, Liberty of both modes, SDC, netlist with supplies in [handoff/](handoff/); sign-off `rebuilt` 9 of 9; `make readback` within 2.6 ps (5 ps) | closed |
 | Functional ECO | on spares, metal only | `make functional-eco-test`: equal to the patched RTL, `frozen` passes, fails on bad inputs | closed |
-| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC on the windows that [runs/drc_windows.rst](runs/drc_windows.rst) lists, not the whole die | closed |
+| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 257 of the die's 435 windows over seven draws, the rest not checked ([runs/drc_windows.rst](runs/drc_windows.rst)) | closed |
 | Recorded figures | `runs/signoff.csv` | written by run 9 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 9: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) | closed |
 | Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release` on 8150a8f: SIGNOFF PASS, 30 passed, every own check passed, all recorded figures and the GDS equal to run 9's ([runs/release.rst](runs/release.rst)) | closed |
