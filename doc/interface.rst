@@ -246,6 +246,16 @@ engines must restore 8 slot credits per function whenever ``rst_n`` is asserted,
 ``in_free_*`` while it is low. ``rst_n`` is asserted only together with the link's flow-control
 initialization, and the partner restarts its credit accounting with it.
 
+Scan and clock gating
+=====================
+
+Release 1.1 gates the clocks of the macros and of the rarely loaded register groups. The gates
+change no cycle and no value seen at the functional ports, which stay exactly as described above.
+``scan_en`` high opens every clock gate, so every scan flip-flop shifts and every macro is clocked
+in each shift cycle with whatever enables the chains hold. Queued headers and state words are
+therefore not kept through scan, and ``rst_n`` must be asserted after scan and before headers are
+offered again, as after power-up. ``scan_en`` must be 0 in functional operation.
+
 Where requests meet
 ===================
 

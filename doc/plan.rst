@@ -36,10 +36,11 @@ Clocking and reset
 
 There is one clock domain. All flip-flops and the eight macros run on ``clk`` (1.0 ns). In shift
 mode the scan clock ``shift_clk`` (10 ns) is defined on the same port. The clock tree is built
-from a root at the centre of the block and balanced to the leaves' clock gates and the macros'
-clock pins. It is built for 30 ps of skew, and the skew over all register and macro clock pins
-must stay within 100 ps at every corner in both modes. Clock gates are instances of ``wfq_clock_gate`` and take ``scan_en`` as their test
-enable.
+from a root at the centre of the block and balanced through the clock gates to the register and
+macro clock pins. It is built for 30 ps of skew, and the skew over all register and macro clock
+pins must stay within 100 ps at every corner in both modes. Clock gates are instances of
+``wfq_clock_gate`` and take ``scan_en`` as their test enable. Each gate is placed at the group or
+macro that it clocks. The gates and what they save are described under Clock gates below.
 
 The endpoint's reset controller delivers ``rst_n`` synchronous to ``clk``. The block therefore has
 no synchronizer and no clock-domain crossing. ``rst_n`` is registered once (``rst <= ~rst_n``) and
@@ -50,8 +51,8 @@ falls in the cycle after ``rst_n`` first falls.
 ``rst_n`` must be low for at least 2 cycles. In the first, the reset register loads. At the end of
 the second, one edge with ``rst`` high has cleared the control registers, and the first cycle with
 ``rst_n`` high already shows the control outputs at their reset values. No register needs more,
-because each control register takes ``rst`` directly and each clock gate is enabled while ``rst``
-is high. ``rst_n`` is asserted only together with the link's flow-control initialization.
+because each control register takes ``rst`` directly and each clock gate of a register with a
+reset is enabled while ``rst`` is high. ``rst_n`` is asserted only together with the link's flow-control initialization.
 
 A reset returns every queue, tag, credit count, pending weight and configuration register to its
 reset value:
@@ -68,6 +69,43 @@ reset value:
 Because ``in_ready`` is registered, a header accepted in the cycle in which ``rst_n`` first falls
 is lost with everything else queued. The queue engines must restore 8 slot credits per function
 whenever ``rst_n`` is asserted, and ignore ``in_free_*`` while it is low.
+
+Clock gates
+===========
+
+A clock edge costs power at every clock pin that it reaches, whether the register or macro uses
+it or not. Each macro clock pin draws 1.345 pJ an edge by its timing view (about 2.7 mW at 1 GHz),
+whatever its enables do, and a flip-flop's clock pin costs more than its data. We therefore gate
+the clock of every macro port and of every register group that loads in only a small share of the
+cycles. The gate's enable is the group's load condition, so a gated group needs no hold
+multiplexer. A macro samples its enables at the same edge that its gate passes, and its enable is
+its gate's enable, so no access can lose its edge.
+
+===========================================  =====  ==========  ======================================
+Gated group                                  Gates  Registers   Enable
+===========================================  =====  ==========  ======================================
+Header bank ``clk``                          4      macro       read or write of that bank
+Register file ``rclk``                       4      macro       read enable of that file
+Register file ``wclk``                       4      macro       write enable of that file
+Write-queue entry (row and word)             24     3,264       push into that entry
+Store register W0 (bank, row and word)       1      138         header written (``wr_valid``)
+Queue controller, head, tail and count       128    1,280       reset, enqueue or dequeue of the
+of one function                                                 function
+Pending weight of one function               128    2,048       weight set for the function
+State write register (row and word)          1      70          write owner's write
+Weight merge register                        1      32          weight merge cycle
+Leaf tag, class and data credits             96     4,128       reset, leaf write or rewrite
+===========================================  =====  ==========  ======================================
+
+In a cycle of the peak workload there are at most two bank reads and one bank write, one copy G
+read, and one state write into one macro of each copy, and no copy I read. At most 6 of the 12
+macro clock pins therefore get an edge, and at idle none does. At one header a cycle a write-queue
+entry loads about once in 24 cycles, and a function's queue state twice in each of its grant
+intervals, so these clocks are stopped in most cycles.
+
+While ``scan_en`` is high every gate passes every edge, so gated registers shift like the others
+and the macros are clocked in every shift cycle, as in a block without gates. The macros' contents
+are therefore not kept through scan shift.
 
 Pipeline
 ========
@@ -402,7 +440,9 @@ took about 58,000 (leaves 18,900, stage 1 23,400, stage 2 9,000, stage 3 5,600),
 block is about 83,000 cells. The estimate of the plan was low mainly because same-polarity
 registers on ASAP7 (whose flip-flops have only an inverted output) each bring an inverter, and
 because the write queues and the per-function arrays need wide enable multiplexers. The run
-record of the first synthesis has the details.
+record of the first synthesis has the details. In release 1.1 the clock gates of those groups
+replace their hold multiplexers, and synthesis counts 72,497 cells against 82,535 in release 1.0,
+with the same 15,771 flip-flops.
 
 Floorplan
 =========

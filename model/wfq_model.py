@@ -158,6 +158,26 @@ class Function:
         self.expired = False
 
 
+class MacroAccesses:
+    """Macro accesses of the events so far, which are the edges that the gated macro clocks pass.
+
+    Each state write goes into one register file of each copy. Copy I reads are those of heads
+    that the intake path tags; a header that the pipeline hands to the grant loop instead reads
+    no copy I, so the count is an upper bound there.
+    """
+
+    def __init__(self):
+        self.bank_writes = 0
+        self.bank_reads = 0
+        self.copy_i_reads = 0
+        self.copy_g_reads = 0
+        self.state_writes = 0
+
+    def clock_edges(self):
+        return (self.bank_writes + self.bank_reads + self.copy_i_reads + self.copy_g_reads
+                + 2 * self.state_writes)
+
+
 class WfqModel:
     """Port-level model with an ideal scheduler (no pipeline)."""
 
@@ -172,6 +192,9 @@ class WfqModel:
         self.bus_number = 0
         self.credits.reset()
         self.drops = []
+        # the walk after reset writes all 64 rows of both copies
+        self.accesses = MacroAccesses()
+        self.accesses.state_writes = 2 * 64
 
     # intake
 
@@ -184,7 +207,9 @@ class WfqModel:
             return
         state = self.funcs[func]
         state.queue.append((hdr, cls))
+        self.accesses.bank_writes += 1
         if len(state.queue) == 1:
+            self.accesses.copy_i_reads += 1
             self._tag_head(func, continuing=False)
 
     def configure(self, address, data):
@@ -197,6 +222,9 @@ class WfqModel:
                 if not state.queue:
                     state.recip = state.pending_recip
                     state.pending_recip = None
+                    self.accesses.copy_i_reads += 1
+                    self.accesses.copy_g_reads += 1
+                    self.accesses.state_writes += 1
         elif address in ADDR_LIMIT:
             kind = ADDR_LIMIT[address]
             width = 0xFFF if kind.endswith("d") else 0xFF
@@ -254,6 +282,10 @@ class WfqModel:
             return None
         state = self.funcs[best]
         hdr, cls = state.queue.pop(0)
+        self.accesses.copy_g_reads += 1
+        self.accesses.bank_reads += 1 + (1 if state.queue else 0)
+        if not state.queue or state.pending_recip is not None:
+            self.accesses.state_writes += 1
         step = cost(hdr) * state.recip
         finish = state.head_tag
         start = (finish - step) & TAG_MASK

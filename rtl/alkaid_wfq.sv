@@ -258,6 +258,7 @@ module alkaid_wfq #(
   wfq_queue_ctrl u_queue_ctrl (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .enq_valid        (enq_valid),
     .enq_func         (enq_func),
     .enq_cls          (enq_cls),
@@ -290,6 +291,7 @@ module alkaid_wfq #(
   wfq_hdr_store u_hdr_store (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
     .wr_row        (wr_row),
@@ -310,6 +312,7 @@ module alkaid_wfq #(
   wfq_func_state u_func_state (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_en                 (scan_en),
     .init_done               (init_done),
     .intake_read_en          (intake_read_en),
     .intake_read_func        (intake_read_func),

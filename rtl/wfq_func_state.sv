@@ -9,6 +9,7 @@ module wfq_func_state
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   output logic                      init_done,
 
   // copy I reads
@@ -126,6 +127,9 @@ module wfq_func_state
   logic [1:0]                store_half;
   logic [5:0]                store_row;
   logic [63:0]               store_code;
+  logic                      store_clk;
+  logic                      weight_merge;
+  logic                      weight_tag_clk;
 
   logic [NUM_FUNCS_MAX-1:0]  pend_valid;
   logic [RECIP_W-1:0]        pend_table [NUM_FUNCS_MAX];
@@ -237,7 +241,15 @@ module wfq_func_state
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The row and word are used only with a write half set, so they load only with a write.
+  wfq_clock_gate u_store_gate (
+    .clk        (clk),
+    .enable     (write_en),
+    .test_enable(scan_en),
+    .gated_clk  (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     store_row <= write_row;
     store_code <= write_code;
   end
@@ -245,6 +257,7 @@ module wfq_func_state
   // copy I, functions 0-63 and 64-127
   wfq_state_rf u_copy_i0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_i_en && !read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i0),
@@ -255,6 +268,7 @@ module wfq_func_state
 
   wfq_state_rf u_copy_i1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_i_en && read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i1),
@@ -266,6 +280,7 @@ module wfq_func_state
   // copy G, functions 0-63 and 64-127
   wfq_state_rf u_copy_g0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_g_en && !read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g0),
@@ -276,6 +291,7 @@ module wfq_func_state
 
   wfq_state_rf u_copy_g1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_g_en && read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g1),
@@ -323,9 +339,23 @@ module wfq_func_state
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pend_set) begin
-      pend_table[wt_func] <= wt_recip;
+  // A pending weight is set once per configuration write, so each function's entry has its own
+  // clock gate.
+  for (genvar i = 0; i < NUM_FUNCS_MAX; i++) begin : g_pend
+    logic pend_load;
+    logic pend_clk;
+
+    assign pend_load = pend_set && wt_func == FUNC_W'(i);
+
+    wfq_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (pend_load),
+      .test_enable(scan_en),
+      .gated_clk  (pend_clk)
+    );
+
+    always_ff @(posedge pend_clk) begin
+      pend_table[i] <= wt_recip;
     end
   end
 
@@ -380,21 +410,28 @@ module wfq_func_state
   end
 
   // last finish tag of the better copy
-  always_ff @(posedge clk) begin
-    if (weight_state == WEIGHT_MERGE) begin
-      if (!copy_i_uncorr) begin
-        weight_tag <= copy_i_tag;
-      end else if (!copy_g_uncorr) begin
-        weight_tag <= copy_g_tag;
-      end else begin
-        weight_tag <= vtime;
-      end
+  assign weight_merge = weight_state == WEIGHT_MERGE;
+
+  wfq_clock_gate u_weight_tag_gate (
+    .clk        (clk),
+    .enable     (weight_merge),
+    .test_enable(scan_en),
+    .gated_clk  (weight_tag_clk)
+  );
+
+  always_ff @(posedge weight_tag_clk) begin
+    if (!copy_i_uncorr) begin
+      weight_tag <= copy_i_tag;
+    end else if (!copy_g_uncorr) begin
+      weight_tag <= copy_g_tag;
+    end else begin
+      weight_tag <= vtime;
     end
   end
 
-  assign config_corr = weight_state == WEIGHT_MERGE
+  assign config_corr = weight_merge
                        && (copy_i_corr || (copy_i_uncorr && !copy_g_uncorr));
-  assign config_lost = weight_state == WEIGHT_MERGE && copy_i_uncorr && copy_g_uncorr;
+  assign config_lost = weight_merge && copy_i_uncorr && copy_g_uncorr;
 
   assign wt_ack = pend_set || weight_write;
 

@@ -6,6 +6,7 @@
 module wfq_hdr_store (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // write, in the enqueue cycle
   input  logic                        wr_valid,
@@ -38,6 +39,7 @@ module wfq_hdr_store (
   logic [ROW_W-1:0]     w0_row;
   logic [WORD_W-1:0]    w0_word;
   logic [WORD_W-1:0]    wr_word;
+  logic                 w0_clk;
 
   logic [BANKS-1:0]     read_eg;
   logic [BANKS-1:0]     read_nx;
@@ -68,7 +70,15 @@ module wfq_hdr_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // W0 is read only while w0_valid, so it loads only with a write.
+  wfq_clock_gate u_w0_gate (
+    .clk        (clk),
+    .enable     (wr_valid),
+    .test_enable(scan_en),
+    .gated_clk  (w0_clk)
+  );
+
+  always_ff @(posedge w0_clk) begin
     w0_bank <= wr_bank;
     w0_row <= wr_row;
     w0_word <= wr_word;
@@ -105,6 +115,7 @@ module wfq_hdr_store (
     ) u_queue (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .push        (push[b]),
       .push_row    (w0_row),
       .push_word   (w0_word),
@@ -120,6 +131,7 @@ module wfq_hdr_store (
 
     wfq_hdr_sram u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .read_en    (bank_read[b]),
       .write_en   (bank_write[b]),
       .addr       (bank_addr[b]),

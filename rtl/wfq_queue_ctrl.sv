@@ -7,6 +7,7 @@
 module wfq_queue_ctrl (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // enqueue, from the intake head
   input  logic                              enq_valid,
@@ -159,21 +160,29 @@ module wfq_queue_ctrl (
   end
 
   // array update
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < FUNCS; i++) begin
+  // A function's pointers and count change only with its own enqueue or dequeue, a few times in
+  // a hundred cycles, so each function's ten registers have a clock gate of their own.
+  for (genvar i = 0; i < FUNCS; i++) begin : g_state
+    logic func_update;
+    logic func_clk;
+
+    assign func_update = rst || pending_sel[i] || taken_sel[i];
+
+    wfq_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (func_update),
+      .test_enable(scan_en),
+      .gated_clk  (func_clk)
+    );
+
+    always_ff @(posedge func_clk) begin
+      if (rst) begin
         head[i] <= '0;
         tail[i] <= '0;
         count[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < FUNCS; i++) begin
-        if (pending_sel[i]) begin
-          tail[i] <= tail[i] + 1'b1;
-        end
-        if (taken_sel[i]) begin
-          head[i] <= head[i] + 1'b1;
-        end
+      end else begin
+        tail[i] <= tail[i] + SLOT_W'(pending_sel[i]);
+        head[i] <= head[i] + SLOT_W'(taken_sel[i]);
         if (pending_sel[i] && !taken_sel[i]) begin
           count[i] <= count[i] + 1'b1;
         end else if (taken_sel[i] && !pending_sel[i]) begin

@@ -8,6 +8,7 @@ module wfq_write_queue #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   input  logic                             push,
   input  logic [wfq_pkg::ROW_W-1:0]        push_row,
@@ -37,6 +38,8 @@ module wfq_write_queue #(
   logic [DEPTH-1:0]  match;
   logic [DEPTH-1:0]  found;
   logic              push_match;
+  logic [DEPTH-1:0]  load;
+  logic [DEPTH-1:0]  entry_clk;
   logic [ROW_W-1:0]  row [DEPTH];
   logic [WORD_W-1:0] word [DEPTH];
 
@@ -79,12 +82,21 @@ module wfq_write_queue #(
   end
 
   // entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && tail_ptr == PTR_W'(i)) begin
-        row[i] <= push_row;
-        word[i] <= push_word;
-      end
+  // An entry loads once in DEPTH pushes at most, so each has its own clock gate instead of a
+  // hold multiplexer on every bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign load[i] = push && tail_ptr == PTR_W'(i);
+
+    wfq_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      row[i] <= push_row;
+      word[i] <= push_word;
     end
   end
 

@@ -117,6 +117,26 @@ def test_weights_two_to_one():
     assert model.vtime == 3 * 65280
 
 
+def test_macro_accesses_of_a_short_queue():
+    # three headers of one function: three bank writes and one copy I read, then
+    # three grants with five bank reads, three copy G reads and the emptying state
+    # write; a weight for the idle function reads both copies and writes both
+    model = open_model()
+    start = model.accesses.state_writes
+    hdr = m.posted_write(2)
+    for _ in range(3):
+        model.accept(hdr, 5, m.CLASS_POSTED)
+    for _ in range(3):
+        model.grant()
+    counts = model.accesses
+    assert (counts.bank_writes, counts.bank_reads) == (3, 5)
+    assert (counts.copy_i_reads, counts.copy_g_reads) == (1, 3)
+    assert counts.state_writes - start == 1
+    model.configure(5, 4)
+    assert (counts.copy_i_reads, counts.copy_g_reads, counts.state_writes - start) == (2, 4, 2)
+    assert counts.clock_edges() == 3 + 5 + 2 + 4 + 2 * (start + 2)
+
+
 def test_start_tag_takes_virtual_time_after_idle():
     model = open_model()
     hdr = m.posted_write(2)
