@@ -60,11 +60,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 # Each timing view has a session of its own, from constraints without the drivers of the ports.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LIBS := func_ss func_tt func_ff shift_ss shift_ff
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_pg.v $(TOP)_func.sdc $(TOP)_shift.sdc $(foreach view,$(HANDOFF_LIBS),$(TOP)_$(view).lib)
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc $(foreach view,$(HANDOFF_LIBS),$(TOP)_$(view).lib)
 HANDOFF_HEADER = python3 scripts/handoff_header.py
 VIEW_CORNER_OF = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 
-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(TOP)_pg.v
 
 $(BUILD)/views_%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
@@ -91,13 +91,14 @@ $(HANDOFF_DIR)/$(TOP)_pg.v: $(BUILD)/final_pg.v scripts/handoff_header.py
 	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
 $(BUILD)/final_pg.v: $(BUILD)/final.odb
 
-# The committed hand-off views are copies of the built ones; the GDS, SPEF and logic netlist stay
-# build products, listed with their sizes and SHA-256 sums.
+# The committed hand-off views are copies of the built abstract, timing views and constraints. The
+# GDS, SPEF, logic netlist and netlist with supplies stay build products, listed with their sizes
+# and SHA-256 sums.
 handoff: views gds
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
 	python3 scripts/spare_list.py --def $(BUILD)/final.def --out doc/spares.csv
-	@cd $(BUILD) && for file in final.gds final.spef final.v; do \
+	@cd $(BUILD) && for file in final.gds final.spef final.v handoff/$(TOP)_pg.v; do \
 	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 
 # Sign-off of the final layout, then the project's own checks of the final netlist and layout and
