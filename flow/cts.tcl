@@ -17,19 +17,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# SRAM clock pins off the tree
-# The tree builder would give the eight macros a tree of their own, clocked well before the
-# registers that they talk to. They are hung on the register tree once it is built.
-set macro_clocks {}
+# SRAM clocks
+# Each macro clock pin sits behind its own clock gate, which the tree builder balances like the
+# gates of the register groups, so the macros need no tree of their own.
 foreach pin [$clock_net getITerms] {
     if {[[[$pin getInst] getMaster] isBlock]} {
-        lappend macro_clocks $pin
+        error "cts: [[$pin getInst] getName] has its clock pin on the clock net, without its clock gate"
     }
 }
-foreach pin $macro_clocks {
-    $pin disconnect
-}
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
 # Root
 # The sorter holds half of the registers and the longest paths, so the clock enters the tree
@@ -55,49 +50,6 @@ puts [format "cts: root %s at %.1f %.1f um, the centre of %d sorter registers" [
 # Tree
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_slew
 
-# SRAM clock pins on the register tree
-# A macro's clock pin loads as much as 25 registers. Each pin therefore gets a buffer of its own,
-# driven from the net that feeds the nearest leaf buffer, so the macro is clocked at the depth of
-# the registers around it. Leaves behind a clock gate are passed over.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $leaves $buffer]} continue
-    set gated 0
-    set net [[$buffer findITerm A] getNet]
-    while {[set upstream [$net getFirstOutput]] ne "NULL"} {
-        set cell [$upstream getInst]
-        if {![string match BUF* [[$cell getMaster] getName]]} {
-            set gated 1
-            break
-        }
-        set net [[$cell findITerm A] getNet]
-    }
-    if {!$gated} {
-        dict set leaves $buffer [$buffer getLocation]
-    }
-}
-foreach pin $macro_clocks {
-    lassign [$pin getAvgXY] ok pin_x pin_y
-    set best_distance inf
-    dict for {buffer location} $leaves {
-        lassign $location x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set leaf_buffer $buffer
-            set best_distance $distance
-        }
-    }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    $pin connect $parent
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    insert_buffer -net [$parent getName] -load_pins [get_pins $name] -buffer_cell $clock_buffer_cell \
-        -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] -buffer_name macro_clock -net_name macro_clock
-    puts [format "cts: %s beside %s, %.1f um away" $name [$leaf_buffer getName] [expr {$best_distance / $dbu}]]
-}
 detailed_placement
 
 # Constraints again, with the tree

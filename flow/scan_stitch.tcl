@@ -22,14 +22,38 @@ proc pin_y {block name} {
 }
 
 # Flip-flops and their places
-set flops {}
+# A flip-flop behind a clock gate is ordered by the centre of its gate's group, so that each group
+# is stitched as one run. Hops between registers of one gate see no clock skew and need no hold
+# buffer, which hops between gates placed apart in the tree would.
+set groups {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set group [$inst getName]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group [[$driver getInst] getName]
+    }
+    dict lappend groups $group [list $inst $x $y]
+}
+set flops {}
+set group_index 0
+dict for {group members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    foreach member $members {
+        lappend flops [list {*}$member $centre_x $centre_y $group_index]
+    }
+    incr group_index
 }
 set count [llength $flops]
-set flops [lsort -integer -index 2 $flops]
+set flops [lsort -integer -index 4 $flops]
 
 # Ports, south to north
 set inputs {}
@@ -55,10 +79,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # Serpentine order
     set order {}
     foreach flop $band {
-        lassign $flop inst x y
-        set column [expr {$x / $column_width}]
-        lappend order [list $inst $column [expr {$column % 2 ? -$y : $y}] $x]
+        lassign $flop inst x y centre_x centre_y group
+        set column [expr {$centre_x / $column_width}]
+        set own_column [expr {$x / $column_width}]
+        lappend order [list $inst $column [expr {$column % 2 ? -$centre_y : $centre_y}] $group \
+            $own_column [expr {$own_column % 2 ? -$y : $y}]]
     }
+    set order [lsort -integer -index 5 $order]
+    set order [lsort -integer -index 4 $order]
+    set order [lsort -integer -index 3 $order]
     set order [lsort -integer -index 2 $order]
     set order [lsort -integer -index 1 $order]
 
