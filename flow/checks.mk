@@ -1,17 +1,18 @@
-# Alkaid-WFQ checks of the final layout: clock tree, static IR drop, outline, pins, layers and SLVT share
+# Alkaid-WFQ checks of the final layout: clock tree, clock gate timing, static IR drop, outline, pins,
+# layers, SLVT share and the abstract against release 1.0
 #
 # Included by the Makefile after tools/tools.mk. Wall times go to $(BUILD)/times.txt.
 
 LIMITS_FILE = signoff/$(TOP).limits.toml
 CHECK_TIMES = $(BUILD)/times.txt
 
-.PHONY: clock-report ir-map check-final layout-checks spare-list
+.PHONY: clock-report ir-map check-final layout-checks spare-list lef-compare lef-compare-selftest gate-timing gate-timing-selftest
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 layout-checks:
 	@status=0; \
-	for check in clock-report ir-map check-final readback spare-list; do \
+	for check in clock-report ir-map check-final readback spare-list lef-compare gate-timing; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -37,6 +38,15 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	{ echo '$(CLOCK_COLUMNS)'; for process in SS TT FF; do for mode in $(CLOCK_MODES); do \
 	    cat $(CLOCK_DIR)/$${process}_$$mode.csv 2>/dev/null; done; done; } > $(CLOCK_DIR)/clock_report.csv; \
 	column -t -s, $(CLOCK_DIR)/clock_report.csv > $(CLOCK_DIR)/clock_report.txt; \
+	sessions=$$(for process in SS TT FF; do for mode in $(CLOCK_MODES); do printf '%s_%s ' $$process $$mode; done; done); \
+	{ printf 'pin,gate'; printf ',%s_ps' $$sessions; echo; \
+	    for session in $$sessions; do cat $(CLOCK_DIR)/macro_pins_$$session.csv 2>/dev/null; done | \
+	    awk -F, -v sessions="$$sessions" 'BEGIN { count = split(sessions, order, " ") } \
+	        { gate[$$3] = $$4; arrival[$$3, $$1 "_" $$2] = $$5 } \
+	        END { for (pin in gate) { line = pin "," gate[pin]; \
+	            for (i = 1; i <= count; i++) line = line "," (((pin, order[i]) in arrival) ? arrival[pin, order[i]] : "-"); \
+	            print line } }' | sort; } > $(CLOCK_DIR)/macro_pins.csv; \
+	column -t -s, $(CLOCK_DIR)/macro_pins.csv > $(CLOCK_DIR)/macro_pins.txt; \
 	rows=$$(($$(wc -l < $(CLOCK_DIR)/clock_report.csv) - 1)); \
 	if [ $$rows -ne $(CLOCK_SESSIONS) ]; then status=1; fi; \
 	echo "clock-report: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
@@ -46,6 +56,103 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	        if ($$16 > unclocked) unclocked = $$16; limit = $$17 } \
 	    END { printf "clock-report: %s, %d of $(CLOCK_SESSIONS) corner and mode sessions, register skew at most %.1f ps (%s), macro skew at most %.1f ps (%s), %d unclocked pins in a session, limit %s ps (%s)\n", \
 	        status ? "FAIL" : "pass", rows, register, register_at, macro, macro_at, unclocked, limit, table }' $(CLOCK_DIR)/clock_report.csv; \
+	awk -F, 'NR > 1 { pins++; if ($$2 == "?") untraced++; else if ($$2 != "-") gated++ } \
+	    END { printf "clock-report: %d macro clock pins, %d of them behind clock gates, %d not traced to the clock ($(CLOCK_DIR)/macro_pins.txt)\n", \
+	        pins, gated, untraced }' $(CLOCK_DIR)/macro_pins.csv; \
+	grep -h 'FAIL macro clock pin' $(CLOCK_DIR)/*.log | head -5; \
+	exit $$status
+
+# Outline and pins of the built abstract against those of release 1.0, so that a chip built
+# around 1.0 can take this block in its place
+LEF_COMPARE_LEF ?= $(BUILD)/handoff/$(TOP).lef
+LEF_COMPARE_REFERENCE ?= runs/lef_pins_1.0.txt
+LEF_COMPARE_REPORT ?= $(BUILD)/lef_compare.txt
+LEF_COMPARE_SELFTEST = $(BUILD)/lef_compare_selftest
+
+lef-compare: $(LEF_COMPARE_LEF) $(LEF_COMPARE_REFERENCE)
+	@mkdir -p $(dir $(LEF_COMPARE_REPORT))
+	@start=$$(date +%s); \
+	python3 scripts/lef_pins.py compare $(LEF_COMPARE_LEF) --reference $(LEF_COMPARE_REFERENCE) > $(LEF_COMPARE_REPORT) 2>&1; status=$$?; \
+	echo "lef-compare: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
+	grep '^FAIL' $(LEF_COMPARE_REPORT) | head -10; \
+	tail -n 1 $(LEF_COMPARE_REPORT); \
+	exit $$status
+
+# The comparison on abstracts with a wider outline, a moved pin and a missing pin
+lef-compare-selftest: $(LEF_COMPARE_LEF) $(LEF_COMPARE_REFERENCE)
+	@rm -rf $(LEF_COMPARE_SELFTEST)
+	@mkdir -p $(LEF_COMPARE_SELFTEST)
+	@status=0; \
+	expect_failure() { \
+	    name=$$1; reason=$$2; shift 2; \
+	    python3 scripts/lef_pins.py spoil $(LEF_COMPARE_LEF) $(LEF_COMPARE_SELFTEST)/$$name.lef "$$@" || status=1; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) lef-compare LEF_COMPARE_LEF=$(LEF_COMPARE_SELFTEST)/$$name.lef \
+	        LEF_COMPARE_REPORT=$(LEF_COMPARE_SELFTEST)/$$name.txt > $(LEF_COMPARE_SELFTEST)/$$name.log 2>&1; result=$$?; \
+	    if [ $$result -ne 0 ] && grep -qF -- "$$reason" $(LEF_COMPARE_SELFTEST)/$$name.txt; then \
+	        echo "lef-compare-selftest $$name: fails as it must ($$reason)"; \
+	    else \
+	        echo "lef-compare-selftest $$name: FAIL, exit $$result without '$$reason' ($(LEF_COMPARE_SELFTEST)/$$name.txt)"; status=1; \
+	    fi; \
+	}; \
+	expect_failure size "FAIL size " --size; \
+	expect_failure moved "FAIL pin clk lacks the shape" --move-pin clk; \
+	expect_failure missing "FAIL missing pin eg_valid" --drop-pin eg_valid; \
+	echo "lef-compare-selftest: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# Setup and hold at the enable (ENA) and test (SE) pins of every clock gate, a session for each
+# corner and mode, with the gates before macro clock pins listed on their own
+GATE_TIMING_DIR ?= $(BUILD)/gate_timing
+GATE_TIMING_DB ?= $(BUILD)/final.odb
+GATE_TIMING_SPEF ?= $(BUILD)/final.spef
+GATE_TIMING_SDC_DIR ?= constraints
+GATE_TIMING_CORNERS ?= slow typical fast
+GATE_TIMING_MODES ?= func shift
+GATE_TIMING_PROCESSES = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(GATE_TIMING_CORNERS))))
+GATE_TIMING_SELFTEST = $(BUILD)/gate_timing_selftest
+
+gate-timing: $(GATE_TIMING_DB) $(GATE_TIMING_SPEF)
+	@mkdir -p $(GATE_TIMING_DIR)
+	@rm -f $(GATE_TIMING_DIR)/*.csv $(GATE_TIMING_DIR)/*.part $(GATE_TIMING_DIR)/gate_timing.txt
+	@start=$$(date +%s); status=0; \
+	for corner in $(GATE_TIMING_CORNERS); do \
+	    for mode in $(GATE_TIMING_MODES); do \
+	        VIEW_CORNER=$$corner GATE_MODE=$$mode GATE_TIMING_DIR=$(GATE_TIMING_DIR) GATE_TIMING_DB=$(GATE_TIMING_DB) \
+	        GATE_TIMING_SPEF=$(GATE_TIMING_SPEF) GATE_TIMING_SDC_DIR=$(GATE_TIMING_SDC_DIR) \
+	            $(PNR) flow/gate_timing.tcl > $(GATE_TIMING_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	python3 scripts/gate_timing_table.py --dir $(GATE_TIMING_DIR) --corners $(GATE_TIMING_PROCESSES) \
+	    --modes $(GATE_TIMING_MODES) --csv $(GATE_TIMING_DIR)/gate_timing.csv --table $(GATE_TIMING_DIR)/gate_timing.txt || status=1; \
+	echo "gate-timing: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
+	exit $$status
+
+# The check at the slow corner in functional mode, once with a 600 ps clock and 300 ps of hold
+# uncertainty, and once on a database cut short. The inner make gets -o for the layout, which
+# make does not hand down, so that it never builds the layout again.
+gate-timing-selftest: $(GATE_TIMING_DB) $(GATE_TIMING_SPEF)
+	@rm -rf $(GATE_TIMING_SELFTEST)
+	@mkdir -p $(GATE_TIMING_SELFTEST)/tight/constraints $(GATE_TIMING_SELFTEST)/cut
+	@sed -e 's/-period 1000 /-period 600 /' -e 's/-hold 8 /-hold 300 /' constraints/func.sdc > $(GATE_TIMING_SELFTEST)/tight/constraints/func.sdc
+	@head -c 1000000 $(GATE_TIMING_DB) > $(GATE_TIMING_SELFTEST)/cut/final.odb
+	@status=0; \
+	expect_failure() { \
+	    name=$$1; shift; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -o $(GATE_TIMING_DB) -o $(GATE_TIMING_SPEF) gate-timing \
+	        GATE_TIMING_DIR=$(GATE_TIMING_SELFTEST)/$$name GATE_TIMING_CORNERS=slow GATE_TIMING_MODES=func "$$1" \
+	        > $(GATE_TIMING_SELFTEST)/$$name/make.log 2>&1; result=$$?; \
+	    shift; \
+	    for reason in "$$@"; do \
+	        if [ $$result -ne 0 ] && grep -qF -- "$$reason" $(GATE_TIMING_SELFTEST)/$$name/make.log; then \
+	            echo "gate-timing-selftest $$name: fails as it must ($$reason)"; \
+	        else \
+	            echo "gate-timing-selftest $$name: FAIL, exit $$result without '$$reason' ($(GATE_TIMING_SELFTEST)/$$name)"; status=1; \
+	        fi; \
+	    done; \
+	}; \
+	expect_failure tight GATE_TIMING_SDC_DIR=$(GATE_TIMING_SELFTEST)/tight/constraints "ENA setup slack -" "ENA hold slack -"; \
+	expect_failure cut GATE_TIMING_DB=$(GATE_TIMING_SELFTEST)/cut/final.odb "the session did not finish"; \
+	echo "gate-timing-selftest: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 # Static IR drop at 1.25 times the power of the peak workload

@@ -39,11 +39,70 @@ foreach pin [all_registers -clock_pins] {
         take_pin $pin registers
     }
 }
+
+# The way from a macro clock pin back to the clock port, through buffers, inverters and the clock
+# pins of clock gates: the gates passed, nearest first, or a fault where the way stops.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+proc trace_to_clock {pin} {
+    set gates {}
+    for {set step 0} {$step < 200} {incr step} {
+        set net [get_nets -of_objects $pin]
+        if {$net in {"" NULL}} {
+            return [list fault "[get_full_name $pin] is on no net"]
+        }
+        set ports [get_ports -of_objects $net -filter "direction == input"]
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $ports] == 1 && [llength $drivers] == 0} {
+            set port [get_full_name $ports]
+            if {$port in $::clock_sources} {
+                return [list gates $gates]
+            }
+            return [list fault "the port $port is no clock source"]
+        }
+        if {[llength $drivers] != 1 || [llength $ports]} {
+            return [list fault "net [get_full_name $net] has [llength $drivers] drivers and [llength $ports] ports"]
+        }
+        set cell [get_property $drivers instance]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set pin $inputs
+        } elseif {[get_property $cell is_clock_gate]} {
+            lappend gates [get_full_name $cell]
+            set pin {}
+            foreach input $inputs {
+                if {[get_property [get_property $input liberty_port] is_clock]} {
+                    set pin $input
+                }
+            }
+        } else {
+            return [list fault "stops at [get_full_name $drivers] ([get_property $cell ref_name])"]
+        }
+        if {[llength $pin] != 1} {
+            return [list fault "[get_full_name $cell] has no single clock input"]
+        }
+    }
+    return [list fault "more than 200 cells before the clock port"]
+}
+
+set untraced {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin is_clock]} {
-            take_pin $pin macros
+        if {![get_property $pin is_clock]} continue
+        take_pin $pin macros
+        set name [get_full_name $pin]
+        lassign [trace_to_clock $pin] kind trace
+        if {$kind eq "fault"} {
+            lappend untraced "$name: $trace"
+            dict set macro_gates $name ?
+        } else {
+            dict set macro_gates $name [expr {[llength $trace] ? [join $trace " "] : "-"}]
         }
     }
 }
@@ -90,6 +149,9 @@ if {$macro_skew > $skew_limit} {
 if {[llength $unclocked]} {
     lappend faults "[llength $unclocked] clock pins unclocked, such as [lindex $unclocked 0]"
 }
+foreach trace $untraced {
+    lappend faults "macro clock pin not traced to the clock, $trace"
+}
 set result [expr {[llength $faults] ? "fail" : "pass"}]
 
 # One row for the table, and the pins behind the figures in the log
@@ -101,10 +163,23 @@ puts $out [join [list $process $mode $clock \
     [format %.1f $offset_min] [format %.1f $offset_max] [llength $unclocked] $skew_limit $result] ,]
 close $out
 
+# Each macro clock pin with the gate it comes through and its arrival
+set out [open $build/clock_report/macro_pins_${process}_$mode.csv w]
+dict for {name gates} $macro_gates {
+    set arrival [expr {[dict exists $macros $name] ? [format %.1f [dict get $macros $name]] : "-"}]
+    puts $out [join [list $process $mode $name $gates $arrival] ,]
+}
+close $out
+
 puts [format "clock_report %s %s: registers %d, %.1f to %.1f ps, mean %.1f, skew %.1f (earliest %s, latest %s)" \
           $process $mode $register_count $register_min $register_max $register_mean $register_skew $register_first $register_last]
 puts [format "clock_report %s %s: macros %d, %.1f to %.1f ps, mean %.1f, skew %.1f (earliest %s, latest %s)" \
           $process $mode $macro_count $macro_min $macro_max $macro_mean $macro_skew $macro_first $macro_last]
+dict for {name gates} $macro_gates {
+    set arrival [expr {[dict exists $macros $name] ? [format "%.1f ps" [dict get $macros $name]] : "unclocked"}]
+    set way [expr {$gates eq "-" ? "without a clock gate" : $gates eq "?" ? "not traced" : "through $gates"}]
+    puts "clock_report $process $mode: macro pin $name $way, $arrival"
+}
 foreach name [lrange $unclocked 0 19] {
     puts "clock_report $process $mode: unclocked $name"
 }
