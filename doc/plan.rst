@@ -97,9 +97,11 @@ Weight merge register                        1      32          weight merge cyc
 Leaf tag, class and data credits             96     4,128       reset, leaf write or rewrite
 ===========================================  =====  ==========  ======================================
 
-In a cycle of the peak workload there are at most two bank reads and one bank write, one copy G
-read, and one state write into one macro of each copy, and no copy I read. At most 6 of the 12
-macro clock pins therefore get an edge, and at idle none does. At one header a cycle a write-queue
+A cycle of the peak workload has two bank reads, one copy G read, one state write into one macro
+of each copy and no copy I read, and on average one bank write. A bank writes whenever it is not
+read and its queue holds an entry, so two queues can drain in one cycle. About half of the 12
+macro clock pins therefore get an edge in a peak cycle, and at idle none does. The clock
+testbench counted 4.0 pins a cycle on average and at most 5 over 1,000 peak cycles. At one header a cycle a write-queue
 entry loads about once in 24 cycles, and a function's queue state twice in each of its grant
 intervals, so these clocks are stopped in most cycles.
 

@@ -50,6 +50,17 @@ plusargs = [
   "+test=states +seed=28 +rf_flip=498:copy_i:1,1020:copy_g:1,2040:copy_:1,4080:copy_i:2,4080:copy_g:1,652:copy_g:2,652:copy_i:1",
 ]
 
+# Gated macro clocks: each macro clock pin rises exactly in its access cycles, stays still at
+# idle, and rises in every cycle while scan_en is high
+[[extra_bench]]
+top = "alkaid_wfq_clock_tb"
+files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_clock_tb.sv"]
+plusargs = [
+  "+test=traffic +seed=31",
+  "+test=traffic +seed=32",
+  "+test=scan +seed=33",
+]
+
 # Function numbers stop at 127, so bit 7 of every function number that leaves is 0
 [[allow]]
 what = "constant_output"
