@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each
-finding below came with a concrete failing case, worked through step by step, and the plan was
-fixed before the RTL was written. A second review of the plan added four cases (rows S1 to S4).
-Rows T1 to T5 are cases that the testbench lacked after the first signed-off layout, with the
-checks that now cover them. The last column names the test or run that covers the fix and what
-it showed.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding
+below came with a concrete failing case, worked through step by step, and the plan was fixed before
+the RTL was written. A second review of the plan added four cases (rows S1 to S4). Rows T1 to T5
+are cases that the testbench lacked after the first signed-off layout, with the checks that now
+cover them, and rows C1 to C3 the cases of the clock gates of release 1.1. The last column names
+the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,35 @@ it showed.
      - No difference in any run. With copy G missing the weight writes of idle functions (a
        copy of the RTL), 9 of the 12 runs fail, 6 of them on the copies (``latency``: reciprocal
        480 in copy I, 65280 in copy G).
+   * - C1
+     - A macro clock gate whose enable differs from the macro's own enable would drop the edge
+       of an access (a lost read or write) or pass edges that cost power for nothing.
+     - high
+     - The macro's chip enable, read enable or write enable is its gate's enable, one signal,
+       and the macro samples it at the edge that the gate passes.
+     - Clock testbench ``alkaid_wfq_clock_tb``, runs ``traffic`` (two seeds) and ``scan``: each
+       of the 12 macro clock pins rises exactly in the cycles of its enable, none rises at
+       idle, and all rise in each cycle while ``scan_en`` is high. Passes on the gated RTL; fails
+       on release 1.0's ungated RTL (edge without access on every pin), and on copies with a
+       gate's enable forced high, its test enable tied low, or a bank gated by writes alone.
+   * - C2
+     - A register group behind a clock gate whose enable misses a load condition keeps a stale
+       value, for example a write-queue entry that misses its push or a function's count that
+       misses a dequeue.
+     - high
+     - Each gate's enable is the group's whole load condition, including ``rst`` for the groups
+       with a reset (the queue controller's per-function state), and a group without a reset is
+       read only while a valid flag that does reset says so.
+     - Both testbenches on the gated RTL: every run passes, coverage 99.3% of lines and 99.1%
+       of branches by the main bench alone. Sign-off equivalence of the final netlist and the
+       gate simulations of both netlists cover the mapping.
+   * - C3
+     - Gated registers would not shift if their gates stayed closed in scan.
+     - medium
+     - Every gate takes ``scan_en`` as its test enable, and each gate's registers are stitched as
+       one run of their chain.
+     - Scan shift simulation of the final netlist through all 8 chains (``make scan-sim``), and
+       the clock testbench's ``scan`` run for the macro pins.
 
 Known weaknesses of the verification
 ------------------------------------
@@ -276,5 +305,13 @@ not covered by a test that can fail on them.
   intake tag path, and is counted as a new arrival, not as the loop.
 * The read counts of row T3 are bounded loosely in dense runs such as ``workload``; only run
   ``latency`` checks them exactly.
+* The clock testbench shows that each macro clock pin follows its enable, not that each access is
+  needed. An unneeded access in traffic changes no output and is caught only inside an idle
+  window. It reaches into the design by instance path, so it names the macro instances and must
+  follow a change of their names.
+* The gated register groups have no clock check of their own. An enable forced high on a group
+  whose data input holds its value (a function's queue state, the state write register) changes
+  no output and costs only power; the sign-off mutants check replaces such a mutant when a proof
+  shows it changes no output.
 * 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle.
   The specification promises one grant per cycle only from 24 functions, so nothing fails.
