@@ -132,7 +132,7 @@ module wfq_func_state
   logic                      weight_tag_clk;
 
   logic [NUM_FUNCS_MAX-1:0]  pend_valid;
-  logic [RECIP_W-1:0]        pend_table [NUM_FUNCS_MAX];
+  logic [NUM_FUNCS_MAX-1:0][RECIP_W-1:0] pend_table;
 
   logic                      intake_lost_wait;
   logic [FUNC_W-1:0]         intake_lost_wait_func;
@@ -342,8 +342,9 @@ module wfq_func_state
   // A pending weight is set once per configuration write, so each function's entry has its own
   // clock gate.
   for (genvar i = 0; i < NUM_FUNCS_MAX; i++) begin : g_pend
-    logic pend_load;
-    logic pend_clk;
+    logic               pend_load;
+    logic               pend_clk;
+    logic [RECIP_W-1:0] pend_entry;
 
     assign pend_load = pend_set && wt_func == FUNC_W'(i);
 
@@ -355,8 +356,10 @@ module wfq_func_state
     );
 
     always_ff @(posedge pend_clk) begin
-      pend_table[i] <= wt_recip;
+      pend_entry <= wt_recip;
     end
+
+    assign pend_table[i] = pend_entry;
   end
 
   // Grants of this cycle and the last three still look up the pending weight four cycles after

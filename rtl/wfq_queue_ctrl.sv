@@ -53,9 +53,9 @@ module wfq_queue_ctrl (
 
   localparam int FUNCS = NUM_FUNCS_MAX;
 
-  logic [SLOT_W-1:0] head [FUNCS];
-  logic [SLOT_W-1:0] tail [FUNCS];
-  logic [3:0]        count [FUNCS];
+  logic [FUNCS-1:0][SLOT_W-1:0] head;
+  logic [FUNCS-1:0][SLOT_W-1:0] tail;
+  logic [FUNCS-1:0][3:0]        count;
   logic [FUNCS-1:0]  can_take;
   logic [FUNCS-1:0]  can_take_two;
   logic [FUNCS-1:0]  pending_sel;
@@ -163,8 +163,11 @@ module wfq_queue_ctrl (
   // A function's pointers and count change only with its own enqueue or dequeue, a few times in
   // a hundred cycles, so each function's ten registers have a clock gate of their own.
   for (genvar i = 0; i < FUNCS; i++) begin : g_state
-    logic func_update;
-    logic func_clk;
+    logic              func_update;
+    logic              func_clk;
+    logic [SLOT_W-1:0] func_head;
+    logic [SLOT_W-1:0] func_tail;
+    logic [3:0]        func_count;
 
     assign func_update = rst || pending_sel[i] || taken_sel[i];
 
@@ -177,19 +180,23 @@ module wfq_queue_ctrl (
 
     always_ff @(posedge func_clk) begin
       if (rst) begin
-        head[i] <= '0;
-        tail[i] <= '0;
-        count[i] <= '0;
+        func_head <= '0;
+        func_tail <= '0;
+        func_count <= '0;
       end else begin
-        tail[i] <= tail[i] + SLOT_W'(pending_sel[i]);
-        head[i] <= head[i] + SLOT_W'(taken_sel[i]);
+        func_tail <= func_tail + SLOT_W'(pending_sel[i]);
+        func_head <= func_head + SLOT_W'(taken_sel[i]);
         if (pending_sel[i] && !taken_sel[i]) begin
-          count[i] <= count[i] + 1'b1;
+          func_count <= func_count + 1'b1;
         end else if (taken_sel[i] && !pending_sel[i]) begin
-          count[i] <= count[i] - 1'b1;
+          func_count <= func_count - 1'b1;
         end
       end
     end
+
+    assign head[i] = func_head;
+    assign tail[i] = func_tail;
+    assign count[i] = func_count;
   end
 
   // intake tag path start

@@ -40,8 +40,8 @@ module wfq_write_queue #(
   logic              push_match;
   logic [DEPTH-1:0]  load;
   logic [DEPTH-1:0]  entry_clk;
-  logic [ROW_W-1:0]  row [DEPTH];
-  logic [WORD_W-1:0] word [DEPTH];
+  logic [DEPTH-1:0][ROW_W-1:0]  row;
+  logic [DEPTH-1:0][WORD_W-1:0] word;
 
   // pointers and occupancy
   always_ff @(posedge clk) begin
@@ -94,10 +94,16 @@ module wfq_write_queue #(
       .gated_clk  (entry_clk[i])
     );
 
+    logic [ROW_W-1:0]  entry_row;
+    logic [WORD_W-1:0] entry_word;
+
     always_ff @(posedge entry_clk[i]) begin
-      row[i] <= push_row;
-      word[i] <= push_word;
+      entry_row <= push_row;
+      entry_word <= push_word;
     end
+
+    assign row[i] = entry_row;
+    assign word[i] = entry_word;
   end
 
   // oldest entry
