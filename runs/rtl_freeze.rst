@@ -20,8 +20,10 @@ stops if a later netlist needs more than two rows more. The bump feed points in
 RTL change for release 1.1
 --------------------------
 
-The RTL is frozen again at commit 8b5fddb, which gates the macro clocks and the rarely loaded
-register groups. The reason is the sign-off power table of release 1.0 (commit 8150a8f): of 77.05
+The RTL is frozen again at commit bdf513d. Commit 8b5fddb gates the macro clocks and the rarely
+loaded register groups, and bdf513d gives each gated group registers of its own, because the RTL
+reader of the sign-off command took the gated array elements for memories with a write clock
+each and could not map them. The reason is the sign-off power table of release 1.0 (commit 8150a8f): of 77.05
 mW at the peak workload, the twelve macro clock pins drew 32.3 mW, because the macros' timing
 views charge 1.345 pJ for every clock edge whatever the enables do, and the flip-flops of the
 header store, the function state and the queue controller drew 9.2 mW while loading in a small
