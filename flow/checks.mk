@@ -230,3 +230,6 @@ spare-list: $(BUILD)/final.def
 	@python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(BUILD)/spares.csv
 	@if cmp -s $(BUILD)/spares.csv doc/spares.csv; then echo "spare-list: pass, doc/spares.csv lists the spares of $(BUILD)/final.def"; \
 	else echo "spare-list: FAIL, doc/spares.csv differs from the spares of $(BUILD)/final.def"; exit 1; fi
+
+# Own power figures of the final layout and their breakdown
+include flow/power.mk
