@@ -125,6 +125,7 @@ module wfq_func_state
   logic [RECIP_W-1:0]        write_recip;
   logic [63:0]               write_code;
   logic [1:0]                store_half;
+  logic [1:0]                store_write;
   logic [5:0]                store_row;
   logic [63:0]               store_code;
   logic                      store_clk;
@@ -159,7 +160,9 @@ module wfq_func_state
   assign weight_read = weight_state == WEIGHT_READ
                        && !grant_repair_read_en
                        && !intake_repair_read_en;
-  assign read_i_en = grant_repair_read_en || weight_read || intake_read_en;
+  // No macro is clocked in reset, when the grant and intake registers that start reads are
+  // not yet cleared.
+  assign read_i_en = !rst && (grant_repair_read_en || weight_read || intake_read_en);
 
   always_comb begin
     if (grant_repair_read_en) begin
@@ -172,7 +175,7 @@ module wfq_func_state
   end
 
   // copy G read port
-  assign read_g_en = intake_repair_read_en || weight_read || grant_read_en;
+  assign read_g_en = !rst && (intake_repair_read_en || weight_read || grant_read_en);
 
   always_comb begin
     if (intake_repair_read_en) begin
@@ -254,6 +257,8 @@ module wfq_func_state
     store_code <= write_code;
   end
 
+  assign store_write = rst ? 2'b00 : store_half;
+
   // copy I, functions 0-63 and 64-127
   wfq_state_rf u_copy_i0 (
     .clk        (clk),
@@ -261,7 +266,7 @@ module wfq_func_state
     .read_en    (read_i_en && !read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i0),
-    .write_en   (store_half[0]),
+    .write_en   (store_write[0]),
     .write_addr (store_row),
     .write_data (store_code)
   );
@@ -272,7 +277,7 @@ module wfq_func_state
     .read_en    (read_i_en && read_i_func[6]),
     .read_addr  (read_i_func[5:0]),
     .read_data  (word_i1),
-    .write_en   (store_half[1]),
+    .write_en   (store_write[1]),
     .write_addr (store_row),
     .write_data (store_code)
   );
@@ -284,7 +289,7 @@ module wfq_func_state
     .read_en    (read_g_en && !read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g0),
-    .write_en   (store_half[0]),
+    .write_en   (store_write[0]),
     .write_addr (store_row),
     .write_data (store_code)
   );
@@ -295,7 +300,7 @@ module wfq_func_state
     .read_en    (read_g_en && read_g_func[6]),
     .read_addr  (read_g_func[5:0]),
     .read_data  (word_g1),
-    .write_en   (store_half[1]),
+    .write_en   (store_write[1]),
     .write_addr (store_row),
     .write_data (store_code)
   );

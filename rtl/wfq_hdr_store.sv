@@ -102,8 +102,8 @@ module wfq_hdr_store (
     assign read_eg[b] = rd_valid && rd_bank_eg == 2'(b);
     assign read_nx[b] = rd_next_valid && rd_bank_nx == 2'(b);
     assign read_row[b] = read_eg[b] ? rd_row_eg : rd_row_nx;
-    assign bank_read[b] = read_eg[b] || read_nx[b];
-    assign bank_write[b] = !bank_read[b] && queue_valid[b];
+    assign bank_read[b] = !rst && (read_eg[b] || read_nx[b]);
+    assign bank_write[b] = !rst && !bank_read[b] && queue_valid[b];
     assign bank_addr[b] = bank_read[b] ? read_row[b] : queue_row[b];
     assign push[b] = w0_valid && w0_bank == 2'(b);
 
