@@ -105,6 +105,9 @@ testbench counted 4.0 pins a cycle on average and at most 5 over 1,000 peak cycl
 entry loads about once in 24 cycles, and a function's queue state twice in each of its grant
 intervals, so these clocks are stopped in most cycles.
 
+No macro is read or written while ``rst`` is high, so no macro clock edge passes in reset,
+when the registers that start reads are not yet cleared.
+
 While ``scan_en`` is high every gate passes every edge, so gated registers shift like the others
 and the macros are clocked in every shift cycle, as in a block without gates. The macros' contents
 are therefore not kept through scan shift.
@@ -443,7 +446,7 @@ block is about 83,000 cells. The estimate of the plan was low mainly because sam
 registers on ASAP7 (whose flip-flops have only an inverted output) each bring an inverter, and
 because the write queues and the per-function arrays need wide enable multiplexers. The run
 record of the first synthesis has the details. In release 1.1 the clock gates of those groups
-replace their hold multiplexers, and synthesis counts 72,497 cells against 82,535 in release 1.0,
+replace their hold multiplexers, and synthesis counts 72,496 cells against 82,535 in release 1.0,
 with the same 15,771 flip-flops.
 
 Floorplan

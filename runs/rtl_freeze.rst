@@ -20,10 +20,12 @@ stops if a later netlist needs more than two rows more. The bump feed points in
 RTL change for release 1.1
 --------------------------
 
-The RTL is frozen again at commit bdf513d. Commit 8b5fddb gates the macro clocks and the rarely
-loaded register groups, and bdf513d gives each gated group registers of its own, because the RTL
-reader of the sign-off command took the gated array elements for memories with a write clock
-each and could not map them. The reason is the sign-off power table of release 1.0 (commit 8150a8f): of 77.05
+The RTL is frozen again at commit ebafe4d. Commit 8b5fddb gates the macro clocks and the rarely
+loaded register groups. Commit bdf513d gives each gated group registers of its own, because the
+RTL reader of the sign-off command took the gated array elements for memories with a write clock
+each and could not map them. Commit ebafe4d holds the macro enables low in reset, because a random
+start of the final netlist's gate simulation read copy G at the second reset edge, from a grant
+register not yet cleared, and the testbench counted one copy G read more than grants. The reason is the sign-off power table of release 1.0 (commit 8150a8f): of 77.05
 mW at the peak workload, the twelve macro clock pins drew 32.3 mW, because the macros' timing
 views charge 1.345 pJ for every clock edge whatever the enables do, and the flip-flops of the
 header store, the function state and the queue controller drew 9.2 mW while loading in a small
@@ -34,7 +36,7 @@ targets 60 mW at the peak workload.
 The change puts a ``wfq_clock_gate`` before each bank clock (enable: the bank's chip enable), each
 register-file read and write clock (their own enables), each write-queue entry, the W0 register,
 each function's queue state, each pending weight, and the state write and weight merge registers.
-The specification lists them under Clock gates. Synthesis of the new RTL counts 72,497 cells
+The specification lists them under Clock gates. Synthesis of the new RTL counts 72,496 cells
 against 82,535, with the same 15,771 flip-flops and 391 clock gates (96 before). The main bench
 and the fault bench pass on it, and the main bench alone covers 99.3% of the lines and 99.1% of
 the branches. The power baseline and the comparison of both releases are in ``power.rst``.
