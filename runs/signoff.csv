@@ -12,15 +12,15 @@ alkaid_wfq,bench_read_rate_scarce_npd,0.3407
 alkaid_wfq,bench_steady_end_ns,3121
 alkaid_wfq,bench_steady_start_ns,1121
 alkaid_wfq,bench_tag_loop_cycles,8
-alkaid_wfq,cell_area_um2,13740.3
+alkaid_wfq,cell_area_um2,12950.1
 alkaid_wfq,core_area_um2,38820.1
 alkaid_wfq,die_area_um2,40033.2
 alkaid_wfq,excepted_endpoints,0
 alkaid_wfq,exceptions,2
-alkaid_wfq,hold_slack_ns,0.005545
+alkaid_wfq,hold_slack_ns,0.008372
 alkaid_wfq,period_ns,1
-alkaid_wfq,power_mw,77.0547
-alkaid_wfq,setup_slack_ns,0.056193
-alkaid_wfq,synth_cells,82527
-alkaid_wfq,timed_endpoints,65278
-alkaid_wfq,wire_length_um,692414
+alkaid_wfq,power_mw,43.8416
+alkaid_wfq,setup_slack_ns,0.067107
+alkaid_wfq,synth_cells,72488
+alkaid_wfq,timed_endpoints,65868
+alkaid_wfq,wire_length_um,674975
