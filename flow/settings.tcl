@@ -4,7 +4,10 @@
 set core_utilization 0.50
 set core_aspect 2.0
 # Fixed at RTL freeze: 516 rows give the 278.64 x 139.32 um core that 50% gives the frozen scan netlist.
+# Release 1.1 keeps this outline, so that a chip can take it in place of 1.0, and its smaller
+# netlist starts below 50%.
 set core_rows 516
+set outline_cell_area 12808
 # The x margin is twice the y margin, so that die and core are both twice as wide as tall.
 set core_margin_x 2.16
 set core_margin_y 1.08

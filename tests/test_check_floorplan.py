@@ -1,8 +1,10 @@
 """The floorplan check fails on a floorplan with known faults, and passes once they are mended.
 The same holds for its checks of a routed final layout and of the pins against the pin file."""
 import pathlib
+import os
 import re
 import subprocess
+import tempfile
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -32,12 +34,29 @@ END LIBRARY
 """
 
 
-def run_check(def_file, *options, pins=PINS):
+# The test floorplans' outline is the one that 50% gives their 8,407 um2 of cells.
+CASE_SETTINGS = {"outline_cell_area": "8407"}
+
+
+def settings_file(changes):
+    text = (ROOT / "flow" / "settings.tcl").read_text()
+    for name, value in {**CASE_SETTINGS, **changes}.items():
+        text, count = re.subn(rf"^set {name} .*$", f"set {name} {value}", text, flags=re.M)
+        assert count == 1, name
+    handle = tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False)
+    handle.write(text)
+    handle.close()
+    return handle.name
+
+
+def run_check(def_file, *options, pins=PINS, settings=None):
+    settings_path = settings_file(settings or {})
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(def_file),
-         "--lef", str(CASES / "floorplan_cells.lef"), "--settings", str(ROOT / "flow" / "settings.tcl"),
+         "--lef", str(CASES / "floorplan_cells.lef"), "--settings", settings_path,
          "--limits", str(ROOT / "signoff" / "alkaid_wfq.limits.toml"), "--pins", str(pins), *options],
         capture_output=True, text=True)
+    os.unlink(settings_path)
     assert "Traceback" not in result.stderr, result.stderr
     faults = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
     return result.returncode, faults, result.stdout
@@ -93,6 +112,28 @@ def test_mended_floorplan_passes(tmp_path):
     code, faults, _ = run_check(mended)
     assert faults == []
     assert code == 0
+
+
+def test_outline_fixed_for_another_netlist_fails(tmp_path):
+    mended = tmp_path / "mended.def"
+    mended.write_text(mended_text())
+    code, faults, output = run_check(mended, settings={"outline_cell_area": "10000"})
+    assert code == 1
+    assert faults == ["utilization: the outline gives 55.1% to the netlist it was fixed for, target 50% +- 2 points"]
+
+
+def test_smaller_netlist_passes_and_larger_one_fails(tmp_path):
+    mended = tmp_path / "mended.def"
+    mended.write_text(mended_text())
+    # The outline fixed at 45% for 7,000 um2; the case's 8,407 um2 start at 49.8%, above 47%.
+    code, faults, _ = run_check(mended, settings={"outline_cell_area": "7000", "core_utilization": "0.45"})
+    assert code == 1
+    assert faults == ["utilization: 49.8% at the floorplan, above the target 45% + 2 points"]
+    # The same case in an outline fixed at 55% for 10,000 um2 starts 5 points below the target.
+    code, faults, output = run_check(mended, settings={"outline_cell_area": "10000", "core_utilization": "0.55"})
+    assert faults == []
+    assert code == 0
+    assert "utilization 49.8%" in output
 
 
 def test_routed_final_layout_passes_and_fill_is_no_cell_area(tmp_path):
