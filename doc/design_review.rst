@@ -309,6 +309,18 @@ not covered by a test that can fail on them.
   needed. An unneeded access in traffic changes no output and is caught only inside an idle
   window. It reaches into the design by instance path, so it names the macro instances and must
   follow a change of their names.
+* Release 1.1's mutants check (run 10) left three survivors with all three testbenches. Two are
+  bits of the count increment of the queue state of functions 99 and 100 (mutants 7 and 96). The
+  queue controller keeps the state of 128 functions, and with ``NUM_FUNCS`` = 96 a header of
+  function 96 to 127 is dropped at intake, so no input reaches those counts after reset, and the
+  check's proof did not finish on the whole design. The third (mutant 14) holds the test enable
+  of the weight merge register's gate at 1, so the register loads in every cycle. It changes an
+  output only when copy I's word of an idle function is uncorrectable, so that the merge takes
+  copy G's word, and a grant-loop state write then delays the weight write while copy G is read
+  for other grants. No testbench makes that case.
+* The main testbench alone missed two more in run 10: the start-tag bit of the intake tag path
+  (mutant 9, as in release 1.0) and the decrement condition of function 68's queue count stuck
+  at 1 (mutant 98). The fault testbench's ``order`` and ``groups`` runs catch them.
 * The gated register groups have no clock check of their own. An enable forced high on a group
   whose data input holds its value (a function's queue state, the state write register) changes
   no output and costs only power; the sign-off mutants check replaces such a mutant when a proof

@@ -1,16 +1,102 @@
 =========================
-Alkaid-WFQ release 1.0
+Alkaid-WFQ release notes
 =========================
+
+Release 1.1
+===========
+
+Release 1.1 of ``alkaid_wfq`` is commit cb82f8c. It recovers power: each macro port's clock is
+gated by its enable and the register groups that load in a small share of the cycles are clocked
+through gates of their own, with ``scan_en`` as test enable (the specification's Clock gates).
+The function, the outline of 282.96 x 141.48 um and every pin are release 1.0's, so a chip built
+around 1.0 can take 1.1 in its place. The committed abstract is byte for byte 1.0's, and the
+timing views and constraints in ``handoff/`` are the new layout's. The netlist with supply pins
+left ``handoff/`` and is now a build product of ``make handoff``, like the GDS, the SPEF and the
+logic netlist, whose sizes and sums the release record lists. The RTL is frozen at commit
+ebafe4d, and the freeze record gives the reason.
+
+Run 10 (``make signoff`` with ``--record``, commit 9e314f8) signed off the layout that this
+commit builds: ``SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``. Its own checks passed, except that the floorplan check's utilization band
+failed at 47.9%, which the release commit's rule for the fixed outline then passed on the same
+layout. The release run is recorded in ``runs/release.rst``.
+
+=====================================  =====================  =========================================  ======
+Target                                 Required               Figure                                     Run
+=====================================  =====================  =========================================  ======
+Power at the peak workload             <= 60 mW               43.84 mW (77.05 mW in 1.0)                 10
+Own power, peak / idle / 24 functions  recorded               44.04 / 28.48 / 47.83 mW                   10
+Outline and pins                       release 1.0's          equal (``make lef-compare``)               10
+Setup at SS, 5% OCV, 30 ps             >= 0 at 1.0 GHz        +67.1 ps (TT +267.6, FF +347.0)            10
+Hold, 8 ps, both modes                 >= 0                   +8.4 ps at FF (TT +9.7, SS +10.7)          10
+Clock gate enables, both modes         >= 0                   +102.7 ps setup, +80.8 ps hold             10
+Scan shift at 100 MHz                  >= 0                   +5.58 ns at SS                             10
+Port budgets                           met                    ``sdc``, ``constrained``, ``clocks`` pass  10
+Grant rate, 24 functions               1.0                    1.0, lowest of four sets                   10
+Grant rate, peak workload              1.0                    1.0                                        10
+Idle latency                           <= 22 cycles           19 (RTL and final netlist)                 10
+Tag loop                               <= 12 cycles           8                                          10
+Die area                               <= 40,033.2 um2        40,033.2 um2                               10
+Starting utilization                   50%                    47.9% in 1.0's outline (49.9% for the      10
+                                                              netlist the outline was fixed for)
+SLVT share                             <= 32%                 2.4%                                       10
+Cells                                  <= 100,000             72,488 at synthesis, 79,709 placed         10
+Static drop at peak, per rail          <= 2.4%                0.87% VDD, 0.99% VSS at 43.84 mW           10
+Own drop map at 1.25 x peak            <= 3.0%                1.41% VDD, 1.54% VSS at 60.5 mW            10
+Clock skew, own report                 <= 100 ps              19.2 ps registers, 14.9 ps macros          10
+Gated macro clocks                     edge only with access  clock testbench passes, 3 runs             10
+Coverage, lines and branches           >= 90%                 99.55% and 99.40%                          10
+Mutants, all and control               >= 85%, >= 70%         28 of 30, 19 of 20                         10
+DRC, LVS                               clean                  0 markers judged, LVS pass                 10
+Equivalence, RTL, crossings, gates     pass                   pass                                       10
+Hand-off views against the rebuild     equal                  8 of 8                                     10
+Read-back of the views                 within 5 ps            2.4 ps                                     10
+=====================================  =====================  =========================================  ======
+
+``runs/closure_1.1.rst`` compares the two releases figure by figure, and ``runs/power.rst`` breaks
+their power down by unit and by kind.
+
+What was run for 1.1, and what was not
+--------------------------------------
+
+* ``make functional-eco-test`` passed on run 10's layout, outside ``make signoff``.
+* DRC ran on the windows that run 10 and further seeds drew, counted in ``runs/drc_windows.rst``;
+  the windows not drawn were not checked.
+* The own power figures use gate simulations without cell delays, at the typical corner, and the
+  SRAM power of the limits (3.0 mW a bank, 1.2 mW a register file) is added whatever the activity,
+  at idle too.
+* The clock testbench checks the 12 macro clock pins. The gated register groups have no clock
+  check of their own, and the testbenches see them only through the function.
+* The read-back, the SRAM timing views and LVS are as in release 1.0 (below).
+
+Weaknesses and misses of 1.1
+----------------------------
+
+No test fails. Three mutants survive all testbenches: two bits of the count increment of the
+queue state of functions 99 and 100, which no input reaches since functions 96 to 127 are dropped
+at intake, and the test enable of the weight merge register's gate stuck at 1, which changes an
+output only when copy I's word is uncorrectable and a grant-loop state write delays a weight write
+while copy G is read for other grants, a case that no testbench makes. The main testbench alone
+catches 27 of 30 and 18 of 20. The starting utilization of 1.1's netlist is 47.9%, below the 50%
+of the statement of work, because the outline must stay release 1.0's. The weaknesses of 1.0
+below still apply.
+
+Building release 1.0
+--------------------
+
+Release 1.0 stays buildable from its commit, 8150a8f: ``make signoff`` in a checkout of it
+rebuilds its layout, views and GDS byte for byte.
+
+Release 1.0
+===========
 
 Release 1.0 of ``alkaid_wfq`` is commit 8150a8f. It is the frozen RTL of commit 763cb54 with
 ``NUM_FUNCS`` = 96, laid out flat in ASAP7 at 1.0 GHz on the fixed outline of 282.96 x 141.48 um,
-with eight SRAM macros, full scan, clock gating, pins fixed by ``flow/pins.csv``, 103 clusters of
-spare cells and a power grid fed from bumps above the block. ``make signoff`` rebuilds every view
-of it from the RTL, and the hand-off views are committed in ``handoff/``. Later commits add only
-documents and run records. The integration notes say how the chip takes the block over.
+with eight SRAM macros, full scan, clock gating of the sorter leaves, pins fixed by
+``flow/pins.csv``, 103 clusters of spare cells and a power grid fed from bumps above the block.
 
-Sign-off
-========
+Sign-off of 1.0
+---------------
 
 Run 9 (``make signoff`` with ``--record``, commit e8dc01f) signed off the layout that this commit
 builds: ``SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, levels, faults,
@@ -51,8 +137,8 @@ Run 9's own checks all passed except the scan simulation, whose netlist script c
 flip-flops as chain members. Release 1.0 carries the fix, and the simulation then passed on run 9's
 netlist with 0 errors in 8 chains of 1,971 to 1,972 flip-flops.
 
-What was run and what was not
-=============================
+What was run for 1.0
+--------------------
 
 * DRC ran on 257 of the die's 435 windows, the union of the release run's draw and six further
   seeds, with no marker judged (``runs/drc_windows.rst``). The other 178 windows, most of them
@@ -69,8 +155,8 @@ What was run and what was not
 * There is no device-level LVS deck for ASAP7. LVS traced the GDS's metal and vias to the cells'
   pins, and the macros are black boxes.
 
-Known weaknesses and misses
-===========================
+Weaknesses of 1.0
+-----------------
 
 No test fails. The weaknesses of the verification are listed in the design review, and in short:
 
@@ -86,8 +172,8 @@ No test fails. The weaknesses of the verification are listed in the design revie
 * 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle;
   one grant a cycle is promised only from 24 functions.
 
-Open
-====
+Open at 1.0
+-----------
 
 Nothing is pending against the limits. The 178 DRC windows not drawn remain unchecked. The
 register files' clock pins toggle in every cycle and draw about 5.4 mW each, which gating by their

@@ -17,6 +17,9 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 7      a154603     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 8      52c4adf     sign-off     +57.5      0          +5.0 FF   0          0      14,365      ``rtl_freeze.rst``
 9      e8dc01f     sign-off     +56.2      0          +5.5 FF   0          0      13,740      ``closure.rst``
+10a    a0e11cd     sign-off     stopped    n/a        n/a       0          n/a    n/a         ``closure_1.1.rst``
+10b    dc35220     sign-off     +49.0      0          +6.6 FF   0          0      n/a         ``closure_1.1.rst``
+10     9e314f8     sign-off     +67.1      0          +8.4 FF   0          0      12,950      ``closure_1.1.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -35,3 +38,11 @@ repaired after routing, on commit e8dc01f, and gave ``SIGNOFF PASS``. Its own ch
 the scan simulation, whose netlist script counted the spare flip-flops as chain members; with
 that fixed (commit 8150a8f) the simulation passed on the same netlist. ``hold_correlation.rst``
 compares our hold figures with sign-off's, and ``drc_windows.rst`` records the DRC windows drawn.
+Runs 10a, 10b and 10 are release 1.1, with the macro clocks and the rarely loaded register groups
+gated, on release 1.0's outline and pins. Run 10a stopped when the sign-off command's RTL reader
+took the gated register arrays for memories, and run 10b failed the mutants check (the clock
+testbench could not be built on the flattened netlist) and one random start of the final
+netlist's gate simulation. Run 10b's slacks are the final stage's own report, as its
+sign-off timing was not read. Run 10 is the whole run, with ``--record``, on commit 9e314f8, and
+gave ``SIGNOFF PASS`` at 43.84 mW. ``power.rst`` breaks the power of runs 9 and 10 down.
+
