@@ -461,8 +461,9 @@ the scan netlist, ``W x H = 2 (A + 6,554)`` and ``W = 2H``, which gives
 
 rounded up to whole rows and sites. The frozen scan netlist has ``A`` = 12,808 um2, which gives
 the outline below. It is fixed in the flow's settings since RTL freeze, so that the macro places
-and the bump feed points stay put. The x positions in the band table are for a 230 um core and
-scale with the width.
+and the bump feed points stay put. Release 1.1 keeps it, so that a chip built around release 1.0
+can take 1.1 in its place, and 1.1's smaller scan netlist (``A`` = 12,028 um2 in run 10) starts
+below 50%. The x positions in the band table are for a 230 um core and scale with the width.
 
 =====================  ==============================  =====================
 Outline                Width x height (um)             Rows and sites
@@ -470,6 +471,7 @@ Outline                Width x height (um)             Rows and sites
 Core                   278.64 x 139.32                 516 rows, 5,160 sites
 Die                    282.96 x 141.48                 2.16 um margin east and west, 1.08 um north and south
 Starting utilization   49.9%                           (12,808 + 6,554) / 38,820 um2
+Release 1.1, run 10    47.9%                           (12,028 + 6,554) / 38,820 um2
 =====================  ==============================  =====================
 
 ===========  ==========  =============================================================================
@@ -510,18 +512,18 @@ only.
 Spare cells
 ===========
 
-The layout carries 103 clusters of spare cells for metal-only changes, 1,236 cells in all, which
-is 1.5% of the logic cells at global placement and 1.2% of the final count. Each cluster holds
-two each of INVx1, BUFx2, NAND2x1 and NOR2x1, and one each of AOI21x1, OAI21x1, AO22x1 and SDFHx1,
-all LVT, because those are the sizes and the flavour that synthesis and repair use most. The
-library has no two-input multiplexer, so AO22 with a spare inverter on the select serves as one.
-The clusters are shared out by the logic cells of each region after global placement: 50 in the
-sorter, 24 in the grant loop with copy G, the queue controller and the pending weights, 24 in the
-header store with egress and the credit gate, and 5 in intake with copy I, the configuration and
-the tag path. Within a region they go where its cells are densest. One tie cell holds every input
-of a cluster low, clock and scan pins of its flip-flop included, and the outputs are open. The
-cells are kept from repair, stay off the scan chains and the clock tree, and are listed in
-``doc/spares.csv``.
+The layout carries clusters of spare cells for metal-only changes. Run 10 has 91 clusters with
+1,092 cells in all, which is 1.5% of the logic cells at global placement and 1.4% of the 79,709
+placed cells. Each cluster holds two each of INVx1, BUFx2, NAND2x1 and NOR2x1, and one each of
+AOI21x1, OAI21x1, AO22x1 and SDFHx1, all LVT, because those are the sizes and the flavour that
+synthesis and repair use most. The library has no two-input multiplexer, so AO22 with a spare
+inverter on the select serves as one. The clusters are shared out by the logic cells of each
+region after global placement, which in run 10 gave 49 to the sorter, 17 to the grant loop with
+copy G, the queue controller and the pending weights, 16 to the header store with egress and the
+credit gate, and 9 to intake with copy I, the configuration and the tag path. Within a region
+they go where its cells are densest. One tie cell holds every input of a cluster low, clock and
+scan pins of its flip-flop included, and the outputs are open. The cells are kept from repair,
+stay off the scan chains and the clock tree, and are listed in ``doc/spares.csv``.
 
 Power grid
 ==========
@@ -558,26 +560,28 @@ and 1.2 mW per register file.
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the peak workload's power (run 9)
+   Static drop on VDD at 1.25 times the peak workload's power (run 10)
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the peak workload's power (run 9)
+   Static drop on VSS at 1.25 times the peak workload's power (run 10)
 
 ``make ir-pictures`` draws both maps from our own drop map (``make ir-map``). The map takes the
 activity of the workload's steady window on the final netlist, adds the SRAM power above, scales
 the power of every instance by 1.25 and solves each rail at the typical corner. Each square
 micron shows the worst drop at a cell pin within it. The dots are the feed points, and a ring
-marks the worst point. On run 9's layout, at 98.4 mW (1.25 times 78.7 mW by the map's count), the
-worst drop is 16.2 mV (2.31%) on VDD at a macro clock buffer between the register files of copy G
-(170.9, 26.2 um), and 15.3 mV (2.19%) on VSS beside it (175.7, 25.9 um).
+marks the worst point. On run 10's layout, at 60.5 mW (1.25 times 48.4 mW by the map's count),
+the worst drop is 9.8 mV (1.41%) on VDD at a clock-tree leaf buffer beside the south end of bank 3
+(271.7, 57.0 um), and 10.8 mV (1.54%) on VSS at a write-queue count register of bank 3, east of
+copy G1 (195.5, 24.3 um).
 
-The sign-off command solves the grid at the peak workload's own power, 77.05 mW by its count,
-against 2.4%. In run 9 it read 11.8 mV (1.69%) on VDD at copy I0 and 13.3 mV (1.90%) on VSS at
-copy I1. Because the drop is linear in current, these figures times 1.25 (2.11% and 2.37%) are
-what a map at 1.25 times would read for the same distribution, against the map's 2.31% and
-2.19%. The two place the worst point at different register files, copy G in our map and copy I
-in sign-off's, and each stays under its limit.
+The sign-off command solves the grid at the peak workload's own power, 43.84 mW by its count,
+against 2.4%. In run 10 it read 6.1 mV (0.87%) on VDD at the same clock buffer and 6.9 mV (0.99%)
+on VSS at a cell 0.6 um west of the map's worst point (194.9, 24.3 um). Because the drop is linear
+in current, these figures times 1.25 (1.09% and 1.24%) are what a map at 1.25 times would read for
+the same distribution, against the map's 1.41% and 1.54%. Part of the difference is that the map
+counts more power at the peak workload (48.4 mW against 43.84 mW). Both place the worst points at
+the same spots, and each stays under its limit.
 
 Scan and test
 =============

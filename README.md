@@ -50,7 +50,7 @@ It stays buildable: `make signoff` in a checkout of 8150a8f rebuilds it byte for
 | Layers | signals M1-M7, M8/M9 power only | sign-off `routing` passes with `top_layer` M7 | closed |
 | SLVT share | <= 32% of cells | 2.4% (1,885 of 79,709 cells, `check-final`) | closed |
 | Size | about 50,000 planned; limit 100,000 | 72,488 cells at synthesis (82,527 in 1.0, the clock gates replace 10,039 cells of hold multiplexers and inverters), 79,709 placed | closed |
-| Spare cells | about 1 to 2% of the cells | 1,183 spares in 91 clusters, [doc/spares.csv](doc/spares.csv), checked by `make spare-list` | closed |
+| Spare cells | about 1 to 2% of the cells | 1,092 spares and 91 tie cells in 91 clusters (1.5% of the logic cells), [doc/spares.csv](doc/spares.csv), checked by `make spare-list` | closed |
 | ECO stage | scripted, after routing | `flow/eco.tcl`; `make eco-test` repairs a weakened path and fails without the repair | closed |
 | Hold repair | correlated with sign-off | the 1.0 margins, repaired in the ECO stage; 2,072 hold buffers (2,390 in 1.0), since each clock gate's registers are stitched as one run of their scan chain | closed |
 | Static IR drop at peak workload (43.84 mW) | <= 2.4% per rail | 0.87% VDD, 0.99% VSS (sign-off `ir`; 1.69% and 1.90% in 1.0) | closed |
