@@ -61,6 +61,17 @@ plusargs = [
   "+test=scan +seed=33",
 ]
 
+# A weight write of an idle function whose copy I word is lost, held off the write port by two
+# grant-loop state writes while another grant reads copy G: the delayed write must still carry
+# the merged last finish tag
+[[extra_bench]]
+top = "alkaid_wfq_merge_tb"
+files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_merge_tb.sv"]
+plusargs = [
+  "+test=merge +seed=41 +rf_flip=32640:copy_i:2",
+  "+test=merge +seed=42 +rf_flip=32640:copy_i:2",
+]
+
 # Function numbers stop at 127, so bit 7 of every function number that leaves is 0
 [[allow]]
 what = "constant_output"
