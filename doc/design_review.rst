@@ -313,11 +313,15 @@ not covered by a test that can fail on them.
   bits of the count increment of the queue state of functions 99 and 100 (mutants 7 and 96). The
   queue controller keeps the state of 128 functions, and with ``NUM_FUNCS`` = 96 a header of
   function 96 to 127 is dropped at intake, so no input reaches those counts after reset, and the
-  check's proof did not finish on the whole design. The third (mutant 14) holds the test enable
+  check's proof did not finish on the whole design. The third (mutant 14) held the test enable
   of the weight merge register's gate at 1, so the register loads in every cycle. It changes an
   output only when copy I's word of an idle function is uncorrectable, so that the merge takes
   copy G's word, and a grant-loop state write then delays the weight write while copy G is read
-  for other grants. No testbench makes that case.
+  for other grants. The merge testbench (``alkaid_wfq_merge_tb``, added after run 10) makes
+  that case, with two state writes holding the weight write off for two cycles, and catches it:
+  with it, the mutants check caught 29 of 30 and 19 of 20, and only mutants 7 and 96 survive.
+  The case depends on the grant loop's timing, and the testbench fails, rather than passes, when
+  none of its trials lands on it.
 * The main testbench alone missed two more in run 10: the start-tag bit of the intake tag path
   (mutant 9, as in release 1.0) and the decrement condition of function 68's queue count stuck
   at 1 (mutant 98). The fault testbench's ``order`` and ``groups`` runs catch them.

@@ -72,12 +72,11 @@ What was run for 1.1, and what was not
 Weaknesses and misses of 1.1
 ----------------------------
 
-No test fails. Three mutants survive all testbenches: two bits of the count increment of the
-queue state of functions 99 and 100, which no input reaches since functions 96 to 127 are dropped
-at intake, and the test enable of the weight merge register's gate stuck at 1, which changes an
-output only when copy I's word is uncorrectable and a grant-loop state write delays a weight write
-while copy G is read for other grants, a case that no testbench makes. The main testbench alone
-catches 27 of 30 and 18 of 20. The starting utilization of 1.1's netlist is 47.9%, below the 50%
+No test fails. In run 10 three mutants survived all testbenches: two bits of the count increment
+of the queue state of functions 99 and 100, which no input reaches since functions 96 to 127 are
+dropped at intake, and the test enable of the weight merge register's gate stuck at 1. The merge
+testbench (commit 9b5eabb, after the release commit, with no change to the design) catches the
+third, and the mutants check then caught 29 of 30 and 19 of 20. The main testbench alone catches 27 of 30 and 18 of 20. The starting utilization of 1.1's netlist is 47.9%, below the 50%
 of the statement of work, because the outline must stay release 1.0's. The weaknesses of 1.0
 below still apply.
 

@@ -116,8 +116,13 @@ survivors:
   not finish on the whole design, so they stand as survivors.
 * 14: the test enable of the weight merge register's gate stuck at 1, which loads the register in
   every cycle. The register feeds only the weight write, and until the write the copy I word it
-  loads from holds, so no output changes unless copy I's word is uncorrectable and a grant-loop
-  state write delays the weight write while copy G is read for other grants. No testbench makes
+  loads from holds, so no output changes unless copy I's word is uncorrectable and grant-loop
+  state writes delay the weight write while copy G is read for other grants. No testbench made
   that case.
 
-These are listed with the other weaknesses in the design review.
+After run 10, a new testbench (``tb/alkaid_wfq_merge_tb.sv``, commit 9b5eabb) makes it: a weight
+write of an idle function whose copy I word is uncorrectable is held off the write port for two
+cycles by two grant-loop state writes while a third grant reads copy G. Both of its runs pass on
+the RTL and on the flattened netlist and fail with mutant 14. ``signoff run --only
+coverage,mutants`` with it caught 29 of 30 and 19 of 20, with only mutants 7 and 96 left, and
+coverage was unchanged. The survivors are listed with the other weaknesses in the design review.

@@ -60,7 +60,7 @@ It stays buildable: `make signoff` in a checkout of 8150a8f rebuilds it byte for
 | Scan chains | 8, balanced, west to east | 1,971 to 1,972 flip-flops each, 2,048 bits shifted through each chain of the final netlist (`make scan-sim`) | closed |
 | Reset | no unknown control output after the minimum reset | none in 143 cycles of the final netlist from x (`make reset-sim`) | closed |
 | Coverage | 90% lines and branches | 99.55% and 99.40% (99.3% and 99.1% by the main testbench alone) | closed |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (one more proved equal) and 19 of 20; 27 and 18 by the main testbench alone | closed |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (one more proved equal) and 19 of 20; 27 and 18 by the main testbench alone; 29 of 30 with the merge testbench added after run 10 (`--only coverage,mutants`) | closed |
 | Hand-off views | committed, rebuilt by every run | LEF, Liberty of both modes and SDC in [handoff/](handoff/); sign-off `rebuilt` 8 of 8; `make readback` within 2.4 ps (5 ps); the netlists, SPEF and GDS are build products of `make handoff` | closed |
 | Functional ECO | on spares, metal only | `make functional-eco-test` on run 10's layout: equal to the patched RTL, `frozen` passes, fails on bad inputs | closed |
 | DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on the windows drawn, the rest not checked ([runs/drc_windows.rst](runs/drc_windows.rst)) | closed |
