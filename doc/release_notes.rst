@@ -60,8 +60,10 @@ What was run for 1.1, and what was not
 --------------------------------------
 
 * ``make functional-eco-test`` passed on run 10's layout, outside ``make signoff``.
-* DRC ran on the windows that run 10 and further seeds drew, counted in ``runs/drc_windows.rst``;
-  the windows not drawn were not checked.
+* DRC ran on 245 of the die's 435 windows, the union of run 10's draw and six further seeds on
+  the same layout, with no marker judged (``runs/drc_windows.rst``). The 190 windows not drawn,
+  most of them over the banks, hold 98,573 um of routed wiring, 14.6% of the die's, and were not
+  checked.
 * The own power figures use gate simulations without cell delays, at the typical corner, and the
   SRAM power of the limits (3.0 mW a bank, 1.2 mW a register file) is added whatever the activity,
   at idle too.

@@ -2,10 +2,70 @@ DRC windows
 ===========
 
 The sign-off command's ``drc`` check runs the kit's deck on 87 of the die's 435 windows (29
-columns of 9.757 um by 15 rows of 9.432 um), drawn anew for each ``--seed``. Run 9's own draw was
-lost with its output folder (``closure.rst``), so the union counts six further seeds on run 9's
-build and the release run's draw, which uses the default seed as run 9 did, on the same layout
-rebuilt byte for byte. Each ran with its own ``--out``, and each passed with no marker judged.
+columns of 9.757 um by 15 rows of 9.432 um), drawn anew for each ``--seed``. We therefore run
+further seeds on the same layout, each with its own ``--out``, and count the union of the windows
+drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folder in its window.
+Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
+that we can say how much wiring the windows not drawn hold.
+
+Release 1.1
+-----------
+
+Every run below read the same layout of release 1.1 (``final.def`` with SHA-256 c3c7ccd2...), on
+the outline of release 1.0. Each run copies the DEF into its own output folder, and all seven
+copies carry that checksum. The whole run is the complete sign-off run with the default seed,
+which gave ``SIGNOFF PASS``. Every run passed with no marker judged. Runs on earlier builds of the
+1.1 layout are not counted.
+
+=========================  ========  =====  ==========  ====================================
+Run                        Windows   New    Union       Markers in stock rules, not judged
+=========================  ========  =====  ==========  ====================================
+``--seed 1``               87        87     87          66,086 in 13 rules
+``--seed 2``               87        53     140         67,288 in 13 rules
+``--seed 3``               87        44     184         66,821 in 13 rules
+``--seed 4``               87        25     209         68,920 in 13 rules
+``--seed 5``               87        17     226         67,419 in 13 rules
+``--seed 6``               87        11     237         66,326 in 13 rules
+Whole run (default)        87        8      245         66,223 in 13 rules
+=========================  ========  =====  ==========  ====================================
+
+The union covers 245 of the 435 windows (56.3%), with no marker in any of them. The 190 windows
+not drawn hold 14.6% of the die's routed wiring, as the table below shows. ``drc_windows.txt``
+gives every window's wire length and the runs that drew it (the whole run is named
+``alkaid_wfq`` there), and its first line gives the command that wrote it.
+
+=========================  ==============  ==============================
+Wiring                     Die (um)        Windows not drawn (um)
+=========================  ==============  ==============================
+All routed nets            674,975.5       98,573.3 (14.6%)
+Clock nets                 31,166.5        2,670.1 (8.6%)
+Nets other than clocks     643,808.9       95,903.2 (14.9%)
+=========================  ==============  ==============================
+
+The wiring is the routed segments of the DEF's NETS section, clock nets included. The power grid
+of SPECIALNETS is left out. Each segment's center line is cut at the window borders, and vias and
+patches add no length. The 506 nets without wiring have a single pin each. The die total agrees
+with the router's own total for this layout. The ECO step's routing, whose DEF is the final DEF
+byte for byte, logged 674,975 um (the log drops the fraction), and every layer agrees to within
+1 um (M2 91,575.7, M3 150,909.3, M4 156,992.9, M5 104,774.5, M6 107,615.4 and M7 63,107.6 um). On
+the routing step's DEF the script gives 674,914.6 um against the logged 674,914 um, and the
+whole run's own figure is 6.7498e+05 um.
+
+A window not drawn holds 519 um of wire on average, against 2,353 um for a window drawn, and 12 of
+the 13 windows with no wire at all were never drawn. Most of the windows not drawn lie over the four
+banks in the north-east (103 of the 117 windows of columns 16 to 28, rows 6 to 14, holding
+51,141 um), along the west edge in front of copy I (columns 0 to 2) and along the south and north
+edges. The densest of them, (6,5), (24,7) and (24,8), hold 3,021 to 3,109 um each, against 4,362 um
+in the densest window drawn. The new windows fell from 87 to 8 a draw, so more seeds would add
+few. Each seed took 51 to 58 minutes on 2 cores. The windows not drawn were not checked.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 8150a8f) was counted the same way on run 9's layout, without wire lengths. Run
+9's own draw was lost with its output folder (``closure.rst``), so that union counts six further
+seeds on run 9's build and the draw of the release run, which used the default seed as run 9 did,
+on the same layout rebuilt byte for byte. Each passed with no marker judged.
 
 =========================  ========  =====  ==========  ====================================
 Run                        Windows   New    Union       Markers in stock rules, not judged
@@ -19,10 +79,6 @@ Run                        Windows   New    Union       Markers in stock rules, 
 Release run (default)      87        9      257         65,424 in 13 rules
 =========================  ========  =====  ==========  ====================================
 
-The union covers 257 of the 435 windows (59.1%), with no marker in any of them. The 178 windows
-not drawn are listed in ``drc_windows.txt``, which ``scripts/drc_windows.py`` wrote from the
-windows' layouts. Most of them lie over the four banks in the north-east (columns 16 to 28, rows
-6 to 14), along the west edge in front of copy I (column 0) and along the south and north edges.
-The new windows fell from 87 to 9 a draw, and the windows over the banks were almost never drawn,
-so more seeds would add few. Each seed took about 36 to 56 minutes on 2 or 3 cores. The windows not drawn
-were not checked.
+The union covered 257 of the 435 windows (59.1%), with no marker in any of them. The 178 windows
+not drawn, most of them over the banks, in front of copy I and along the south and north edges,
+are listed in ``drc_windows.txt`` as it stands in commit 399c0cd. They were not checked.

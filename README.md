@@ -63,7 +63,7 @@ It stays buildable: `make signoff` in a checkout of 8150a8f rebuilds it byte for
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (one more proved equal) and 19 of 20; 27 and 18 by the main testbench alone; 29 of 30 with the merge testbench added after run 10 (`--only coverage,mutants`) | closed |
 | Hand-off views | committed, rebuilt by every run | LEF, Liberty of both modes and SDC in [handoff/](handoff/); sign-off `rebuilt` 8 of 8; `make readback` within 2.4 ps (5 ps); the netlists, SPEF and GDS are build products of `make handoff` | closed |
 | Functional ECO | on spares, metal only | `make functional-eco-test` on run 10's layout: equal to the patched RTL, `frozen` passes, fails on bad inputs | closed |
-| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on the windows drawn, the rest not checked ([runs/drc_windows.rst](runs/drc_windows.rst)) | closed |
+| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 245 of the die's 435 windows over seven draws; the 190 not drawn hold 14.6% of the routed wiring and were not checked ([runs/drc_windows.rst](runs/drc_windows.rst)) | closed |
 | Recorded figures | `runs/signoff.csv` | written by run 10 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 10: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) | closed |
 
