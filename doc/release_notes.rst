@@ -19,7 +19,10 @@ Run 10 (``make signoff`` with ``--record``, commit 9e314f8) signed off the layou
 commit builds: ``SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: frozen, antenna, levels,
 faults, record``. Its own checks passed, except that the floorplan check's utilization band
 failed at 47.9%, which the release commit's rule for the fixed outline then passed on the same
-layout. The release run is recorded in ``runs/release.rst``.
+layout. The release run, ``make release`` on a clean checkout of commit cb82f8c with an empty
+build folder, ended in ``SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna,
+levels, faults`` with every own check passing, and gave every recorded figure of run 10 and the
+same GDS, SPEF and netlists. It is recorded in ``runs/release.rst``.
 
 =====================================  =====================  =========================================  ======
 Target                                 Required               Figure                                     Run

@@ -1,5 +1,56 @@
-Release run of release 1.0
-==========================
+Release runs
+============
+
+Release 1.1
+-----------
+
+The release run rebuilt commit cb82f8c from a clean clone with an empty build folder and ran
+``make release SIGNOFF_ARGS="-j 5"``, which is ``make signoff`` with the sign-off command's
+``--release`` bars, under which nothing may be open and mutants and coverage count the project's
+own testbench alone. It started at 12:38:37 UTC on 26 December and ended after 4,840 s with
+``make`` exit 0. The layout stages took 382 s of it, from synthesis to the last view.
+
+::
+
+    SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check after it passed: ``scan-sim`` (8 chains, 15,771 of 15,771 flip-flops, 2,048 bits
+each, 0 errors), ``reset-sim``, ``latency-final`` (19 and 13 cycles), ``clock-report`` (19.2 ps at
+the registers, 14.9 ps at the macro pins, all 12 traced through their gates), ``ir-map`` (1.41% and
+1.54% at 60.5 mW), ``check-final``, ``readback`` (within 2.4 ps), ``spare-list``, ``lef-compare``
+(release 1.0's size and all 379 pins with 598 shapes), ``gate-timing`` (102.7 ps setup, 80.8 ps
+hold), ``check-floorplan`` and ``eco-test`` (-14.4 ps repaired to +36.2 ps).
+
+The ``record`` check passed 27 of 27 items against run 10's ``runs/signoff.csv``, and ``rebuilt``
+found the eight committed views equal to the ones just built. The build products are the same
+bytes as run 10's build:
+
+============================  ============  ==================================================================
+File                          Bytes         SHA-256
+============================  ============  ==================================================================
+``final.gds``                 125,689,122   844eaa651564573258244eadc530132ed83515eea4224687c89b97301d535817
+``final.spef``                113,394,010   c72942d73de6804f8ceb9a9dc327783da7377a098ef0e21856326c501c65e925
+``final.v``                   11,216,774    64a1ec5d50678ec3c6a749df56c626fbdd516c0f5f697c846f51dc23f596b84e
+``handoff/alkaid_wfq_pg.v``   18,075,183    251a5e27958ec64c263b3afe7e4e3f90a82ca0a60c7f2e4e5c0e23ddb63fcb01
+============================  ============  ==================================================================
+
+The netlist with supply pins is now a build product, under ``build/alkaid_wfq/handoff/``, and the
+others are under ``build/alkaid_wfq/``.
+
+Under the release bars the main testbench alone caught 27 of 30 and 18 of 20 mutants and covered
+99.32% of lines and 99.09% of branches. Its survivors were 7 and 96 (the queue state of functions
+99 and 100, which no input reaches), 9 and 98 (the start-tag bit of the intake tag path and
+function 68's count decrement condition, which the fault testbench catches) and 14 (the weight
+merge register's gate held open, which the merge testbench of commit 9b5eabb catches). The README
+gives both counts.
+
+The README was compared with the run line by line. Every figure in its status table that comes
+from a sign-off check or an own check is the release run's figure as well, and none needed a
+correction. The CI script passed on clean clones of commit cb82f8c in 1,314 s and of 9b5eabb,
+which adds the merge testbench, in 1,164 s.
+
+Release 1.0
+-----------
 
 The release run rebuilt commit 8150a8f from a clean clone with an empty build folder and ran
 ``make release SIGNOFF_ARGS="-j 5"``, which is ``make signoff`` with the sign-off command's
@@ -17,7 +68,7 @@ each, 0 errors), ``reset-sim``, ``latency-final`` (19 and 13 cycles), ``clock-re
 ``spare-list``, ``check-floorplan`` and ``eco-test`` (-14.4 ps repaired to +5.6 ps).
 
 Against run 9
--------------
+~~~~~~~~~~~~~
 
 The ``record`` check passed 27 of 27 items: every figure of ``runs/signoff.csv`` came out equal to
 run 9's, not merely within 2%. The ``rebuilt`` check found the nine committed views equal to the
@@ -44,7 +95,7 @@ from a sign-off check or an own check is the release run's figure as well, and n
 correction.
 
 Other checks of the release
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make functional-eco-test`` ran on its own on run 9's layout, which the release run rebuilt byte
 for byte, and passed: the ECO refused its own source folder, a misspelt net and one inverter more

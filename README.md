@@ -24,7 +24,9 @@ frozen again for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). `make signoff`
 on that layout (run 10, [runs/closure_1.1.rst](runs/closure_1.1.rst)) ended in
 `SIGNOFF PASS alkaid_wfq: 29 passed`, and its own checks passed except the floorplan check's
 utilization band, which the release commit sets for the kept outline and which then passed on
-the same layout. The release notes are
+the same layout. The release run, `make release` from a clean checkout of cb82f8c with an empty
+build folder, ended in `SIGNOFF PASS alkaid_wfq: 30 passed` with every own check passing
+([runs/release.rst](runs/release.rst)). The release notes are
 [doc/release_notes.rst](doc/release_notes.rst). Figures come from run 10 unless a row says
 otherwise. Nothing is pending in the sign-off, and the one target missed is the starting
 utilization of 1.1's netlist, as the Outline row says.
@@ -66,6 +68,7 @@ It stays buildable: `make signoff` in a checkout of 8150a8f rebuilds it byte for
 | DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 245 of the die's 435 windows over seven draws; the 190 not drawn hold 14.6% of the routed wiring and were not checked ([runs/drc_windows.rst](runs/drc_windows.rst)) | closed |
 | Recorded figures | `runs/signoff.csv` | written by run 10 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 10: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) | closed |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release` on cb82f8c: SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27 equal to run 10, GDS, SPEF and netlists equal to run 10's build ([runs/release.rst](runs/release.rst)) | closed |
 
 The survivors of the mutants check are listed with their reasons in
 [doc/design_review.rst](doc/design_review.rst), with the other known weaknesses.
