@@ -3,8 +3,14 @@
 // function's head competes by its finish tag in a pipelined tournament tree. The grant loop
 // reads the winner for egress on the east edge and tags the function's next head; a function
 // whose class lacks credit sits out without being reordered.
+// The function count of a level comes from its design description's define WFQ_NUM_FUNCS: 96 for
+// alkaid_wfq, 128 for the derivative alkaid_wfq128 (96 to 128 are allowed).
+`ifndef WFQ_NUM_FUNCS
+`define WFQ_NUM_FUNCS 96
+`endif
+
 module alkaid_wfq #(
-  parameter int NUM_FUNCS = 96
+  parameter int NUM_FUNCS = `WFQ_NUM_FUNCS
 ) (
   input  logic         clk,
   input  logic         rst_n,
