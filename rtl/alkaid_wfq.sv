@@ -4,7 +4,7 @@
 // reads the winner for egress on the east edge and tags the function's next head; a function
 // whose class lacks credit sits out without being reordered.
 // The function count of a level comes from its design description's define WFQ_NUM_FUNCS: 96 for
-// alkaid_wfq, 128 for the derivative alkaid_wfq128 (96 to 128 are allowed).
+// alkaid_wfq, 128 for the derivative alkaid_wfq128. The sorter takes 96, 112 or 128.
 `ifndef WFQ_NUM_FUNCS
 `define WFQ_NUM_FUNCS 96
 `endif

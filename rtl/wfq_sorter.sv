@@ -78,6 +78,12 @@ module wfq_sorter
   localparam int N1 = NUM_FUNCS / 4;      // stage-1 nodes
   localparam int N2 = NUM_FUNCS / 16;     // stage-2 nodes (6..8)
 
+  // A stage-1 group must lie in one quarter and stage 3 has eight stage-2 inputs, so any other
+  // count would build a wrong tree without a complaint.
+  if (NUM_FUNCS % 16 != 0 || NUM_FUNCS < 96 || NUM_FUNCS > NUM_FUNCS_MAX) begin : g_bad_count
+    $error("wfq_sorter: NUM_FUNCS %0d is not 96, 112 or 128", NUM_FUNCS);
+  end
+
   // leaves, by tree position
   logic [NUM_FUNCS-1:0]                lf_valid;
   logic [NUM_FUNCS-1:0]                lf_mask;
