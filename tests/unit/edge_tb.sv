@@ -2,7 +2,7 @@
 module edge_tb;
   import wfq_pkg::*;
 
-  localparam int NUM_FUNCS = 96;
+  parameter int NUM_FUNCS = 96;
   localparam int WATCHDOG_CYCLES = 200000;
 
   logic clk = 1'b0;
@@ -587,8 +587,8 @@ module edge_tb;
     report_pct = 0;
     wait_cycles(10);
 
-    $display("edge_tb: enq %0d cfg %0d drop %0d, weights %0d, limits %0d, max fill %0d",
-             enq_count, cfg_count, drop_count, weight_count, limit_count, max_fill);
+    $display("edge_tb: %0d functions, enq %0d cfg %0d drop %0d, weights %0d, limits %0d, max fill %0d",
+             NUM_FUNCS, enq_count, cfg_count, drop_count, weight_count, limit_count, max_fill);
     $display("edge_tb: sent by class %0d %0d %0d, header drops %0d, refunds %0d, lost %0d, range %0d, corr %0d",
              sent_by_class[0], sent_by_class[1], sent_by_class[2], header_drops, refunds, lost_reports,
              range_reports, corr_flags);
