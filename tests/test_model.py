@@ -185,6 +185,29 @@ def test_weight_of_missing_function_is_ignored():
     assert model.funcs[20].recip == 65280
 
 
+def test_functions_96_to_127_are_served_at_128():
+    model = open_model(num_funcs=128)
+    model.configure(127, 4)
+    for func in (96, 127, 128, 200):
+        model.accept(m.posted_write(2), func, m.CLASS_POSTED)
+    assert model.drops == [128, 200]
+    assert model.funcs[127].recip == 16320
+    assert sorted(model.grant()[0] for _ in range(2)) == [96, 127]
+    assert model.grant() is None
+
+
+def test_stage1_groups_stay_in_one_quarter_at_both_counts():
+    # the four functions of a group take four neighbouring tree positions
+    for num_funcs in (96, 128):
+        for func in range(0, num_funcs, 16):
+            for quarter in range(4):
+                group = [func + quarter + 4 * j for j in range(4)]
+                positions = [m.tree_position(f, num_funcs) for f in group]
+                assert positions[0] % 4 == 0
+                assert positions == list(range(positions[0], positions[0] + 4))
+                assert len({m.stage1_group(f) for f in group}) == 1
+
+
 def test_new_weight_waits_for_the_next_head():
     model = open_model()
     hdr = m.posted_write(2)
