@@ -48,6 +48,18 @@ cycle. The outputs come straight from flip-flops, and no path runs from an input
 output port. ``eg_hdr``, ``eg_func`` and ``eg_class`` mean something only with ``eg_valid``, and
 ``eg_err_func`` only with ``eg_err_drop``.
 
+Function count
+==============
+
+``NUM_FUNCS`` is the number of functions that the block serves. It is 96 in the level
+``alkaid_wfq`` and 128 in the derivative ``alkaid_wfq128``, which has the same ports, header
+format, configuration registers and timing at the ports. Functions 0 to ``NUM_FUNCS`` - 1 are in
+range. At 128 that is every function number whose bit 7 is 0, so functions 96 to 127 are queued and
+granted, their weight writes are taken, and the queue engines hold 8 slot credits for each of the
+128. Function numbers 128 to 255 are dropped and reported at both counts. Bit 7 of
+``in_free_func`` and ``eg_func`` is always 0, and ``eg_err_func`` has it set only in the report of
+such a drop.
+
 Intake
 ======
 

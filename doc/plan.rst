@@ -449,6 +449,39 @@ record of the first synthesis has the details. In release 1.1 the clock gates of
 replace their hold multiplexers, and synthesis counts 72,496 cells against 82,535 in release 1.0,
 with the same 15,771 flip-flops.
 
+The derivative ``alkaid_wfq128`` builds 128 leaves, for which the plan had estimated about 50,000
+cells. Synthesis counts 85,423 cells and 17,813 flip-flops (19,187 um2), against 72,496 and
+15,771 at 96 functions, and the planned size of the derivative is corrected to about 85,000
+cells. The sorter takes all of the difference, 12,774 cells, and the other units keep their size
+within synthesis's noise. These are synthesis's own counts, and sign-off may count slightly
+differently.
+
+Derivative alkaid_wfq128
+========================
+
+The derivative is the same RTL built with 128 functions. Its design description sets the define
+``WFQ_NUM_FUNCS`` to 128, and synthesis, simulation and the equivalence proof all take the count
+from there. Without the define the top takes 96, which is the level ``alkaid_wfq``. The sorter
+accepts 96, 112 or 128 and stops elaboration on any other count.
+
+At 128 the range check passes every function number whose bit 7 is 0. Functions 96 to 127, which
+``alkaid_wfq`` drops and reports at intake, are queued, tagged and granted like the others, and
+their weight writes are taken. Function numbers 128 to 255 are dropped and reported as before, so
+bit 7 is still 0 in ``in_free_func``, in ``eg_func`` and in the rebuilt ID.
+
+The tree keeps its depth. A quarter holds 32 tree positions, so function ``f`` sits at
+``p = (f mod 4) x 32 + floor(f / 4)``, and stage 1 has 32 nodes instead of 24. The stage-1 groups
+keep their members (``16m + q + 4j``), and there are 8 of them more. Stage 2 has 8 nodes, which
+fill every input of stage 3, where at 96 the last two are invalid. The pipeline, its cycle counts
+and the service limits under Sorter are the same. The leaves bring 32 more clock gates, so that
+their gated group has 128 gates and 5,504 registers.
+
+The ports, the header format, the configuration registers, the memories, the clocks, the modes and
+the other clock gates are those of ``alkaid_wfq``. The queue controller, header store and function
+state keep 128 functions at both counts, so they are the same logic in both levels. The
+derivative has an outline of its own, derived from its own scan netlist by the rule under
+Floorplan.
+
 Floorplan
 =========
 
