@@ -283,6 +283,20 @@ the test or run that covers the fix and what it showed.
        one run of their chain.
      - Scan shift simulation of the final netlist through all 8 chains (``make scan-sim``), and
        the clock testbench's ``scan`` run for the macro pins.
+   * - 19
+     - The function count was set nowhere that every step reads. Only the top's parameter default
+       held it, so a level of 128 functions would have been synthesized, simulated and proved
+       with 96 leaves, and nothing would have said so.
+     - high
+     - The define ``WFQ_NUM_FUNCS`` sets the top's ``NUM_FUNCS`` (96 when undefined), and the
+       level's design description gives it (128 for ``alkaid_wfq128``). Synthesis, simulation and
+       the equivalence proof take the defines of the design description, and the sorter stops
+       elaboration on a count other than 96, 112 or 128.
+     - The bench's count line, which fails when the functions found differ from the level's
+       count, and the leaf count of the synthesized netlist. Bench run ``latency`` prints
+       ``functions 0 to 95 exist`` at ``alkaid_wfq`` and ``functions 0 to 127 exist`` at
+       ``alkaid_wfq128``, and passes at both. The netlists hold 96 and 128 leaves (72,496 and
+       85,423 cells). The sorter does not elaborate at 100 functions.
 
 Known weaknesses of the verification
 ------------------------------------
