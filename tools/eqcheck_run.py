@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--ignore-cell", action="append", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600", help="wall seconds")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL, as for synthesis")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -65,6 +66,8 @@ def main():
         reference += ["--lib", lib]
     for port in SCAN_OUTPUTS:
         reference += ["--remove-port", port]
+    for define in args.define:
+        reference += ["-D", define]
     with open(work / "ref.log", "w") as log:
         if subprocess.run(reference + args.rtl, stdout=log, stderr=subprocess.STDOUT).returncode:
             fail(f"the reference failed, see {work / 'ref.log'}")

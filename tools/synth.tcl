@@ -1,5 +1,7 @@
-# Synthesis of alkaid_wfq with gatesyn: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+# Synthesis of alkaid_wfq with gatesyn: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR [NAME=VALUE..]
+# The words after OUT_DIR are the level's defines.
 lassign $argv top file_list sdc out_dir
+set defines [lrange $argv 4 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -43,7 +45,9 @@ foreach line [split [read [open $file_list]] "\n"] {
     set line [string trim $line]
     if {$line ne "" && ![string match "#*" $line]} { lappend files $line }
 }
-read_rtl -top $top {*}$files
+set read_options {}
+foreach define $defines { lappend read_options -define $define }
+read_rtl -top $top {*}$read_options {*}$files
 link_design
 
 # Instantiated clock gates stay, also one whose enable synthesis finds constant

@@ -19,4 +19,6 @@ FLOW_CHECKS = python3 tools/flow_checks.py
 # $(call SIM_GATE,TOP,INCLUDE FOLDERS,FILES AND PLUSARGS): four states with registers from x, the
 # cells' specify blocks off, and a time unit for files that set none
 SIM_THREADS ?= 4
-SIM_GATE = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top $(1) $(addprefix +incdir+,$(2)) $(3)
+# The level's defines (RTL_DEFINES, NAME=VALUE) reach the bench as they reach the RTL.
+SIM_GATE = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top $(1) $(addprefix +define+,$(RTL_DEFINES)) \
+    $(addprefix +incdir+,$(2)) $(3)
