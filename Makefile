@@ -3,18 +3,30 @@
 # Each stage keeps a SHA-256 stamp of its inputs and runs again only when that content changes.
 # build/ is a link to the build cache outside the checkout, so every path here stays relative.
 
+# Levels: alkaid_wfq (96 functions) and alkaid_wfq128 (128), the same RTL top built from the
+# level's design description, with the level's settings, pin file, build folder and hand-off names.
+LEVELS := alkaid_wfq alkaid_wfq128
+LEVEL ?= alkaid_wfq
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
+include flow/levels/$(LEVEL).mk
+PIN_FILE := $(shell sed -n 's/^set pin_file //p' flow/levels/$(LEVEL).tcl)
+
 TOP := alkaid_wfq
-BUILD ?= build/$(TOP)
+BUILD ?= build/$(LEVEL)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# NAME=VALUE for each define of the design description, for synthesis, simulation and equivalence
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_JSON)")).get("defines", {}).items()))')
 
 export BUILD_DIR := $(BUILD)
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS LEVEL
 
 include tools/tools.mk
 
-STAGE_COMMON := flow/setup.tcl flow/settings.tcl
+STAGE_COMMON := flow/setup.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                 AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
@@ -45,12 +57,12 @@ endef
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(RTL_FILES) $(SYNTH))
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(RTL_FILES) $(RTL_DEFINES) $(SYNTH))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha
 	@mkdir -p $(BUILD)/stages
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
-	$(call timed,synth,$(SYNTH) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $(BUILD))
+	$(call timed,synth,$(SYNTH) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $(BUILD) $(RTL_DEFINES))
 
 # Floorplan, macros, pins, power grid and scan flip-flops
 floorplan: $(BUILD)/scan.odb
@@ -66,7 +78,7 @@ $(BUILD)/macros.odb: $(BUILD)/macros.sha
 	$(call timed,macros,$(PNR) flow/macros.tcl)
 
 $(BUILD)/pins.sha: $(BUILD)/macros.odb FORCE
-	$(call stamp,$(BUILD)/macros.odb flow/pins.tcl flow/pins.csv $(STAGE_COMMON),$(PNR))
+	$(call stamp,$(BUILD)/macros.odb flow/pins.tcl $(PIN_FILE) $(STAGE_COMMON),$(PNR))
 $(BUILD)/pins.odb: $(BUILD)/pins.sha
 	$(call timed,pins,$(PNR) flow/pins.tcl)
 
@@ -99,17 +111,18 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 # off and the scan outputs removed
 eqcheck: $(BUILD)/$(NETLIST).v
 	@start=$$(date +%s); $(EQUIV) --top $(TOP) --netlist $(BUILD)/$(NETLIST).v --work $(EQUIV_DIR) \
-	    --stages $(BUILD)/stages --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) $(RTL_FILES); status=$$?; \
+	    --stages $(BUILD)/stages --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    $(addprefix --define ,$(RTL_DEFINES)) $(RTL_FILES); status=$$?; \
 	echo "eqcheck $(NETLIST): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/times.txt; exit $$status
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(BUILD)/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def --out build/signoff/$(LEVEL)-early
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings.tcl \
-	    --floorplan-def $(BUILD)/scan.def --limits signoff/$(TOP).limits.toml
+	    --settings flow/levels/$(LEVEL).tcl --floorplan-def $(BUILD)/scan.def --limits signoff/$(LEVEL).limits.toml
 
 test-floorplan-check:
 	python3 -m pytest -q tests/test_check_floorplan.py
@@ -130,13 +143,16 @@ SIGNOFF_JOBS ?= 6
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider tests
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory ci-level LEVEL=$$level || exit 1; done
+
+ci-level:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early
 
-.PHONY: ci
+.PHONY: ci ci-level
 
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
@@ -158,5 +174,5 @@ include model/murphi/model.mk
 include tests/final/final.mk
 
 # The README's picture of the final layout, half a micron a pixel
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+$(DOC_PREFIX)layout.png: $(BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -exit flow/picture.tcl > $(BUILD)/doc_picture.log 2>&1

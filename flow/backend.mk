@@ -4,9 +4,9 @@
 # stamp of its inputs and runs again only when that content changes.
 
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
-BACKEND_COMMON := flow/corners.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_HOOKS) flow/backend.mk Makefile tools/tools.mk
+BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl flow/levels/$(LEVEL).mk constraints/func.sdc $(LAYOUT_HOOKS) flow/backend.mk Makefile tools/tools.mk
 VIEW_CORNERS := slow typical fast
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_ARGS ?= -j 4
 
 .PHONY: cts groute route final gds views handoff signoff release
@@ -60,33 +60,41 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 # Each timing view has a session of its own, from constraints without the drivers of the ports.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LIBS := func_ss func_tt func_ff shift_ss shift_ff
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc $(foreach view,$(HANDOFF_LIBS),$(TOP)_$(view).lib)
-HANDOFF_HEADER = python3 scripts/handoff_header.py
+HANDOFF_VIEWS := $(LEVEL).lef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(foreach view,$(HANDOFF_LIBS),$(LEVEL)_$(view).lib)
+HANDOFF_HEADER = python3 scripts/handoff_header.py --level $(LEVEL) --module $(TOP)
 VIEW_CORNER_OF = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 
-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(TOP)_pg.v
+# A level named otherwise than the RTL top hands its layout off as a GDS whose top cell has the
+# level's name, as its abstract's FOREIGN says. Sign-off reads final.gds, named as the RTL.
+HANDOFF_GDS := $(if $(filter-out $(TOP),$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL).gds)
+
+views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(LEVEL)_pg.v $(HANDOFF_GDS)
+
+$(HANDOFF_DIR)/$(LEVEL).gds: $(BUILD)/final.odb flow/gds.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(call timed,handoff_gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd platform=$(PLATFORM_DIR) -rd gds=$@ -rd top_cell=$(LEVEL))
 
 $(BUILD)/views_%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/handoff_header.py $(BACKEND_COMMON) \
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl scripts/handoff_header.py $(BACKEND_COMMON) \
         $(BUILD)/views_func.sdc $(BUILD)/views_shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
-	$(call timed,views_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call VIEW_CORNER_OF,$(word 2,$(subst _, ,$*))) $(PNR) flow/views.tcl)
+	$(call timed,views_$*,HANDOFF_NAME=$(LEVEL) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call VIEW_CORNER_OF,$(word 2,$(subst _, ,$*))) $(PNR) flow/views.tcl)
 	$(HANDOFF_HEADER) $@.raw $@ --generator "flow/views.tcl (make views)"
 	@rm -f $@.raw
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl scripts/handoff_header.py constraints/%.sdc $(BACKEND_COMMON)
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl scripts/handoff_header.py constraints/%.sdc $(BACKEND_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
-	$(call timed,sdc_$*,VIEW_MODE=$* VIEW_CORNER=slow $(PNR) flow/handoff_sdc.tcl)
+	$(call timed,sdc_$*,HANDOFF_NAME=$(LEVEL) VIEW_MODE=$* VIEW_CORNER=slow $(PNR) flow/handoff_sdc.tcl)
 	$(HANDOFF_HEADER) $@.raw $@ --generator "flow/handoff_sdc.tcl (make views)"
 	@rm -f $@.raw
 
-$(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/final.lef scripts/handoff_header.py
+$(HANDOFF_DIR)/$(LEVEL).lef: $(BUILD)/final.lef scripts/handoff_header.py
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
 
-$(HANDOFF_DIR)/$(TOP)_pg.v: $(BUILD)/final_pg.v scripts/handoff_header.py
+$(HANDOFF_DIR)/$(LEVEL)_pg.v: $(BUILD)/final_pg.v scripts/handoff_header.py
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
 $(BUILD)/final_pg.v: $(BUILD)/final.odb
@@ -97,8 +105,8 @@ $(BUILD)/final_pg.v: $(BUILD)/final.odb
 handoff: views gds
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
-	python3 scripts/spare_list.py --def $(BUILD)/final.def --out doc/spares.csv
-	@cd $(BUILD) && for file in final.gds final.spef final.v handoff/$(TOP)_pg.v; do \
+	python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(DOC_PREFIX)spares.csv
+	@cd $(BUILD) && for file in final.gds final.spef final.v handoff/$(LEVEL)_pg.v $(HANDOFF_GDS:$(BUILD)/%=%); do \
 	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 
 # Sign-off of the final layout, then the project's own checks of the final netlist and layout and

@@ -3,16 +3,18 @@
 #
 # Included by the Makefile after tools/tools.mk. Wall times go to $(BUILD)/times.txt.
 
-LIMITS_FILE = signoff/$(TOP).limits.toml
+LIMITS_FILE = signoff/$(LEVEL).limits.toml
 CHECK_TIMES = $(BUILD)/times.txt
 
 .PHONY: clock-report ir-map check-final layout-checks spare-list lef-compare lef-compare-selftest gate-timing gate-timing-selftest
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
+LAYOUT_CHECKS := clock-report ir-map check-final readback spare-list $(if $(filter yes,$(LEF_COMPARE)),lef-compare) gate-timing
+
 layout-checks:
 	@status=0; \
-	for check in clock-report ir-map check-final readback spare-list lef-compare gate-timing; do \
+	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -64,7 +66,7 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 
 # Outline and pins of the built abstract against those of release 1.0, so that a chip built
 # around 1.0 can take this block in its place
-LEF_COMPARE_LEF ?= $(BUILD)/handoff/$(TOP).lef
+LEF_COMPARE_LEF ?= $(BUILD)/handoff/$(LEVEL).lef
 LEF_COMPARE_REFERENCE ?= runs/lef_pins_1.0.txt
 LEF_COMPARE_REPORT ?= $(BUILD)/lef_compare.txt
 LEF_COMPARE_SELFTEST = $(BUILD)/lef_compare_selftest
@@ -163,10 +165,10 @@ IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{name} {mw}" 
 IR_RAILS := VDD VSS
 
 # The peak workload of the main bench, run on the final netlist
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
-WORKLOAD_ARGS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if "+test=workload" in a))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+WORKLOAD_ARGS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "+test=workload" in a))')
 MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
@@ -215,7 +217,7 @@ ir-map: $(IR_DIR)/workload.vcd $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/b
 # Outline, utilization, pins, scan, layers and SLVT share of the final DEF
 check-final: $(BUILD)/final.odb $(BUILD)/final.def
 	@start=$$(date +%s); \
-	python3 scripts/check_floorplan.py --final --def $(BUILD)/final.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --final --def $(BUILD)/final.def --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl \
 	    --limits $(LIMITS_FILE) > $(BUILD)/check_final.log 2>&1; status=$$?; \
 	echo "check-final: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
 	faults=$$(grep -c '^FAIL ' $(BUILD)/check_final.log); \
@@ -228,8 +230,8 @@ include flow/readback.mk
 # The committed list of spare cells against the final layout; make handoff writes it again
 spare-list: $(BUILD)/final.def
 	@python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(BUILD)/spares.csv
-	@if cmp -s $(BUILD)/spares.csv doc/spares.csv; then echo "spare-list: pass, doc/spares.csv lists the spares of $(BUILD)/final.def"; \
-	else echo "spare-list: FAIL, doc/spares.csv differs from the spares of $(BUILD)/final.def"; exit 1; fi
+	@if cmp -s $(BUILD)/spares.csv $(DOC_PREFIX)spares.csv; then echo "spare-list: pass, $(DOC_PREFIX)spares.csv lists the spares of $(BUILD)/final.def"; \
+	else echo "spare-list: FAIL, $(DOC_PREFIX)spares.csv differs from the spares of $(BUILD)/final.def"; exit 1; fi
 
 # Own power figures of the final layout and their breakdown
 include flow/power.mk

@@ -18,9 +18,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha
 $(BUILD)/eco.def $(BUILD)/eco_changes.txt: $(BUILD)/eco.odb
 
 # A routed copy with its worst setup path weakened must come back to non-negative slack at both
-# corners. The test works in a folder of its own and refuses build/$(TOP) as one.
+# corners. The test works in a folder of its own and refuses build/$(LEVEL) as one.
 ECO_TEST_ROUTED ?= $(BUILD)/route.odb
 ECO_TEST_BUILD ?= build/eco-test
 
 eco-test:
-	PNR='$(PNR)' sh tests/eco/eco_test.sh $(ECO_TEST_ROUTED) $(ECO_TEST_BUILD) build/$(TOP)
+	PNR='$(PNR)' sh tests/eco/eco_test.sh $(ECO_TEST_ROUTED) $(ECO_TEST_BUILD) build/$(LEVEL)

@@ -13,8 +13,8 @@ FUNCTIONAL_ECO_TEST_BUILD ?= build/functional-eco-test
 
 functional-eco:
 	@test -n "$(FUNCTIONAL_ECO)" || { echo "functional-eco: FUNCTIONAL_ECO names no ECO description"; exit 1; }
-	@case "$$(realpath -m $(FUNCTIONAL_ECO_BUILD))/" in "$$(realpath -m build/$(TOP))"/*) \
-	    echo "functional-eco: $(FUNCTIONAL_ECO_BUILD) lies in build/$(TOP), which is never written"; exit 1 ;; esac
+	@case "$$(realpath -m $(FUNCTIONAL_ECO_BUILD))/" in "$$(realpath -m build/$(LEVEL))"/*) \
+	    echo "functional-eco: $(FUNCTIONAL_ECO_BUILD) lies in build/$(LEVEL), which is never written"; exit 1 ;; esac
 	@mkdir -p $(FUNCTIONAL_ECO_BUILD)
 	@echo "== functional_eco"
 	@start=$$(date +%s); BUILD_DIR=$(FUNCTIONAL_ECO_BUILD) FUNCTIONAL_ECO_SOURCE=$(FUNCTIONAL_ECO_SOURCE) \
@@ -30,7 +30,7 @@ functional-eco:
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 # A spare inverter on eg_err_corr, proved equal to the patched RTL and frozen in its base layers
-# against the source; the test works on a copy in a folder of its own and refuses build/$(TOP).
+# against the source; the test works on a copy in a folder of its own and refuses build/$(LEVEL).
 functional-eco-test:
-	PNR='$(PNR)' EQUIV='$(EQUIV)' EQUIV_LIBS='$(EQUIV_LIBS)' \
-	    sh tests/eco/functional_eco_test.sh $(FUNCTIONAL_ECO_SOURCE) $(FUNCTIONAL_ECO_TEST_BUILD) build/$(TOP)
+	PNR='$(PNR)' EQUIV='$(EQUIV)$(foreach define,$(RTL_DEFINES), --define $(define))' EQUIV_LIBS='$(EQUIV_LIBS)' \
+	    sh tests/eco/functional_eco_test.sh $(FUNCTIONAL_ECO_SOURCE) $(FUNCTIONAL_ECO_TEST_BUILD) build/$(LEVEL)

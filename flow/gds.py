@@ -44,6 +44,10 @@ for index in top.each_child_cell():
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
+# A level that hands its block off under a name of its own gets that top cell name
+if globals().get("top_cell"):
+    top.name = globals()["top_cell"]
+
 # Without the library's dates, a rebuild of the same layout streams the same bytes.
 save_options = pya.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False

@@ -12,4 +12,4 @@ read_spef $build/final.spef
 read_sdc constraints/$mode.sdc
 
 file mkdir $build/handoff
-write_sdc -no_timestamp $build/handoff/alkaid_wfq_$mode.sdc.raw
+write_sdc -no_timestamp $build/handoff/$::env(HANDOFF_NAME)_$mode.sdc.raw

@@ -6,11 +6,11 @@
 PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 PICTURE_LIMIT_KB ?= 300
-IR_PICTURES := $(patsubst %,doc/ir_%.png,$(shell echo $(IR_RAILS) | tr A-Z a-z))
+IR_PICTURES := $(patsubst %,$(DOC_PREFIX)ir_%.png,$(shell echo $(IR_RAILS) | tr A-Z a-z))
 
 .PHONY: pictures ir-pictures
 
-pictures: doc/floorplan.png ir-pictures
+pictures: $(DOC_PREFIX)floorplan.png ir-pictures
 
 # $(call picture_size,FILES): fails on a picture above the size limit, and removes it
 picture_size = for png in $(1); do \
@@ -19,7 +19,7 @@ picture_size = for png in $(1); do \
 	done
 
 # Cells by unit, macros with halos, M8 and M9 straps and pins by interface, from the final DEF
-doc/floorplan.png: $(BUILD)/final.def scripts/floorplan_picture.py scripts/ir_map_picture.py
+$(DOC_PREFIX)floorplan.png: $(BUILD)/final.def scripts/floorplan_picture.py scripts/ir_map_picture.py
 	@start=$$(date +%s); \
 	python3 scripts/floorplan_picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --png $@; status=$$?; \
 	echo "floorplan-picture: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
@@ -35,7 +35,7 @@ ir-pictures: ir-map
 	    volts=$$(awk -F', ' 'NR == 1 { print $$4 }' $(IR_DIR)/$$rail.sources); \
 	    python3 scripts/ir_map_picture.py --voltage $(IR_DIR)/$$rail.voltage.csv --outline $(IR_DIR)/outline.csv \
 	        --rail $$rail --volts $$volts --supply $$supply --summary $(IR_DIR)/ir_map.csv --factor $(IR_SCALE) \
-	        --sources $(IR_DIR)/$$rail.sources --scale 3 --png doc/ir_$$(echo $$rail | tr A-Z a-z).png || status=1; \
+	        --sources $(IR_DIR)/$$rail.sources --scale 3 --png $(DOC_PREFIX)ir_$$(echo $$rail | tr A-Z a-z).png || status=1; \
 	done; \
 	exit $$status
 	@$(call picture_size,$(IR_PICTURES))

@@ -19,8 +19,8 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) 
     --limits $(LIMITS_FILE) --rtl-top $(POWER_RTL_TOP)
 
 # Sign-off's table and report of the same layout
-SIGNOFF_POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
+SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 
 # Workloads
 # peak: the main testbench's peak workload over its whole run, as sign-off runs it.
@@ -33,7 +33,7 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 POWER_RATE24_WINDOW ?= 1
 POWER_RATE24_NS ?= 1000
 POWER_IDLE_CYCLES ?= 500
-POWER_RATE24_ARGS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=rate24")))')
+POWER_RATE24_ARGS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.startswith("+test=rate24")))')
 
 POWER_TOP_peak = $(BENCH_TOP)
 POWER_FILES_peak = $(BENCH_FILES) $(POWER_DIR)/bind.sv

@@ -2,14 +2,14 @@
 #
 # Included by flow/checks.mk. The views are the committed hand-off; the READBACK_* paths choose others.
 
-READBACK_LEF ?= handoff/$(TOP).lef
-READBACK_SLOW_LIB ?= handoff/$(TOP)_func_ss.lib
-READBACK_FAST_LIB ?= handoff/$(TOP)_func_ff.lib
+READBACK_LEF ?= handoff/$(LEVEL).lef
+READBACK_SLOW_LIB ?= handoff/$(LEVEL)_func_ss.lib
+READBACK_FAST_LIB ?= handoff/$(LEVEL)_func_ff.lib
 READBACK_DB ?= $(BUILD)/final.odb
 READBACK_SPEF ?= $(BUILD)/final.spef
-READBACK_LIMITS ?= signoff/$(TOP).limits.toml
+READBACK_LIMITS ?= signoff/$(LEVEL).limits.toml
 # With a pin file, each pin of the abstract must also stand where that file puts it.
-READBACK_PIN_FILE ?= flow/pins.csv
+READBACK_PIN_FILE ?= $(PIN_FILE)
 READBACK_DIR ?= $(BUILD)/readback
 READBACK_CASE_DIR ?= $(READBACK_DIR)
 READBACK_SELFTEST = $(READBACK_DIR)/selftest
@@ -26,7 +26,7 @@ READBACK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 .PHONY: readback readback-selftest
 
 # Port slack and pins of the routed block, one session a corner
-$(READBACK_DIR)/block_%.csv: $(READBACK_DB) $(READBACK_SPEF) flow/readback_block.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+$(READBACK_DIR)/block_%.csv: $(READBACK_DB) $(READBACK_SPEF) flow/readback_block.tcl flow/corners.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl constraints/func.sdc
 	@mkdir -p $(READBACK_DIR)
 	@start=$$(date +%s); \
 	VIEW_CORNER=$* READBACK_DIR=$(READBACK_DIR) READBACK_DB=$(READBACK_DB) READBACK_SPEF=$(READBACK_SPEF) \
@@ -43,13 +43,13 @@ readback: $(READBACK_BLOCK) $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READBACK_FAST
 	@start=$$(date +%s); status=0; \
 	for view in slow:$(READBACK_SLOW_LIB) fast:$(READBACK_FAST_LIB); do \
 	    corner=$${view%%:*}; \
-	    python3 scripts/readback_compare.py top --ports $(READBACK_DIR)/block_$$corner.csv \
+	    python3 scripts/readback_compare.py top --cell $(LEVEL) --ports $(READBACK_DIR)/block_$$corner.csv \
 	        --reference $(READBACK_DIR)/block_$$corner.txt --limits $(READBACK_LIMITS) --constraints constraints/func.sdc \
 	        --verilog $(READBACK_CASE_DIR)/top_$$corner.v --sdc $(READBACK_CASE_DIR)/top_$$corner.sdc || status=1; \
 	    VIEW_CORNER=$$corner READBACK_LIB=$${view#*:} READBACK_LEF=$(READBACK_LEF) READBACK_CASE_DIR=$(READBACK_CASE_DIR) \
 	        $(PNR) flow/readback.tcl > $(READBACK_CASE_DIR)/view_$$corner.log 2>&1 || status=1; \
 	done; \
-	python3 scripts/readback_compare.py lef --lef $(READBACK_LEF) --block $(READBACK_DIR)/block_slow.csv \
+	python3 scripts/readback_compare.py lef --cell $(LEVEL) --lef $(READBACK_LEF) --block $(READBACK_DIR)/block_slow.csv \
 	    --reference $(READBACK_DIR)/block_slow.txt --settings flow/settings.tcl --pin-file '$(READBACK_PIN_FILE)' > $(READBACK_CASE_DIR)/lef.log 2>&1 || status=1; \
 	python3 scripts/readback_compare.py slack --corners $(READBACK_CORNERS) --tolerance $(READBACK_TOLERANCE_PS) \
 	    --block $(READBACK_BLOCK) --view $(foreach corner,$(READBACK_CORNERS),$(READBACK_CASE_DIR)/view_$(corner).csv) \

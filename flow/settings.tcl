@@ -3,11 +3,7 @@
 # Floorplan
 set core_utilization 0.50
 set core_aspect 2.0
-# Fixed at RTL freeze: 516 rows give the 278.64 x 139.32 um core that 50% gives the frozen scan netlist.
-# Release 1.1 keeps this outline, so that a chip can take it in place of 1.0, and its smaller
-# netlist starts below 50%.
-set core_rows 516
-set outline_cell_area 12808
+# The outline of each level (core_rows, outline_cell_area) is in its own settings below.
 # The x margin is twice the y margin, so that die and core are both twice as wide as tall.
 set core_margin_x 2.16
 set core_margin_y 1.08
@@ -30,7 +26,6 @@ set pin_layers {M4 M6}
 set west_pins {clk rst_n scan_en scan_in* in_*}
 set east_pins {eg_* cr_* scan_out*}
 set pin_min_distance 2
-set pin_file flow/pins.csv
 
 # Power grid
 set rail_width 0.018
@@ -75,3 +70,6 @@ set spare_region_grant {u_grant_loop.* u_queue_ctrl.* u_func_state.u_copy_g* u_f
 set spare_region_sorter {u_sorter.*}
 set spare_region_intake {u_intake.* u_config.* u_tag_intake.* u_func_state.*}
 set spare_region_egress {u_egress.* u_credit_gate.* u_hdr_store.*}
+
+# The level's outline, pin file and any setting of its own, over those above
+source flow/levels/$::env(LEVEL).tcl

@@ -16,5 +16,6 @@ read_sdc $build/views_$mode.sdc
 read_spef $build/final.spef
 
 file mkdir $build/handoff
-write_timing_model -corner $corner -library_name alkaid_wfq_${mode}_$process -cell_name alkaid_wfq \
-    $build/handoff/alkaid_wfq_${mode}_$process.lib.raw
+set name $::env(HANDOFF_NAME)
+write_timing_model -corner $corner -library_name ${name}_${mode}_$process -cell_name $name \
+    $build/handoff/${name}_${mode}_$process.lib.raw

@@ -476,7 +476,8 @@ def main():
     parser.add_argument("--final", action="store_true",
                         help="the DEF is the routed final layout: check utilization against the placement density and the SLVT share")
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share of the standard cells in percent")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files, later ones overriding earlier ones (default flow/settings.tcl)")
     parser.add_argument("--limits", help="the specification's limits file")
     parser.add_argument("--pins", help="pin file that every signal pin must follow; default pin_file of the settings")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
@@ -485,7 +486,9 @@ def main():
     lefs = args.lef or [os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")),
                                      "lef", name) for name in KIT_LEFS]
     masters, vias = read_lef(lefs)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     design = read_def(args.placed)
     floorplan = read_def(args.floorplan_def) if args.floorplan_def else design
     limits = tomllib.load(open(args.limits, "rb")) if args.limits else None

@@ -1,6 +1,5 @@
-include = ["signoff/alkaid_wfq128.limits.toml", "signoff/alkaid_wfq.bumps.toml"]
+include = ["signoff/alkaid_wfq128.limits.toml", "signoff/alkaid_wfq128.bumps.toml"]
 design = "designs/alkaid_wfq128.json"
-
 
 [vars]
 build = "build/alkaid_wfq128"
@@ -85,21 +84,22 @@ what = "unread_input"
 names = ["in_hdr[95]", "in_hdr[94]", "in_hdr[93]", "in_hdr[92]", "in_hdr[91]", "in_hdr[90]", "in_hdr[89]", "in_hdr[88]", "in_hdr[87]", "in_hdr[86]", "in_hdr[85]", "in_hdr[84]", "in_hdr[83]", "in_hdr[82]", "in_hdr[81]", "in_hdr[80]"]
 reason = "the requester or completer ID in DW1[31:16] is not stored; egress rebuilds it from the bus and function numbers"
 
-# Hand-off views, committed under handoff/ by make handoff: the abstract, the timing views and the
-# constraints. The netlists, SPEF and GDS are build products.
+# Hand-off views, committed under handoff/ by make handoff LEVEL=alkaid_wfq128: the abstract, the
+# timing views and the constraints, whose cell is named alkaid_wfq128. The netlists, SPEF and GDS
+# are build products.
 [[rebuilt]]
-committed = "handoff/alkaid_wfq.lef"
-built = "$build/handoff/alkaid_wfq.lef"
+committed = "handoff/alkaid_wfq128.lef"
+built = "$build/handoff/alkaid_wfq128.lef"
 
 [[rebuilt]]
-committed = "handoff/alkaid_wfq_*.lib"
-built = "$build/handoff/alkaid_wfq_*.lib"
+committed = "handoff/alkaid_wfq128_*.lib"
+built = "$build/handoff/alkaid_wfq128_*.lib"
 
 [[rebuilt]]
-committed = "handoff/alkaid_wfq_*.sdc"
-built = "$build/handoff/alkaid_wfq_*.sdc"
+committed = "handoff/alkaid_wfq128_*.sdc"
+built = "$build/handoff/alkaid_wfq128_*.sdc"
 
-# Release 1.1 recovers power with the macro and register clock gates: peak workload at 60 mW or less
+# The clock gating of release 1.1 throughout: peak workload at 60 mW or less
 [[goal]]
 figure = "power_mw"
 max = 60

@@ -7,10 +7,10 @@ IDLE_LATENCY_BOUND ?= 22
 LONE_INTERVAL_BOUND ?= 17
 
 FINAL_MACROS := sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv
-FINAL_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-FINAL_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-FINAL_BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
-FINAL_LATENCY_RUN := $(shell python3 -c 'import json; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.startswith("+test=latency")))')
+FINAL_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+FINAL_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+FINAL_BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+FINAL_LATENCY_RUN := $(shell python3 -c 'import json; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if run.startswith("+test=latency")))')
 
 # Cell models
 # The kit has behavioural models for RVT only. The netlist's LVT and SLVT cells have the same
