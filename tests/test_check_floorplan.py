@@ -39,7 +39,8 @@ CASE_SETTINGS = {"outline_cell_area": "8407"}
 
 
 def settings_file(changes):
-    text = (ROOT / "flow" / "settings.tcl").read_text()
+    # The flow's settings followed by those of the level alkaid_wfq, which the flow sources last
+    text = (ROOT / "flow" / "settings.tcl").read_text() + (ROOT / "flow" / "levels" / "alkaid_wfq.tcl").read_text()
     for name, value in {**CASE_SETTINGS, **changes}.items():
         text, count = re.subn(rf"^set {name} .*$", f"set {name} {value}", text, flags=re.M)
         assert count == 1, name
