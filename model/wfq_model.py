@@ -598,11 +598,14 @@ def generate(folder):
     write_words(os.path.join(folder, "large.hex"), words,
                 "64-credit heads of function 3 among small posted writes")
 
-    flows = workload_flows(96)
-    step_max = max(c * recip(w) for w, c in flows.values())
-    words = [0, 2000, 200, pipe_term(flows), step_max, 0, 0, 0]
-    write_words(os.path.join(folder, "workload.hex"), words,
-                "peak workload window and bound terms (96 functions, the worst case)")
+    # The bench takes the file of the function count that it finds
+    for num_funcs, name, note in ((96, "workload.hex", "96 functions, the worst case"),
+                                  (128, "workload_128.hex", "128 functions")):
+        flows = workload_flows(num_funcs)
+        step_max = max(c * recip(w) for w, c in flows.values())
+        words = [0, 2000, 200, pipe_term(flows), step_max, 0, 0, 0]
+        write_words(os.path.join(folder, name), words,
+                    "peak workload window and bound terms (%s)" % note)
 
 
 def main(argv):
