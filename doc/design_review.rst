@@ -5,7 +5,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
 below came with a concrete failing case, worked through step by step, and the plan was fixed before
 the RTL was written. A second review of the plan added four cases (rows S1 to S4). Rows T1 to T5
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
-cover them, and rows C1 to C3 the cases of the clock gates of release 1.1. The last column names
+cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. The last column names
 the test or run that covers the fix and what it showed.
 
 .. list-table::
@@ -283,6 +283,21 @@ the test or run that covers the fix and what it showed.
        one run of their chain.
      - Scan shift simulation of the final netlist through all 8 chains (``make scan-sim``), and
        the clock testbench's ``scan`` run for the macro pins.
+   * - C4
+     - A register group's gate that passes an edge without its enable, drops the edge of a load,
+       or ignores ``scan_en`` went unseen, because the clock testbench watched only the 12 macro
+       clock pins.
+     - medium
+     - The clock testbench binds a monitor into every ``wfq_clock_gate``, register groups and
+       macro pins alike. In each cycle the gated clock must rise exactly once if the edge finds
+       the gate's enable or ``scan_en`` high and never otherwise, and the gate's test enable must
+       be ``scan_en``. The run prints how many gates it saw and how many toggled, and fails if
+       none did.
+     - Runs ``traffic`` (two seeds) and ``scan`` pass at both levels: 391 gates at 96 functions,
+       266 of them toggled in ``traffic`` and all in ``scan``, and 423 gates at 128 (299 and 296
+       toggled in ``traffic``). With the expectation ignoring ``scan_en`` (a copy of the
+       testbench), run ``scan`` fails at 96 with an edge without enable in 3,128 gate cycles,
+       every gate in each of its 8 cycles.
    * - 19
      - The function count was set nowhere that every step reads. Only the top's parameter default
        held it, so a level of 128 functions would have been synthesized, simulated and proved
@@ -296,7 +311,30 @@ the test or run that covers the fix and what it showed.
        count, and the leaf count of the synthesized netlist. Bench run ``latency`` prints
        ``functions 0 to 95 exist`` at ``alkaid_wfq`` and ``functions 0 to 127 exist`` at
        ``alkaid_wfq128``, and passes at both. The netlists hold 96 and 128 leaves (72,496 and
-       85,423 cells). The sorter does not elaborate at 100 functions.
+       85,423 cells). The sorter does not elaborate at 100 functions. With the top's count fixed
+       at 96 (a copy of the RTL), all 12 runs of the main testbench fail at ``alkaid_wfq128``
+       (``96 functions found, but the level builds 128``).
+   * - 20
+     - At 128 functions the probe at the start of every run queues a header for functions 96 and
+       112 before any credit is written. Run ``rate24`` waits for the queues to drain before it
+       writes any credit, so the run failed on both (``function 96: 1 headers never left, first
+       accepted at cycle 73``).
+     - medium
+     - Where a probe header is taken, the probe ends with a reset that clears it and writes the
+       bus number again. Every run of every testbench then starts with empty queues and no
+       credit, whatever the count.
+     - All runs of the four testbenches pass at 96 and at 128 functions. At 128 the reset starts
+       each run 74 cycles later (run ``workload``'s window opens at 1,449 ns against 1,375).
+   * - 23
+     - The peak workload's service-order allowance in ``tests/cases/workload.hex`` is computed
+       for 96 functions. With 128 functions the virtual time moves less per cycle, so the
+       allowance is about 4.5% looser than the bound at 128.
+     - low
+     - The reference model also writes ``tests/cases/workload_128.hex`` (``python3
+       model/wfq_model.py`` writes every case file), and run ``workload`` takes it when it finds
+       128 functions. Its pipeline term is 102,001 against 136,001.
+     - Run ``workload``: a lead of at most 1,509,602 at 128 functions against 1,577,602 at 96,
+       and the largest lead seen is 652,800 at both. Passes.
 
 Known weaknesses of the verification
 ------------------------------------
@@ -339,9 +377,10 @@ not covered by a test that can fail on them.
 * The main testbench alone missed two more in run 10: the start-tag bit of the intake tag path
   (mutant 9, as in release 1.0) and the decrement condition of function 68's queue count stuck
   at 1 (mutant 98). The fault testbench's ``order`` and ``groups`` runs catch them.
-* The gated register groups have no clock check of their own. An enable forced high on a group
-  whose data input holds its value (a function's queue state, the state write register) changes
-  no output and costs only power; the sign-off mutants check replaces such a mutant when a proof
-  shows it changes no output.
+* The clock testbench checks each gated clock against its own gate's enable (row C4), not the
+  enable against the group's load condition. An enable forced high on a group whose data input
+  holds its value (a function's queue state, the state write register) changes no output and
+  costs only power; the sign-off mutants check replaces such a mutant when a proof shows it
+  changes no output.
 * 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle.
   The specification promises one grant per cycle only from 24 functions, so nothing fails.
