@@ -21,7 +21,7 @@ picture_size = for png in $(1); do \
 # Cells by unit, macros with halos, M8 and M9 straps and pins by interface, from the final DEF
 $(DOC_PREFIX)floorplan.png: $(BUILD)/final.def scripts/floorplan_picture.py scripts/ir_map_picture.py
 	@start=$$(date +%s); \
-	python3 scripts/floorplan_picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --png $@; status=$$?; \
+	python3 scripts/floorplan_picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --name $(LEVEL) --png $@; status=$$?; \
 	echo "floorplan-picture: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
 	exit $$status
 	@$(call picture_size,$@)

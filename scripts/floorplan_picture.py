@@ -272,6 +272,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--name", help="the level's name for the title, if not the DEF's design")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels a micron")
     parser.add_argument("--supersample", type=int, default=4, help="samples a pixel edge for the cell colours")
     parser.add_argument("--smooth", type=int, default=5, help="pixels of the window for each pixel's unit (odd)")
@@ -280,6 +281,8 @@ def main():
 
     masters = read_lefs(args.lef)
     design = read_def(args.def_file)
+    if args.name:
+        design["name"] = args.name
     die = design["die"]
     components = design["components"]
     missing = sorted({component[0] for component in components.values()} - set(masters))
