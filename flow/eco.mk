@@ -20,7 +20,7 @@ $(BUILD)/eco.def $(BUILD)/eco_changes.txt: $(BUILD)/eco.odb
 # A routed copy with its worst setup path weakened must come back to non-negative slack at both
 # corners. The test works in a folder of its own and refuses build/$(LEVEL) as one.
 ECO_TEST_ROUTED ?= $(BUILD)/route.odb
-ECO_TEST_BUILD ?= build/eco-test
+ECO_TEST_BUILD ?= build/$(LEVEL)-eco-test
 
 eco-test:
 	PNR='$(PNR)' sh tests/eco/eco_test.sh $(ECO_TEST_ROUTED) $(ECO_TEST_BUILD) build/$(LEVEL)

@@ -6,8 +6,8 @@
 # source's stages, so that a copied folder never runs them again.
 
 FUNCTIONAL_ECO_SOURCE ?= $(BUILD)
-FUNCTIONAL_ECO_BUILD ?= build/functional-eco
-FUNCTIONAL_ECO_TEST_BUILD ?= build/functional-eco-test
+FUNCTIONAL_ECO_BUILD ?= build/$(LEVEL)-functional-eco
+FUNCTIONAL_ECO_TEST_BUILD ?= build/$(LEVEL)-functional-eco-test
 
 .PHONY: functional-eco functional-eco-test
 
