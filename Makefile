@@ -34,7 +34,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 EQUIV_DIR = $(BUILD)/eqcheck
 NETLIST ?= place
 
-.PHONY: all synth floorplan place picture eqcheck early check-floorplan ci-flow test-floorplan-check clean-layout FORCE
+.PHONY: all synth floorplan place picture eqcheck early leaf-count check-floorplan ci-flow test-floorplan-check clean-layout FORCE
 all: place
 
 # $(call stamp,FILES,WORDS): the target holds the SHA-256 of the files and words, and its date
@@ -119,6 +119,12 @@ eqcheck: $(BUILD)/$(NETLIST).v
 early: $(BUILD)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def --out build/signoff/$(LEVEL)-early
 
+# The synthesized netlist holds one sorter leaf for each of the level's functions
+LEVEL_FUNCTIONS := $(or $(patsubst WFQ_NUM_FUNCS=%,%,$(filter WFQ_NUM_FUNCS=%,$(RTL_DEFINES))),96)
+
+leaf-count: $(BUILD)/synth.v
+	python3 scripts/leaf_count.py $(BUILD)/synth.v --functions $(LEVEL_FUNCTIONS)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings.tcl \
@@ -148,6 +154,7 @@ ci:
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
 	$(MAKE) ci-flow
+	$(MAKE) leaf-count
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early

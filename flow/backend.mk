@@ -117,6 +117,7 @@ signoff: final gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final-sims || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory leaf-count || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-test || status=1; \
 	echo "signoff and own checks: exit $$status"; exit $$status
