@@ -335,6 +335,23 @@ the test or run that covers the fix and what it showed.
        128 functions. Its pipeline term is 102,001 against 136,001.
      - Run ``workload``: a lead of at most 1,509,602 at 128 functions against 1,577,602 at 96,
        and the largest lead seen is 652,800 at both. Passes.
+   * - 21
+     - The layout checks compared every abstract with release 1.0's (282.96 x 141.48 um, 379
+       pins), which a larger outline fails, and the derivative's views would have carried the
+       names ``alkaid_wfq`` and ``alkaid_wfq_func_ss`` with another size and timing, so that a
+       chip holding both blocks could take one for the other.
+     - medium
+     - The hand-off names follow the level: the derivative's abstract, its GDS top cell, its
+       netlist with supplies, its constraints and its Liberty cell and libraries are named
+       ``alkaid_wfq128`` at write-out (``alkaid_wfq128_func_ss`` and so on), while the layout,
+       the final netlist and sign-off keep the RTL top ``alkaid_wfq``. ``make lef-compare`` runs
+       for ``alkaid_wfq`` only.
+     - ``make layout-checks LEVEL=alkaid_wfq128`` runs no comparison with release 1.0 and passes;
+       its read-back takes ``handoff/alkaid_wfq128.lef`` and the Liberty cell ``alkaid_wfq128``
+       (377 signal pins on 291.6 x 145.8 um, 28 group figures within 3.2 ps). ``alkaid_wfq``
+       rebuilt by the same flow gives release 1.1's views byte for byte. The renaming script
+       stops on an abstract, netlist or Liberty view that does not name the cell as expected
+       (``tests/test_handoff_header.py``).
 
 Known weaknesses of the verification
 ------------------------------------
