@@ -41,6 +41,7 @@ against 82,535, with the same 15,771 flip-flops and 391 clock gates (96 before).
 and the fault bench pass on it, and the main bench alone covers 99.3% of the lines and 99.1% of
 the branches. The power baseline and the comparison of both releases are in ``power.rst``.
 
+
 Static drop at the register files
 ---------------------------------
 
@@ -162,3 +163,21 @@ A clean clone of commit 33a7697 passed the landing checks (``.ci/run``) in 16.5 
 byte for byte. Its ``final.gds`` has the same size and differs in 1,688 bytes, starting in the
 library header's date fields.
 
+
+RTL freeze of alkaid_wfq128 (release 1.2)
+-----------------------------------------
+
+The derivative builds the same RTL with ``WFQ_NUM_FUNCS`` = 128 from its design description
+(``designs/alkaid_wfq128.json``). Its RTL is frozen at commit 7f7148b, whose only change is the
+sorter's elaboration check of the function count; the 96-function netlist is byte-identical to
+release 1.1's (``synth.v`` SHA-256 350fb0bd...). The first synthesis at 128 gave 85,423 cells
+(``first_synthesis.rst``), and placement met timing at SS with scan, clock gates, OCV and
+uncertainty (+58.9 ps on the placed netlist of commit 92bd4e5), so no long path needed an RTL
+change.
+
+The outline that 50% gives this level's frozen scan netlist (14,064.9 um2 of cells and 6,554.2
+um2 of macros) is a core of 287.28 x 143.64 um (532 rows) in a die of 291.60 x 145.80 um, 42,515.3
+um2. It is fixed in ``flow/levels/alkaid_wfq128.tcl``, and the level's configuration holds it as a
+``die_area_um2`` goal until the limits carry it. The bump feed points in
+``signoff/alkaid_wfq128.bumps.toml`` (140 for each rail) are those of this outline, and the pins
+stand where ``flow/levels/alkaid_wfq128_pins.csv`` puts them.
