@@ -288,8 +288,8 @@ the test or run that covers the fix and what it showed.
        or ignores ``scan_en`` went unseen, because the clock testbench watched only the 12 macro
        clock pins.
      - medium
-     - The clock testbench binds a monitor into every ``wfq_clock_gate``, register groups and
-       macro pins alike. In each cycle the gated clock must rise exactly once if the edge finds
+     - The clock testbench binds a monitor into the gate cell of every ``wfq_clock_gate``,
+       register groups and macro pins alike. In each cycle the gated clock must rise exactly once if the edge finds
        the gate's enable or ``scan_en`` high and never otherwise, and the gate's test enable must
        be ``scan_en``. The run prints how many gates it saw and how many toggled, and fails if
        none did.
@@ -360,7 +360,12 @@ These were found by the mutants check, by the testbench's own probes or by reaso
 not covered by a test that can fail on them.
 
 * A mutant that sticks bit 1 of the intake tag path's start tag at 1 is caught only by the fault
-  bench's exact-tag ``order`` run, not by the main testbench.
+  bench's exact-tag ``order`` run, not by the main testbench, and at 128 functions by no run
+  (mutant 9 of the mutants check of ``alkaid_wfq128``). The wrong start moves virtual time, so
+  every later tag drifts with it and the order changes only where heads of different histories
+  nearly tie. Near ties that put a new head from such a start 1 below a head tagged otherwise,
+  tried in a copy of the fault bench, did not catch it either: by then the design's virtual time
+  was 8 ahead of the reference's, and the heads it met had drifted as well.
 * The weight races are judged by the function's share of grants after the race and, since row
   T5, by the agreement of copy I and copy G after each write. A wrong last finish tag is caught
   only where the ``errors`` run's exact tags meet weight writes.
@@ -390,7 +395,10 @@ not covered by a test that can fail on them.
   that case, with two state writes holding the weight write off for two cycles, and catches it:
   with it, the mutants check caught 29 of 30 and 19 of 20, and only mutants 7 and 96 survive.
   The case depends on the grant loop's timing, and the testbench fails, rather than passes, when
-  none of its trials lands on it.
+  none of its trials lands on it. The clock testbench's gate check (row C4) now also catches
+  mutant 14, in its ``scan`` run. At 128 functions the main testbench's ``workload`` run reaches
+  functions 99 and 100 and catches mutants 7 and 96, so the check of ``alkaid_wfq128`` catches
+  29 of 30 and 20 of 20, with mutant 9 left.
 * The main testbench alone missed two more in run 10: the start-tag bit of the intake tag path
   (mutant 9, as in release 1.0) and the decrement condition of function 68's queue count stuck
   at 1 (mutant 98). The fault testbench's ``order`` and ``groups`` runs catch them.
