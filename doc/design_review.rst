@@ -289,10 +289,10 @@ the test or run that covers the fix and what it showed.
        clock pins.
      - medium
      - The clock testbench binds a monitor into the gate cell of every ``wfq_clock_gate``,
-       register groups and macro pins alike. In each cycle the gated clock must rise exactly once if the edge finds
-       the gate's enable or ``scan_en`` high and never otherwise, and the gate's test enable must
-       be ``scan_en``. The run prints how many gates it saw and how many toggled, and fails if
-       none did.
+       register groups and macro pins alike. In each cycle the gated clock must rise exactly once
+       if the edge finds the gate's enable or ``scan_en`` high and never otherwise, and the gate's
+       test enable must be ``scan_en``. The run prints how many gates it saw and how many
+       toggled, and fails if none did.
      - Runs ``traffic`` (two seeds) and ``scan`` pass at both levels: 391 gates at 96 functions,
        266 of them toggled in ``traffic`` and all in ``scan``, and 423 gates at 128 (299 and 296
        toggled in ``traffic``). With the expectation ignoring ``scan_en`` (a copy of the
