@@ -352,6 +352,22 @@ the test or run that covers the fix and what it showed.
        rebuilt by the same flow gives release 1.1's views byte for byte. The renaming script
        stops on an abstract, netlist or Liberty view that does not name the cell as expected
        (``tests/test_handoff_header.py``).
+   * - 22
+     - A second, larger level doubles the landing checks: another bench, coverage, mutants, flow to
+       placement and equivalence proof, with a larger netlist, longer fault-bench sweeps and
+       full-queue runs of 1,024 slots, and the bench's 40 s budget repeated by gate simulation
+       and mutants.
+     - medium
+     - ``make ci`` runs the Python tests once and then, for each level in turn, the sign-off
+       command's lock, design, bench, coverage and mutants checks, the flow from synthesis
+       through placement with its report checks, the leaf count, the equivalence proof of the
+       placed netlist, the floorplan check and the early constraint check. The README lists
+       them. The testbenches' run times were measured at both counts; none needed a split.
+     - All runs of the main testbench take 10.5 to 11.8 s at 128 functions (7.0 to 7.3 s at 96),
+       the fault testbench 8.6 s, the clock testbench 5.4 s and the merge testbench 0.45 s,
+       against 40 s each. A clean clone of commit d9eacfb with an empty home folder passed
+       ``.ci/run`` for both levels in 2,700 s, while a whole sign-off run and two DRC runs
+       shared the machine; the function checks took 612 s at 96 and 772 s at 128.
 
 Known weaknesses of the verification
 ------------------------------------
