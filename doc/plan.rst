@@ -480,7 +480,10 @@ The ports, the header format, the configuration registers, the memories, the clo
 the other clock gates are those of ``alkaid_wfq``. The queue controller, header store and function
 state keep 128 functions at both counts, so they are the same logic in both levels. The
 derivative has an outline of its own, derived from its own scan netlist by the rule under
-Floorplan.
+Floorplan: its frozen scan netlist has ``A`` = 14,064.9 um2, which gives a core of 287.28 x 143.64
+um (532 rows) in a die of 291.60 x 145.80 um. The macros stand as in ``alkaid_wfq``, relative to
+the core's edges, so the sorter field to the west grows with the outline, and the pins keep the
+order of ``alkaid_wfq`` on the taller edges.
 
 Floorplan
 =========

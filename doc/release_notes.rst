@@ -2,6 +2,82 @@
 Alkaid-WFQ release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 adds the level ``alkaid_wfq128``: the RTL of ``alkaid_wfq`` built with 128 functions,
+for an endpoint that exposes all of them, on an outline of its own (291.60 x 145.80 um, 2:1 at
+50% starting utilization of its frozen scan netlist), with the same ports and pin order,
+memories, clocks, modes, scan chains and clock gating. Its hand-off views are committed as
+``handoff/alkaid_wfq128*``, with the cell and libraries named ``alkaid_wfq128``; the integration
+notes say how a chip takes it. ``alkaid_wfq`` is unchanged: the same flow, now driven by a level
+setting, builds it to release 1.1's GDS, SPEF and netlists byte for byte, and its views in
+``handoff/`` are release 1.1's. The function count comes from the define ``WFQ_NUM_FUNCS`` of the
+level's design description, and the derivative's RTL is frozen at commit 7f7148b.
+
+Run 11 (``make signoff LEVEL=alkaid_wfq128`` with ``--record``, commit 772b97a) signed off the
+derivative: ``SIGNOFF PASS alkaid_wfq128: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``, with every own check passing. The release run of both levels is recorded in
+``runs/release.rst``. The figures of ``alkaid_wfq`` are release 1.1's (run 10), below.
+
+=====================================  =====================  =========================================  ======
+Target                                 Required               alkaid_wfq128                              Run
+=====================================  =====================  =========================================  ======
+Power at the peak workload             <= 60 mW               45.06 mW                                   11
+Own power, peak / idle / 24 functions  recorded               45.30 / 30.04 / 49.81 mW                   11
+Setup at SS, 5% OCV, 30 ps             >= 0 at 1.0 GHz        +50.1 ps (TT +262.8, FF +347.8)            11
+Hold, 8 ps, both modes                 >= 0                   +6.3 ps at FF (TT +13.0, SS +21.9)         11
+Clock gate enables, both modes         >= 0                   +72.6 ps setup, +75.9 ps hold              11
+Scan shift at 100 MHz                  >= 0                   +5.58 ns at SS                             11
+Port budgets                           met                    ``sdc``, ``constrained``, ``clocks`` pass  11
+Grant rate, 24 functions               1.0                    1.0                                        11
+Grant rate, peak workload              1.0                    1.0                                        11
+Idle latency                           <= 22 cycles           19 (RTL and final netlist)                 11
+Tag loop                               <= 12 cycles           8                                          11
+Die area                               <= 42,515.3 um2        42,515.3 um2                               11
+Starting utilization                   50%                    50.0%                                      11
+Pins                                   west and east only     the level's pin file, checked              11
+SLVT share                             <= 32%                 1.3%                                       11
+Cells                                  <= 100,000             85,415 at synthesis, 95,551 placed         11
+Static drop at peak, per rail          <= 2.4%                0.88% VDD, 0.78% VSS at 45.06 mW           11
+Own drop map at 1.25 x peak            <= 3.0%                1.38% VDD, 1.16% VSS at 63.16 mW           11
+Clock skew, own report                 <= 100 ps              23.6 ps registers, 14.3 ps macros          11
+Gated clocks                           edge only with a load  clock testbench passes, 423 gates          11
+Coverage, lines and branches           >= 90%                 99.55% and 99.40%                          11
+Mutants, all and control               >= 85%, >= 70%         29 of 30, 20 of 20                         11
+DRC, LVS                               clean                  0 markers judged, LVS pass                 11
+Equivalence, RTL, crossings, gates     pass                   pass                                       11
+Hand-off views against the rebuild     equal                  8 of 8                                     11
+Read-back of the views                 within 5 ps            3.2 ps                                     11
+=====================================  =====================  =========================================  ======
+
+``runs/closure_1.2.rst`` records how the derivative was built and run 11, and ``runs/power_128.rst``
+breaks its power down by unit against release 1.1's.
+
+What was run for 1.2, and what was not
+--------------------------------------
+
+* ``make functional-eco-test LEVEL=alkaid_wfq128`` passed on the derivative's layout, outside
+  ``make signoff``.
+* The derivative's DRC ran on the windows that ``runs/drc_windows.rst`` lists; the windows not
+  drawn were not checked.
+* ``alkaid_wfq`` was not signed off again: its layout, netlists and views are release 1.1's byte
+  for byte, and its benches changed (design review rows 19, 20, 23 and C4) and pass at 96
+  functions in the landing checks.
+* The own power figures use gate simulations without cell delays, at the typical corner, with the
+  limits' SRAM power added at idle too.
+
+Weaknesses and misses of 1.2
+----------------------------
+
+* Mutant 9 (bit 1 of the intake tag path's start tag stuck at 1) survives every bench at 128
+  functions; the fault bench catches it at 96. A directed near-tie test did not catch it.
+* At 96 functions mutants 7 and 96 still survive (queue-state counts of functions 99 and 100,
+  which no input reaches there); at 128 they are caught.
+* ``alkaid_wfq`` still starts at 47.9% in release 1.0's outline, as in 1.1.
+* The derivative's clock insertion delay at SS is 275.6 ps, about 21 ps more than
+  ``alkaid_wfq``'s: a chip holding both balances each to its own views.
+
 Release 1.1
 ===========
 

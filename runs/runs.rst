@@ -20,6 +20,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 10a    a0e11cd     sign-off     stopped    n/a        n/a       0          n/a    n/a         ``closure_1.1.rst``
 10b    dc35220     sign-off     +49.0      0          +6.6 FF   0          0      n/a         ``closure_1.1.rst``
 10     9e314f8     sign-off     +67.1      0          +8.4 FF   0          0      12,950      ``closure_1.1.rst``
+11a    8d1f7a7     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
+11     772b97a     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -45,4 +47,9 @@ testbench could not be built on the flattened netlist) and one random start of t
 netlist's gate simulation. Run 10b's slacks are the final stage's own report, as its
 sign-off timing was not read. Run 10 is the whole run, with ``--record``, on commit 9e314f8, and
 gave ``SIGNOFF PASS`` at 43.84 mW. ``power.rst`` breaks the power of runs 9 and 10 down.
+Runs 11a and 11 are the derivative ``alkaid_wfq128`` (128 functions) on its own outline, for
+release 1.2; every other run is ``alkaid_wfq``. Run 11a ran every check of the sign-off command
+that needs no bench on the first layout of the derivative's frozen outline. Run 11 is the whole
+run, with ``--record``, of the same layout on commit 772b97a, and gave ``SIGNOFF PASS`` at 45.06
+mW with every own check passing. ``power_128.rst`` breaks its power down against release 1.1's.
 

@@ -24,3 +24,28 @@ alkaid_wfq,setup_slack_ns,0.067107
 alkaid_wfq,synth_cells,72488
 alkaid_wfq,timed_endpoints,65868
 alkaid_wfq,wire_length_um,674975
+alkaid_wfq128,bench_cycles,4478
+alkaid_wfq128,bench_grant_rate_24,1
+alkaid_wfq128,bench_grant_rate_peak,1
+alkaid_wfq128,bench_grant_rate_scarce_ph,0.936
+alkaid_wfq128,bench_idle_latency_cycles,19
+alkaid_wfq128,bench_large_head_grants,2
+alkaid_wfq128,bench_lone_interval_cycles,13
+alkaid_wfq128,bench_posted_rate_min_pd,0.2013
+alkaid_wfq128,bench_posted_rate_scarce_ph,0.1
+alkaid_wfq128,bench_read_rate_scarce_npd,0.356
+alkaid_wfq128,bench_steady_end_ns,3449
+alkaid_wfq128,bench_steady_start_ns,1449
+alkaid_wfq128,bench_tag_loop_cycles,8
+alkaid_wfq128,cell_area_um2,15263.6
+alkaid_wfq128,core_area_um2,41264.9
+alkaid_wfq128,die_area_um2,42515.3
+alkaid_wfq128,excepted_endpoints,0
+alkaid_wfq128,exceptions,2
+alkaid_wfq128,hold_slack_ns,0.006265
+alkaid_wfq128,period_ns,1
+alkaid_wfq128,power_mw,45.06
+alkaid_wfq128,setup_slack_ns,0.050055
+alkaid_wfq128,synth_cells,85415
+alkaid_wfq128,timed_endpoints,74088
+alkaid_wfq128,wire_length_um,803700
