@@ -8,6 +8,47 @@ drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folde
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
 
+alkaid_wfq128, release 1.2
+--------------------------
+
+The derivative's die is cut into 450 windows (30 columns and 15 rows of 9.720 um), of which each
+draw takes 90. Every run below read the layout of run 11 (``final.def`` with SHA-256
+65a4d13e...): the four seeds read a copy of run 11a's build, whose ``final.def`` and
+``final.gds`` run 11 rebuilt byte for byte. Every run passed with no marker judged.
+
+=========================  ========  =====  ==========  ====================================
+Run                        Windows   New    Union       Markers in stock rules, not judged
+=========================  ========  =====  ==========  ====================================
+``--seed 1``               90        90     90          73,628 in 13 rules
+``--seed 2``               90        58     148         72,522 in 14 rules
+``--seed 3``               90        47     195         73,470 in 14 rules
+``--seed 4``               90        27     222         72,241 in 14 rules
+Run 11 (default)           90        22     244         72,625 in 14 rules
+=========================  ========  =====  ==========  ====================================
+
+The union covers 244 of the 450 windows (54.2%), with no marker in any of them. The 206 windows
+not drawn hold 22.6% of the die's routed wiring (``drc_windows_128.txt``, whose first line gives
+the command that wrote it).
+
+=========================  ==============  ==============================
+Wiring                     Die (um)        Windows not drawn (um)
+=========================  ==============  ==============================
+All routed nets            803,700.1       181,623.5 (22.6%)
+Clock nets                 37,913.6        8,110.0 (21.4%)
+Nets other than clocks     765,786.5       173,513.5 (22.7%)
+=========================  ==============  ==============================
+
+A window not drawn holds 882 um of wire on average, against 2,549 um for a window drawn. As for
+``alkaid_wfq``, most of the windows not drawn lie over the banks (98 of the 117 windows of columns
+17 to 29, rows 6 to 14, holding 65,903 um), in front of copy I and along the edges; the densest,
+(7,4), holds 4,247 um against 4,978 um in the densest window drawn. Each seed took 67 to 75
+minutes on 2 cores, beside other runs. The windows not drawn were not checked.
+
+The window of a draw is found from the middle between the 5th and 95th percentiles of its small
+shapes' positions. The median, used for release 1.1, put two draws of the second seed into one
+window, where a dense via array stood on the window's edge. Release 1.1's draws give the same
+union of windows by either rule.
+
 Release 1.1
 -----------
 

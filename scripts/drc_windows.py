@@ -40,8 +40,15 @@ def window_of(path, columns, rows, width, height):
             shapes.next()
     if not xs:
         sys.exit(f"{path}: no shapes to place the window by")
-    column = min(columns - 1, int(statistics.median(xs) / (width / columns)))
-    row = min(rows - 1, int(statistics.median(ys) / (height / rows)))
+    # Cells that cross the window's edges come whole, so the small shapes reach a few microns past
+    # it on every side, and a few stray shapes lie further out. The middle between the 5th and 95th
+    # percentiles is the window's middle. (The median leaned into a neighbour where a dense via
+    # array stood on the window's edge, and the whole extent where stray shapes lay 20 um away.)
+    def middle(values):
+        values = sorted(values)
+        return (values[len(values) // 20] + values[-1 - len(values) // 20]) / 2
+    column = min(columns - 1, int(middle(xs) / (width / columns)))
+    row = min(rows - 1, int(middle(ys) / (height / rows)))
     return column, row
 
 
