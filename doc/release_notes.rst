@@ -17,8 +17,12 @@ level's design description, and the derivative's RTL is frozen at commit 7f7148b
 
 Run 11 (``make signoff LEVEL=alkaid_wfq128`` with ``--record``, commit 772b97a) signed off the
 derivative: ``SIGNOFF PASS alkaid_wfq128: 29 passed; not applicable: frozen, antenna, levels,
-faults, record``, with every own check passing. The release run of both levels is recorded in
-``runs/release.rst``. The figures of ``alkaid_wfq`` are release 1.1's (run 10), below.
+faults, record``, with every own check passing. Release 1.2 is commit fd3bf1e. Its release run,
+``make release`` for both levels side by side on a clean checkout of fd3bf1e with an empty build
+folder, ended in ``SIGNOFF PASS alkaid_wfq: 30 passed`` and ``SIGNOFF PASS alkaid_wfq128: 30
+passed`` (not applicable: frozen, antenna, levels, faults) with every own check passing, and gave
+each level's recorded figures and its run's GDS, SPEF and netlists (``runs/release.rst``). The
+figures of ``alkaid_wfq`` are release 1.1's (run 10), below.
 
 =====================================  =====================  =========================================  ======
 Target                                 Required               alkaid_wfq128                              Run
@@ -59,8 +63,8 @@ What was run for 1.2, and what was not
 
 * ``make functional-eco-test LEVEL=alkaid_wfq128`` passed on the derivative's layout, outside
   ``make signoff``.
-* The derivative's DRC ran on the windows that ``runs/drc_windows.rst`` lists; the windows not
-  drawn were not checked.
+* The derivative's DRC ran on 244 of its 450 windows (four seeds and run 11), all clean; the 206
+  windows not drawn hold 22.6% of its routed wiring and were not checked (``runs/drc_windows.rst``).
 * ``alkaid_wfq`` was not signed off again: its layout, netlists and views are release 1.1's byte
   for byte, and its benches changed (design review rows 19, 20, 23 and C4) and pass at 96
   functions in the landing checks.

@@ -1,6 +1,57 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+The release run of 1.2 rebuilt commit fd3bf1e from a clean clone with an empty build folder
+and ran, side by side in that clone, ``make release LEVEL=alkaid_wfq THREADS=4
+SIGNOFF_ARGS="-j 5"`` and ``make release LEVEL=alkaid_wfq128 THREADS=4 SIGNOFF_ARGS="-j 5"``,
+each ``make signoff`` of its level with the sign-off command's ``--release`` bars, under which
+nothing may be open and mutants and coverage count the project's own testbench alone. Both started
+at 17:44 UTC on 26 December, beside a landing-check run of the same commit; ``alkaid_wfq`` ended
+after 4,875 s and ``alkaid_wfq128`` after 5,496 s, both with ``make`` exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+   SIGNOFF PASS alkaid_wfq128: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+Every own check passed for both levels: scan shift, reset and latency simulations of the final
+netlist, clock report, own drop map, final layout check, read-back, spare list, gate timing, leaf
+count (96 and 128), floorplan check and ECO test, and for ``alkaid_wfq`` the comparison with release
+1.0's abstract. Each level's recorded figures equal its run's (run 10 and run 11), 27 of 27.
+
+Under the release bars, the main testbench alone caught at ``alkaid_wfq`` 27 of 30 mutants
+(survivors 7, 9 and 14) and 18 of 20 control mutants (96 and 98), and at ``alkaid_wfq128`` 26 of
+30 (survivors 2, 5, 9 and 14) and 18 of 20 (95 and 98), against bars of 85% and 70%. Coverage
+by the main testbench alone was 99.3% of lines and 99.1% of branches at both levels.
+
+The build products of the release clone equal those of the runs' own builds byte for byte:
+
+============================================  ===========  ================================================================
+File                                          Bytes        SHA-256
+============================================  ===========  ================================================================
+``alkaid_wfq/final.gds``                      125,689,122  844eaa651564573258244eadc530132ed83515eea4224687c89b97301d535817
+``alkaid_wfq/final.spef``                     113,394,010  c72942d73de6804f8ceb9a9dc327783da7377a098ef0e21856326c501c65e925
+``alkaid_wfq/final.v``                        11,216,774   64a1ec5d50678ec3c6a749df56c626fbdd516c0f5f697c846f51dc23f596b84e
+``alkaid_wfq/handoff/alkaid_wfq_pg.v``        18,075,183   251a5e27958ec64c263b3afe7e4e3f90a82ca0a60c7f2e4e5c0e23ddb63fcb01
+``alkaid_wfq128/final.gds``                   149,994,284  f88512eb5255007aa98c8b1fe1f90aac26fb32f5b3c94439da81ba1bd4810910
+``alkaid_wfq128/final.spef``                  136,402,250  97117461d8830fac61996a248ec05a6dbcb1604deb379e3cf2f4aaf1ff2953f0
+``alkaid_wfq128/final.v``                     13,326,376   756575631928a302d52c9343bda8ee6c9a01e3154e6686d694ee36d17612e11a
+``alkaid_wfq128/handoff/alkaid_wfq128_pg.v``  20,878,552   6bbab13e05d360539de9671eb6fb8474a992ed731653740bf4f8ff73b768acd2
+``alkaid_wfq128/handoff/alkaid_wfq128.gds``   149,994,288  d5ed91e6b53ae6449c585115b204040d578e844dd0a5aee1c7cbb686d4f28675
+============================================  ===========  ================================================================
+
+``alkaid_wfq``'s four files are release 1.1's, as its release record below lists them. The
+landing checks (``.ci/run``) passed on a clean clone of fd3bf1e with an empty home folder in 4,360
+s, while both release runs shared the machine.
+
 Release 1.1
 -----------
 

@@ -27,9 +27,12 @@ both levels, chosen by `LEVEL` (`make signoff LEVEL=alkaid_wfq128`); `alkaid_wfq
 release 1.1's GDS, SPEF and netlists byte for byte, so its figures below are release 1.1's (run 10).
 `make signoff` of the derivative with `--record` (run 11, commit 772b97a,
 [runs/closure_1.2.rst](runs/closure_1.2.rst)) ended in `SIGNOFF PASS alkaid_wfq128: 29 passed`, and
-every own check passed. The release run of release 1.2 for both levels is recorded in
-[runs/release.rst](runs/release.rst) and the release notes are
-[doc/release_notes.rst](doc/release_notes.rst). Figures come from run 10 (`alkaid_wfq`) and run 11
+every own check passed. **Release 1.2 is commit fd3bf1e.** Its release run, `make release` for
+both levels side by side in a clean checkout of fd3bf1e with an empty build folder, ended in
+`SIGNOFF PASS alkaid_wfq: 30 passed` and `SIGNOFF PASS alkaid_wfq128: 30 passed` with every own
+check passing, each level's recorded figures equal to its run's (27 of 27), and the GDS, SPEF and
+netlists equal to the runs' builds byte for byte ([runs/release.rst](runs/release.rst)). The release
+notes are [doc/release_notes.rst](doc/release_notes.rst). Figures come from run 10 (`alkaid_wfq`) and run 11
 (`alkaid_wfq128`) unless a row says otherwise. Nothing is pending in the sign-off; the one target
 missed is the starting utilization of `alkaid_wfq` in release 1.0's outline, as the Outline row says.
 
@@ -67,13 +70,13 @@ checkout of its commit rebuilds it byte for byte.
 | Scan chains | 8, balanced, west to east | 1,971 to 1,972 flip-flops each, 2,048 bits shifted through each chain of the final netlist (`make scan-sim`) | 2,226 to 2,227 flip-flops, 0 errors | closed |
 | Reset | no unknown control output after the minimum reset | none in 143 cycles of the final netlist from x (`make reset-sim`) | none in 143 cycles | closed |
 | Coverage | 90% lines and branches | 99.55% and 99.40% (99.3% and 99.1% by the main testbench alone) | 99.55% and 99.40% (99.3% and 99.1% alone) | closed |
-| Mutants | 85% of 30, 70% of 20, by the main testbench alone at a release | 28 of 30 and 19 of 20 in run 10; with the testbenches of release 1.2, 29 of 30 and 19 of 20, 90.0% and 90.0% by the main testbench alone (survivors 7 and 96, unreachable at 96 functions) | 29 of 30 and 20 of 20; 86.7% and 90.0% by the main testbench alone; survivor 9 | closed |
+| Mutants | 85% of 30, 70% of 20, by the main testbench alone at a release | 28 of 30 and 19 of 20 in run 10; with the testbenches of release 1.2, 29 of 30 and 19 of 20, 90.0% and 90.0% by the main testbench alone (survivors 7 and 96, unreachable at 96 functions) | 29 of 30 and 20 of 20; 86.7% and 90.0% by the main testbench alone (26 of 30 and 18 of 20 in the release run); survivor 9 | closed |
 | Hand-off views | committed, rebuilt by every run | LEF, Liberty of both modes and SDC in [handoff/](handoff/); `rebuilt` 8 of 8; `make readback` within 2.4 ps (5 ps) | `handoff/alkaid_wfq128*`, cell and libraries named `alkaid_wfq128`; 8 of 8; read-back within 3.2 ps | closed |
 | Functional ECO | on spares, metal only | `make functional-eco-test` on run 10's layout passes | passes on the derivative's layout | closed |
-| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 245 of the die's 435 windows over seven draws, the 190 not drawn (14.6% of the wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | pass; DRC windows in [runs/drc_windows.rst](runs/drc_windows.rst) | closed |
+| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 245 of the die's 435 windows over seven draws, the 190 not drawn (14.6% of the wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | pass; DRC clean on 244 of the die's 450 windows over five draws; the 206 not drawn hold 22.6% of the routed wiring and were not checked | closed |
 | Recorded figures | `runs/signoff.csv` | written by run 10 (25 figures) | written by run 11 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 10: SIGNOFF PASS, 29 passed | run 11: SIGNOFF PASS, 29 passed | closed |
-| Release run | SIGNOFF PASS with `--release` from a clean checkout | release 1.1: `make release` on cb82f8c, SIGNOFF PASS, 30 passed ([runs/release.rst](runs/release.rst)) | release 1.2: see [runs/release.rst](runs/release.rst) | see the release record |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | release 1.1: `make release` on cb82f8c, SIGNOFF PASS, 30 passed ([runs/release.rst](runs/release.rst)) | release 1.2: `make release LEVEL=alkaid_wfq128` on fd3bf1e, SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27 equal to run 11 ([runs/release.rst](runs/release.rst)); `alkaid_wfq`'s release run on fd3bf1e passed the same way against run 10 | closed |
 
 The survivors of the mutants check are listed with their reasons in
 [doc/design_review.rst](doc/design_review.rst), with the other known weaknesses.
