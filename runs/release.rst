@@ -25,7 +25,7 @@ after 4,875 s and ``alkaid_wfq128`` after 5,496 s, both with ``make`` exit 0.
 Every own check passed for both levels: scan shift, reset and latency simulations of the final
 netlist, clock report, own drop map, final layout check, read-back, spare list, gate timing, leaf
 count (96 and 128), floorplan check and ECO test, and for ``alkaid_wfq`` the comparison with release
-1.0's abstract. Each level's recorded figures equal its run's (run 10 and run 11), 27 of 27.
+1.0's abstract. Each level's recorded figures lie within 2% of its run's (run 10 and run 11), 27 of 27.
 
 Under the release bars, the main testbench alone caught at ``alkaid_wfq`` 27 of 30 mutants
 (survivors 7, 9 and 14) and 18 of 20 control mutants (96 and 98), and at ``alkaid_wfq128`` 26 of

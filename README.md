@@ -30,7 +30,7 @@ release 1.1's GDS, SPEF and netlists byte for byte, so its figures below are rel
 every own check passed. **Release 1.2 is commit fd3bf1e.** Its release run, `make release` for
 both levels side by side in a clean checkout of fd3bf1e with an empty build folder, ended in
 `SIGNOFF PASS alkaid_wfq: 30 passed` and `SIGNOFF PASS alkaid_wfq128: 30 passed` with every own
-check passing, each level's recorded figures equal to its run's (27 of 27), and the GDS, SPEF and
+check passing, each level's recorded figures within 2% of its run's (`record` 27 of 27), and the GDS, SPEF and
 netlists equal to the runs' builds byte for byte ([runs/release.rst](runs/release.rst)). The release
 notes are [doc/release_notes.rst](doc/release_notes.rst). Figures come from run 10 (`alkaid_wfq`) and run 11
 (`alkaid_wfq128`) unless a row says otherwise. Nothing is pending in the sign-off; the one target
