@@ -104,9 +104,3 @@ built = "$build/handoff/alkaid_wfq128_*.sdc"
 figure = "power_mw"
 max = 60
 
-# Outline fixed at this level's RTL freeze: 50% starting utilization of its frozen scan netlist
-# (14,064.9 um2 of cells and 6,554.2 um2 of macros), 2:1, die 291.60 x 145.80 um. The limits carry no
-# outline for this level yet.
-[[goal]]
-figure = "die_area_um2"
-max = 42515.3
