@@ -123,7 +123,7 @@ module alkaid_wfq #(
   logic [ROW_W-1:0]     rd_row_nx;
   logic                 deq_empty;
   logic                 deq_next;
-  logic [NUM_FUNCS_MAX-1:0] busy_vec;
+  logic [NUM_FUNCS-1:0] busy_vec;
   logic [WORD_W-1:0]    eg_word;
   logic [WORD_W-1:0]    nx_word;
   logic                 nx_valid;
@@ -192,7 +192,7 @@ module alkaid_wfq #(
   logic [TAG_W-1:0]        gr_tag;
   logic [1:0]              gr_class;
   logic [DCRED_W-1:0]      gr_dcred;
-  logic [NUM_FUNCS_MAX-1:0] expired;
+  logic [NUM_FUNCS-1:0]    expired;
   logic                    eg_in_valid;
   logic [FUNC_W-1:0]       eg_in_func;
   logic [1:0]              eg_in_class;
@@ -261,7 +261,9 @@ module alkaid_wfq #(
   );
 
   // queues and header banks
-  wfq_queue_ctrl u_queue_ctrl (
+  wfq_queue_ctrl #(
+    .NUM_FUNCS (NUM_FUNCS)
+  ) u_queue_ctrl (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -315,7 +317,9 @@ module alkaid_wfq #(
   );
 
   // function state and tag units
-  wfq_func_state u_func_state (
+  wfq_func_state #(
+    .NUM_FUNCS (NUM_FUNCS)
+  ) u_func_state (
     .clk                     (clk),
     .rst                     (rst),
     .scan_en                 (scan_en),
@@ -375,7 +379,9 @@ module alkaid_wfq #(
     .st_lost_func            (st_lost_func)
   );
 
-  wfq_tag_intake u_tag_intake (
+  wfq_tag_intake #(
+    .NUM_FUNCS (NUM_FUNCS)
+  ) u_tag_intake (
     .clk                (clk),
     .rst                (rst),
     .start_valid        (start_valid),

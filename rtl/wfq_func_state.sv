@@ -6,7 +6,9 @@
 // grant loop tags that function's next head.
 module wfq_func_state
   import wfq_pkg::*;
-(
+#(
+  parameter int NUM_FUNCS = NUM_FUNCS_MAX
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
@@ -56,7 +58,7 @@ module wfq_func_state
   output logic                      wt_ack,
 
   // heads and grants in flight
-  input  logic [NUM_FUNCS_MAX-1:0]  busy_vec,
+  input  logic [NUM_FUNCS-1:0]      busy_vec,
   input  logic                      gr_valid,
   input  logic [FUNC_W-1:0]         gr_func,
   input  logic [4:0]                stall_func_valid,
@@ -132,8 +134,15 @@ module wfq_func_state
   logic                      weight_merge;
   logic                      weight_tag_clk;
 
-  logic [NUM_FUNCS_MAX-1:0]  pend_valid;
-  logic [NUM_FUNCS_MAX-1:0][RECIP_W-1:0] pend_table;
+  logic [NUM_FUNCS-1:0]      pend_valid;
+  logic [NUM_FUNCS-1:0][RECIP_W-1:0] pend_table;
+
+  // padded to 128 functions for lookups, as in queue control
+  logic [NUM_FUNCS_MAX-1:0]  pend_valid_all;
+  logic [NUM_FUNCS_MAX-1:0][RECIP_W-1:0] pend_table_all;
+  logic [NUM_FUNCS_MAX-1:0]  busy_all;
+  logic                      pend_query_known;
+  logic                      wt_known;
 
   logic                      intake_lost_wait;
   logic [FUNC_W-1:0]         intake_lost_wait_func;
@@ -326,8 +335,14 @@ module wfq_func_state
   assign copy_g_recip = data_g[47:32];
 
   // pending weights
-  assign pend_hit = pend_valid[pend_query_func];
-  assign pend_recip = pend_table[pend_query_func];
+  assign pend_valid_all = NUM_FUNCS_MAX'(pend_valid);
+  assign pend_table_all = (NUM_FUNCS_MAX * RECIP_W)'(pend_table);
+  assign busy_all = NUM_FUNCS_MAX'(busy_vec);
+  assign pend_query_known = {1'b0, pend_query_func} < 8'(NUM_FUNCS);
+  assign wt_known = {1'b0, wt_func} < 8'(NUM_FUNCS);
+
+  assign pend_hit = pend_valid_all[pend_query_func];
+  assign pend_recip = pend_table_all[pend_query_func];
   assign pend_set = weight_state == WEIGHT_CHECK && weight_in_flight;
 
   // A set in the cycle of a lookup wins, because that lookup did not see the new weight.
@@ -335,10 +350,10 @@ module wfq_func_state
     if (rst) begin
       pend_valid <= '0;
     end else begin
-      if (pend_query_valid) begin
+      if (pend_query_valid && pend_query_known) begin
         pend_valid[pend_query_func] <= 1'b0;
       end
-      if (pend_set) begin
+      if (pend_set && wt_known) begin
         pend_valid[wt_func] <= 1'b1;
       end
     end
@@ -346,7 +361,7 @@ module wfq_func_state
 
   // A pending weight is set once per configuration write, so each function's entry has its own
   // clock gate.
-  for (genvar i = 0; i < NUM_FUNCS_MAX; i++) begin : g_pend
+  for (genvar i = 0; i < NUM_FUNCS; i++) begin : g_pend
     logic               pend_load;
     logic               pend_clk;
     logic [RECIP_W-1:0] pend_entry;
@@ -371,7 +386,7 @@ module wfq_func_state
   // the grant. An older grant has looked it up, and its write lands by the end of the cycle
   // after next, before our read three cycles after the check.
   always_comb begin
-    weight_in_flight = busy_vec[wt_func] || (gr_valid && gr_func == wt_func);
+    weight_in_flight = busy_all[wt_func] || (gr_valid && gr_func == wt_func);
     for (int k = 0; k < 3; k++) begin
       weight_in_flight = weight_in_flight || (stall_func_valid[k] && stall_func[k] == wt_func);
     end

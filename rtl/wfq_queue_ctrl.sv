@@ -4,7 +4,9 @@
 // folded into the arrays a cycle later, while lookups add the ones still pending, so that no
 // array write waits on enq_ready or on the dequeue lookup. An enqueue for an idle function
 // also starts that function's intake tag path.
-module wfq_queue_ctrl (
+module wfq_queue_ctrl #(
+  parameter int NUM_FUNCS = wfq_pkg::NUM_FUNCS_MAX
+) (
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              scan_en,
@@ -46,12 +48,12 @@ module wfq_queue_ctrl (
   output logic                              deq_empty,
   output logic                              deq_next,
 
-  output logic [wfq_pkg::NUM_FUNCS_MAX-1:0] busy_vec
+  output logic [NUM_FUNCS-1:0]              busy_vec
 );
 
   import wfq_pkg::*;
 
-  localparam int FUNCS = NUM_FUNCS_MAX;
+  localparam int FUNCS = NUM_FUNCS;
 
   logic [FUNCS-1:0][SLOT_W-1:0] head;
   logic [FUNCS-1:0][SLOT_W-1:0] tail;
@@ -60,6 +62,16 @@ module wfq_queue_ctrl (
   logic [FUNCS-1:0]  can_take_two;
   logic [FUNCS-1:0]  pending_sel;
   logic [FUNCS-1:0]  taken_sel;
+
+  // Lookups by function number go through copies padded to 128 functions with an empty, idle
+  // function. A header at the intake head can carry a number at or above FUNCS, which is
+  // dropped, and the padding gives its lookups a defined value.
+  logic [NUM_FUNCS_MAX-1:0][SLOT_W-1:0] head_all;
+  logic [NUM_FUNCS_MAX-1:0][SLOT_W-1:0] tail_all;
+  logic [NUM_FUNCS_MAX-1:0][3:0]        count_all;
+  logic [NUM_FUNCS_MAX-1:0]             can_take_all;
+  logic [NUM_FUNCS_MAX-1:0]             can_take_two_all;
+  logic [NUM_FUNCS_MAX-1:0]             busy_all;
 
   logic              pending_valid;
   logic [FUNC_W-1:0] pending_func;
@@ -99,13 +111,20 @@ module wfq_queue_ctrl (
     assign busy_vec[i] = count[i] > 4'd1 || (count[i] == 4'd1 && !taken_sel[i]) || pending_sel[i];
   end
 
+  assign head_all = (NUM_FUNCS_MAX * SLOT_W)'(head);
+  assign tail_all = (NUM_FUNCS_MAX * SLOT_W)'(tail);
+  assign count_all = (NUM_FUNCS_MAX * 4)'(count);
+  assign can_take_all = NUM_FUNCS_MAX'(can_take);
+  assign can_take_two_all = NUM_FUNCS_MAX'(can_take_two);
+  assign busy_all = NUM_FUNCS_MAX'(busy_vec);
+
   // enqueue side
   // The count before this cycle's dequeue guards the ninth header, so that an enqueue never
   // lands in the slot that a dequeue in the same cycle is about to read.
   assign pending_hit = pending_valid && pending_func == enq_func;
-  assign enq_idle = !busy_vec[enq_func];
-  assign enq_room = pending_hit ? can_take_two[enq_func] : can_take[enq_func];
-  assign tail_slot = tail[enq_func] + SLOT_W'(pending_hit);
+  assign enq_idle = !busy_all[enq_func];
+  assign enq_room = pending_hit ? can_take_two_all[enq_func] : can_take_all[enq_func];
+  assign tail_slot = tail_all[enq_func] + SLOT_W'(pending_hit);
 
   always_comb begin
     stall_hit = 1'b0;
@@ -142,8 +161,8 @@ module wfq_queue_ctrl (
   // function is counted all the same, so that the lookup does not rely on it.
   assign deq_pending = pending_valid && pending_func == deq_func;
   assign deq_taken = rd_valid && rd_func == deq_func;
-  assign deq_count = count[deq_func];
-  assign deq_head = head[deq_func] + SLOT_W'(deq_taken);
+  assign deq_count = count_all[deq_func];
+  assign deq_head = head_all[deq_func] + SLOT_W'(deq_taken);
   assign next_slot = deq_head + 1'b1;
 
   // more than one header after this dequeue, counting a same-cycle enqueue

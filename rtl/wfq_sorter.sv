@@ -30,7 +30,6 @@
 // for the cycles after that credit is taken.
 // Every stage applies eligibility from the credit gate's registered status st_*.
 // Leaf visible in cycle t (written in t-1) -> grant record valid in t+5.
-// expired_out is 128 bits wide; bits NUM_FUNCS and above are 0.
 // data_short[c]: some head of class c was short of data credits by the status
 // of cycle t, seen in t+2 after a register at stage 1 and one per stage-2 group.
 module wfq_sorter
@@ -69,7 +68,7 @@ module wfq_sorter
   output logic [TAG_W-1:0]              gr_tag,
   output logic [1:0]                    gr_class,
   output logic [DCRED_W-1:0]            gr_dcred,
-  output logic [NUM_FUNCS_MAX-1:0]      expired_out,
+  output logic [NUM_FUNCS-1:0]          expired_out,
   // heads short of data credits, per class (to the credit gate)
   output logic [2:0]                    data_short
 );
@@ -186,7 +185,7 @@ module wfq_sorter
     );
   end
 
-  assign expired_out = NUM_FUNCS_MAX'(lf_expired);
+  assign expired_out = lf_expired;
 
   // --------------------------------------------------------------- stage 1
   for (genvar k = 0; k < N1; k++) begin : g_s1

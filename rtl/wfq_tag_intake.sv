@@ -6,7 +6,9 @@
 // the rebuilt word to both copies as the head rejoins the path.
 module wfq_tag_intake
   import wfq_pkg::*;
-(
+#(
+  parameter int NUM_FUNCS = NUM_FUNCS_MAX
+) (
   input  logic                      clk,
   input  logic                      rst,
 
@@ -16,7 +18,7 @@ module wfq_tag_intake
   input  logic [1:0]                start_cls,
   input  logic [DCRED_W-1:0]        start_dcred,
 
-  input  logic [NUM_FUNCS_MAX-1:0]  expired,
+  input  logic [NUM_FUNCS-1:0]      expired,
   input  logic [TAG_W-1:0]          vtime,
 
   // copy I read
@@ -97,6 +99,7 @@ module wfq_tag_intake
   logic                  t3_corr;
   logic                  t3_uncorr;
   logic                  t3_expired;
+  logic [NUM_FUNCS_MAX-1:0] expired_all;
   logic                  t3_lost;
   logic [TAG_W-1:0]      t3_start;
   logic [RECIP_W-1:0]    t3_recip_used;
@@ -148,6 +151,9 @@ module wfq_tag_intake
     end
   end
 
+  // padded to 128 functions, so that a function number at or above NUM_FUNCS reads not expired
+  assign expired_all = NUM_FUNCS_MAX'(expired);
+
   always_ff @(posedge clk) begin
     if (repair_join) begin
       t3_repair <= 1'b1;
@@ -157,7 +163,7 @@ module wfq_tag_intake
       t3_tag <= repair_tag;
       t3_recip <= repair_recip;
       t3_uncorr <= repair_uncorr;
-      t3_expired <= expired[queue_func[0]];
+      t3_expired <= expired_all[queue_func[0]];
     end else begin
       t3_repair <= 1'b0;
       t3_func <= t2_func;
@@ -166,7 +172,7 @@ module wfq_tag_intake
       t3_tag <= copy_i_tag;
       t3_recip <= copy_i_recip;
       t3_uncorr <= copy_i_uncorr;
-      t3_expired <= expired[t2_func];
+      t3_expired <= expired_all[t2_func];
     end
     t3_corr <= copy_i_corr;
   end
