@@ -190,16 +190,14 @@ def check_outline(checker, design, floorplan, masters, settings, starting=True):
     target = 100 * settings["core_utilization"]
     checker.note(f"floorplan: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, "
                  f"macros {macros:.0f} um2, utilization {utilization:.1f}% ({100 * (cells + macros + taps) / core_area:.1f}% with taps)")
-    # The outline was fixed for the netlist of the first RTL freeze. A later netlist that is smaller
-    # starts lower in it, and one that is larger must still fit within 2 points of the target.
-    fixed_for = 100 * (settings["outline_cell_area"] + macros) / core_area
-    checker.note(f"floorplan: the outline gives {fixed_for:.1f}% to the {settings['outline_cell_area']:.0f} um2 of "
-                 f"cells it was fixed for")
-    if abs(fixed_for - target) > 2.0:
-        checker.fail("utilization", f"the outline gives {fixed_for:.1f}% to the netlist it was fixed for, "
-                                    f"target {target:.0f}% +- 2 points")
-    if utilization > target + 2.0:
-        checker.fail("utilization", f"{utilization:.1f}% at the floorplan, above the target {target:.0f}% + 2 points")
+    # The outline is fixed at RTL freeze for the frozen scan netlist, whose cell area it records,
+    # so any later change of the netlist fails here until the outline is fixed again.
+    checker.note(f"floorplan: the outline was fixed for {settings['outline_cell_area']:.0f} um2 of cells")
+    if abs(cells - settings["outline_cell_area"]) > 0.5:
+        checker.fail("utilization", f"the scan netlist has {cells:.1f} um2 of cells, the outline was fixed for "
+                                    f"{settings['outline_cell_area']:.0f} um2")
+    if abs(utilization - target) > 0.5:
+        checker.fail("utilization", f"{utilization:.1f}% at the floorplan, target {target:g}% +- 0.5 points")
 
 
 def check_final(checker, design, masters, settings, slvt_limit):

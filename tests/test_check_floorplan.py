@@ -34,8 +34,8 @@ END LIBRARY
 """
 
 
-# The test floorplans' outline is the one that 50% gives their 8,407 um2 of cells.
-CASE_SETTINGS = {"outline_cell_area": "8407"}
+# The test floorplans' outline is the one that 50% gives their 8,406.5 um2 of cells.
+CASE_SETTINGS = {"outline_cell_area": "8406.5"}
 
 
 def settings_file(changes):
@@ -120,21 +120,26 @@ def test_outline_fixed_for_another_netlist_fails(tmp_path):
     mended.write_text(mended_text())
     code, faults, output = run_check(mended, settings={"outline_cell_area": "10000"})
     assert code == 1
-    assert faults == ["utilization: the outline gives 55.1% to the netlist it was fixed for, target 50% +- 2 points"]
+    assert faults == ["utilization: the scan netlist has 8406.5 um2 of cells, the outline was fixed for 10000 um2"]
+    # A netlist trimmed by one cell after the outline was fixed
+    code, faults, output = run_check(mended, settings={"outline_cell_area": "8407.1"})
+    assert code == 1
+    assert faults == ["utilization: the scan netlist has 8406.5 um2 of cells, the outline was fixed for 8407 um2"]
 
 
-def test_smaller_netlist_passes_and_larger_one_fails(tmp_path):
+def test_utilization_within_half_a_point_of_the_target(tmp_path):
     mended = tmp_path / "mended.def"
     mended.write_text(mended_text())
-    # The outline fixed at 45% for 7,000 um2; the case's 8,407 um2 start at 49.8%, above 47%.
-    code, faults, _ = run_check(mended, settings={"outline_cell_area": "7000", "core_utilization": "0.45"})
-    assert code == 1
-    assert faults == ["utilization: 49.8% at the floorplan, above the target 45% + 2 points"]
-    # The same case in an outline fixed at 55% for 10,000 um2 starts 5 points below the target.
-    code, faults, output = run_check(mended, settings={"outline_cell_area": "10000", "core_utilization": "0.55"})
+    # The case's cells start at 49.8%.
+    code, faults, _ = run_check(mended, settings={"core_utilization": "0.494"})
     assert faults == []
     assert code == 0
-    assert "utilization 49.8%" in output
+    code, faults, _ = run_check(mended, settings={"core_utilization": "0.492"})
+    assert code == 1
+    assert faults == ["utilization: 49.8% at the floorplan, target 49.2% +- 0.5 points"]
+    code, faults, _ = run_check(mended, settings={"core_utilization": "0.45"})
+    assert code == 1
+    assert faults == ["utilization: 49.8% at the floorplan, target 45% +- 0.5 points"]
 
 
 def test_routed_final_layout_passes_and_fill_is_no_cell_area(tmp_path):
