@@ -10,7 +10,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 SCAN_OUTPUTS = ["scan_out"]
-# Findings of the reference that only an x-tolerant comparison can pass
+# Findings of the reference that hold an x or an unknown value
 X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 # Exit status when no verdict was reached, apart from eqcheck's 1 for a difference found
 NO_ANSWER = 3
@@ -78,12 +78,12 @@ def main():
         shutil.copytree(args.stages, inputs / "stages")
         hints = ["'in/stages'"]
 
-    # An x or an undriven net of the RTL may take any value in the netlist; they are listed here
-    # because a real fault hides among them.
+    # An x of the RTL stays free, never a don't-care that the netlist may fill as it likes. The
+    # findings are listed because a real fault can hide behind one.
     x_findings = [line for line in findings.read_text().splitlines() if line.split(" ", 1)[0] in X_FINDINGS]
     for line in x_findings:
         print(f"eqcheck: the RTL has {line}")
-    golden_x = "dont_care" if x_findings else "free"
+    golden_x = "free"
 
     job = (HERE / "eqcheck.yaml").read_text()
     libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.lib)
