@@ -1,9 +1,8 @@
 # Settings of the level alkaid_wfq, 96 functions
 
-# Fixed at RTL freeze: 516 rows give the 278.64 x 139.32 um core that 50% gives the frozen scan netlist.
-# Release 1.1 keeps this outline, so that a chip can take it in place of 1.0, and its smaller
-# netlist starts below 50%.
-set core_rows 516
-set outline_cell_area 12808
+# Fixed at the RTL freeze of release 1.3: 498 rows give the 268.92 x 134.46 um core in which the
+# frozen scan netlist (11,479.3 um2 of cells and 6,554.2 um2 of macros) starts at 49.9%.
+set core_rows 498
+set outline_cell_area 11479.3
 
 set pin_file flow/pins.csv
