@@ -147,9 +147,33 @@ FORCE:
 # netlist, the floorplan and scan targets, and the early constraint check
 SIGNOFF_JOBS ?= 6
 
+# The levels run side by side, each with pinned threads and a log of its own, and the end of a
+# failing level's log is printed once both have finished. Two levels at these counts fit the
+# machine's 15 cores.
+CI_THREADS ?= 4
+CI_SIGNOFF_JOBS ?= 6
+
 ci:
 	python3 -m pytest -q -p no:cacheprovider tests
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory ci-level LEVEL=$$level || exit 1; done
+	@mkdir -p build
+	@jobs=; \
+	for level in $(LEVELS); do \
+	    ( start=$$(date +%s); \
+	      $(MAKE) --no-print-directory ci-level LEVEL=$$level THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS); result=$$?; \
+	      echo "ci $$level: $$(( $$(date +%s) - start )) s, exit $$result"; exit $$result ) > build/ci-$$level.log 2>&1 & \
+	    jobs="$$jobs $$level:$$!"; \
+	done; \
+	echo "ci: $(LEVELS) side by side, logs in build/ci-<level>.log"; \
+	status=0; \
+	for job in $$jobs; do \
+	    level=$${job%%:*}; \
+	    if wait $${job#*:}; then \
+	        tail -n 1 build/ci-$$level.log; \
+	    else \
+	        status=1; echo "ci $$level: FAIL, the end of build/ci-$$level.log:"; tail -n 40 build/ci-$$level.log; \
+	    fi; \
+	done; \
+	exit $$status
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
@@ -158,8 +182,15 @@ ci-level:
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early
+	$(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml
+	$(if $(filter alkaid_wfq,$(LEVEL)),$(MAKE) -j2 port-compare COMPARE_DIR=$(BUILD)/compare)
 
 .PHONY: ci ci-level
+
+# Four-state runs of every bench with the output X check, and the port traces of the 96-function
+# RTL against release 1.1's
+include tests/compare/xcheck.mk
+include tests/compare/compare.mk
 
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk

@@ -65,10 +65,12 @@ HANDOFF_HEADER = python3 scripts/handoff_header.py --level $(LEVEL) --module $(T
 VIEW_CORNER_OF = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 
 # A level named otherwise than the RTL top hands its layout off as a GDS whose top cell has the
-# level's name, as its abstract's FOREIGN says. Sign-off reads final.gds, named as the RTL.
+# level's name, as its abstract's FOREIGN says, and with a logic netlist and parasitics for the
+# chip's timing under that name. Sign-off reads final.gds, final.v and final.spef, named as the RTL.
 HANDOFF_GDS := $(if $(filter-out $(TOP),$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL).gds)
+HANDOFF_TIMING := $(if $(filter-out $(TOP),$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef)
 
-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(LEVEL)_pg.v $(HANDOFF_GDS)
+views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(LEVEL)_pg.v $(HANDOFF_GDS) $(HANDOFF_TIMING)
 
 $(HANDOFF_DIR)/$(LEVEL).gds: $(BUILD)/final.odb flow/gds.py
 	@mkdir -p $(HANDOFF_DIR)
@@ -99,14 +101,22 @@ $(HANDOFF_DIR)/$(LEVEL)_pg.v: $(BUILD)/final_pg.v scripts/handoff_header.py
 	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
 $(BUILD)/final_pg.v: $(BUILD)/final.odb
 
+$(HANDOFF_DIR)/$(LEVEL).v: $(BUILD)/final.v scripts/handoff_header.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
+
+$(HANDOFF_DIR)/$(LEVEL).spef: $(BUILD)/final.spef scripts/handoff_header.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_HEADER) $< $@ --generator "flow/final.tcl (make views)"
+
 # The committed hand-off views are copies of the built abstract, timing views and constraints. The
 # GDS, SPEF, logic netlist and netlist with supplies stay build products, listed with their sizes
-# and SHA-256 sums.
+# and SHA-256 sums, and so do their copies under the level's name.
 handoff: views gds
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
 	python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(DOC_PREFIX)spares.csv
-	@cd $(BUILD) && for file in final.gds final.spef final.v handoff/$(LEVEL)_pg.v $(HANDOFF_GDS:$(BUILD)/%=%); do \
+	@cd $(BUILD) && for file in final.gds final.spef final.v handoff/$(LEVEL)_pg.v $(HANDOFF_GDS:$(BUILD)/%=%) $(HANDOFF_TIMING:$(BUILD)/%=%); do \
 	    printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done
 
 # Sign-off of the final layout, then the project's own checks of the final netlist and layout and

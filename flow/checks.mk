@@ -10,7 +10,8 @@ CHECK_TIMES = $(BUILD)/times.txt
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-LAYOUT_CHECKS := clock-report ir-map check-final readback spare-list $(if $(filter yes,$(LEF_COMPARE)),lef-compare) gate-timing
+LAYOUT_CHECKS := clock-report ir-map check-final readback $(if $(filter-out $(TOP),$(LEVEL)),readback-netlist) spare-list \
+    lef-compare gate-timing
 
 layout-checks:
 	@status=0; \
@@ -64,10 +65,9 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	grep -h 'FAIL macro clock pin' $(CLOCK_DIR)/*.log | head -5; \
 	exit $$status
 
-# Outline and pins of the built abstract against those of release 1.0, so that a chip built
-# around 1.0 can take this block in its place
+# Outline and pins of the built abstract against the level's released abstract (LEF_COMPARE_REFERENCE,
+# from the level's settings), so that any change of the interface fails here
 LEF_COMPARE_LEF ?= $(BUILD)/handoff/$(LEVEL).lef
-LEF_COMPARE_REFERENCE ?= runs/lef_pins_1.0.txt
 LEF_COMPARE_REPORT ?= $(BUILD)/lef_compare.txt
 LEF_COMPARE_SELFTEST = $(BUILD)/lef_compare_selftest
 

@@ -1,6 +1,8 @@
-# Alkaid-WFQ read-back of the hand-off views: abstract and Liberty in a top level against the routed block
+# Alkaid-WFQ read-back of the hand-off views: abstract and Liberty in a top level against the routed
+# block, and the renamed netlist and parasitics against the build's own
 #
-# Included by flow/checks.mk. The views are the committed hand-off; the READBACK_* paths choose others.
+# Included by flow/checks.mk. The abstract and Liberty views are the committed hand-off, the netlist
+# and parasitics those of the build; the READBACK_* paths choose others.
 
 READBACK_LEF ?= handoff/$(LEVEL).lef
 READBACK_SLOW_LIB ?= handoff/$(LEVEL)_func_ss.lib
@@ -85,4 +87,67 @@ readback-selftest: $(READBACK_BLOCK) $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READ
 	expect_failure truncated "FAIL input: slow" READBACK_SLOW_LIB=$(READBACK_SELFTEST)/truncated/slow.lib; \
 	echo "readback-selftest: $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
 	echo "readback-selftest: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# The hand-off's logic netlist and parasitics under the level's name, linked as the top of a timing
+# session, against the build's own pair as signed off. Only a level named otherwise than the RTL top
+# has them.
+READBACK_NETLIST ?= $(HANDOFF_DIR)/$(LEVEL).v
+READBACK_NETLIST_SPEF ?= $(HANDOFF_DIR)/$(LEVEL).spef
+READBACK_NETLIST_DIR ?= $(READBACK_DIR)/netlist
+READBACK_NETLIST_REFERENCE = $(READBACK_DIR)/netlist_reference.txt
+READBACK_NETLIST_SELFTEST = $(READBACK_DIR)/netlist_selftest
+READBACK_NETLIST_TOLERANCE_PS ?= 0.01
+READBACK_NETLIST_INPUTS := flow/readback_netlist.tcl flow/corners.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl constraints/func.sdc
+
+.PHONY: readback-netlist readback-netlist-selftest
+
+$(READBACK_NETLIST_REFERENCE): $(BUILD)/final.v $(BUILD)/final.spef $(READBACK_NETLIST_INPUTS)
+	@mkdir -p $(READBACK_DIR)
+	@start=$$(date +%s); \
+	READBACK_CELL=$(TOP) READBACK_NETLIST=$(BUILD)/final.v READBACK_NETLIST_SPEF=$(BUILD)/final.spef READBACK_FIGURES=$@ \
+	    $(PNR) flow/readback_netlist.tcl > $(READBACK_DIR)/netlist_reference.log 2>&1; status=$$?; \
+	echo "readback-netlist reference: $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	if [ $$status -ne 0 ]; then rm -f $@; tail -5 $(READBACK_DIR)/netlist_reference.log; exit 1; fi
+
+readback-netlist: $(READBACK_NETLIST_REFERENCE) $(READBACK_NETLIST) $(READBACK_NETLIST_SPEF) $(READBACK_NETLIST_INPUTS)
+	@mkdir -p $(READBACK_NETLIST_DIR)
+	@rm -f $(READBACK_NETLIST_DIR)/netlist*
+	@start=$$(date +%s); \
+	READBACK_CELL=$(LEVEL) READBACK_NETLIST=$(READBACK_NETLIST) READBACK_NETLIST_SPEF=$(READBACK_NETLIST_SPEF) \
+	READBACK_FIGURES=$(READBACK_NETLIST_DIR)/netlist.txt READBACK_REFERENCE=$(READBACK_NETLIST_REFERENCE) \
+	READBACK_NETLIST_TOLERANCE_PS=$(READBACK_NETLIST_TOLERANCE_PS) \
+	    $(PNR) flow/readback_netlist.tcl > $(READBACK_NETLIST_DIR)/netlist.log 2>&1; status=$$?; \
+	echo "readback-netlist $(READBACK_NETLIST_DIR): $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	grep -h '^FAIL' $(READBACK_NETLIST_DIR)/netlist.log | head -10; \
+	grep -q '^readback netlist: pass' $(READBACK_NETLIST_DIR)/netlist.log || status=1; \
+	echo "readback-netlist: $$( [ $$status -eq 0 ] && echo pass || echo FAIL ), $(READBACK_NETLIST) and $(READBACK_NETLIST_SPEF) ($(READBACK_NETLIST_DIR)/netlist.log)"; \
+	exit $$status
+
+# The check on a netlist and a SPEF that keep the RTL's name, and on a SPEF cut short. The inner make
+# gets -o for the layout's netlist and parasitics, so that it never builds the layout again.
+readback-netlist-selftest: $(READBACK_NETLIST_REFERENCE) $(READBACK_NETLIST) $(READBACK_NETLIST_SPEF)
+	@rm -rf $(READBACK_NETLIST_SELFTEST)
+	@mkdir -p $(READBACK_NETLIST_SELFTEST)/module $(READBACK_NETLIST_SELFTEST)/design $(READBACK_NETLIST_SELFTEST)/cut
+	@sed '0,/^module $(LEVEL) /s//module $(TOP) /' $(READBACK_NETLIST) > $(READBACK_NETLIST_SELFTEST)/module/$(LEVEL).v
+	@sed '0,/^\*DESIGN "$(LEVEL)"$$/s//*DESIGN "$(TOP)"/' $(READBACK_NETLIST_SPEF) > $(READBACK_NETLIST_SELFTEST)/design/$(LEVEL).spef
+	@awk '/^\*D_NET / && ++nets > 90000 { exit } { print }' $(READBACK_NETLIST_SPEF) > $(READBACK_NETLIST_SELFTEST)/cut/$(LEVEL).spef
+	@start=$$(date +%s); status=0; \
+	expect_failure() { \
+	    name=$$1; reason=$$2; shift 2; \
+	    $(MAKE) --no-print-directory -f $(READBACK_MAKEFILE) -o $(BUILD)/final.v -o $(BUILD)/final.spef readback-netlist \
+	        READBACK_NETLIST_DIR=$(READBACK_NETLIST_SELFTEST)/$$name "$$@" \
+	        > $(READBACK_NETLIST_SELFTEST)/$$name/make.log 2>&1; result=$$?; \
+	    if [ $$result -ne 0 ] && grep -qF -- "$$reason" $(READBACK_NETLIST_SELFTEST)/$$name/netlist.log; then \
+	        echo "readback-netlist-selftest $$name: fails as it must ($$reason)"; \
+	    else \
+	        echo "readback-netlist-selftest $$name: FAIL, exit $$result without '$$reason' ($(READBACK_NETLIST_SELFTEST)/$$name)"; status=1; \
+	    fi; \
+	}; \
+	expect_failure module "FAIL link: module $(LEVEL) of" READBACK_NETLIST=$(READBACK_NETLIST_SELFTEST)/module/$(LEVEL).v; \
+	expect_failure design "FAIL design: $(READBACK_NETLIST_SELFTEST)/design/$(LEVEL).spef is for design \"$(TOP)\"" \
+	    READBACK_NETLIST_SPEF=$(READBACK_NETLIST_SELFTEST)/design/$(LEVEL).spef; \
+	expect_failure cut "FAIL annotation: " READBACK_NETLIST_SPEF=$(READBACK_NETLIST_SELFTEST)/cut/$(LEVEL).spef; \
+	echo "readback-netlist-selftest: $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \
+	echo "readback-netlist-selftest: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status

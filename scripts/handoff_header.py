@@ -2,15 +2,15 @@
 """Give a hand-off view the project's header in place of the writing tool's stamp.
 
 A level whose name differs from the RTL top (alkaid_wfq128) gets its cell renamed to the level's name
-in the abstract, the constraints and the netlist with supplies; its timing views are written under
-that name, which is checked here.
+in the abstract, the constraints, both netlists and the parasitics; its timing views are written
+under that name, which is checked here.
 """
 import argparse
 import pathlib
 import re
 import sys
 
-COMMENTS = {".lib": ("/* ", " */"), ".lef": ("# ", ""), ".sdc": ("# ", ""), ".v": ("// ", "")}
+COMMENTS = {".lib": ("/* ", " */"), ".lef": ("# ", ""), ".sdc": ("# ", ""), ".v": ("// ", ""), ".spef": ("// ", "")}
 
 
 def main():
@@ -42,6 +42,7 @@ RENAMED = {
     ".lef": [r"^(MACRO )(\S+)$", r"^(  FOREIGN )(\S+)( .*)$", r"^(END )(\S+)$"],
     ".sdc": [r"^(current_design )(\S+)$"],
     ".v": [r"^(module )(\S+)( .*)$"],
+    ".spef": [r'^(\*DESIGN ")([^"]+)(")$'],
 }
 CHECKED = {".lib": r'^\s*cell \("?([^")]+)"?\) \{$'}
 

@@ -2,4 +2,5 @@
 
 DESIGN_JSON := designs/alkaid_wfq128.json
 DOC_PREFIX := doc/alkaid_wfq128_
-LEF_COMPARE := no
+# The abstract must equal release 1.2's
+LEF_COMPARE_REFERENCE := runs/lef_pins_128_1.2.txt
