@@ -124,13 +124,13 @@ def test_missing_column_fails(tmp_path):
 
 
 @pytest.mark.parametrize("change, expected", [
-    (moved("in_hdr[7]", y="4.534"), ["in_hdr[7] at y 4.534 is off the M4 tracks"]),
+    (moved("in_hdr[7]", y="4.246"), ["in_hdr[7] at y 4.246 is off the M4 tracks"]),
     (moved("in_valid", layer="M5"), ["in_valid is on M5, not on M4 or M6"]),
     (moved("rst_n", y="40.016"), ["rst_n at y 40.016 stands in front of copy I"]),
-    (moved("eg_valid", edge="west", x="0.042"), ["eg_valid is on the west edge, not east"]),
-    (moved("cr_ph[0]", x="282.900"), ["cr_ph[0] at x 282.900 does not reach the east edge of the die"]),
-    (moved("clk", y="70.800"), ["clk is at y 70.800, not at 70.736"]),
-    (moved("in_hdr[9]", y="4.572"), ["in_hdr[7] and in_hdr[9] on M4 are 0.048 um apart, less than 2 tracks",
+    (moved("eg_valid", edge="west", x="0.042", y="4.332"), ["eg_valid is on the west edge, not east"]),
+    (moved("cr_ph[0]", x="273.180"), ["cr_ph[0] at x 273.180 does not reach the east edge of the die"]),
+    (moved("clk", y="68.368"), ["clk is at y 68.368, not at 68.304"]),
+    (moved("in_hdr[9]", y="4.284"), ["in_hdr[7] and in_hdr[9] on M4 are 0.048 um apart, less than 2 tracks",
                                      "in_hdr[9] is not north of in_hdr[8]"]),
 ], ids=["off track", "layer", "copy I", "edge", "off the edge", "clock", "spacing and order"])
 def test_pin_off_its_place_fails(tmp_path, change, expected):
