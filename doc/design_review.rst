@@ -5,8 +5,9 @@ The plan was reviewed before design work, from the requirements and the plan alo
 below came with a concrete failing case, worked through step by step, and the plan was fixed before
 the RTL was written. A second review of the plan added four cases (rows S1 to S4). Rows T1 to T5
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
-cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. The last column names
-the test or run that covers the fix and what it showed.
+cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
+review of the 128-function derivative (release 1.2) and rows 24 to 27 that of the area recovery of
+release 1.3. The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +369,66 @@ the test or run that covers the fix and what it showed.
        against 40 s each. A clean clone of commit d9eacfb with an empty home folder passed
        ``.ci/run`` for both levels in 2,700 s, while a whole sign-off run and two DRC runs
        shared the machine; the function checks took 612 s at 96 and 772 s at 128.
+   * - 24
+     - Nothing checked that a new outline starts at 50%. The floorplan stage stopped only on a
+       grown netlist, and the floorplan check applied its 2-point band to the outline's recorded
+       cell area and only an upper bound to the real netlist. The trimmed netlist of release 1.3
+       on 1.1's outline (516 rows) starts near 46.5% and passed the floorplan stage, the
+       floorplan check, the outline goal and the abstract comparison.
+     - high
+     - From the 1.3 freeze the floorplan check fails unless the scan netlist's cell area equals
+       the one that the outline records (within the 0.5 um2 of its rounding) and it starts within
+       half a point of the target. The outline is fixed for the frozen netlist, and the level's
+       configuration holds the new die as a ``die_area_um2`` goal until the limits carry it.
+     - The check on 1.1's outline with the trimmed netlist fails (``the scan netlist has 11479.3
+       um2 of cells, the outline was fixed for 12808 um2`` and ``46.5% at the floorplan, target
+       50% +- 0.5 points``). On the 1.3 outline it passes at 49.9%, and at 50.0% for
+       ``alkaid_wfq128``. ``tests/test_check_floorplan.py`` plants a netlist trimmed by one cell
+       and starts 0.6 and 4.8 points off the target, and each fails.
+   * - 25
+     - Had the abstract comparison only listed size and position changes after 1.3, a later
+       layout change (a wider macro halo, say) would re-spread the pins, the pin file, pin test,
+       floorplan check and read-back would follow the new file, and a chip built on 1.3 would
+       meet opens at every moved pin. The self-test's cases would have stopped failing.
+     - high
+     - Each level's released abstract is the reference: ``runs/lef_pins_1.3.txt`` for
+       ``alkaid_wfq`` and ``runs/lef_pins_128_1.2.txt`` for ``alkaid_wfq128``, and ``make
+       lef-compare`` fails on any difference, at both levels. The differences of 1.3 from 1.0
+       are listed once in the release record.
+     - ``make lef-compare`` passes on 1.3's built abstract (379 pins, 593 shapes) and on the
+       derivative's (609 shapes), and fails on 1.3's against 1.0's list with 1,136 differences.
+       ``make lef-compare-selftest`` fails as it must on an abstract 0.054 um wider, on ``clk``
+       moved north by 0.048 um and on a missing ``eg_valid``.
+   * - 26
+     - The integration notes promised that every later abstract keeps 1.0's outline and pins.
+       Under the same names 1.3 moves every pin, shortens the die so that a chip's top bump row
+       from 1.0 (pads reaching 138.7 um) overhangs it, moves the bump centres, and shortens each
+       scan chain by 108 flip-flops, so a chip's scan patterns would no longer line up.
+     - high
+     - 1.3 is a new revision, not a drop-in. The integration notes and release notes drop the
+       promise and list what a chip redoes for 1.3: floorplan and pin positions, bump map, scan
+       chain lengths and patterns, insertion delay and timing views. A chip floorplanned on 1.0's
+       abstract keeps release 1.2's ``alkaid_wfq``.
+     - The release notes and integration notes of 1.3 read against its build: die 273.24 x
+       136.62 um, pins from ``flow/pins.csv``, bumps at x = 16.62 + 40i um and y = 8.31 + 40j um,
+       eight chains of 1,863 to 1,864 flip-flops (1,971 to 1,972 in 1.0 and 1.1).
+   * - 27
+     - Once the arrays are 96 deep, the enqueue and tag-path function numbers still carry 96 to
+       127 whenever a class-3 or out-of-range header sits at the intake head. Unguarded, those
+       reads give X in four-state simulation and don't-cares to synthesis, and the equivalence
+       proof would pass with don't-cares; the valid bits mask every such read today, so nothing
+       would show a later change that lets one through.
+     - medium
+     - Every read of a resized array by function number goes through a copy padded to 128
+       functions with an idle, empty function, and the writes of the pending-valid vector are
+       guarded by the range. The equivalence proof now leaves every x of the RTL free instead of
+       taking it as a don't-care.
+     - Four-state runs of every testbench with an output X check bound in (``make xcheck-sims``):
+       25 of 25 runs at 96 and at 128 functions show no X or Z on any output after reset, and
+       every run probes functions 96 and 112 and writes the bus number. The proof of the
+       synthesized and placed netlists reads ``EQUIVALENT`` with every x free. A copy whose drop
+       report read a 96-entry table gave X on ``eg_err_func`` in every run, and its proof with
+       every x free reached no verdict, where a don't-care would have let it pass.
 
 Known weaknesses of the verification
 ------------------------------------
