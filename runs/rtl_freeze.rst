@@ -177,7 +177,27 @@ change.
 
 The outline that 50% gives this level's frozen scan netlist (14,064.9 um2 of cells and 6,554.2
 um2 of macros) is a core of 287.28 x 143.64 um (532 rows) in a die of 291.60 x 145.80 um, 42,515.3
-um2. It is fixed in ``flow/levels/alkaid_wfq128.tcl``, and the level's configuration holds it as a
-``die_area_um2`` goal until the limits carry it. The bump feed points in
+um2. It is fixed in ``flow/levels/alkaid_wfq128.tcl``, and the locked limits of the level carry it
+as a ``die_area_um2`` goal (the level's configuration held it until they did). The bump feed points in
 ``signoff/alkaid_wfq128.bumps.toml`` (140 for each rail) are those of this outline, and the pins
 stand where ``flow/levels/alkaid_wfq128_pins.csv`` puts them.
+
+RTL freeze of alkaid_wfq (release 1.3)
+--------------------------------------
+
+The RTL of ``alkaid_wfq`` is frozen again at commit 4fa59a5, which sizes the per-function state
+of the queue controller and the function state, the busy and expiry vectors and their clock gates
+to ``NUM_FUNCS`` (``area_recovery_1.3.rst``). The reason is the count by unit of release 1.2's
+96-function netlist: 864 flip-flops, 64 clock gates and at least 1,297 logic cells held the state
+of functions 96 to 127, which no input reaches. The 128-function netlist is byte-identical to
+release 1.2's (``synth.v`` SHA-256 ee22a662...), so the derivative's freeze stays 7f7148b.
+
+Synthesis of the frozen RTL gives 69,003 cells (72,496 in 1.1) with 14,907 flip-flops and 327
+clock gates. The scan netlist holds 11,479.3 um2 of cells (12,808 um2 at the first freeze, in release
+1.0). The outline that 50% gives it with the 6,554.2 um2 of macros is a core of 268.92 x 134.46 um
+(498 rows, 49.9%) in a die of 273.24 x 136.62 um, 37,330.0 um2, 6.8% less than the 40,033.2 um2 of
+1.0's. It is fixed in ``flow/levels/alkaid_wfq.tcl``, the level's configuration holds it as a
+``die_area_um2`` goal until the limits carry it, and the floorplan check fails from here on unless
+the scan netlist is the frozen one and starts within half a point of 50%. The die is still taller
+than 136 um, so the bumps stay seven by four on the 40 um checkerboard, and
+``signoff/alkaid_wfq.bumps.toml`` holds this outline's 140 feed points for each rail.
