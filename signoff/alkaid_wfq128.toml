@@ -72,6 +72,17 @@ plusargs = [
   "+test=merge +seed=42 +rf_flip=32640:copy_i:2",
 ]
 
+# Exact tags of a next head whose pending weight is followed by another function's weight write
+# before the grant, for every function, and of new heads that start from a last finish tag with
+# each value of its two low bits, one reset per trial so that V is known
+[[extra_bench]]
+top = "alkaid_wfq_tags_tb"
+files = ["tb/wfq_tb_pkg.sv", "tests/benches/alkaid_wfq_tags_tb.sv"]
+plusargs = [
+  "+test=pending +seed=51",
+  "+test=starts +seed=52",
+]
+
 # Function numbers stop at 127, so bit 7 of every function number that leaves is 0
 [[allow]]
 what = "constant_output"
