@@ -63,7 +63,7 @@
       "+test=refill +seed=8",
       "+test=large +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=random +seed=40",
       "+test=errors +seed=12 +sram_flip_marked +rf_flip=498:copy_i:2,1020:copy_g:2,2040:copy_:2,4080:copy_:1"
     ]
   },
