@@ -436,13 +436,15 @@ Known weaknesses of the verification
 These were found by the mutants check, by the testbench's own probes or by reasoning, and are
 not covered by a test that can fail on them.
 
-* A mutant that sticks bit 1 of the intake tag path's start tag at 1 is caught only by the fault
-  bench's exact-tag ``order`` run, not by the main testbench, and at 128 functions by no run
-  (mutant 9 of the mutants check of ``alkaid_wfq128``). The wrong start moves virtual time, so
-  every later tag drifts with it and the order changes only where heads of different histories
-  nearly tie. Near ties that put a new head from such a start 1 below a head tagged otherwise,
-  tried in a copy of the fault bench, did not catch it either: by then the design's virtual time
-  was 8 ahead of the reference's, and the heads it met had drifted as well.
+* A mutant that sticks bit 1 of the intake tag path's start tag at 1 (mutant 9 at both levels)
+  is missed by the main testbench. The wrong start moves virtual time, so every later tag drifts
+  with it and the order changes only where heads of different histories nearly tie. Near ties
+  tried in a copy of the fault bench did not catch it at 128 functions, because by then both
+  heads had drifted. The tags testbench (``alkaid_wfq_tags_tb``, release 1.3) resets before each
+  trial so that virtual time is known, builds a last finish tag with each value of its two low
+  bits, and lets the next head meet a head started from virtual time at a tag distance of -2 to
+  2. Its ``starts`` run catches the mutant at 128, where no other run does, and the fault bench's
+  ``order`` run catches it at 96.
 * The weight races are judged by the function's share of grants after the race and, since row
   T5, by the agreement of copy I and copy G after each write. A wrong last finish tag is caught
   only where the ``errors`` run's exact tags meet weight writes.

@@ -22,6 +22,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 10     9e314f8     sign-off     +67.1      0          +8.4 FF   0          0      12,950      ``closure_1.1.rst``
 11a    8d1f7a7     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
 11     772b97a     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
+12     ad36f26     sign-off     +60.8      0          +6.2 FF   1 track    0      12,396      ``closure_1.3.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -52,4 +53,8 @@ release 1.2; every other run is ``alkaid_wfq``. Run 11a ran every check of the s
 that needs no bench on the first layout of the derivative's frozen outline. Run 11 is the whole
 run, with ``--record``, of the same layout on commit 772b97a, and gave ``SIGNOFF PASS`` at 45.06
 mW with every own check passing. ``power_128.rst`` breaks its power down against release 1.1's.
-
+Run 12 is release 1.3 of ``alkaid_wfq``: the RTL with the state of functions 96 to 127 removed
+(frozen at commit 4fa59a5) on its new outline at 49.9% starting utilization. It is the whole run,
+with ``--record``, on commit ad36f26, and gave ``SIGNOFF PASS`` at 43.45 mW; its overflow is the
+last global route's, which detailed routing cleared. ``area_recovery_1.3.rst`` gives the count by
+unit behind the change and ``power_1.3.rst`` breaks its power down against release 1.1's.

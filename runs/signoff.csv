@@ -12,18 +12,18 @@ alkaid_wfq,bench_read_rate_scarce_npd,0.3407
 alkaid_wfq,bench_steady_end_ns,3121
 alkaid_wfq,bench_steady_start_ns,1121
 alkaid_wfq,bench_tag_loop_cycles,8
-alkaid_wfq,cell_area_um2,12950.1
-alkaid_wfq,core_area_um2,38820.1
-alkaid_wfq,die_area_um2,40033.2
+alkaid_wfq,cell_area_um2,12396.2
+alkaid_wfq,core_area_um2,36159
+alkaid_wfq,die_area_um2,37330
 alkaid_wfq,excepted_endpoints,0
 alkaid_wfq,exceptions,2
-alkaid_wfq,hold_slack_ns,0.008372
+alkaid_wfq,hold_slack_ns,0.006209
 alkaid_wfq,period_ns,1
-alkaid_wfq,power_mw,43.8416
-alkaid_wfq,setup_slack_ns,0.067107
-alkaid_wfq,synth_cells,72488
-alkaid_wfq,timed_endpoints,65868
-alkaid_wfq,wire_length_um,674975
+alkaid_wfq,power_mw,43.4496
+alkaid_wfq,setup_slack_ns,0.060789
+alkaid_wfq,synth_cells,68995
+alkaid_wfq,timed_endpoints,62284
+alkaid_wfq,wire_length_um,641911
 alkaid_wfq128,bench_cycles,4478
 alkaid_wfq128,bench_grant_rate_24,1
 alkaid_wfq128,bench_grant_rate_peak,1
