@@ -89,9 +89,9 @@ Register file ``rclk``                       4      macro       read enable of t
 Register file ``wclk``                       4      macro       write enable of that file
 Write-queue entry (row and word)             24     3,264       push into that entry
 Store register W0 (bank, row and word)       1      138         header written (``wr_valid``)
-Queue controller, head, tail and count       128    1,280       reset, enqueue or dequeue of the
+Queue controller, head, tail and count       96     960         reset, enqueue or dequeue of the
 of one function                                                 function
-Pending weight of one function               128    2,048       weight set for the function
+Pending weight of one function               96     1,536       weight set for the function
 State write register (row and word)          1      70          write owner's write
 Weight merge register                        1      32          weight merge cycle
 Leaf tag, class and data credits             96     4,128       reset, leaf write or rewrite
@@ -104,6 +104,10 @@ macro clock pins therefore get an edge in a peak cycle, and at idle none does. T
 testbench counted 4.0 pins a cycle on average and at most 5 over 1,000 peak cycles. At one header a cycle a write-queue
 entry loads about once in 24 cycles, and a function's queue state twice in each of its grant
 intervals, so these clocks are stopped in most cycles.
+
+The table is for ``alkaid_wfq``, 327 gates in all. Queue state, pending weights and leaves have
+one gate for each function (128 each in ``alkaid_wfq128``, and 128 for queue state and pending
+weights in releases 1.1 and 1.2 of ``alkaid_wfq``).
 
 No macro is read or written while ``rst`` is high, so no macro clock edge passes in reset,
 when the registers that start reads are not yet cleared.
@@ -436,7 +440,11 @@ Size
 The sorter sets the size. ``NUM_FUNCS`` (96, 112 or 128, a multiple of 16) is set from the first
 synthesis, to the legal value whose cell count comes nearest 50,000, and the planned size is
 corrected to the count if even 96 is well above it. Nothing is cut to reach a size. The header
-store and function state keep the 128-function size whatever ``NUM_FUNCS`` is.
+store and the function state's register files keep the 128-function size whatever ``NUM_FUNCS``
+is, because they are memories. Since release 1.3 every per-function register, clock gate and
+decoder output of the queue controller and the function state, and the busy and expiry vectors,
+are sized to ``NUM_FUNCS``, and lookups by a function number at or above it read an idle, empty
+function from a copy padded to 128.
 
 The first synthesis counted 95,207 cells at 128 leaves (17,813 flip-flops), of which the sorter
 took about 58,000 (leaves 18,900, stage 1 23,400, stage 2 9,000, stage 3 5,600), the header store
@@ -447,7 +455,8 @@ registers on ASAP7 (whose flip-flops have only an inverted output) each bring an
 because the write queues and the per-function arrays need wide enable multiplexers. The run
 record of the first synthesis has the details. In release 1.1 the clock gates of those groups
 replace their hold multiplexers, and synthesis counts 72,496 cells against 82,535 in release 1.0,
-with the same 15,771 flip-flops.
+with the same 15,771 flip-flops. Release 1.3 removes the state of functions 96 to 127 at 96
+functions: 69,003 cells, 14,907 flip-flops and 327 clock gates.
 
 The derivative ``alkaid_wfq128`` builds 128 leaves, for which the plan had estimated about 50,000
 cells. Synthesis counts 85,423 cells and 17,813 flip-flops (19,187 um2), against 72,496 and
@@ -477,8 +486,10 @@ and the service limits under Sorter are the same. The leaves bring 32 more clock
 their gated group has 128 gates and 5,504 registers.
 
 The ports, the header format, the configuration registers, the memories, the clocks, the modes and
-the other clock gates are those of ``alkaid_wfq``. The queue controller, header store and function
-state keep 128 functions at both counts, so they are the same logic in both levels. The
+the other clock gates are those of ``alkaid_wfq``. The header store and the register files keep
+128 functions at both counts; at 128 the per-function state of the queue controller and the
+function state is the whole array, and the derivative's netlist is the same as before release
+1.3's resizing. The
 derivative has an outline of its own, derived from its own scan netlist by the rule under
 Floorplan: its frozen scan netlist has ``A`` = 14,064.9 um2, which gives a core of 287.28 x 143.64
 um (532 rows) in a die of 291.60 x 145.80 um. The macros stand as in ``alkaid_wfq``, relative to
@@ -495,19 +506,20 @@ the scan netlist, ``W x H = 2 (A + 6,554)`` and ``W = 2H``, which gives
 
     ``H = sqrt(A + 6,554) um`` and ``W = 2H``,
 
-rounded up to whole rows and sites. The frozen scan netlist has ``A`` = 12,808 um2, which gives
-the outline below. It is fixed in the flow's settings since RTL freeze, so that the macro places
-and the bump feed points stay put. Release 1.1 keeps it, so that a chip built around release 1.0
-can take 1.1 in its place, and 1.1's smaller scan netlist (``A`` = 12,028 um2 in run 10) starts
-below 50%. The x positions in the band table are for a 230 um core and scale with the width.
+rounded up to whole rows and sites. The scan netlist frozen for release 1.3 has ``A`` = 11,479.3
+um2, which gives the outline below. It is fixed in the level's settings at that freeze, so that
+the macro places and the bump feed points stay put, and the floorplan check fails unless the scan
+netlist is the frozen one and starts within half a point of 50%. Releases 1.0 to 1.2 had a core of
+278.64 x 139.32 um (516 rows) in a die of 282.96 x 141.48 um, fixed at the first freeze for ``A`` =
+12,808 um2, in which 1.1's smaller scan netlist (``A`` = 12,028 um2) started at 47.9%. The x
+positions in the band table are for a 230 um core and scale with the width.
 
 =====================  ==============================  =====================
 Outline                Width x height (um)             Rows and sites
 =====================  ==============================  =====================
-Core                   278.64 x 139.32                 516 rows, 5,160 sites
-Die                    282.96 x 141.48                 2.16 um margin east and west, 1.08 um north and south
-Starting utilization   49.9%                           (12,808 + 6,554) / 38,820 um2
-Release 1.1, run 10    47.9%                           (12,028 + 6,554) / 38,820 um2
+Core                   268.92 x 134.46                 498 rows, 4,980 sites
+Die                    273.24 x 136.62                 2.16 um margin east and west, 1.08 um north and south
+Starting utilization   49.9%                           (11,479 + 6,554) / 36,159 um2
 =====================  ==============================  =====================
 
 ===========  ==========  =============================================================================
@@ -548,13 +560,12 @@ only.
 Spare cells
 ===========
 
-The layout carries clusters of spare cells for metal-only changes. Run 10 has 91 clusters with
-1,092 cells in all, which is 1.5% of the logic cells at global placement and 1.4% of the 79,709
-placed cells. Each cluster holds two each of INVx1, BUFx2, NAND2x1 and NOR2x1, and one each of
+The layout carries clusters of spare cells for metal-only changes. Run 12 has 86 clusters with
+1,032 cells in all, 1.3% of the 76,756 placed cells. Each cluster holds two each of INVx1, BUFx2, NAND2x1 and NOR2x1, and one each of
 AOI21x1, OAI21x1, AO22x1 and SDFHx1, all LVT, because those are the sizes and the flavour that
 synthesis and repair use most. The library has no two-input multiplexer, so AO22 with a spare
 inverter on the select serves as one. The clusters are shared out by the logic cells of each
-region after global placement, which in run 10 gave 49 to the sorter, 17 to the grant loop with
+region after global placement, which in run 12 gave 49 to the sorter, 12 to the grant loop with
 copy G, the queue controller and the pending weights, 16 to the header store with egress and the
 credit gate, and 9 to intake with copy I, the configuration and the tag path. Within a region
 they go where its cells are densest. One tie cell holds every input of a cluster low, clock and
@@ -596,28 +607,27 @@ and 1.2 mW per register file.
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the peak workload's power (run 10)
+   Static drop on VDD at 1.25 times the peak workload's power (run 12)
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the peak workload's power (run 10)
+   Static drop on VSS at 1.25 times the peak workload's power (run 12)
 
 ``make ir-pictures`` draws both maps from our own drop map (``make ir-map``). The map takes the
 activity of the workload's steady window on the final netlist, adds the SRAM power above, scales
 the power of every instance by 1.25 and solves each rail at the typical corner. Each square
 micron shows the worst drop at a cell pin within it. The dots are the feed points, and a ring
-marks the worst point. On run 10's layout, at 60.5 mW (1.25 times 48.4 mW by the map's count),
-the worst drop is 9.8 mV (1.41%) on VDD at a clock-tree leaf buffer beside the south end of bank 3
-(271.7, 57.0 um), and 10.8 mV (1.54%) on VSS at a write-queue count register of bank 3, east of
-copy G1 (195.5, 24.3 um).
+marks the worst point. On run 12's layout, at 59.99 mW (1.25 times 48.0 mW by the map's count),
+the worst drop is 10.0 mV (1.43%) on VDD at a clock-tree leaf buffer between the two register
+files of copy G (165.3, 21.3 um), and 10.1 mV (1.44%) on VSS at a clock-tree leaf buffer east of
+bank 3 (262.0, 69.7 um).
 
-The sign-off command solves the grid at the peak workload's own power, 43.84 mW by its count,
-against 2.4%. In run 10 it read 6.1 mV (0.87%) on VDD at the same clock buffer and 6.9 mV (0.99%)
-on VSS at a cell 0.6 um west of the map's worst point (194.9, 24.3 um). Because the drop is linear
-in current, these figures times 1.25 (1.09% and 1.24%) are what a map at 1.25 times would read for
-the same distribution, against the map's 1.41% and 1.54%. Part of the difference is that the map
-counts more power at the peak workload (48.4 mW against 43.84 mW). Both place the worst points at
-the same spots, and each stays under its limit.
+The sign-off command solves the grid at the peak workload's own power, 43.45 mW by its count,
+against 2.4%. In run 12 it read 6.8 mV (0.97%) on VDD at a logic cell east of copy G (185.2, 33.8
+um) and 7.7 mV (1.09%) on VSS at the same clock buffer as the map. Because the drop is linear
+in current, these figures times 1.25 (1.21% and 1.37%) are what a map at 1.25 times would read for
+the same distribution, against the map's 1.43% and 1.44%. Part of the difference is that the map
+counts more power at the peak workload (48.0 mW against 43.45 mW). Each stays under its limit.
 
 Scan and test
 =============
