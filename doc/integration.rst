@@ -6,8 +6,8 @@ Alkaid-WFQ integration
 with ``NUM_FUNCS`` = 96, eight SRAM macros, full scan and clock gating. Its signal pins lie on the
 west and east edges only, it is powered through M9 from bumps directly above it, and it takes one
 clock and one reset, both synchronous. The ports and the rules seen at them are given in the
-Alkaid-WFQ interface document. Figures taken from a layout come from run 10 of the run table, the
-whole sign-off run of the layout of release 1.1. The release notes and the Status section of the
+Alkaid-WFQ interface document. Figures taken from a layout come from run 12 of the run table, the
+whole sign-off run of the layout of release 1.3. The release notes and the Status section of the
 project's readme give the sign-off verdict.
 
 Deliverables
@@ -52,18 +52,20 @@ extraction rules.
 Outline and pins
 ================
 
-The outline was derived from the area of the scan netlist at 50% utilization and has been fixed
-since RTL freeze. Release 1.1 keeps it, so its smaller netlist starts below 50%.
+The outline was derived from the area of the scan netlist at 50% utilization and is fixed at the
+RTL freeze of release 1.3. Releases 1.0 to 1.2 had a larger outline, fixed at the first RTL freeze
+for a netlist that still held the state of 128 functions.
 
 =================  =================================================  ==============================
 Figure             Value                                              Source
 =================  =================================================  ==============================
 Shape              rectangle, twice as wide (west to east) as tall    specification
 Utilization        50% of the core at the start, cells and macros     specification
-Die                282.96 x 141.48 um                                 specification, fixed
-Core               278.64 x 139.32 um, from (2.16, 1.08) um           specification, fixed
-Utilization, 1.1   47.9% of the core at the start, cells and macros   run 10
-Placed cells       79,709, of which 1,183 spare and tie cells         run 10
+Die                273.24 x 136.62 um, 37,330.0 um2                   fixed at the 1.3 RTL freeze
+Core               268.92 x 134.46 um, from (2.16, 1.08) um           fixed at the 1.3 RTL freeze
+Utilization, 1.3   49.9% of the core at the start (11,479.3 um2 of    ``make check-floorplan``
+                   cells and 6,554.2 um2 of macros)
+Placed cells       76,756, of which 1,118 spare and tie cells         run 12
 =================  =================================================  ==============================
 
 Signal pins are on M4 and M6, at least two tracks apart, and every pin stands where
@@ -77,16 +79,16 @@ so ``in_hdr[0]`` is the southernmost.
 =========================================  ====  =================  ================
 Pins                                       Edge  Layer              y (um)
 =========================================  ====  =================  ================
-intake (``in_*``), ``rst_n``, ``scan_en``  W     M4 and M6 in turn  1.164 to 32.412
-``clk``                                    W     M6                 70.736
-``scan_in[i]``, ``scan_out[i]``            W, E  M6                 9.808 + 17.408 i
-egress (``eg_*``)                          E     M4 and M6 in turn  1.260 to 50.988
-credit return (``cr_*``)                   E     M4 and M6 in turn  51.324 to 71.184
+intake (``in_*``), ``rst_n``, ``scan_en``  W     M4 and M6 in turn  1.164 to 30.060
+``clk``                                    W     M6                 68.304
+``scan_in[i]``, ``scan_out[i]``            W, E  M6                 9.488 to 127.120
+egress (``eg_*``)                          E     M4 and M6 in turn  1.212 to 46.140
+credit return (``cr_*``)                   E     M4 and M6 in turn  46.476 to 64.400
 =========================================  ====  =================  ================
 
 ``clk`` sits at mid-height of the core, and ``scan_in[i]`` and ``scan_out[i]`` at the middle of
 the i-th eighth of the core height, counted from the south. These are the only pins in front of
-copy I of the function state and its 5 um halo on the west edge (y 32.5 to 108.6 um), because M6
+copy I of the function state and its 5 um halo on the west edge (y 30.1 to 106.2 um), because M6
 passes over it. The pin stage stops when the file lacks a port of the design, names a port the
 design lacks or names one twice, and the floorplan check and the read-back fail on any pin that
 is not at the file's position and layer. A change to the file is therefore a change to the
@@ -94,17 +96,28 @@ block's interface, to be agreed with the chip. ``in_hdr[95:80]`` (the ID field, 
 rebuilds) have pins but no loads. The abstract blocks M1 to M9 over the whole outline, and no
 wire of the chip may cross the block. Every pin is reached from outside its edge.
 
-A chip built around release 1.0 must be able to take a later release in its place, so every
-later abstract must keep 1.0's outline and pins. ``runs/lef_pins_1.0.txt`` lists the size of 1.0's
-abstract and each of its pins with direction, use and shapes (layer and rectangle), sorted, as
-``scripts/lef_pins.py`` extracted them from the abstract committed at 8150a8f.
+Every later abstract of a release must keep that release's outline and pins, so that a chip
+built around it can take the later one in its place. ``runs/lef_pins_1.3.txt`` lists the size of
+release 1.3's abstract and each of its pins with direction, use and shapes (layer and rectangle),
+sorted, as ``scripts/lef_pins.py`` extracted them from the abstract committed at 9833629.
 ``make lef-compare`` extracts the same list from the abstract that ``make views`` builds, writes
 every difference to ``lef_compare.txt`` in the build and fails on any of them, be it another
 size, a missing or extra pin, another direction or use, or a shape moved, added or removed. It is
-one of the layout checks that ``make signoff`` runs. 1.0's own abstract passes with its 379 pins
-and 598 shapes, and so does the abstract of run 10. ``make lef-compare-selftest`` shows the check
+one of the layout checks that ``make signoff`` runs, and ``make lef-compare-selftest`` shows it
 failing on an abstract 0.054 um wider, on one with ``clk`` moved north by 0.048 um and on one
 without ``eg_valid``.
+
+Release 1.3 is a new revision of the block and not a drop-in for releases 1.0 to 1.2. Against 1.0's
+abstract its die is 9.72 um narrower and 4.86 um lower, and every signal pin and supply shape has
+moved (1,136 differences, listed in the release record). A chip that takes 1.3 redoes:
+
+* its floorplan and the block's pin positions, from ``flow/pins.csv`` and the new abstract,
+* its bump map over the block, with the centres given under Power,
+* the scan chain lengths and its scan patterns, from the new ``scan_chains.txt``,
+* its clock tree against the new insertion delay, and its timing with 1.3's views and SPEF.
+
+A chip floorplanned on 1.0's abstract keeps taking release 1.2's ``alkaid_wfq``, whose layout,
+views and figures are release 1.1's (commit fd3bf1e, rebuilt byte for byte).
 
 Power
 =====
@@ -116,31 +129,32 @@ files. The M8 straps (east-west) and the M9 straps (north-south) are 2.0 um wide
 10 um for each net, with VDD and VSS alternating 5 um apart. The M9 straps run over the full height and are the supply pins of the abstract.
 
 The chip feeds the block from bumps on a 40 um checkerboard, VDD and VSS alternating, with 16 um
-pads centred on the outline and every pad inside it. For the fixed outline this gives
-7 columns and 4 rows, with centres at x = 21.48 + 40i um and y = 10.74 + 40j um, and the
-south-west bump is VDD. Each bump feeds the M9 straps of its own net under its pad. ``bumps.toml``
+pads centred on the outline and every pad inside it. For the outline of 1.3 this gives
+7 columns and 4 rows, with centres at x = 16.62 + 40i um and y = 8.31 + 40j um (21.48 + 40i and
+10.74 + 40j in releases 1.0 to 1.2), and the south-west bump is VDD. The top row's pads reach
+136.31 um, inside the 136.62 um die. Each bump feeds the M9 straps of its own net under its pad. ``bumps.toml``
 lists these feed points as the sign-off's drop analysis uses them (140 per net). The power-grid
 stage writes it, and the copy kept with the sign-off configuration equals it for the fixed
 outline.
 
 Static drop must stay within 3% per rail at 1.25 times the power of the peak workload, which is
 2.4% at the peak workload's power. The analysis holds the feed points at the supply, and the drop
-in the package and the bumps counts against the chip's own budget. Release 1.1 takes 43.84 mW at
-the peak workload by sign-off (77.05 mW in release 1.0), and ``runs/power.rst`` breaks this down
-by unit and by kind. At that power run 10 measured 0.87% on VDD and 0.99% on VSS. Our own map
-(``make ir-map``) counts 48.4 mW at the peak workload and reads 1.41% and 1.54% against 3% at 1.25
-times that power (60.5 mW), worst beside the south end of bank 3 on VDD and east of copy G's
-register files on VSS. The plan's power section has the grid's layer table and both maps.
+in the package and the bumps counts against the chip's own budget. Release 1.3 takes 43.45 mW at
+the peak workload by sign-off (43.84 mW in release 1.1, 77.05 mW in release 1.0), and
+``runs/power_1.3.rst`` breaks this down by unit and by kind. At that power run 12 measured 0.97% on
+VDD and 1.09% on VSS. Our own map (``make ir-map``) counts 48.0 mW at the peak workload and reads
+1.43% and 1.44% against 3% at 1.25 times that power (59.99 mW), worst between copy G's register
+files on VDD and east of bank 3 on VSS. The plan's power section has the grid's layer table and both maps.
 
 Clocking
 ========
 
 ``clk`` is the only clock port. It carries the 1.0 ns clock in functional mode and the 10 ns shift
 clock in shift mode. The chip selects the test clock ahead of the block. The tree inside starts at
-a root buffer at the centre of the sorter's registers and is balanced through the 391 clock gates
+a root buffer at the centre of the sorter's registers and is balanced through the 327 clock gates
 to the register and macro clock pins. Each of the 12 macro clock pins sits behind a clock gate of
 its own, which the tree balances like the gates of the register groups. The tree is routed on M4
-to M7 and built for 30 ps of skew and 60 ps of slew (19.2 ps of skew at SS in run 10).
+to M7 and built for 30 ps of skew and 60 ps of slew (37.7 ps of skew at SS in run 12).
 
 The chip must balance its own tree to the block's insertion delay, treating the ``clk`` pin as a
 sink whose registers are clocked one insertion delay later. ``make clock-report`` writes the
@@ -151,22 +165,22 @@ macro clock pin with the clock gate it comes through, if any, and its arrival in
 The report fails when a macro clock pin cannot be traced back to ``clk`` through buffers,
 inverters and the clock inputs of clock gates. The final stage also sums up the tree in
 ``final_clock.txt``, and the timing views carry the latency as the clock-tree path of ``clk`` at
-each corner. These figures change with every layout. For run 10 they were, from the ``clk`` pin
+each corner. These figures change with every layout. For run 12 they were, from the ``clk`` pin
 with the port driver of the constraints and without derates:
 
 ======  =====================  ==============  =============  =========================
 Corner  Registers, min-max     Register mean   Register skew  Macro pins from the mean
 ======  =====================  ==============  =============  =========================
-SS      245.9 to 265.1 ps      254.7 ps        19.2 ps        -8.5 to -0.8 ps
-TT      180.7 to 198.5 ps      189.1 ps        17.8 ps        -7.6 to +4.0 ps
-FF      144.5 to 161.8 ps      152.9 ps        17.2 ps        -7.6 to +7.2 ps
+SS      223.4 to 261.1 ps      245.6 ps        37.7 ps        -6.9 to +2.6 ps
+TT      170.7 to 196.9 ps      182.4 ps        26.3 ps        -3.4 to +3.4 ps
+FF      138.4 to 161.6 ps      147.5 ps        23.3 ps        -1.7 to +9.6 ps
 ======  =====================  ==============  =============  =========================
 
 Shift mode has the same tree and the same figures.
 
-A chip that takes release 1.1 in place of 1.0 keeps its floorplan and pins, but must time the
-block with 1.1's views and balance its tree to 1.1's insertion delay, because the delay has moved.
-The register mean at SS was 222.4 ps in run 9 (release 1.0) and is 254.7 ps in run 10.
+The register mean at SS was 222.4 ps in run 9 (release 1.0), 254.7 ps in run 10 (releases 1.1
+and 1.2) and is 245.6 ps in run 12, so a chip balances its tree to the views of the release it
+takes.
 
 ``make gate-timing`` reports the setup and hold slack at the enable (ENA) and test (SE) pins of
 every clock gate, again in one session for each corner and mode, and writes the tables to
@@ -175,14 +189,14 @@ and inverters are listed on their own with that pin. The check fails on negative
 session that finds no clock gate or does not finish, on a table line that it cannot read, and on
 an enable that is neither timed nor held by case analysis. Both modes hold ``scan_en``, so the
 test pins have no timing and are shown as held at 0 in functional mode and at 1 in shift mode.
-The least slack at ENA over the 391 gates of run 10, in functional mode, was:
+The least slack at ENA over the 327 gates of run 12, in functional mode, was:
 
 ======  =========  ========
 Corner  Setup      Hold
 ======  =========  ========
-SS      102.7 ps   155.8 ps
-TT      363.7 ps   108.9 ps
-FF      502.8 ps   80.8 ps
+SS      89.2 ps    166.7 ps
+TT      352.2 ps   110.0 ps
+FF      481.9 ps   76.4 ps
 ======  =========  ========
 
 In shift mode hold was the same and setup 9 ns larger. ``make gate-timing-selftest`` shows the
@@ -235,19 +249,20 @@ Every flip-flop is a scan flip-flop in one of 8 chains, from ``scan_in[i]`` on t
 ``scan_out[i]`` on the east edge. ``scan_en`` high selects shift. The chains are stitched by
 location after placement. The flip-flops are cut into 8 bands of equal count from south to north,
 and each band is walked west to east in 10 um columns, up one column and down the next. Chain
-lengths differ by one at most (1,971 or 1,972 of the 15,771 flip-flops in run 10). The 91 spare
+lengths differ by one at most (1,863 or 1,864 of the 14,907 flip-flops in run 12, against 1,971
+or 1,972 in releases 1.0 to 1.2). The 86 spare
 flip-flops are on no chain, with their scan inputs and clocks on tie cells.
 
 The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so the
 shifted data is inverted at every flip-flop. The buffers on the chains never invert, and
 inverters appear on them only in pairs (counted on the netlist of run 5, and the same polarity
-was measured on run 10's netlist by ``make scan-sim``). A bit applied at
+was measured on run 12's netlist by ``make scan-sim``). A bit applied at
 ``scan_in[i]`` thus leaves ``scan_out[i]`` inverted once for each flip-flop of the chain, and the
 pattern generator must take each chain's polarity from the netlist. ``scan_chains.txt`` has for
 each chain a line ``chain i scan_in[i] scan_out[i] length``, followed by the instance names of
 its flip-flops from scan input to scan output, one a line.
 
-There is no test-mode pin. ``scan_en`` is also the test enable of the 391 clock gates, which opens
+There is no test-mode pin. ``scan_en`` is also the test enable of the 327 clock gates, which opens
 every gate during shift. In capture the gates follow their functional enables and must be modelled
 that way. The eight macros belong to no chain and have no bypass or built-in test. Their read data
 must be taken as unknown in capture. In functional mode ``scan_en`` must be held low. Both modes
@@ -265,25 +280,25 @@ without the port drivers, because the model would otherwise count a driver into 
 clock port. The chip times the ports with its own drivers.
 
 =================  =====================  ====================================
-View               Corner                 Slack in run 10, setup/hold (ps)
+View               Corner                 Slack in run 12, setup/hold (ps)
 =================  =====================  ====================================
-``func_ss``        SS, 0.63 V, 100 C      +67.1 / +10.7
-``func_tt``        TT, 0.70 V, 25 C       +267.6 / +9.7
-``func_ff``        FF, 0.77 V, 0 C        +347.0 / +8.4
-``shift_ss``       SS                     +5,579 / +10.7
-``shift_ff``       FF                     +5,758 / +8.4
+``func_ss``        SS, 0.63 V, 100 C      +60.8 / +19.4
+``func_tt``        TT, 0.70 V, 25 C       +244.2 / +15.2
+``func_ff``        FF, 0.77 V, 0 C        +311.2 / +6.2
+``shift_ss``       SS                     +5,523 / +19.4
+``shift_ff``       FF                     +5,711 / +6.2
 =================  =====================  ====================================
 
 Two properties of the views matter when the chip reads them. The clock-to-output arcs are
 nominal delays, while the setup and hold arcs already hold the block's 5% variation, so the chip
 must apply its own cell-delay derate to the views as it does to its cells. With the 5% derate the
 views agreed with the block's own output timing to 0.3 ps on run 8's layout, and without it the
-outputs read 14 to 30 ps better than they are at SS. Run 10 was read back with the derate only
-(``make readback`` below), so these two figures are not available for it. The block's own output
+outputs read 14 to 30 ps better than they are at SS. Runs 10 to 12 were read back with the derate
+only (``make readback`` below), so these two figures are not available for them. The block's own output
 slack also counts the clock-reconvergence credit between its reference register and the launching
-register (up to 17.9 ps at SS and 11.4 ps at FF in run 10), which the views cannot carry, so the
-chip sees less output slack than the block's timing shows, for example 144.6 ps of setup slack on
-``eg_*`` at SS where the block reads 158.3 ps.
+register (up to 17.9 ps at SS and 10.9 ps at FF in run 12), which the views cannot carry, so the
+chip sees less output slack than the block's timing shows, for example 153.7 ps of setup slack on
+``eg_*`` at SS where the block reads 166.6 ps.
 
 ``make readback`` reads the committed abstract and the SS and FF functional views the way the
 chip does. It instantiates the block in a top level, gives each port the budget, driver and load
@@ -291,19 +306,19 @@ of the constraints, and reports the setup and hold slack of each port group at b
 fails when any group or port differs from the block's own timing of the same ports by more than
 5 ps. The top level's clock driver sees the view's clock pin as one lumped capacitance, where the
 block's sees the resistive net, and the view's tables are interpolated. Together these moved the
-port slacks of run 10 by 1.1 to 2.4 ps, and the two parts were not measured apart. It also fails
+port slacks of run 12 by 1.0 to 2.2 ps, and the two parts were not measured apart. It also fails
 when a port is missing from the abstract or a pin is not where ``flow/pins.csv`` puts it.
 ``make readback-selftest`` shows it failing on a view with one arc removed, on an abstract with
 one pin moved to the north edge, on the slow view given as the fast one and on a cut file. The
-largest difference in run 10 was 2.4 ps.
+largest difference in run 12 was 2.2 ps.
 
 Spare cells and ECOs
 ====================
 
-The layout carries 91 clusters of spare cells, 1,092 cells and 91 tie cells, listed with their
+The layout carries 86 clusters of spare cells, 1,032 cells and 86 tie cells, listed with their
 master and place in ``doc/spares.csv``. Each cluster has two each of INVx1, BUFx2, NAND2x1 and
 NOR2x1, and one each of AOI21x1, OAI21x1, AO22x1 and SDFHx1 (LVT), all inputs on one TIELOx1 and
-the outputs open. The clusters follow the logic, and run 10 has 49 in the sorter, 17 in the grant
+the outputs open. The clusters follow the logic, and run 12 has 49 in the sorter, 12 in the grant
 loop, 16 in the header store with egress and 9 in intake. The spare flip-flops are on no scan
 chain and their clock pins are tied low.
 
@@ -411,11 +426,13 @@ commit. Its views are committed as ``handoff/alkaid_wfq128.lef``, ``handoff/alka
 cell of the abstract, the Liberty cell and its libraries (``alkaid_wfq128_func_ss`` and so on),
 the module of the netlist with supply pins and the top cell of the hand-off GDS
 (``build/alkaid_wfq128/handoff/alkaid_wfq128.gds``) are all named ``alkaid_wfq128``, so that a chip
-holding both blocks cannot take one's views for the other's. The layout itself, ``final.gds``,
-``final.v`` and ``final.spef``, keeps the RTL's top name ``alkaid_wfq``, under which the block was
-signed off; the chip's GDS merge and its LVS take the hand-off GDS and netlist with supply pins,
-and its timing reads the SPEF under the instance of ``alkaid_wfq128``. The comparison with release
-1.0's abstract (``make lef-compare``) is not run for this level.
+holding both blocks cannot take one's views for the other's. The logic netlist and the SPEF for
+the chip's timing are renamed copies at write-out, ``build/alkaid_wfq128/handoff/alkaid_wfq128.v``
+and ``alkaid_wfq128.spef``, and ``make readback-netlist`` reads them back under that name and
+compares their slack with the originals'. The layout itself, ``final.gds``, ``final.v`` and
+``final.spef``, keeps the RTL's top name ``alkaid_wfq``, under which the block was signed off; the
+chip's GDS merge, its LVS and its timing take the renamed files. ``make lef-compare`` holds the
+derivative's abstract to its release 1.2 list, ``runs/lef_pins_128_1.2.txt``.
 
 =================  =================================================  ==============================
 Figure             Value                                              Source
@@ -448,5 +465,5 @@ The bump feed points for the derivative's grid are in ``signoff/alkaid_wfq128.bu
 each rail on the same 40 um checkerboard. Its eight scan chains hold 2,226 or 2,227 flip-flops each,
 in the order of ``build/alkaid_wfq128/scan_chains.txt``. The chip must re-time the block with the
 derivative's views and balance its clock to the derivative's insertion delay, which is about 21 ps
-longer at SS than ``alkaid_wfq``'s of release 1.1, and run the checks at the top level above with the
+longer at SS than ``alkaid_wfq``'s of release 1.1 and 30 ps longer than 1.3's, and run the checks at the top level above with the
 derivative's files in place of ``alkaid_wfq``'s.
