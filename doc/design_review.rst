@@ -424,7 +424,7 @@ release 1.3. The last column names the test or run that covers the fix and what 
        guarded by the range. The equivalence proof now leaves every x of the RTL free instead of
        taking it as a don't-care.
      - Four-state runs of every testbench with an output X check bound in (``make xcheck-sims``):
-       25 of 25 runs at 96 and at 128 functions show no X or Z on any output after reset, and
+       27 of 27 runs at 96 and at 128 functions show no X or Z on any output after reset, and
        every run probes functions 96 and 112 and writes the bus number. The proof of the
        synthesized and placed netlists reads ``EQUIVALENT`` with every x free. A copy whose drop
        report read a 96-entry table gave X on ``eg_err_func`` in every run, and its proof with

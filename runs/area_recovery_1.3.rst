@@ -71,9 +71,9 @@ Checks of the change
 Check                                           Result
 ==============================================  ==================================================
 Port traces against release 1.1's RTL           ``make port-compare``: every run of every bench at
-(ebafe4d), four states, cycle for cycle         96 functions, 25 runs, 303,974 cycles, no difference
-Output X check, four states                     ``make xcheck-sims``: 25 of 25 runs at 96 and 25 of
-                                                25 at 128, no X or Z on any output after reset;
+(ebafe4d), four states, cycle for cycle         96 functions, 27 runs, 322,880 cycles, no difference
+Output X check, four states                     ``make xcheck-sims``: 27 of 27 runs at 96 and 27 of
+                                                27 at 128, no X or Z on any output after reset;
                                                 every run probes functions 96 and 112 and writes
                                                 the bus number, so class-3 and out-of-range headers
                                                 stand at the intake head
