@@ -108,8 +108,8 @@ failing on an abstract 0.054 um wider, on one with ``clk`` moved north by 0.048 
 without ``eg_valid``.
 
 Release 1.3 is a new revision of the block and not a drop-in for releases 1.0 to 1.2. Against 1.0's
-abstract its die is 9.72 um narrower and 4.86 um lower, and every signal pin and supply shape has
-moved (1,136 differences, listed in the release record). A chip that takes 1.3 redoes:
+abstract its die is 9.72 um narrower and 4.86 um lower, and every pin but ``in_free_valid`` has
+moved (1,136 differences, listed in ``runs/lef_diff_1.0_1.3.txt``). A chip that takes 1.3 redoes:
 
 * its floorplan and the block's pin positions, from ``flow/pins.csv`` and the new abstract,
 * its bump map over the block, with the centres given under Power,
