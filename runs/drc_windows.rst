@@ -1,12 +1,50 @@
 DRC windows
 ===========
 
-The sign-off command's ``drc`` check runs the kit's deck on 87 of the die's 435 windows (29
-columns of 9.757 um by 15 rows of 9.432 um), drawn anew for each ``--seed``. We therefore run
+The sign-off command's ``drc`` check runs the kit's deck on about a fifth of the die's windows
+(87 of 435 on release 1.0's die), drawn anew for each ``--seed``. We therefore run
 further seeds on the same layout, each with its own ``--out``, and count the union of the windows
 drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folder in its window.
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
+
+alkaid_wfq, release 1.3
+-----------------------
+
+Release 1.3's die is cut into 392 windows (28 columns and 14 rows of 9.759 um), of which each
+draw takes 79. Every run below read run 12's layout (``final.def`` with SHA-256 18f28b8b...): the
+four seeds a scratch build of the same commits whose ``final.def`` and ``final.gds`` run 12 rebuilt
+byte for byte, and run 12 itself with the default seed, which the release run's draw repeats on
+the same layout. Every run passed with no marker judged.
+
+=========================  ========  =====  ==========  ====================================
+Run                        Windows   New    Union       Markers in stock rules, not judged
+=========================  ========  =====  ==========  ====================================
+``--seed 1``               79        79     79          63,676 in 13 rules
+``--seed 2``               79        50     129         62,662 in 13 rules
+``--seed 3``               79        40     169         63,497 in 13 rules
+``--seed 4``               79        24     193         63,697 in 14 rules
+Run 12 (default)           79        17     210         61,651 in 13 rules
+=========================  ========  =====  ==========  ====================================
+
+The union covers 210 of the 392 windows (53.6%), with no marker in any of them. The 182 windows
+not drawn hold 21.1% of the die's routed wiring (``drc_windows_1.3.txt``, whose first line gives
+the command that wrote it).
+
+=========================  ==============  ==============================
+Wiring                     Die (um)        Windows not drawn (um)
+=========================  ==============  ==============================
+All routed nets            641,910.9       135,626.4 (21.1%)
+Clock nets                 30,802.2        5,072.3 (16.5%)
+Nets other than clocks     611,108.7       130,554.1 (21.4%)
+=========================  ==============  ==============================
+
+A window not drawn holds 745 um of wire on average, against 2,411 um for a window drawn. As on
+the earlier outlines, most of the windows not drawn lie over the banks (97 of the 117 windows of
+columns 15 to 27, rows 5 to 13, holding 53,841 um), in front of copy I on the west edge and along
+the south and north edges. The densest of them, (6,5), (7,4) and (24,2), hold 3,309 to 4,011 um,
+against 4,117 um in the densest window drawn. Each seed took about 50 minutes on 2 cores,
+beside other runs. The windows not drawn were not checked.
 
 alkaid_wfq128, release 1.2
 --------------------------

@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+The release run of 1.3 rebuilt commit 272e73c from a clean clone with an empty build folder and
+ran, side by side in that clone, ``make release LEVEL=alkaid_wfq THREADS=4 SIGNOFF_ARGS="-j 5"``
+and ``make release LEVEL=alkaid_wfq128 THREADS=4 SIGNOFF_ARGS="-j 5"``. Both started at 22:40 UTC
+on 26 December, beside DRC window runs of run 12's layout; ``alkaid_wfq`` ended after 4,325 s and
+``alkaid_wfq128`` after 5,335 s, both with ``make`` exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+   SIGNOFF PASS alkaid_wfq128: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+Every own check passed for both levels: scan shift, reset and latency simulations of the final
+netlist, clock report, own drop map, final layout check, read-back, spare list, the comparison of
+the abstract with the level's released one (1.3's list for ``alkaid_wfq``, 1.2's for
+``alkaid_wfq128``), gate timing, leaf count (96 and 128), floorplan check and ECO test, and for
+``alkaid_wfq128`` the read-back of its renamed netlist and SPEF. Each level's recorded figures lie
+within 2% of its run's (run 12 and run 11), 27 of 27.
+
+Under the release bars the main testbench alone caught at ``alkaid_wfq`` 28 of 30 mutants
+(survivors 9 and 14) and 19 of 20 control mutants (106), and at ``alkaid_wfq128`` 28 of 30
+(survivors 9 and 14) and 20 of 20, against bars of 85% and 70%. Coverage by the main testbench
+alone was 99.32% of lines and 99.09% of branches at both levels.
+
+The build products of the release clone equal those of the runs' own builds byte for byte, and
+those of ``alkaid_wfq128`` equal release 1.2's, as its record below lists them:
+
+================================================  ===========  ================================================================
+File                                              Bytes        SHA-256
+================================================  ===========  ================================================================
+``alkaid_wfq/final.gds``                          120,311,544  ec528fed3d8af13f986313b456499799d1d4ff30543291ae9c9aeb987fa53635
+``alkaid_wfq/final.spef``                         108,642,745  178227f9f82f252687a9dfa7cc73ca134256fe2367f7e7442798bd732e4a407c
+``alkaid_wfq/final.v``                            10,723,518   5b9b4b1035cabe103a846aeb6d752b505f3f883cdc54458924434a87734fadd4
+``alkaid_wfq/final.def``                          104,330,124  18f28b8b0fd6d65cf560f4253c0516703bf1d5b6e78a04b99b523f1bf142eaba
+``alkaid_wfq/handoff/alkaid_wfq_pg.v``            16,980,574   dc99cc22ae18c3b6b3b07a823453272d26c6b26cd585943c3b36d40efeb0d3f8
+``alkaid_wfq128/final.gds``                       149,994,284  f88512eb5255007aa98c8b1fe1f90aac26fb32f5b3c94439da81ba1bd4810910
+``alkaid_wfq128/final.spef``                      136,402,250  97117461d8830fac61996a248ec05a6dbcb1604deb379e3cf2f4aaf1ff2953f0
+``alkaid_wfq128/final.v``                         13,326,376   756575631928a302d52c9343bda8ee6c9a01e3154e6686d694ee36d17612e11a
+``alkaid_wfq128/final.def``                       129,997,091  65a4d13e5e122e265c8b14d7e15f45eef8a2f85436bd9bf25afb2a714d3c2163
+``alkaid_wfq128/handoff/alkaid_wfq128_pg.v``      20,878,552   6bbab13e05d360539de9671eb6fb8474a992ed731653740bf4f8ff73b768acd2
+``alkaid_wfq128/handoff/alkaid_wfq128.gds``       149,994,288  d5ed91e6b53ae6449c585115b204040d578e844dd0a5aee1c7cbb686d4f28675
+``alkaid_wfq128/handoff/alkaid_wfq128.v``         13,326,476   c6a734b21ead8ffb1a0bbae2e8a3ee6e4f7cc63b2c600a9829fdadab3b3c0379
+``alkaid_wfq128/handoff/alkaid_wfq128.spef``      136,402,350  10a96518bb9e073dde3cb0805b45e3e285f896b9400b9cfc1675ca56189f8e85
+================================================  ===========  ================================================================
+
+The last two are new in 1.3: the derivative's logic netlist and SPEF renamed to ``alkaid_wfq128``,
+which differ from ``final.v`` and ``final.spef`` only in their first line and the name.
+
+Release 1.3's abstract differs from release 1.0's in its size (273.24 x 136.62 um against 282.96 x
+141.48 um) and in every pin but ``in_free_valid``: 570 shapes of 1.0 are gone and 565 new ones
+stand in their place, 1,136 differences in all, which ``runs/lef_diff_1.0_1.3.txt`` lists as
+``scripts/lef_pins.py compare`` wrote them. From 1.3 on the comparison is held to 1.3's list.
+
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits (8150a8f, cb82f8c and fd3bf1e),
+each rebuilt byte for byte by ``make signoff`` in a checkout of it, as their records below show;
+they were not run again against the limits as they stand after 1.3's outline.
+
 Release 1.2
 -----------
 
