@@ -31,10 +31,10 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                 AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
               $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
-EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_DIR = $(BUILD)/equiv
 NETLIST ?= place
 
-.PHONY: all synth floorplan place picture eqcheck early leaf-count check-floorplan ci-flow test-floorplan-check clean-layout FORCE
+.PHONY: all synth floorplan place picture equiv early leaf-count check-floorplan ci-flow test-floorplan-check clean-layout FORCE
 all: place
 
 # $(call stamp,FILES,WORDS): the target holds the SHA-256 of the files and words, and its date
@@ -109,11 +109,11 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 
 # A netlist (placed by default, NETLIST=synth for synthesis) against the RTL, with scan held
 # off and the scan outputs removed
-eqcheck: $(BUILD)/$(NETLIST).v
+equiv: $(BUILD)/$(NETLIST).v
 	@start=$$(date +%s); $(EQUIV) --top $(TOP) --netlist $(BUILD)/$(NETLIST).v --work $(EQUIV_DIR) \
 	    --stages $(BUILD)/stages --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    $(addprefix --define ,$(RTL_DEFINES)) $(RTL_FILES); status=$$?; \
-	echo "eqcheck $(NETLIST): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/times.txt; exit $$status
+	echo "equiv $(NETLIST): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/times.txt; exit $$status
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(BUILD)/place.odb
@@ -179,7 +179,7 @@ ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
 	$(MAKE) ci-flow
 	$(MAKE) leaf-count
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early
 	$(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml
