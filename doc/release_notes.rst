@@ -105,6 +105,9 @@ Weaknesses and misses of 1.3
   then reported. The design follows the specification; the testbench is locked, and the seeds of
   the sign-off runs do not reach the case.
 * 1.3's die area goal stands in the level's configuration; the limits still carry 1.0's outline.
+* Later work of the derivative: a one-sum update of the queue counts would remove about 1,000
+  more cells at 96 functions and the RTL's last x constants, but changes the 128-function netlist,
+  so it waits for a release of ``alkaid_wfq128`` (``runs/area_recovery_1.3.rst``).
 
 Release 1.2
 ===========

@@ -63,6 +63,10 @@ array itself, and synthesis of ``alkaid_wfq128`` gives the byte-identical netlis
 
 Nothing else that the count shows can be recovered at 96 without changing the 128-function
 netlist. The sorter and the header store are already sized by ``NUM_FUNCS`` or by the memories.
+One change was tried and left for the derivative's own later work: writing each queue count's
+update as one sum (count + enqueue - dequeue) and the drop report's pending bit as one expression
+removed 1,057 more cells at 96 and the reference's last x constants, but changed the 128-function
+netlist (synthesis gave another ``synth.v``), so it is not in 1.3.
 
 Checks of the change
 --------------------
