@@ -103,11 +103,12 @@ the leaf count of the synthesized netlist against the level's function count (`m
 an equivalence proof of the placed netlist against the RTL; the floorplan and scan checks; the
 sign-off command's early constraint check on the placed design; and the four-state runs of every
 bench with the output X check (`make xcheck-sims`). `alkaid_wfq` also compares its port traces
-with release 1.1's RTL (`make port-compare`). A clean clone of commit d2a38af with an empty home
-folder passed `.ci/run` in 1,225 s (20.4 minutes), against the 20 minutes aimed at, while a
-two-job DRC run and the end of a release run shared the machine. `alkaid_wfq` took 1,129 s
-(function checks 567 s, early constraint check 351 s, placed-netlist proof 37 s, X check 24 s, port
-comparison 51 s) and `alkaid_wfq128` 1,214 s (598, 444, 44 and 29 s), side by side.
+with release 1.1's RTL (`make port-compare`). A clean clone of commit f9f4ff3 with an empty home
+folder passed `.ci/run` in 1,156 s (19.3 minutes, against the 20 minutes aimed at) on an otherwise
+idle machine: `alkaid_wfq` took 983 s (function checks 466 s, early constraint check 322 s,
+placed-netlist proof 33 s, X check 25 s, port comparison 54 s) and `alkaid_wfq128` 1,147 s (559,
+436, 41 and 24 s), side by side. An earlier clone, of d2a38af, took 1,225 s beside a DRC run and
+the end of a release run.
 
 Every target takes `LEVEL=alkaid_wfq` (the default) or `LEVEL=alkaid_wfq128`; each level has its
 design description ([design.json](design.json), [designs/alkaid_wfq128.json](designs/alkaid_wfq128.json)),
