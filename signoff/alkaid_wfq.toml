@@ -113,10 +113,3 @@ built = "$build/handoff/alkaid_wfq_*.sdc"
 [[goal]]
 figure = "power_mw"
 max = 60
-
-# Outline fixed at the RTL freeze of release 1.3: 50% starting utilization of its frozen scan netlist
-# (11,479.3 um2 of cells and 6,554.2 um2 of macros), 2:1, die 273.24 x 136.62 um. The limits still
-# carry release 1.0's outline.
-[[goal]]
-figure = "die_area_um2"
-max = 37330.1
