@@ -3,9 +3,10 @@
 # Each stage keeps a SHA-256 stamp of its inputs and runs again only when that content changes.
 # build/ is a link to the build cache outside the checkout, so every path here stays relative.
 
-# Levels: alkaid_wfq (96 functions) and alkaid_wfq128 (128), the same RTL top built from the
-# level's design description, with the level's settings, pin file, build folder and hand-off names.
-LEVELS := alkaid_wfq alkaid_wfq128
+# Levels: alkaid_wfq (96 functions), alkaid_wfq128 (128) and alkaid_wfq_1g2 (alkaid_wfq at 1.2 GHz),
+# the same RTL top built from the level's design description, with the level's settings, pin file,
+# build folder and hand-off names.
+LEVELS := alkaid_wfq alkaid_wfq128 alkaid_wfq_1g2
 LEVEL ?= alkaid_wfq
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL=$(LEVEL) is none of $(LEVELS))
@@ -34,7 +35,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 EQUIV_DIR = $(BUILD)/equiv
 NETLIST ?= place
 
-.PHONY: all synth floorplan place picture equiv early leaf-count check-floorplan ci-flow test-floorplan-check clean-layout FORCE
+.PHONY: all synth frozen-synth floorplan place picture equiv early leaf-count check-floorplan ci-flow test-floorplan-check clean-layout FORCE
 all: place
 
 # $(call stamp,FILES,WORDS): the target holds the SHA-256 of the files and words, and its date
@@ -64,10 +65,22 @@ $(BUILD)/synth.v: $(BUILD)/synth.sha
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
 	$(call timed,synth,$(SYNTH) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $(BUILD) $(RTL_DEFINES))
 
+# A level that places another level's frozen netlist names its SHA-256 (FROZEN_SYNTH_SHA256), and
+# the layout starts only from that netlist.
+frozen-synth: $(BUILD)/synth.v
+ifdef FROZEN_SYNTH_SHA256
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$sum" = "$(FROZEN_SYNTH_SHA256)" ]; then echo "frozen-synth: PASS $< is the frozen netlist ($$sum)"; \
+	else echo "frozen-synth: FAIL $< has SHA-256 $$sum, not the frozen netlist's $(FROZEN_SYNTH_SHA256)"; exit 1; fi
+else
+	@echo "frozen-synth: $(LEVEL) synthesizes its own netlist"
+endif
+
 # Floorplan, macros, pins, power grid and scan flip-flops
 floorplan: $(BUILD)/scan.odb
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
+	@$(MAKE) --no-print-directory frozen-synth
 	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(STAGE_COMMON),$(PNR))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 	$(call timed,floorplan,$(PNR) flow/floorplan.tcl)

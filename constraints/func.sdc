@@ -1,7 +1,12 @@
 # Alkaid-WFQ functional mode (times in ps, capacitances in fF)
 
-# Main clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Main clock: 1,000 ps, or the period that a level's settings give as clk_period_ps (the speed
+# grade alkaid_wfq_1g2 sets 833; the sign-off configuration passes it as a mode variable)
+set clk_period 1000
+if {[info exists ::clk_period_ps]} {
+    set clk_period $::clk_period_ps
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -66,7 +66,8 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final.spef
 	exit $$status
 
 # Outline and pins of the built abstract against the level's released abstract (LEF_COMPARE_REFERENCE,
-# from the level's settings), so that any change of the interface fails here
+# from the level's settings), so that any change of the interface fails here. The built cell has the
+# level's name, which may differ from the reference's (alkaid_wfq_1g2 against release 1.3's list).
 LEF_COMPARE_LEF ?= $(BUILD)/handoff/$(LEVEL).lef
 LEF_COMPARE_REPORT ?= $(BUILD)/lef_compare.txt
 LEF_COMPARE_SELFTEST = $(BUILD)/lef_compare_selftest
@@ -74,7 +75,7 @@ LEF_COMPARE_SELFTEST = $(BUILD)/lef_compare_selftest
 lef-compare: $(LEF_COMPARE_LEF) $(LEF_COMPARE_REFERENCE)
 	@mkdir -p $(dir $(LEF_COMPARE_REPORT))
 	@start=$$(date +%s); \
-	python3 scripts/lef_pins.py compare $(LEF_COMPARE_LEF) --reference $(LEF_COMPARE_REFERENCE) > $(LEF_COMPARE_REPORT) 2>&1; status=$$?; \
+	python3 scripts/lef_pins.py compare $(LEF_COMPARE_LEF) --reference $(LEF_COMPARE_REFERENCE) --cell $(LEVEL) > $(LEF_COMPARE_REPORT) 2>&1; status=$$?; \
 	echo "lef-compare: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
 	grep '^FAIL' $(LEF_COMPARE_REPORT) | head -10; \
 	tail -n 1 $(LEF_COMPARE_REPORT); \
@@ -135,7 +136,7 @@ gate-timing: $(GATE_TIMING_DB) $(GATE_TIMING_SPEF)
 gate-timing-selftest: $(GATE_TIMING_DB) $(GATE_TIMING_SPEF)
 	@rm -rf $(GATE_TIMING_SELFTEST)
 	@mkdir -p $(GATE_TIMING_SELFTEST)/tight/constraints $(GATE_TIMING_SELFTEST)/cut
-	@sed -e 's/-period 1000 /-period 600 /' -e 's/-hold 8 /-hold 300 /' constraints/func.sdc > $(GATE_TIMING_SELFTEST)/tight/constraints/func.sdc
+	@sed -e 's/-period $$clk_period /-period 600 /' -e 's/-hold 8 /-hold 300 /' constraints/func.sdc > $(GATE_TIMING_SELFTEST)/tight/constraints/func.sdc
 	@head -c 1000000 $(GATE_TIMING_DB) > $(GATE_TIMING_SELFTEST)/cut/final.odb
 	@status=0; \
 	expect_failure() { \
@@ -235,3 +236,20 @@ spare-list: $(BUILD)/final.def
 
 # Own power figures of the final layout and their breakdown
 include flow/power.mk
+
+# Setup slack by group of endpoints and SLVT share by unit of one stage's database at the slow
+# corner, at the level's period: GROUP_STAGE=final reads the final SPEF, an earlier stage the
+# global-routing estimate. GROUP_DB and GROUP_PARASITICS may name another level's layout.
+GROUP_STAGE ?= final
+GROUP_DB ?= $(BUILD)/$(GROUP_STAGE).odb
+GROUP_PARASITICS ?= $(if $(filter final,$(GROUP_STAGE)),$(BUILD)/final.spef,$(if $(filter place,$(GROUP_STAGE)),placement,global_routing))
+GROUP_OUT ?= $(BUILD)/group_slack_$(GROUP_STAGE).txt
+
+.PHONY: group-slack
+group-slack:
+	@test -f $(GROUP_DB) || { echo "group-slack: no $(GROUP_DB)"; exit 1; }
+	@start=$$(date +%s); VIEW_CORNER=slow GROUP_DB=$(GROUP_DB) GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_OUT=$(GROUP_OUT) \
+	    $(PNR) flow/group_slack.tcl > $(GROUP_OUT).log 2>&1; status=$$?; \
+	echo "group-slack: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CHECK_TIMES); \
+	if [ $$status -ne 0 ]; then tail -5 $(GROUP_OUT).log; exit 1; fi
+	@cat $(GROUP_OUT)

@@ -41,6 +41,10 @@ dict for {corner process} $corners {
 
 # RVT is only there for the instantiated clock gate, and DFFHQx4 has no scan twin.
 set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQ* DFFASR* *xp*_ASAP7_75t_*}
+# A level may keep further cells out of its repairs (level_dont_use in its settings).
+if {[info exists level_dont_use]} {
+    set_dont_use $level_dont_use
+}
 
 # Slack at both corners, written to a file and the log (ps)
 proc report_corners {stage file} {

@@ -24,3 +24,7 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # RVT is only there for the instantiated clock gate, and DFFHQx4 has no scan twin.
 set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQ* DFFASR* *xp*_ASAP7_75t_*}
+# A level may keep further cells out of its repairs (level_dont_use in its settings).
+if {[info exists level_dont_use]} {
+    set_dont_use $level_dont_use
+}

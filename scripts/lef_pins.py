@@ -263,12 +263,20 @@ def group(lines):
     return other, pins, shapes
 
 
-def compare(built, reference):
-    """The differences between two lists, as lines of text."""
+def compare(built, reference, cell=None):
+    """The differences between two lists, as lines of text. With cell, the built macro must have that
+    name, which may differ from the reference's (a level that hands the same layout off under its own
+    name); the rest must be equal."""
     built_other, built_pins, built_shapes = group(built)
     reference_other, reference_pins, reference_shapes = group(reference)
     differences = []
-    for key in ("macro", "size", "origin"):
+    keys = ("macro", "size", "origin")
+    if cell is not None:
+        keys = ("size", "origin")
+        built_name = built_other.get("macro", "macro none").split(maxsplit=1)[1]
+        if built_name != cell:
+            differences.append(f"macro {built_name} where the level's cell is {cell}")
+    for key in keys:
         built_line = built_other.get(key, key + " none")
         reference_line = reference_other.get(key, key + " none")
         if built_line != reference_line:
@@ -328,7 +336,7 @@ def compare_command(args):
         print(f"FAIL input: {error}")
         print(f"lef-compare: FAIL, {args.lef} could not be compared with {args.reference}")
         return 1
-    differences = compare(built, reference)
+    differences = compare(built, reference, args.cell)
     for line in differences:
         print(f"FAIL {line}")
     pins = sum(line.startswith("pin ") for line in reference)
@@ -375,6 +383,7 @@ def main():
     command.add_argument("lef")
     command.add_argument("--reference", type=pathlib.Path, required=True)
     command.add_argument("--macro")
+    command.add_argument("--cell", help="the name that the built macro must have, where it may differ from the reference's")
     command = commands.add_parser("spoil", help="write a copy of a LEF with one fault")
     command.add_argument("lef")
     command.add_argument("out")

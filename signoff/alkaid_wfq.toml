@@ -96,18 +96,27 @@ names = ["in_hdr[95]", "in_hdr[94]", "in_hdr[93]", "in_hdr[92]", "in_hdr[91]", "
 reason = "the requester or completer ID in DW1[31:16] is not stored; egress rebuilds it from the bus and function numbers"
 
 # Hand-off views, committed under handoff/ by make handoff: the abstract, the timing views and the
-# constraints. The netlists, SPEF and GDS are build products.
+# constraints. The netlists, SPEF and GDS are build products. The names leave out the views of the
+# speed grade alkaid_wfq_1g2, which start with the same letters.
 [[rebuilt]]
 committed = "handoff/alkaid_wfq.lef"
 built = "$build/handoff/alkaid_wfq.lef"
 
 [[rebuilt]]
-committed = "handoff/alkaid_wfq_*.lib"
-built = "$build/handoff/alkaid_wfq_*.lib"
+committed = "handoff/alkaid_wfq_func_*.lib"
+built = "$build/handoff/alkaid_wfq_func_*.lib"
 
 [[rebuilt]]
-committed = "handoff/alkaid_wfq_*.sdc"
-built = "$build/handoff/alkaid_wfq_*.sdc"
+committed = "handoff/alkaid_wfq_shift_*.lib"
+built = "$build/handoff/alkaid_wfq_shift_*.lib"
+
+[[rebuilt]]
+committed = "handoff/alkaid_wfq_func.sdc"
+built = "$build/handoff/alkaid_wfq_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/alkaid_wfq_shift.sdc"
+built = "$build/handoff/alkaid_wfq_shift.sdc"
 
 # Release 1.1 recovers power with the macro and register clock gates: peak workload at 60 mW or less
 [[goal]]
