@@ -188,14 +188,21 @@ ci:
 	done; \
 	exit $$status
 
+# A level that places another level's frozen netlist (CI_FUNCTION_CHECKS = no in its settings) reads
+# the same RTL and benches as that level, so CI runs its function checks once, in that level's part,
+# and here only what reads the level's own netlist and constraints.
+CI_FUNCTION_CHECKS ?= yes
+CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+CI_SIGNOFF_ONLY = $(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(CI_FUNCTION_GROUPS),lock)
+
 ci-level:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
+	signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
 	$(MAKE) ci-flow
 	$(MAKE) leaf-count
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early
-	$(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml
+	$(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml)
 	$(if $(filter alkaid_wfq,$(LEVEL)),$(MAKE) -j2 port-compare COMPARE_DIR=$(BUILD)/compare)
 
 .PHONY: ci ci-level

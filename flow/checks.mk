@@ -242,7 +242,7 @@ include flow/power.mk
 # global-routing estimate. GROUP_DB and GROUP_PARASITICS may name another level's layout.
 GROUP_STAGE ?= final
 GROUP_DB ?= $(BUILD)/$(GROUP_STAGE).odb
-GROUP_PARASITICS ?= $(if $(filter final,$(GROUP_STAGE)),$(BUILD)/final.spef,$(if $(filter place,$(GROUP_STAGE)),placement,global_routing))
+GROUP_PARASITICS ?= $(if $(filter final,$(GROUP_STAGE)),$(BUILD)/final.spef,$(if $(filter place cts,$(GROUP_STAGE)),placement,global_routing))
 GROUP_OUT ?= $(BUILD)/group_slack_$(GROUP_STAGE).txt
 
 .PHONY: group-slack

@@ -22,6 +22,11 @@ READBACK_BLOCK := $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/block_$(c
 # own driver sees the resistive net, and that moves every port's slack by 2.4 to 3.7 ps. With the
 # clock driver left out on both sides, the views agree with the block within 0.9 ps.
 READBACK_TOLERANCE_PS ?= 5
+# Port margins: each port group's setup slack in the routed block at the slow corner
+# (READBACK_PORT_MARGIN_PS, from the level's settings) and every group's slack from the views
+# (READBACK_VIEW_MARGIN_PS), which lack the block's reconvergence credit.
+READBACK_PORT_MARGIN_PS ?= 0
+READBACK_VIEW_MARGIN_PS ?= 0
 
 READBACK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
@@ -54,6 +59,7 @@ readback: $(READBACK_BLOCK) $(READBACK_LEF) $(READBACK_SLOW_LIB) $(READBACK_FAST
 	python3 scripts/readback_compare.py lef --cell $(LEVEL) --lef $(READBACK_LEF) --block $(READBACK_DIR)/block_slow.csv \
 	    --reference $(READBACK_DIR)/block_slow.txt --settings flow/settings.tcl --pin-file '$(READBACK_PIN_FILE)' > $(READBACK_CASE_DIR)/lef.log 2>&1 || status=1; \
 	python3 scripts/readback_compare.py slack --corners $(READBACK_CORNERS) --tolerance $(READBACK_TOLERANCE_PS) \
+	    --block-setup-margin $(READBACK_PORT_MARGIN_PS) --view-margin $(READBACK_VIEW_MARGIN_PS) \
 	    --block $(READBACK_BLOCK) --view $(foreach corner,$(READBACK_CORNERS),$(READBACK_CASE_DIR)/view_$(corner).csv) \
 	    --csv $(READBACK_CASE_DIR)/readback.csv --table $(READBACK_CASE_DIR)/readback.txt > $(READBACK_CASE_DIR)/slack.log 2>&1 || status=1; \
 	echo "readback $(READBACK_CASE_DIR): $$(( $$(date +%s) - start )) s, exit $$status" >> $(READBACK_DIR)/times.txt; \

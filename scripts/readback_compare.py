@@ -368,6 +368,16 @@ def check_slack(args):
                 if result == "FAIL":
                     faults.fail("group", f"{corner}: worst {side} of {group} is {read:.1f} ps from the view and "
                                          f"{without_credit:.1f} ps in the layout ({difference:+.1f} ps)")
+                # Port margins: the block's own slack at the slow corner's setup, and the views' slack
+                # everywhere, which a chip's timing sees without the block's reconvergence credit
+                if corner == "slow" and side == "setup" and signed < args.block_setup_margin:
+                    result = "FAIL"
+                    faults.fail("margin", f"{corner}: worst {side} of {group} is {signed:.1f} ps in the layout, "
+                                          f"under the block's margin of {args.block_setup_margin:g} ps")
+                if read < args.view_margin:
+                    result = "FAIL"
+                    faults.fail("margin", f"{corner}: worst {side} of {group} is {read:.1f} ps from the view, "
+                                          f"under {args.view_margin:g} ps")
                 rows.append([corner, group, side, f"{signed:.1f}", f"{without_credit:.1f}", f"{read:.1f}",
                              f"{difference:+.1f}", f"{min(spread):+.1f} to {max(spread):+.1f}", len(entries), result])
 
@@ -461,6 +471,10 @@ def main():
     slack.add_argument("--block", nargs="+", required=True)
     slack.add_argument("--view", nargs="+", required=True)
     slack.add_argument("--tolerance", type=float, required=True)
+    slack.add_argument("--block-setup-margin", type=float, default=0.0,
+                       help="least setup slack of each port group in the layout at the slow corner (ps)")
+    slack.add_argument("--view-margin", type=float, default=0.0,
+                       help="least slack of each port group from the views, setup and hold at each corner (ps)")
     slack.add_argument("--csv", required=True)
     slack.add_argument("--table", required=True)
 

@@ -11,3 +11,8 @@ LEF_COMPARE_REFERENCE := runs/lef_pins_1.3.txt
 FROZEN_SYNTH_SHA256 := c77d6f2e8d2c2d0440b687ff0f6c18b00175fdb2ed38d838bc30f3f597bd9ec5
 # Skew of registers and macro clock pins at every corner and mode: the plan's 100 ps scaled with the period
 CLOCK_SKEW_LIMIT_PS := 80
+# Every port group closes at SS with at least 18 ps in the block, since the budgets stay in ps as the
+# period shrinks, and a chip's timing from the views lacks the block's reconvergence credit.
+READBACK_PORT_MARGIN_PS := 18
+# The level reads alkaid_wfq's RTL and benches, whose function checks CI runs in alkaid_wfq's part
+CI_FUNCTION_CHECKS := no
