@@ -22,32 +22,39 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) 
 SIGNOFF_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
 SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 
+# Clock period
+# Every workload runs at the period of the level's design description, as sign-off runs its bench,
+# and not at the testbench's default of 1.0 ns.
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_ARGS = +period_ns=$(POWER_PERIOD_NS)
+
 # Workloads
 # peak: the main testbench's peak workload over its whole run, as sign-off runs it.
-# rate24: the first POWER_RATE24_NS of the first set of 24 backlogged functions in the main
+# rate24: the first POWER_RATE24_CYCLES cycles of the first set of 24 backlogged functions in the main
 #   testbench's rate24 run, which is its first measurement window. A dump that starts at a window
 #   takes as long as one from the start of the run, so the earliest set is taken. On release 1.0
 #   the second set (unequal weights) gave 79.56 mW, 1.6% above the first.
 # idle: POWER_IDLE_CYCLES cycles after reset with no traffic and no configuration write. Only the
 #   clock toggles, so every cycle is alike.
+# Windows are counted in cycles, so every level covers the same cycles of each workload.
 POWER_RATE24_WINDOW ?= 1
-POWER_RATE24_NS ?= 1000
+POWER_RATE24_CYCLES ?= 1000
 POWER_IDLE_CYCLES ?= 500
 POWER_RATE24_ARGS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.startswith("+test=rate24")))')
 
 POWER_TOP_peak = $(BENCH_TOP)
 POWER_FILES_peak = $(BENCH_FILES) $(POWER_DIR)/bind.sv
-POWER_ARGS_peak = $(WORKLOAD_ARGS)
+POWER_ARGS_peak = $(WORKLOAD_ARGS) $(POWER_PERIOD_ARGS)
 POWER_WINDOW_peak = +power_window=0
 
 POWER_TOP_rate24 = $(BENCH_TOP)
 POWER_FILES_rate24 = $(BENCH_FILES) $(POWER_DIR)/bind.sv
-POWER_ARGS_rate24 = $(POWER_RATE24_ARGS)
-POWER_WINDOW_rate24 = +power_window=$(POWER_RATE24_WINDOW) +power_ns=$(POWER_RATE24_NS) +power_finish
+POWER_ARGS_rate24 = $(POWER_RATE24_ARGS) $(POWER_PERIOD_ARGS)
+POWER_WINDOW_rate24 = +power_window=$(POWER_RATE24_WINDOW) +power_cycles=$(POWER_RATE24_CYCLES) +power_finish
 
 POWER_TOP_idle = power_idle_tb
 POWER_FILES_idle = tb/wfq_tb_pkg.sv tests/power/idle_tb.sv
-POWER_ARGS_idle = +idle_cycles=$(POWER_IDLE_CYCLES)
+POWER_ARGS_idle = +idle_cycles=$(POWER_IDLE_CYCLES) $(POWER_PERIOD_ARGS)
 POWER_WINDOW_idle = +power_window=1
 
 .PHONY: power power-signoff power-record power-selftest
@@ -55,7 +62,7 @@ POWER_WINDOW_idle = +power_window=1
 
 power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).breakdown.json)
 	@for workload in $(POWER_WORKLOADS); do tail -1 $(POWER_DIR)/$$workload.breakdown.txt | sed "s/^/$$workload: /"; done
-	@awk -F, 'FNR == 2 { printf "power: %s %.2f mW (%s to %s ns)\n", $$1, $$NF, $$2, $$3 }' \
+	@awk -F, 'FNR == 2 { printf "power: %s %.2f mW with %.2f mW of leakage (%s to %s ns)\n", $$1, $$NF, $$8, $$2, $$3 }' \
 	    $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).summary)
 
 # The layout's files, by content
@@ -69,14 +76,20 @@ $(POWER_DIR)/cells.v: $(CELL_MODELS)
 	@mkdir -p $(POWER_DIR)
 	@for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@
 
-$(POWER_DIR)/bind.sv:
+# Written again only when its text changes, so that an older folder gets the clock connection
+$(POWER_DIR)/bind.sv: FORCE
 	@mkdir -p $(POWER_DIR)
-	@echo 'bind $(BENCH_TOP) power_window dump (.window_on(window_on));' > $@
+	@echo 'bind $(BENCH_TOP) power_window dump (.clk(clk), .window_on(window_on));' > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Gate simulation of each workload: a run without the dump must pass the testbench, and the run
-# with it must close its window without an error.
+# Gate simulation of each workload: a run without the dump must pass the testbench at the level's
+# period, and the run with it must close its window without an error.
+power_period_check = ran=$$(sed -n 's/^NOTE test .* period \([0-9.]*\) ns$$/\1/p' $(1) | head -1); \
+	awk -v ran="$$ran" -v level="$(POWER_PERIOD_NS)" 'BEGIN { d = ran - level; exit !(ran != "" && d < 5e-4 && d > -5e-4) }' || \
+	{ echo "power: $* FAIL the testbench ran at $${ran:-an unknown period} ns, not the level's $(POWER_PERIOD_NS) ns ($(1))"; status=1; }
+
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.sha $(POWER_DIR)/cells.v $(POWER_DIR)/bind.sv tests/power/power_window.sv \
-                    tests/power/idle_tb.sv $(MACRO_MODELS) $(BENCH_FILES)
+                    tests/power/idle_tb.sv $(MACRO_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
 	$(if $(value SIM_GATE),,$(error SIM_GATE, the gate simulation of tools/tools.mk, is not defined))
 	$(if $(POWER_TOP_$*),,$(error no workload $*, only $(POWER_WORKLOADS)))
 	@rm -f $@
@@ -84,7 +97,8 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.sha $(POWER_DIR)/cells.v $(POWER_DIR)/bi
 	$(call SIM_GATE,$(POWER_TOP_$*),$(BENCH_INCLUDES),$(POWER_FILES_$*) tests/power/power_window.sv $(MACRO_MODELS) \
 	    $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_ARGS_$*)) > $(POWER_DIR)/$*.check.log 2>&1; status=$$?; \
 	grep -q '^BENCH PASS' $(POWER_DIR)/$*.check.log || { echo "power: $* FAIL the testbench did not pass ($(POWER_DIR)/$*.check.log)"; status=1; }; \
-	echo "$*-check: $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_TIMES); \
+	$(call power_period_check,$(POWER_DIR)/$*.check.log); \
+	echo "$*-check: $$(( $$(date +%s) - start )) s, exit $$status, $(SIM_THREADS) threads" >> $(POWER_TIMES); \
 	[ $$status -eq 0 ] || exit 1; \
 	start=$$(date +%s); \
 	$(call SIM_GATE,$(POWER_TOP_$*),$(BENCH_INCLUDES),$(POWER_FILES_$*) tests/power/power_window.sv $(MACRO_MODELS) \
@@ -92,7 +106,8 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.sha $(POWER_DIR)/cells.v $(POWER_DIR)/bi
 	grep -q '^POWER window_start_ns' $(POWER_DIR)/$*.sim.log && grep -q '^POWER window_end_ns' $(POWER_DIR)/$*.sim.log || \
 	    { echo "power: $* FAIL the dump window did not open and close ($(POWER_DIR)/$*.sim.log)"; status=1; }; \
 	if grep -q '^ERROR' $(POWER_DIR)/$*.sim.log; then grep -m4 '^ERROR' $(POWER_DIR)/$*.sim.log; status=1; fi; \
-	echo "$*-sim: $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_TIMES); \
+	$(call power_period_check,$(POWER_DIR)/$*.sim.log); \
+	echo "$*-sim: $$(( $$(date +%s) - start )) s, exit $$status, $(SIM_THREADS) threads" >> $(POWER_TIMES); \
 	if [ $$status -ne 0 ]; then rm -f $@; tail -5 $(POWER_DIR)/$*.sim.log; exit 1; fi
 	@echo "power: $* dumped from $$(sed -n 's/^POWER window_start_ns //p' $(POWER_DIR)/$*.sim.log) to $$(sed -n 's/^POWER window_end_ns //p' $(POWER_DIR)/$*.sim.log) ns"
 
@@ -101,10 +116,10 @@ $(POWER_DIR)/%.summary: $(POWER_DIR)/%.vcd flow/power_report.tcl constraints/fun
 	@rm -f $@
 	@start=$$(date +%s); \
 	VIEW_CORNER=typical POWER_NAME=$* POWER_DIR=$(POWER_DIR) POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) \
-	POWER_VCD=$< POWER_SCOPE=$(POWER_TOP_$*)/dut POWER_MACRO_MW='$(POWER_MACRO_MW)' \
+	POWER_VCD=$< POWER_SCOPE=$(POWER_TOP_$*)/dut POWER_MACRO_MW='$(POWER_MACRO_MW)' POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 	POWER_WINDOW_NS="$$(sed -n 's/^POWER window_start_ns //p' $(POWER_DIR)/$*.sim.log) $$(sed -n 's/^POWER window_end_ns //p' $(POWER_DIR)/$*.sim.log)" \
 	    $(PNR) flow/power_report.tcl > $(POWER_DIR)/$*.log 2>&1; status=$$?; \
-	echo "$*-power: $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_TIMES); \
+	echo "$*-power: $$(( $$(date +%s) - start )) s, exit $$status, $(THREADS) threads" >> $(POWER_TIMES); \
 	grep '^power:' $(POWER_DIR)/$*.log; \
 	if [ $$status -ne 0 ]; then rm -f $@; tail -5 $(POWER_DIR)/$*.log; exit 1; fi
 
@@ -175,12 +190,18 @@ power-selftest: $(POWER_DIR)/idle.breakdown.json
 	$(call power_expect_failure,expected_total,$(POWER_BREAKDOWN) --table $(POWER_DIR)/idle.tsv --expected-mw $(POWER_WRONG_MW),FAIL the kinds add up to)
 	$(call power_expect_failure,half_dump,env VIEW_CORNER=typical POWER_NAME=idle POWER_DIR=$(POWER_SELFTEST) POWER_ODB=$(POWER_ODB) \
 	    POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_SELFTEST)/half.vcd POWER_SCOPE=$(POWER_TOP_idle)/dut POWER_MACRO_MW='$(POWER_MACRO_MW)' \
+	    POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 	    POWER_WINDOW_NS="$$(sed -n 's/^POWER window_start_ns //p' $(POWER_DIR)/idle.sim.log) $$(sed -n 's/^POWER window_end_ns //p' $(POWER_DIR)/idle.sim.log)" \
 	    $(PNR) flow/power_report.tcl,power: FAIL the dump gives)
+	$(call power_expect_failure,session_period,env VIEW_CORNER=typical POWER_NAME=idle POWER_DIR=$(POWER_SELFTEST) POWER_ODB=$(POWER_ODB) \
+	    POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_DIR)/idle.vcd POWER_SCOPE=$(POWER_TOP_idle)/dut POWER_MACRO_MW='$(POWER_MACRO_MW)' \
+	    POWER_PERIOD_NS=2 POWER_WINDOW_NS="0 1" $(PNR) flow/power_report.tcl,in the constraints and)
 	$(call power_expect_failure,bench,$(MAKE) --no-print-directory -f $(POWER_MAKEFILE) $(POWER_SELFTEST)/bench/rate24.vcd \
 	    POWER_DIR=$(POWER_SELFTEST)/bench POWER_RATE24_ARGS=+test=nothing,the testbench did not pass)
 	$(call power_expect_failure,window,$(MAKE) --no-print-directory -f $(POWER_MAKEFILE) $(POWER_SELFTEST)/window/rate24.vcd \
 	    POWER_DIR=$(POWER_SELFTEST)/window POWER_RATE24_WINDOW=9,did not open and close)
+	$(call power_expect_failure,bench_period,$(MAKE) --no-print-directory -f $(POWER_MAKEFILE) $(POWER_SELFTEST)/bench_period/idle.vcd \
+	    POWER_DIR=$(POWER_SELFTEST)/bench_period POWER_PERIOD_ARGS=+period_ns=2,FAIL the testbench ran at)
 	$(call power_expect_failure,record,python3 scripts/power_record.py --before $(POWER_SELFTEST)/empty --before-name test \
 	    --command test --out $(POWER_SELFTEST)/record.rst,power_record: FAIL no)
 	@echo "power-selftest: every check failed on its bad input ($(POWER_SELFTEST)/record.txt)"

@@ -9,6 +9,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $::env(POWER_SPEF)
 
+# The constraints take clk's period from the level's settings and the simulation from its design
+# description, and the two must agree.
+set clock_ps [get_property [get_clocks clk] period]
+set bench_ps [expr {1e3 * $::env(POWER_PERIOD_NS)}]
+if {abs($clock_ps - $bench_ps) > 0.5} {
+    puts [format "power: FAIL clk is at %.1f ps in the constraints and %.1f ps in the simulation" $clock_ps $bench_ps]
+    exit 1
+}
+puts [format "power: clk at %.1f ps" $clock_ps]
+
 # Activity over the workload's window
 # read_vcd takes the window in the dump's own time steps, which its header gives.
 set file [open $::env(POWER_VCD)]
@@ -83,8 +93,9 @@ puts $out [join [list $name $begin_ns $end_ns $pins [format %.2f $annotated_pct]
                      [format %.4f [expr {1e3 * $report_total}]] $macros [format %.4f [expr {1e3 * $macro_watts}]] \
                      [format %.4f [expr {1e3 * $total_watts}]]] ,]
 close $out
-puts [format "power: %s %.2f mW, of which %.2f mW in %d cells and %.2f mW for %d SRAMs by the limits" \
-          $name [expr {1e3 * $total_watts}] [expr {1e3 * $table_watts}] $cells [expr {1e3 * $macro_watts}] $macros]
+puts [format "power: %s %.2f mW, of which %.2f mW in %d cells (%.2f mW of it leakage) and %.2f mW for %d SRAMs by the limits" \
+          $name [expr {1e3 * $total_watts}] [expr {1e3 * $table_watts}] $cells [expr {1e3 * $leakage}] \
+          [expr {1e3 * $macro_watts}] $macros]
 
 set status 0
 if {$annotated_pct < 95.0} {

@@ -12,6 +12,16 @@ FINAL_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 FINAL_BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
 FINAL_LATENCY_RUN := $(shell python3 -c 'import json; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if run.startswith("+test=latency")))')
 
+# Reset and latency run at the level's clock period, as sign-off runs the bench. Scan shift keeps
+# its own 10 ns.
+FINAL_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+FINAL_PERIOD_ARGS = +period_ns=$(FINAL_PERIOD_NS)
+
+# $(call final_period_check,LOG): the testbench's note of its period must be the level's
+final_period_check = ran=$$(sed -n 's/^NOTE .*period \([0-9.]*\) ns$$/\1/p' $(1) | head -1); \
+	awk -v ran="$$ran" -v level="$(FINAL_PERIOD_NS)" 'BEGIN { d = ran - level; exit !(ran != "" && d < 5e-4 && d > -5e-4) }' || \
+	{ echo "FAIL the simulation ran at $${ran:-an unknown period} ns, not the level's $(FINAL_PERIOD_NS) ns ($(1))"; status=1; }
+
 # Cell models
 # The kit has behavioural models for RVT only. The netlist's LVT and SLVT cells have the same
 # functions, so each model file is copied with its cell suffix renamed. Flip-flop outputs get
@@ -57,19 +67,21 @@ scan-sim: $(FINAL_CELLS)
 # Reset from x
 reset-sim: $(FINAL_CELLS)
 	$(final_netlist_present)
-	$(call final_sim,reset,final_reset_tb,,tests/final/reset_tb.sv $(FINAL_MACROS) $(FINAL_NETLIST) $(FINAL_CELLS))
+	$(call final_sim,reset,final_reset_tb,,tests/final/reset_tb.sv $(FINAL_MACROS) $(FINAL_NETLIST) $(FINAL_CELLS) $(FINAL_PERIOD_ARGS))
 	@grep -h '^FAIL' $(FINAL_SIMS)/reset.log | head -8; \
-	summary=$$(sed -n 's/^SUMMARY //p' $(FINAL_SIMS)/reset.log); echo "reset-sim: $${summary:-no summary}"; \
-	test "$$(cat $(FINAL_SIMS)/reset.status)" = 0 && grep -q '^RESET PASS' $(FINAL_SIMS)/reset.log
+	summary=$$(sed -n 's/^SUMMARY //p' $(FINAL_SIMS)/reset.log); status=0; $(call final_period_check,$(FINAL_SIMS)/reset.log); \
+	echo "reset-sim: $${summary:-no summary}, clk at $${ran:-an unknown period} ns"; \
+	test $$status = 0 && test "$$(cat $(FINAL_SIMS)/reset.status)" = 0 && grep -q '^RESET PASS' $(FINAL_SIMS)/reset.log
 
 # Latency bounds with the main testbench's latency run
 latency-final: $(FINAL_CELLS)
 	$(final_netlist_present)
-	$(call final_sim,latency,$(FINAL_BENCH_TOP),$(FINAL_BENCH_INC),$(FINAL_BENCH_FILES) $(FINAL_MACROS) $(FINAL_NETLIST) $(FINAL_CELLS) $(FINAL_LATENCY_RUN))
+	$(call final_sim,latency,$(FINAL_BENCH_TOP),$(FINAL_BENCH_INC),$(FINAL_BENCH_FILES) $(FINAL_MACROS) $(FINAL_NETLIST) $(FINAL_CELLS) $(FINAL_LATENCY_RUN) \
+	    $(FINAL_PERIOD_ARGS))
 	@idle=$$(awk '$$1 == "FIGURE" && $$2 == "idle_latency_cycles" { print $$3 }' $(FINAL_SIMS)/latency.log); \
 	lone=$$(awk '$$1 == "FIGURE" && $$2 == "lone_interval_cycles" { print $$3 }' $(FINAL_SIMS)/latency.log); \
-	echo "latency-final: idle latency $${idle:-missing} cycles (bound $(IDLE_LATENCY_BOUND)), lone function interval $${lone:-missing} cycles (bound $(LONE_INTERVAL_BOUND))"; \
-	status=0; \
+	status=0; $(call final_period_check,$(FINAL_SIMS)/latency.log); \
+	echo "latency-final: idle latency $${idle:-missing} cycles (bound $(IDLE_LATENCY_BOUND)), lone function interval $${lone:-missing} cycles (bound $(LONE_INTERVAL_BOUND)), clk at $${ran:-an unknown period} ns"; \
 	if [ "$$(cat $(FINAL_SIMS)/latency.status)" != 0 ] || ! grep -q '^BENCH PASS' $(FINAL_SIMS)/latency.log; then \
 	  grep -h 'FAIL\|rror' $(FINAL_SIMS)/latency.log | head -8; echo "FAIL the latency run did not pass"; status=1; fi; \
 	if [ -z "$$idle" ]; then echo "FAIL no idle latency figure"; status=1; \
@@ -107,6 +119,7 @@ final-sims-selftest:
 	$(call final_expect_failure,cut,scan-sim FINAL_NETLIST=$(FINAL_SELFTEST)/cut.v FINAL_SIMS=$(FINAL_SELFTEST)/cut,after the flush)
 	$(call final_expect_failure,bypass,scan-sim FINAL_NETLIST=$(FINAL_SELFTEST)/bypass.v FINAL_SIMS=$(FINAL_SELFTEST)/bypass,the netlist has)
 	$(call final_expect_failure,unreset,reset-sim FINAL_NETLIST=$(FINAL_SELFTEST)/unreset.v FINAL_SIMS=$(FINAL_SELFTEST)/unreset,in_ready is x)
+	$(call final_expect_failure,period,reset-sim FINAL_SIMS=$(FINAL_SELFTEST)/period FINAL_PERIOD_ARGS=+period_ns=2,FAIL the simulation ran at)
 	@$(MAKE) --no-print-directory -f $(FINAL_MAKEFILE) latency-final FINAL_SIMS=$(FINAL_SELFTEST)/latency > $(FINAL_SELFTEST)/latency.out 2>&1 || \
 	  { cat $(FINAL_SELFTEST)/latency.out; echo "latency: the undamaged run must pass first"; exit 1; }
 	$(call final_expect_failure,idle_bound,latency-final FINAL_SIMS=$(FINAL_SELFTEST)/latency IDLE_LATENCY_BOUND=$$(( $$(awk '$$2 == "idle_latency_cycles" { print $$3 }' $(FINAL_SELFTEST)/latency/latency.log) - 1 )),FAIL idle latency)

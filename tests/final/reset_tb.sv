@@ -1,7 +1,6 @@
 // Reset of the final netlist from an unknown state, then a short burst of traffic
 module final_reset_tb;
 
-  localparam realtime PERIOD = 1ns;
   localparam int RESET_CYCLES = 2;
   localparam int READY_EARLIEST = 65;
   localparam int READY_LATEST = 68;
@@ -63,6 +62,8 @@ module final_reset_tb;
     .cr_cpld(cr_cpld)
   );
 
+  // Clock period of +period_ns, 1 ns by default as in the main testbench
+  realtime period;
   int errors;
   int unknowns;
   int high_cycles;
@@ -73,9 +74,11 @@ module final_reset_tb;
   int expected_func [$];
   int expected_class [$];
 
+  // The clock starts once the main block below has read the period.
   initial begin
     clk = 1'b0;
-    forever #(PERIOD / 2) clk = ~clk;
+    wait (period > 0);
+    forever #(period / 2) clk = ~clk;
   end
 
   function automatic void fail(string text);
@@ -91,7 +94,7 @@ module final_reset_tb;
 
   // Outputs are sampled a quarter period before each rising edge, in every cycle with rst_n high
   always @(posedge clk) begin
-    #(PERIOD * 3 / 4);
+    #(period * 3 / 4);
     if (rst_n === 1'b1) begin
       high_cycles++;
       if ($isunknown(in_ready))
@@ -156,7 +159,7 @@ module final_reset_tb;
     in_func = 8'(func);
     in_class = 2'(class_number);
     for (int waited = 0; waited <= SEND_WAIT; waited++) begin
-      #(PERIOD / 4);
+      #(period / 4);
       if (in_ready === 1'b1)
         break;
       if (waited == SEND_WAIT)
@@ -192,6 +195,11 @@ module final_reset_tb;
 
   initial begin
     int waited;
+    real period_ns;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("NOTE period %0.3f ns", period_ns);
+    period = period_ns * 1ns;
     errors = 0;
     unknowns = 0;
     high_cycles = 0;
@@ -211,7 +219,7 @@ module final_reset_tb;
     {cr_ph, cr_pd, cr_nph, cr_npd, cr_cplh, cr_cpld} = '0;
 
     // The output registers must start unknown, or the checks below prove nothing
-    #(PERIOD / 4);
+    #(period / 4);
     if (!$isunknown(in_ready) || !$isunknown(eg_valid))
       fail($sformatf("in_ready %b and eg_valid %b before the first edge, not x", in_ready,
                      eg_valid));

@@ -6,7 +6,7 @@ module power_idle_tb;
 
   int idle_cycles;
 
-  power_window dump (.window_on(window_on));
+  power_window dump (.clk(clk), .window_on(window_on));
 
   initial begin
     bench_start();

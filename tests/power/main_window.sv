@@ -1,1 +1,1 @@
-bind alkaid_wfq_tb power_window dump (.window_on(window_on));
+bind alkaid_wfq_tb power_window dump (.clk(clk), .window_on(window_on));
