@@ -9,13 +9,32 @@ import sys
 import textwrap
 
 WORKLOADS = ["peak", "idle", "rate24"]
+THRESHOLD_VOLTAGES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+CELL_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
-def describe(workload, summary, log):
+def ns(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def clock_of(workload, log):
+    """Nominal period of the testbench, and the period it ran at where the dump module measured it."""
+    match = re.search(r"^NOTE test \S+ seed \d+ period ([0-9.]+) ns", log, re.M)
+    if not match:
+        fail(f"{workload}: no clock period in its simulation log")
+    nominal = float(match.group(1))
+    measured = re.search(r"^POWER clock_period_ns ([0-9.]+)", log, re.M)
+    return nominal, float(measured.group(1)) if measured else nominal
+
+
+def describe(workload, summary, log, clock_ns):
     """What each workload ran, from its simulation log."""
-    length = int(float(summary["end_ns"]) - float(summary["begin_ns"]))
+    length = float(summary["end_ns"]) - float(summary["begin_ns"])
+    counted = re.search(r"^POWER window_cycles ([0-9.]+)", log, re.M)
+    cycles = round(float(counted.group(1)) if counted else length / clock_ns)
+    span = f"{cycles} cycles"
     if workload == "idle":
-        return (f"the idle testbench (``tests/power/idle_tb.sv``), {length} ns after the initialization walk "
+        return (f"the idle testbench (``tests/power/idle_tb.sv``), {span} after the initialization walk "
                 "that follows reset, with no traffic and no configuration write")
     match = re.search(r"^NOTE test (\S+) seed (\d+)", log, re.M)
     index = re.search(r"^POWER window_index (\d+)", log, re.M)
@@ -23,8 +42,27 @@ def describe(workload, summary, log):
         fail(f"{workload}: no test, seed or window in its simulation log")
     run = f"``+test={match.group(1)} +seed={match.group(2)}``"
     if index.group(1) == "0":
-        return f"the main testbench's run {run} over the whole run ({length} ns), as sign-off runs it"
-    return f"the main testbench's run {run}, {length} ns from the start of its measurement window {index.group(1)}"
+        return f"the main testbench's run {run} over the whole run ({span}), as sign-off runs it"
+    return f"the main testbench's run {run}, {span} from the start of its measurement window {index.group(1)}"
+
+
+def leakage_by_voltage(path, macro_mw):
+    """Cells and leakage of a per-instance table by threshold voltage, the SRAMs apart."""
+    groups = {name: [0, 0.0] for name in list(THRESHOLD_VOLTAGES.values()) + ["SRAM macros"]}
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            match = CELL_SUFFIX.search(row["cell"])
+            if match:
+                group = THRESHOLD_VOLTAGES[match.group(1)]
+            elif row["cell"] in macro_mw:
+                group = "SRAM macros"
+            else:
+                fail(f"{path}: cell {row['cell']} of {row['instance']} has no threshold voltage")
+            groups[group][0] += 1
+            groups[group][1] += 1e3 * float(row["leakage_w"])
+    return groups
 
 
 def paragraph(text):
@@ -58,24 +96,33 @@ def read_summary(path):
 
 
 def read_times(path):
+    """Seconds of each step's last run, and its threads where the line gives them."""
     times = {}
+    threads = {}
     if not os.path.isfile(path):
         fail(f"no {path}")
     for line in open(path):
-        match = re.match(r"(\S+): (\d+) s, exit (\d+)", line)
+        match = re.match(r"(\S+): (\d+) s, exit (\d+)(?:, (\d+) threads)?", line)
         if match:
             times[match.group(1)] = int(match.group(2))
-    return times
+            threads[match.group(1)] = int(match.group(4)) if match.group(4) else None
+    return times, threads
 
 
 def read_build(folder, name):
     build = {"name": name, "folder": folder, "signoff": read_json(os.path.join(folder, "signoff.breakdown.json"))}
-    times = read_times(os.path.join(folder, "times.txt"))
+    times, threads = read_times(os.path.join(folder, "times.txt"))
+    build["threads"] = {step: {threads.get(f"{workload}-{step}") for workload in WORKLOADS}
+                        for step in ("sim", "power")}
+    macro_mw = build["signoff"]["macro_mw"]
+    clocks = set()
     for workload in WORKLOADS:
         summary = read_summary(os.path.join(folder, f"{workload}.summary"))
         breakdown = read_json(os.path.join(folder, f"{workload}.breakdown.json"))
         if abs(breakdown["total_mw"] - float(summary["total_mw"])) > 1e-3 * float(summary["total_mw"]):
             fail(f"{folder}: {workload} breakdown {breakdown['total_mw']:.3f} mW against {summary['total_mw']} mW")
+        if breakdown["macro_mw"] != macro_mw:
+            fail(f"{folder}: {workload} has the SRAM power {breakdown['macro_mw']}, sign-off's table {macro_mw}")
         seconds = {step: times.get(f"{workload}-{step}") for step in ("check", "sim", "power", "breakdown")}
         missing = [step for step, value in seconds.items() if value is None]
         if missing:
@@ -83,8 +130,15 @@ def read_build(folder, name):
         log_path = os.path.join(folder, f"{workload}.sim.log")
         if not os.path.isfile(log_path):
             fail(f"no {log_path}")
-        text = describe(workload, summary, open(log_path).read())
+        log = open(log_path).read()
+        clock = clock_of(workload, log)
+        clocks.add(clock)
+        text = describe(workload, summary, log, clock[1])
         build[workload] = {"summary": summary, "breakdown": breakdown, "seconds": seconds, "text": text}
+    if len(clocks) != 1:
+        fail(f"{folder}: the workloads ran at different clocks, {sorted(clocks)} ns (nominal, simulated)")
+    build["period_ns"], build["clock_ns"] = clocks.pop()
+    build["voltages"] = leakage_by_voltage(os.path.join(folder, "peak.tsv"), macro_mw)
     return build
 
 
@@ -186,9 +240,10 @@ def workload_table(builds):
     header = ["Workload", "Window (ns)"]
     for build in builds:
         if len(builds) > 1:
-            header += [f"Pins {build['short']}", f"Cells mW {build['short']}", f"Total mW {build['short']}"]
+            header += [f"Pins {build['short']}", f"Cells mW {build['short']}", f"Leakage mW {build['short']}",
+                       f"Total mW {build['short']}"]
         else:
-            header += ["Pins annotated", "Cells (mW)", "Total (mW)"]
+            header += ["Pins annotated", "Cells (mW)", "Leakage (mW)", "Total (mW)"]
     if len(builds) > 1:
         header.append("Change (mW)")
     rows = []
@@ -203,12 +258,52 @@ def workload_table(builds):
         for build in builds:
             summary = build[workload]["summary"]
             row += [f"{float(summary['annotated_pct']):.1f}%", mw(float(summary["table_mw"])),
-                    mw(float(summary["total_mw"]))]
+                    mw(float(summary["leakage_mw"])), mw(float(summary["total_mw"]))]
             values.append(float(summary["total_mw"]))
         if len(builds) > 1:
             row.append(change(values[0], values[-1]))
         rows.append(row)
     return table(header, rows)
+
+
+def voltage_table(builds):
+    header = ["Cells"]
+    for build in builds:
+        suffix = f" {build['short']}" if len(builds) > 1 else ""
+        header += [f"Count{suffix}", f"Leakage mW{suffix}"]
+    if len(builds) > 1:
+        header.append("Change (mW)")
+    rows = []
+    for group in builds[0]["voltages"]:
+        row = [group]
+        values = []
+        for build in builds:
+            count, leakage = build["voltages"][group]
+            row += [str(count), f"{leakage:.3f}"]
+            values.append(leakage)
+        if len(builds) > 1:
+            row.append(f"{values[-1] - values[0]:+.3f}")
+        rows.append(row)
+    total = ["Total"]
+    values = []
+    for build in builds:
+        leakage = sum(entry[1] for entry in build["voltages"].values())
+        total += [str(sum(entry[0] for entry in build["voltages"].values())), f"{leakage:.3f}"]
+        values.append(leakage)
+    if len(builds) > 1:
+        total.append(f"{values[-1] - values[0]:+.3f}")
+    rows.append(total)
+    return table(header, rows)
+
+
+def thread_text(build):
+    simulation, session = build["threads"]["sim"], build["threads"]["power"]
+    if None in simulation | session:
+        return f"The times of {build['name']} give no thread counts."
+    if len(simulation) != 1 or len(session) != 1:
+        return f"The workloads of {build['name']} ran with different thread counts."
+    return (f"{build['name']} ran its simulations with {next(iter(simulation))} threads and its power "
+            f"sessions with {next(iter(session))}.")
 
 
 def own_kind_table(build):
@@ -275,7 +370,29 @@ def main():
     title = f"Power of {names}"
     first = builds[0]
     rules = first["signoff"]["unit_rules"]
-    macro_text = ", ".join(f"{value} mW for each {master}" for master, value in first["signoff"]["macro_mw"].items())
+
+    # SRAM power and clock of each build's level
+    def macro_text(build):
+        return " and ".join(f"{value} mW for each {master}" for master, value in build["signoff"]["macro_mw"].items())
+
+    if all(build["signoff"]["macro_mw"] == first["signoff"]["macro_mw"] for build in builds):
+        macro_sentences = (f"Every total includes the SRAM power of the limits file ({macro_text(first)}), which "
+                           "sign-off adds on top of the cells' Liberty power, so it is the same in every workload, "
+                           "idle included.")
+    else:
+        macro_sentences = ("Every total includes the SRAM power of the level's limits file, which sign-off adds on "
+                           "top of the cells' Liberty power, so it is the same in every workload of a build, idle "
+                           "included. It is " + ", and ".join(f"{macro_text(build)} in {build['name']}"
+                                                              for build in builds) + ".")
+    clock_sentences = ("Our own testbenches ran at the clock period of each level's design description, "
+                       + " and ".join(f"{ns(build['period_ns'])} ns ({1.0 / build['period_ns']:.2f} GHz) for "
+                                      f"{build['name']}" for build in builds) + ".")
+    for build in builds:
+        if abs(build["clock_ns"] - build["period_ns"]) > 5e-4:
+            clock_sentences += (f" The clock of {build['name']} ran at {ns(build['clock_ns'])} ns "
+                                f"({1.0 / build['clock_ns']:.3f} GHz) in the simulator, since half of "
+                                f"{ns(build['period_ns'])} ns is rounded to its time precision, and the windows "
+                                "count cycles of that clock.")
 
     lines = [title, "=" * len(title), ""]
     for build in builds:
@@ -296,10 +413,8 @@ def main():
         "",
         f"   {args.command}",
         "",
-        paragraph(f"Every total includes the SRAM power of the limits file ({macro_text}), which sign-off "
-                  "adds on top of the cells' Liberty power, so it is the same in every workload, idle "
-                  "included. Activity comes from gate simulations without cell delays, so glitches are "
-                  "not counted."),
+        paragraph(f"{macro_sentences} Activity comes from gate simulations without cell delays, so "
+                  f"glitches are not counted. {clock_sentences}"),
         "",
         "Sign-off power by unit",
         "----------------------",
@@ -333,7 +448,11 @@ def main():
         "",
     ]
     for workload in WORKLOADS:
-        lines.append(item(f"{workload}: {first[workload]['text']}."))
+        texts = {build[workload]["text"] for build in builds}
+        if len(texts) == 1:
+            lines.append(item(f"{workload}: {first[workload]['text']}."))
+        else:
+            lines += [item(f"{workload} of {build['name']}: {build[workload]['text']}.") for build in builds]
     idle = []
     for build in builds:
         idle_mw = float(build["idle"]["summary"]["total_mw"])
@@ -350,6 +469,16 @@ def main():
             lines += [f"{build['name']}:", ""]
         lines += [own_kind_table(build), ""]
     lines += [
+        "Leakage by threshold voltage",
+        "----------------------------",
+        "",
+        voltage_table(builds),
+        "",
+        paragraph("Leakage is taken from the per-instance table of our own peak workload. The Liberty "
+                  "leakage depends on each cell's state, so it moves a little from one workload to "
+                  "another. The SRAM macros' row is their Liberty leakage, which is apart from the SRAM "
+                  "power of the limits."),
+        "",
         "Own peak against sign-off",
         "-------------------------",
         "",
@@ -371,10 +500,10 @@ def main():
         "----------",
         "",
         paragraph("Each workload runs its testbench once without the dump, which must pass, then once "
-                  "with it, then the power session and the breakdown, with four threads. Once the dump has "
-                  "started, the simulator keeps a slow pace to the end of the run, and a dump that starts "
-                  "at a window takes as long as one from the start of the run, so the rate24 run stops at "
-                  "the end of its window."),
+                  "with it, then the power session and the breakdown. Once the dump has started, the "
+                  "simulator keeps a slow pace to the end of the run, and a dump that starts at a window "
+                  "takes as long as one from the start of the run, so the rate24 run stops at the end of "
+                  "its window. " + " ".join(thread_text(build) for build in builds)),
         "",
         time_table(builds),
         "",
