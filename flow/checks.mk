@@ -186,11 +186,12 @@ $(IR_DIR)/dump.sv:
 	@printf '%s\n' 'module workload_dump;' '  initial begin' '    $$dumpfile("$(IR_DIR)/workload.vcd");' \
 	    '    $$dumpvars(0, $(BENCH_TOP).dut);' '  end' 'endmodule' '' 'bind $(BENCH_TOP) workload_dump dump ();' > $@
 
-$(IR_DIR)/workload.vcd: $(BUILD)/final.v $(IR_DIR)/cells.v $(IR_DIR)/dump.sv $(MACRO_MODELS) $(BENCH_FILES)
+# The bench runs at the level's period, as sign-off runs it.
+$(IR_DIR)/workload.vcd: $(BUILD)/final.v $(IR_DIR)/cells.v $(IR_DIR)/dump.sv $(MACRO_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
 	$(if $(value SIM_GATE),,$(error SIM_GATE, the gate simulation of tools/tools.mk, is not defined))
 	@start=$$(date +%s); \
 	$(call SIM_GATE,$(BENCH_TOP),$(BENCH_INCLUDES),$(BENCH_FILES) $(MACRO_MODELS) $(BUILD)/final.v $(IR_DIR)/cells.v \
-	    $(IR_DIR)/dump.sv $(WORKLOAD_ARGS)) > $(IR_DIR)/workload.log 2>&1; status=$$?; \
+	    $(IR_DIR)/dump.sv $(WORKLOAD_ARGS) $(POWER_PERIOD_ARGS)) > $(IR_DIR)/workload.log 2>&1; status=$$?; \
 	grep -q '^BENCH PASS' $(IR_DIR)/workload.log || status=1; \
 	echo "workload-vcd: $$(( $$(date +%s) - start )) s, exit $$status" >> $(CHECK_TIMES); \
 	if [ $$status -ne 0 ]; then rm -f $@; tail -20 $(IR_DIR)/workload.log; exit 1; fi
