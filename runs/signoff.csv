@@ -49,3 +49,28 @@ alkaid_wfq128,setup_slack_ns,0.050055
 alkaid_wfq128,synth_cells,85415
 alkaid_wfq128,timed_endpoints,74088
 alkaid_wfq128,wire_length_um,803700
+alkaid_wfq_1g2,bench_cycles,3885
+alkaid_wfq_1g2,bench_grant_rate_24,1
+alkaid_wfq_1g2,bench_grant_rate_peak,1
+alkaid_wfq_1g2,bench_grant_rate_scarce_ph,0.9373
+alkaid_wfq_1g2,bench_idle_latency_cycles,19
+alkaid_wfq_1g2,bench_large_head_grants,2
+alkaid_wfq_1g2,bench_lone_interval_cycles,13
+alkaid_wfq_1g2,bench_posted_rate_min_pd,0.2067
+alkaid_wfq_1g2,bench_posted_rate_scarce_ph,0.1
+alkaid_wfq_1g2,bench_read_rate_scarce_npd,0.3407
+alkaid_wfq_1g2,bench_steady_end_ns,2603
+alkaid_wfq_1g2,bench_steady_start_ns,935
+alkaid_wfq_1g2,bench_tag_loop_cycles,8
+alkaid_wfq_1g2,cell_area_um2,12623.5
+alkaid_wfq_1g2,core_area_um2,36159
+alkaid_wfq_1g2,die_area_um2,37330
+alkaid_wfq_1g2,excepted_endpoints,0
+alkaid_wfq_1g2,exceptions,2
+alkaid_wfq_1g2,hold_slack_ns,0.004458
+alkaid_wfq_1g2,period_ns,0.833
+alkaid_wfq_1g2,power_mw,52.3828
+alkaid_wfq_1g2,setup_slack_ns,0.044886
+alkaid_wfq_1g2,synth_cells,68995
+alkaid_wfq_1g2,timed_endpoints,62284
+alkaid_wfq_1g2,wire_length_um,637431
