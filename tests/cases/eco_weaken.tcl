@@ -42,6 +42,26 @@ proc smallest_size {master} {
     return [lindex [lsort -real -index 0 [lsort -integer -index 1 $smaller]] 0 2]
 }
 
+# The same gate in a slower threshold voltage, with the same footprint and pins: SLVT to LVT, LVT
+# to RVT
+proc slower_threshold {master} {
+    set name [get_name $master]
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set cell [get_lib_cells -quiet [string range $name 0 end-[string length $from]]$to]
+            return [expr {[llength $cell] ? [get_name [lindex $cell 0]] : ""}]
+        }
+    }
+    return ""
+}
+
+# Gates are made smaller (ECO_WEAKEN_MODE=size, the default) or moved to a slower threshold
+# voltage (threshold), which keeps every pin where the router left it.
+set weaker_cell smallest_size
+if {[info exists ::env(ECO_WEAKEN_MODE)] && $::env(ECO_WEAKEN_MODE) eq "threshold"} {
+    set weaker_cell slower_threshold
+}
+
 # Greedy downsizing of one path's gates on the extracted wires, the costliest first, until the
 # path fails by 5 ps or no gate is left. Returns {slack {instance old new} ...}; the cells stay
 # downsized only when the path fails.
@@ -57,7 +77,7 @@ proc weaken {endpoint_pin start_slack} {
             set inst [get_cells -of_objects $pin]
             if {[lsearch -exact [lmap cell $cells {lindex $cell 0}] [get_full_name $inst]] >= 0} continue
             set master [get_lib_cells -of_objects $inst]
-            set smallest [smallest_size $master]
+            set smallest [$::weaker_cell $master]
             if {$smallest eq ""} continue
             replace_cell $inst $smallest
             set slack [endpoint_slack $endpoint_pin slow]
@@ -81,7 +101,12 @@ proc weaken {endpoint_pin start_slack} {
     return [list $weakest {*}$cells]
 }
 
-# The first of the 20 worst setup paths at the slow corner that the downsizing makes fail
+# The first of the 20 worst setup paths at the slow corner that the downsizing makes fail, after
+# ECO_WEAKEN_SKIP such paths whose downsized cells the router could not reach cleanly
+set skip 0
+if {[info exists ::env(ECO_WEAKEN_SKIP)] && $::env(ECO_WEAKEN_SKIP) ne ""} {
+    set skip $::env(ECO_WEAKEN_SKIP)
+}
 set weakened_cells {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes slow] {
     set endpoint_pin [get_property $path endpoint]
@@ -92,6 +117,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
     }
     set result [weaken $endpoint_pin [dict get $before slow]]
     if {[llength $result] > 1} {
+        if {$skip > 0} {
+            foreach cell [lreverse [lrange $result 1 end]] {
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [lindex $cell 0]]] [lindex $cell 1]
+            }
+            incr skip -1
+            continue
+        }
         set weakened_cells [lrange $result 1 end]
         break
     }
@@ -122,6 +154,9 @@ foreach cell $weakened_cells {
 global_route -end_incremental
 detailed_route -output_drc $build/eco_test_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer
 set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "eco_weaken: router violations, $violations left after routing the downsized cells of $endpoint"
+}
 write_db $build/route.odb
 write_def $build/route.def
 

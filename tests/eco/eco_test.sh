@@ -40,7 +40,21 @@ run() {
     return $status
 }
 
-run weaken tests/cases/eco_weaken.tcl || fail "unable to weaken a path, see $scratch/weaken.log"
+# A downsized cell can leave its pins where the router cannot reach them cleanly. The next two
+# paths that fail are then tried, each from a fresh copy, and then the first path again with its
+# gates moved to a slower threshold voltage, which keeps their pins.
+weakened=0
+for attempt in "size 0" "size 1" "size 2" "threshold 0"; do
+    set -- $attempt
+    cp "$routed" "$scratch/route.odb" || fail "cannot copy $routed"
+    export ECO_WEAKEN_MODE=$1 ECO_WEAKEN_SKIP=$2
+    if run weaken tests/cases/eco_weaken.tcl; then
+        weakened=1
+        break
+    fi
+    grep -q "eco_weaken: router violations" "$scratch/weaken.log" || break
+done
+[ $weakened -eq 1 ] || fail "unable to weaken a path, see $scratch/weaken.log"
 run eco flow/eco.tcl || fail "the ECO stage stopped, see $scratch/eco.log"
 run check tests/eco/eco_check.tcl || fail "the weakened path is not repaired, see $scratch/eco_test_result.txt"
 echo "eco-test: PASS"
