@@ -6,8 +6,8 @@ below came with a concrete failing case, worked through step by step, and the pl
 the RTL was written. A second review of the plan added four cases (rows S1 to S4). Rows T1 to T5
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
 cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
-review of the 128-function derivative (release 1.2) and rows 24 to 27 that of the area recovery of
-release 1.3. The last column names the test or run that covers the fix and what it showed.
+review of the 128-function derivative (release 1.2), rows 24 to 27 that of the area recovery of
+release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4). The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +429,68 @@ release 1.3. The last column names the test or run that covers the fix and what 
        synthesized and placed netlists reads ``EQUIVALENT`` with every x free. A copy whose drop
        report read a 96-entry table gave X on ``eg_err_func`` in every run, and its proof with
        every x free reached no verdict, where a don't-care would have let it pass.
+   * - 28
+     - At 833 ps the port budgets stay in picoseconds, so run 12's intake path from ``in_valid``
+       through seven cells to the intake registers (388.6 ps in the block, its capture clock 41.7
+       ps ahead of the mean arrival) misses by about 44 ps. Egress at +166.6 ps in the block reads
+       +153.7 ps from the hand-off views, which drop the block's reconvergence credit, so a
+       chip's timing would see 13 ps less than the block at the grade.
+     - high
+     - The port cones are repair targets like the register paths. The read-back fails unless
+       every port group closes at SS with at least 18 ps in the block and is non-negative from
+       the views (``READBACK_PORT_MARGIN_PS`` in the grade's settings).
+     - Run 13, sign-off ``slack`` in ``func``: pass. ``make readback LEVEL=alkaid_wfq_1g2``: least
+       port group setup at SS 59.1 ps in the block (``cr_*`` inputs; ``in_*`` inputs 90.3 ps,
+       ``eg_*`` outputs 100.8 ps), least figure from the views +9.0 ps (``scan_in`` hold at FF);
+       the check failed with a 120 ps block margin and with a 15 ps view margin on release
+       1.3's figures.
+   * - 29
+     - The ten worst endpoints of run 12 lie within 9 ps across sorter stages 1 and 2 and the
+       grant loop and miss by 97 to 106 ps at 833 ps; SLVT gains 15 to 19% of cell delay and
+       nothing on wires, and the sorter's stage nodes alone hold 29% of the cells, so the SLVT
+       allowance might run out before the wall is cleared.
+     - high
+     - A placed trial at 833 ps comes first and counts the SLVT that its repair needs; above
+       about 25% the RTL would move logic between stages behind a define of the level.
+     - ``runs/trial_1g2.rst``: run 12's layout misses by up to 107.5 ps (grant loop) at 833 ps,
+       with 2,470 failing endpoints in ten groups; the trial's repairs close every group at
+       every stage with 17.6% SLVT logic cells and no SLVT flip-flop, so the RTL is unchanged.
+       Run 13 signs the same layout off with +44.9 ps at SS and 17.5% SLVT (``check-final``).
+   * - 30
+     - 1.3's scan netlist fills 49.9% of its core, so synthesis at 833 ps could grow it out of
+       the half-point band, and the period reaches synthesis and sign-off only through
+       ``constraints/func.sdc``, which every level shares.
+     - medium
+     - The grade places release 1.3's frozen ``synth.v``; ``make frozen-synth`` stops the layout
+       unless the netlist's SHA-256 is the frozen one. The period comes from the level's
+       settings (``clk_period_ps``) and from the sign-off mode's variable, and
+       ``constraints/func.sdc`` keeps 1,000 ps without it.
+     - ``make check-floorplan LEVEL=alkaid_wfq_1g2``: 49.9% on 1.3's outline. Sign-off ``sdc``
+       passes 20 of 20 with ``create_clock -period 0.833`` in its constraints as read. The
+       frozen-netlist check failed on a wrong sum. ``alkaid_wfq``'s final GDS, DEF, netlist and
+       SPEF rebuilt after the change equal release 1.3's byte for byte.
+   * - 31
+     - A CI part for the grade that runs only the early check would leave out its placed-netlist
+       proof, leaf count and floorplan and scan check, the only check of the half-point rule,
+       and two levels already took 1,156 s of the 20 minutes.
+     - medium
+     - CI runs, for the grade, the lock, the flow through placement with its report checks, the
+       leaf count, the proof of the placed netlist, the floorplan and scan checks and the early
+       check at 833 ps. Its function checks read ``alkaid_wfq``'s RTL and benches and run once,
+       in that level's part.
+     - ``.ci/run`` on a clean clone with an empty home folder and three levels (README, Building
+       and testing).
+   * - 32
+     - At FF an SLVT ``SDFHx1`` switches about 4 ps sooner than an LVT one and needs about 3 ps
+       more hold at its scan input, so a link between two SLVT flip-flops loses 7 to 8 ps
+       against run 12's worst scan-input slacks of +7.8 to +8.7 ps.
+     - medium
+     - The grade's repairs may not use SLVT flip-flops (``level_dont_use``). The ECO stage's
+       hold margins were compared with sign-off again on the grade's layout.
+     - Run 13: no SLVT flip-flop; hold +4.5 ps at FF in ``func`` and in ``shift``; the least scan
+       input slack at FF is +6.5 ps. On the same SPEF our FF hold reads within 1.6 ps of sign-off's
+       at the 20 worst scan and register endpoints and up to 8.3 ps above it at the SRAM inputs,
+       which the extra 4 ps of the macros' margin leaves at +4.5 ps (``runs/closure_1.4.rst``).
 
 Known weaknesses of the verification
 ------------------------------------
