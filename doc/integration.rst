@@ -467,3 +467,55 @@ in the order of ``build/alkaid_wfq128/scan_chains.txt``. The chip must re-time t
 derivative's views and balance its clock to the derivative's insertion delay, which is about 21 ps
 longer at SS than ``alkaid_wfq``'s of release 1.1 and 30 ps longer than 1.3's, and run the checks at the top level above with the
 derivative's files in place of ``alkaid_wfq``'s.
+
+The speed grade alkaid_wfq_1g2
+==============================
+
+``alkaid_wfq_1g2`` is ``alkaid_wfq`` of release 1.3 closed at 1.2 GHz (833 ps) for a chip that
+needs the faster bin or more margin. It is the same synthesized netlist (release 1.3's
+``synth.v``), on the same outline, pins, macro places, power grid and bump map, so it is a
+drop-in for release 1.3's floorplan: its abstract equals 1.3's in size and in every pin and shape,
+and only the cell name differs (``make lef-compare LEVEL=alkaid_wfq_1g2`` against
+``runs/lef_pins_1.3.txt``). Its ports, clocks, modes, reset, scan ports and memories are 1.3's,
+and it behaves as 1.3 cycle for cycle, so its latency and rate in cycles are the same. Its
+figures come from run 13 of the run table.
+
+The layout inside is its own. The repairs at 833 ps made 17.5% of the cells SLVT and resized
+others, so the tree, the hold buffers and the spare cells' places differ from 1.3's. The scan
+chains are stitched after the first global placement, which the period does not change, so
+``build/alkaid_wfq_1g2/scan_chains.txt`` equals 1.3's line for line, with the same polarity
+(``make scan-sim``), and 1.3's scan patterns apply to the grade, shifted at the same 100 MHz. A
+chip that takes the grade in place of 1.3 keeps its floorplan, pin plan, bump map and scan
+patterns and changes these:
+
+* the views: ``handoff/alkaid_wfq_1g2.lef``, ``handoff/alkaid_wfq_1g2_func.sdc``, ``_shift.sdc``
+  and ``handoff/alkaid_wfq_1g2_func_ss.lib`` to ``_shift_ff.lib``, whose functional views are
+  characterized at 833 ps, and the renamed netlist and SPEF
+  (``build/alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.v`` and ``alkaid_wfq_1g2.spef``), read back by
+  ``make readback-netlist``,
+* the instance's cell name, ``alkaid_wfq_1g2``, which the abstract, the Liberty cell and its
+  libraries, the netlist with supply pins and the hand-off GDS carry,
+* the clock: 833 ps at ``clk`` in functional mode, and the tree balanced to the grade's insertion
+  delay,
+* the spare list, ``doc/alkaid_wfq_1g2_spares.csv``,
+* the power budget: 52.38 mW at the peak workload in sign-off, with 1.31 mW of leakage.
+
+=================  =================================================  ==============================
+Figure             Value                                              Source
+=================  =================================================  ==============================
+Die                273.24 x 136.62 um, 37,330.0 um2, as 1.3           1.3's RTL freeze
+Clock              833 ps in ``func``, 10 ns in ``shift``             the grade's limits
+Placed cells       78,884, of which 1,118 spare and tie cells         run 13
+SLVT               13,791 cells (17.5%), no flip-flop                 ``make check-final``, run 13
+Insertion delay    253.1 ps mean at SS (188.2 TT, 152.0 FF)           ``make clock-report``, run 13
+Register skew      23.7 ps SS, 21.4 TT, 21.7 FF                       ``make clock-report``, run 13
+Macro pins         -6.0 to +6.6 ps from the register mean at SS       ``make clock-report``, run 13
+=================  =================================================  ==============================
+
+The port budgets stay those of the interface document in picoseconds (400 ps for intake and
+configuration, 500 ps for credit return, 450 ps for egress), since the neighbours' launch and
+wire delays do not shrink with the clock. Inside the block every port group met them at SS with
+at least 18 ps in run 13 (59.1 ps for the credit inputs, 90.3 ps for intake, 100.8 ps for egress),
+and the views, which lack the block's clock reconvergence credit, read +63.9 ps for egress and
+at least +9.0 ps for any group at either corner. The grade's insertion delay at SS is 7.5 ps more
+than 1.3's (245.6 ps), so a chip balanced to 1.3 must balance again to the grade's views.

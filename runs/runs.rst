@@ -23,6 +23,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 11a    8d1f7a7     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
 11     772b97a     sign-off     +50.1      0          +6.3 FF   0          0      15,264      ``closure_1.2.rst``
 12     ad36f26     sign-off     +60.8      0          +6.2 FF   1 track    0      12,396      ``closure_1.3.rst``
+13a    d03d610     trial        +47.1      0          +1.9 FF   0          n/a    12,769      ``trial_1g2.rst``
+13     f898aef     sign-off     +44.9      0          +4.5 FF   0          0      12,623      ``closure_1.4.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -58,3 +60,8 @@ Run 12 is release 1.3 of ``alkaid_wfq``: the RTL with the state of functions 96 
 with ``--record``, on commit ad36f26, and gave ``SIGNOFF PASS`` at 43.45 mW; its overflow is the
 last global route's, which detailed routing cleared. ``area_recovery_1.3.rst`` gives the count by
 unit behind the change and ``power_1.3.rst`` breaks its power down against release 1.1's.
+Runs 13a and 13 are the speed grade ``alkaid_wfq_1g2`` of release 1.4, release 1.3's netlist on its
+outline at 833 ps, and their WNS is at 833 ps. Run 13a is the first trial, judged at global
+routing by ``make group-slack``, whose WNS is functional mode's and whose hold is before the ECO
+stage. Run 13 is the whole run, with ``--record``, of the same layout on commit f898aef, and gave
+``SIGNOFF PASS`` at 52.38 mW.
