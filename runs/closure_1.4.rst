@@ -76,11 +76,10 @@ die's 392 windows.
 Power
 -----
 
-Sign-off's 52.38 mW is 8.93 mW more than 1.3's 43.45 mW: 3.36 mW of it is the limits' SRAM power,
-scaled with the access rate to 3.6 mW per bank and 1.44 mW per register file, and the rest is
-mostly the clock, which now runs 20% faster. Leakage rose from 1.16 to 1.31 mW with the SLVT
-cells, whose 25,000 transistor-level devices leak 0.18 mW at TT. ``power_1.4.rst`` breaks it
-down by unit against 1.3.
+Sign-off's 52.38 mW is 8.93 mW more than 1.3's 43.45 mW. Of that, 3.36 mW is the limits' SRAM
+power, scaled with the access rate to 3.6 mW per bank and 1.44 mW per register file, and the rest
+is the cells' power at a clock 20% faster. Sign-off's leakage is 1.31 mW. ``power_1.4.rst``
+breaks the power down by unit and by threshold voltage against 1.3.
 
 Hold against sign-off
 ---------------------
