@@ -478,8 +478,9 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        leaf count, the proof of the placed netlist, the floorplan and scan checks and the early
        check at 833 ps. Its function checks read ``alkaid_wfq``'s RTL and benches and run once,
        in that level's part.
-     - ``.ci/run`` on a clean clone with an empty home folder and three levels (README, Building
-       and testing).
+     - ``.ci/run`` on a clean clone of commit 845ca3d with an empty home folder: passed in 1,265 s
+       with three levels side by side, the grade's part in 593 s, 65 s over the 20 minutes aimed
+       at.
    * - 32
      - At FF an SLVT ``SDFHx1`` switches about 4 ps sooner than an LVT one and needs about 3 ps
        more hold at its scan input, so a link between two SLVT flip-flops loses 7 to 8 ps

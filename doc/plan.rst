@@ -496,6 +496,17 @@ um (532 rows) in a die of 291.60 x 145.80 um. The macros stand as in ``alkaid_wf
 the core's edges, so the sorter field to the west grows with the outline, and the pins keep the
 order of ``alkaid_wfq`` on the taller edges.
 
+Speed grade alkaid_wfq_1g2
+==========================
+
+The speed grade is ``alkaid_wfq`` at 1.2 GHz (833 ps) in functional mode. It is not a new design:
+it places release 1.3's synthesized netlist of ``alkaid_wfq``, which synthesis gives at 1,000 ps
+from the same RTL, on 1.3's outline, pins and bump map, and only the layout's repairs work to the
+shorter period. Everything in this specification holds for it unchanged, the cycle counts of the
+pipeline included, since the logic is the same. The shift clock stays at 100 MHz, and the port
+budgets stay in picoseconds (400, 500 and 450 ps), so they take a larger share of the period. The
+SRAM power for analysis scales with the access rate to 3.6 mW a bank and 1.44 mW a register file.
+
 Floorplan
 =========
 
