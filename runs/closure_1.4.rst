@@ -76,10 +76,27 @@ die's 392 windows.
 Power
 -----
 
-Sign-off's 52.38 mW is 8.93 mW more than 1.3's 43.45 mW. Of that, 3.36 mW is the limits' SRAM
-power, scaled with the access rate to 3.6 mW per bank and 1.44 mW per register file, and the rest
-is the cells' power at a clock 20% faster. Sign-off's leakage is 1.31 mW. ``power_1.4.rst``
-breaks the power down by unit and by threshold voltage against 1.3.
+Sign-off's 52.38 mW is 8.93 mW more than 1.3's 43.45 mW (``power_1.4.rst``, which breaks it down
+by unit, by kind and by threshold voltage):
+
+==============================  ==========  ===============  ===========
+Kind                            1.3 (mW)    1.4 grade (mW)   Change (mW)
+==============================  ==========  ===============  ===========
+Macro power of the limits       16.80       20.16            +3.36
+Macro clock pins                8.68        10.41            +1.73
+Flip-flops on the ungated tree  6.72        8.22             +1.50
+Combinational                   4.49        5.49             +1.00
+Clock tree                      4.43        5.38             +0.96
+Flip-flops behind a clock gate  1.17        1.40             +0.23
+Leakage                         1.16        1.31             +0.15
+Total                           43.45       52.38            +8.93
+==============================  ==========  ===============  ===========
+
+The limits' SRAM power is scaled with the access rate to 3.6 mW a bank and 1.44 mW a register
+file, and the cells' dynamic power grows with the clock by 19 to 22%. SLVT cells leak 0.178 mW at
+TT against 0.021 mW in 1.3, a small part of the total at this corner. Our own figures on the same
+layout are 52.62 mW at the peak workload, 33.87 mW at idle and 57.32 mW with 24 functions
+backlogged.
 
 Hold against sign-off
 ---------------------
