@@ -8,14 +8,36 @@ drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folde
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
 
+alkaid_wfq_1g2, release 1.4
+---------------------------
+
+The speed grade has 1.3's die and windows. Both runs below read run 13's layout (``final.def``
+with SHA-256 f6881d16..., which the release run rebuilt byte for byte): run 13 itself with the
+default seed, and ``--seed 1`` at the lowest priority during the release run. Both passed with no
+marker judged.
+
+=========================  ========  =====  ==========  ====================================
+Run                        Windows   New    Union       Markers in stock rules, not judged
+=========================  ========  =====  ==========  ====================================
+Run 13 (default)           79        79     79          61,251 in 14 rules
+``--seed 1``               79        55     134         62,927 in 14 rules
+=========================  ========  =====  ==========  ====================================
+
+The union covers 134 of the 392 windows (34.2%). The 258 windows not drawn hold 308,852.2 um, 48.5%
+of the layout's 637,430.8 um of routed wiring (``drc_windows_1g2.txt``), and were not checked.
+The target of at most 2% is far from met: the seed ran 103 minutes on 2 cores at that priority,
+and the machine was needed for the sign-off and release runs.
+
 alkaid_wfq, release 1.3
 -----------------------
 
 Release 1.3's die is cut into 392 windows (28 columns and 14 rows of 9.759 um), of which each
 draw takes 79. Every run below read run 12's layout (``final.def`` with SHA-256 18f28b8b...): the
-four seeds a scratch build of the same commits whose ``final.def`` and ``final.gds`` run 12 rebuilt
-byte for byte, and run 12 itself with the default seed, which the release run's draw repeats on
-the same layout. Every run passed with no marker judged.
+first four seeds a scratch build of the same commits whose ``final.def`` and ``final.gds`` run 12
+rebuilt byte for byte, seeds 5, 6 and 10 run 12's own build, and run 12 itself with the default
+seed, which the release runs of 1.3 and 1.4 repeat on the same layout. Seed 10 was chosen from
+seeds 7 to 10, whose draws were cut and compared without running the deck, as the one that added
+the most wiring. Every run passed with no marker judged.
 
 =========================  ========  =====  ==========  ====================================
 Run                        Windows   New    Union       Markers in stock rules, not judged
@@ -25,26 +47,30 @@ Run                        Windows   New    Union       Markers in stock rules, 
 ``--seed 3``               79        40     169         63,497 in 13 rules
 ``--seed 4``               79        24     193         63,697 in 14 rules
 Run 12 (default)           79        17     210         61,651 in 13 rules
+``--seed 5``               79        10     220         64,917 in 13 rules
+``--seed 6``               79        8      228         63,620 in 14 rules
+``--seed 10``              79        9      237         62,463 in 13 rules
 =========================  ========  =====  ==========  ====================================
 
-The union covers 210 of the 392 windows (53.6%), with no marker in any of them. The 182 windows
-not drawn hold 21.1% of the die's routed wiring (``drc_windows_1.3.txt``, whose first line gives
-the command that wrote it).
+The union covers 237 of the 392 windows (60.5%), with no marker in any of them. The 155 windows
+not drawn hold 12.8% of the die's routed wiring (``drc_windows_1.3.txt``, whose first line gives
+the command that wrote it), against the target of 2%.
 
 =========================  ==============  ==============================
 Wiring                     Die (um)        Windows not drawn (um)
 =========================  ==============  ==============================
-All routed nets            641,910.9       135,626.4 (21.1%)
-Clock nets                 30,802.2        5,072.3 (16.5%)
-Nets other than clocks     611,108.7       130,554.1 (21.4%)
+All routed nets            641,910.9       81,998.9 (12.8%)
+Clock nets                 30,802.2        2,215.0 (7.2%)
+Nets other than clocks     611,108.7       79,784.5 (13.1%)
 =========================  ==============  ==============================
 
-A window not drawn holds 745 um of wire on average, against 2,411 um for a window drawn. As on
-the earlier outlines, most of the windows not drawn lie over the banks (97 of the 117 windows of
-columns 15 to 27, rows 5 to 13, holding 53,841 um), in front of copy I on the west edge and along
-the south and north edges. The densest of them, (6,5), (7,4) and (24,2), hold 3,309 to 4,011 um,
-against 4,117 um in the densest window drawn. Each seed took about 50 minutes on 2 cores,
-beside other runs. The windows not drawn were not checked.
+A window not drawn holds 529 um of wire on average, against 2,362 um for a window drawn. As on
+the earlier outlines, most of the windows not drawn lie over the banks (columns 15 to 27, rows 5
+to 13), in front of copy I on the west edge and along the south and north edges. The densest of
+them holds 4,011 um, against 4,117 um in the densest window drawn. The draw weights windows by
+their wiring, so the new windows fell to 8 to 10 a draw: at that rate the 2% would take some 20
+more draws of about 50 minutes on 2 cores each. Seeds 1 to 6 took 45 to 53 minutes on 2 cores and
+seed 10 101 minutes at the lowest priority. The windows not drawn were not checked.
 
 alkaid_wfq128, release 1.2
 --------------------------

@@ -1,6 +1,84 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+The release run of 1.4 rebuilt commit bbc9328 from a clean clone with an empty build folder and
+ran, side by side in that clone, ``make release LEVEL=LEVEL THREADS=4 SIGNOFF_ARGS="-j 4"`` for
+``alkaid_wfq``, ``alkaid_wfq128`` and ``alkaid_wfq_1g2``, starting at 04:28 UTC on 27 December,
+beside two DRC window runs at the lowest priority. ``alkaid_wfq`` ended after 6,054 s and
+``alkaid_wfq128`` after 7,334 s, both with ``make`` exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS alkaid_wfq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+   SIGNOFF PASS alkaid_wfq128: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed
+   signoff and own checks: exit 0
+
+``alkaid_wfq_1g2`` ended after 6,455 s with ``SIGNOFF FAIL`` on one item of one check, every other
+check and every own check passing:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 2919 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 44 STEP 3042 ;; see build/signoff/alkaid_wfq_1g2/routing/tile21-2.log
+   PASS  record       27 of 27 items passed
+   SIGNOFF FAIL alkaid_wfq_1g2 (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, levels, faults
+
+Exit -9 is a kill: the kernel's log names an ``openroad.bin`` of 7.5 GB killed for want of memory
+while the three sign-off runs and the two DRC runs shared the machine's 47 GB. The item's other
+five parts passed (0 opens, 0 shorts), and run 13 passed all six on the same layout. The same
+``make release LEVEL=alkaid_wfq_1g2`` was started again at 06:16 UTC in the same clone, on its
+build, with nothing else running beside it after the other two levels had ended.
+
+Every own check passed for all three levels: scan shift, reset and latency simulations of the
+final netlist, clock report, own drop map, final layout check, read-back, spare list, comparison
+of the abstract with the level's released one (1.3's list for ``alkaid_wfq`` and
+``alkaid_wfq_1g2``, 1.2's for ``alkaid_wfq128``), gate timing, leaf count, floorplan check and ECO
+test, and for ``alkaid_wfq128`` and ``alkaid_wfq_1g2`` the read-back of the renamed netlist and
+SPEF. Each level's recorded figures lie within 2% of its run's (runs 12, 11 and 13), 27 of 27.
+
+Under the release bars the main testbench alone caught at ``alkaid_wfq`` 28 of 30 mutants
+(survivors 9 and 14) and 19 of 20 control mutants (106), at ``alkaid_wfq128`` 28 of 30 (9 and 14)
+and 20 of 20, and at ``alkaid_wfq_1g2`` 28 of 30 (9 and 14) and 19 of 20 (106), against bars of
+85% and 70%. Coverage by the main testbench alone was 99.32% of lines and 99.09% of branches at
+the two levels that passed.
+
+The build products of the release clone equal those of the runs' own builds byte for byte:
+``alkaid_wfq``'s release 1.3's, ``alkaid_wfq128``'s release 1.2's and ``alkaid_wfq_1g2``'s run
+13's:
+
+==============================================  ===========  ================================================================
+File                                            Bytes        SHA-256
+==============================================  ===========  ================================================================
+``alkaid_wfq/final.gds``                        120,311,544  ec528fed3d8af13f986313b456499799d1d4ff30543291ae9c9aeb987fa53635
+``alkaid_wfq/final.spef``                       108,642,745  178227f9f82f252687a9dfa7cc73ca134256fe2367f7e7442798bd732e4a407c
+``alkaid_wfq/final.v``                          10,723,518   5b9b4b1035cabe103a846aeb6d752b505f3f883cdc54458924434a87734fadd4
+``alkaid_wfq/final.def``                        104,330,124  18f28b8b0fd6d65cf560f4253c0516703bf1d5b6e78a04b99b523f1bf142eaba
+``alkaid_wfq/handoff/alkaid_wfq_pg.v``          16,980,574   dc99cc22ae18c3b6b3b07a823453272d26c6b26cd585943c3b36d40efeb0d3f8
+``alkaid_wfq128/final.gds``                     149,994,284  f88512eb5255007aa98c8b1fe1f90aac26fb32f5b3c94439da81ba1bd4810910
+``alkaid_wfq128/final.spef``                    136,402,250  97117461d8830fac61996a248ec05a6dbcb1604deb379e3cf2f4aaf1ff2953f0
+``alkaid_wfq128/final.v``                       13,326,376   756575631928a302d52c9343bda8ee6c9a01e3154e6686d694ee36d17612e11a
+``alkaid_wfq128/final.def``                     129,997,091  65a4d13e5e122e265c8b14d7e15f45eef8a2f85436bd9bf25afb2a714d3c2163
+``alkaid_wfq128/handoff/alkaid_wfq128_pg.v``    20,878,552   6bbab13e05d360539de9671eb6fb8474a992ed731653740bf4f8ff73b768acd2
+``alkaid_wfq128/handoff/alkaid_wfq128.gds``     149,994,288  d5ed91e6b53ae6449c585115b204040d578e844dd0a5aee1c7cbb686d4f28675
+``alkaid_wfq128/handoff/alkaid_wfq128.v``       13,326,476   c6a734b21ead8ffb1a0bbae2e8a3ee6e4f7cc63b2c600a9829fdadab3b3c0379
+``alkaid_wfq128/handoff/alkaid_wfq128.spef``    136,402,350  10a96518bb9e073dde3cb0805b45e3e285f896b9400b9cfc1675ca56189f8e85
+``alkaid_wfq_1g2/final.gds``                    120,319,648  bd08a1cf829c5fa63a8623c6726101dc48073897b4a6acb652327ee84eadbe23
+``alkaid_wfq_1g2/final.spef``                   106,937,301  1259e5a1536fd61650fe543f910201df4a69b07e015783e3a0dde7363237d79e
+``alkaid_wfq_1g2/final.v``                      10,936,804   04b6f1a095703988f6473df35e44d7532ec426e0023f723fe35b2eda0150f936
+``alkaid_wfq_1g2/final.def``                    104,267,016  f6881d16e91854f04fd0d6e6e66b8554817f7fe80907a435e46eef72180e9411
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2_pg.v``  17,097,287   1ab248e514b2198ba6c0fada8ec17062eb7df2a468b9bfff6a81c9a328e759e9
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.gds``   120,319,652  8040b3805d2e556343270bf0c53c7467bd26374c822d6564f24bcbe165c7af83
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.v``     10,936,906   57f219e2798dfab5c2aa37f751634d86b0981f6d3e4404a6d7af6af258a78eba
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.spef``  106,937,403  cea34aa4be49d3d8aa5f05f68a26631fa7f6f4126384993a5065f5cdc9047a99
+==============================================  ===========  ================================================================
+
 Release 1.3
 -----------
 
