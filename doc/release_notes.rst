@@ -2,6 +2,101 @@
 Alkaid-WFQ release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 adds the speed grade ``alkaid_wfq_1g2``, release 1.3's ``alkaid_wfq`` closed at 1.2
+GHz (833 ps) for a chip that wants the faster bin or more margin. It places 1.3's frozen
+synthesized netlist byte for byte on 1.3's outline, pins, macro places, grid and bump map, so its
+abstract equals 1.3's in size and every pin and shape, and only the cell name differs. Its ports
+behave as 1.3's cycle for cycle, since the logic is the same. A first trial at 833 ps showed the
+layout's repairs closing every group of endpoints with 17.6% SLVT and no SLVT flip-flop
+(``runs/trial_1g2.rst``), so the RTL is unchanged. The period reaches the layout and sign-off
+from the level's own settings and the sign-off mode's variable; ``constraints/func.sdc`` keeps
+1,000 ps for the other levels, whose files are unchanged.
+
+A chip that takes the grade in place of 1.3 keeps its floorplan, pin plan, bump map and scan
+patterns (the chains are 1.3's in the same order), and changes its views, the instance's cell
+name, its clock to 833 ps with the tree balanced to the grade's insertion delay (253.1 ps mean at
+SS, 7.5 ps more than 1.3's), the spare list and its power budget (integration notes).
+
+Run 13 (``make signoff LEVEL=alkaid_wfq_1g2`` with ``--record``, commit f898aef) signed the grade
+off: ``SIGNOFF PASS alkaid_wfq_1g2: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`` (``runs/closure_1.4.rst``).
+
+=====================================  =====================  =========================================  ======
+Target                                 Required               alkaid_wfq_1g2                             Run
+=====================================  =====================  =========================================  ======
+Power at the peak workload             <= 72 mW               52.38 mW (1.31 mW leakage)                 13
+Setup at SS, 5% OCV, 30 ps             >= 0 at 1.2 GHz        +44.9 ps (TT +138.8, FF +180.8)            13
+Hold, 8 ps, both modes                 >= 0                   +4.5 ps at FF (TT +12.3, SS +18.1)         13
+Port groups at SS in the block         >= 18 ps               +59.1 ps                                   13
+Port groups from the views             >= 0                   +9.0 ps                                    13
+Clock gate enables, both modes         >= 0                   +83.0 ps setup, +76.3 ps hold, 327 gates   13
+Scan shift at 100 MHz                  >= 0                   +5.66 ns at SS                             13
+Grant rate, 24 functions and peak      1.0                    1.0 and 1.0                                13
+Idle latency                           <= 22 cycles           19 (RTL and final netlist)                 13
+Tag loop                               <= 12 cycles           8                                          13
+Die area                               <= 37,330.1 um2        37,330.0 um2, 1.3's outline                13
+Starting utilization                   50% +- 0.5             49.9%, 1.3's netlist                       13
+SLVT share                             <= 32%                 17.5%, no flip-flop                        13
+Cells                                  <= 100,000             68,995 at synthesis, 78,884 placed         13
+Static drop at peak, per rail          <= 2.4%                1.32% VDD, 1.29% VSS at 52.38 mW           13
+Own drop map at 1.25 x peak            <= 3.0%                1.92% VDD, 1.91% VSS at 72.36 mW           13
+Clock skew, own report                 <= 80 ps               23.7 ps registers, 12.5 ps macros          13
+Coverage, lines and branches           >= 90%                 99.55% and 99.40%                          13
+Mutants, all and control               >= 85%, >= 70%         30 of 30, 20 of 20                         13
+DRC, LVS                               clean                  0 markers judged, LVS pass                 13
+Equivalence, RTL, crossings, gates     pass                   pass                                       13
+Hand-off views against the rebuild     equal                  8 of 8                                     13
+Read-back of the views                 within 5 ps            2.2 ps                                     13
+Abstract against 1.3's                 equal but the name     379 pins, 593 shapes                       13
+=====================================  =====================  =========================================  ======
+
+The release run, ``make release`` for the three levels side by side on a clean checkout of
+bbc9328 with an empty build folder, ended in ``SIGNOFF PASS alkaid_wfq: 30 passed`` and ``SIGNOFF
+PASS alkaid_wfq128: 30 passed`` with every own check passing and 27 of 27 recorded figures each,
+and gave release 1.3's and 1.2's files byte for byte. ``alkaid_wfq_1g2`` failed one item of the
+``routing`` check, whose tool was killed for want of memory while five runs shared the machine;
+its run again on the same build had not ended when these notes were written, so its release run
+is open (``runs/release.rst``).
+
+What was run for 1.4, and what was not
+--------------------------------------
+
+* ``make group-slack`` timed run 12's layout at 833 ps and each stage of the trial, by group of
+  endpoints (``runs/trial_1g2.rst``).
+* ``make readback LEVEL=alkaid_wfq_1g2`` now also fails a port group under 18 ps at SS in the
+  block or under 0 from the views; it failed so on release 1.3's figures with the margins raised.
+* ``make eco-test`` and ``make functional-eco-test`` passed on the grade's layout; the ECO test
+  needed a fix of its own set-up first (``runs/closure_1.4.rst``).
+* Hold at FF was compared with sign-off's on the grade's final SPEF: within 1.6 ps at the scan
+  inputs, up to 8.3 ps above it at the SRAM inputs, where the ECO stage's macro margin left +4.5
+  ps.
+* CI runs the grade's lock, flow through placement, leaf count, placed-netlist proof, floorplan
+  and scan checks and early check; its function checks are ``alkaid_wfq``'s, run once. A clean
+  clone took 1,265 s with three levels, 65 s over the 20 minutes aimed at.
+* The own power and drop-map simulations run at each level's period; at 833 ps the simulator
+  rounds the half period to 417 ps, so the grade's own figures are at 0.834 ns, as are
+  sign-off's bench runs.
+* DRC ran on 134 of the 392 windows of the grade's layout (run 13 and one seed) and on 237 of
+  1.3's (eight draws), all clean. The windows not drawn hold 48.5% and 12.8% of the routed
+  wiring and were not checked, against the target of 2%; the derivative's union is 1.2's
+  (``runs/drc_windows.rst``).
+
+Weaknesses and misses of 1.4
+----------------------------
+
+* The grade's SRAM inputs read up to 8.3 ps more hold slack in our ECO stage than in sign-off
+  (6.4 ps on release 1.0's layout), so the 10 ps macro margin leaves less than it was set for.
+* The DRC windows not drawn hold more than 2% of the routed wiring at every level (48.5% of the
+  grade's, 12.8% of 1.3's, 22.6% of the derivative's): the draw weights windows by their
+  wiring, so each further seed adds fewer windows, and the machine served the sign-off and
+  release runs first.
+* The landing checks take 1,265 s with three levels, over the 20 minutes aimed at.
+* The weaknesses of 1.3's verification below stand for the grade, which reads the same RTL and
+  benches.
+
 Release 1.3
 ===========
 
@@ -104,7 +199,8 @@ Weaknesses and misses of 1.3
   where the specification (Pipeline, Function state) has it read copy I, whose corrected word is
   then reported. The design follows the specification; the testbench is locked, and the seeds of
   the sign-off runs do not reach the case.
-* 1.3's die area goal stands in the level's configuration; the limits still carry 1.0's outline.
+* 1.3's die area goal stood in the level's configuration until the limits of release 1.4 took
+  it over.
 * Later work of the derivative: a one-sum update of the queue counts would remove about 1,000
   more cells at 96 functions and the RTL's last x constants, but changes the 128-function netlist,
   so it waits for a release of ``alkaid_wfq128`` (``runs/area_recovery_1.3.rst``).

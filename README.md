@@ -7,11 +7,12 @@ its finish tag in a pipelined tournament tree, and granted headers leave on the 
 cycle, to the transmit transaction layer. A head whose class lacks flow-control credit sits out
 without being reordered. The block is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros,
 full scan and clock gating, built at two function counts from the same RTL: `alkaid_wfq` with 96
-functions, and the derivative `alkaid_wfq128` with 128, on an outline of its own.
+functions, and the derivative `alkaid_wfq128` with 128, on an outline of its own. The speed grade
+`alkaid_wfq_1g2` is `alkaid_wfq`'s netlist, outline and pins closed at 1.2 GHz.
 
-| `alkaid_wfq` (96 functions, release 1.3) | `alkaid_wfq128` (128 functions, release 1.2's layout) |
-|---|---|
-| ![Final layout of alkaid_wfq](doc/layout.png) | ![Final layout of alkaid_wfq128](doc/alkaid_wfq128_layout.png) |
+| `alkaid_wfq` (96 functions, release 1.3) | `alkaid_wfq128` (128 functions, release 1.2's layout) | `alkaid_wfq_1g2` (1.3 at 1.2 GHz, release 1.4) |
+|---|---|---|
+| ![Final layout of alkaid_wfq](doc/layout.png) | ![Final layout of alkaid_wfq128](doc/alkaid_wfq128_layout.png) | ![Final layout of alkaid_wfq_1g2](doc/alkaid_wfq_1g2_layout.png) |
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), and the design review is
@@ -19,32 +20,53 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
+**Release 1.4** adds the speed grade `alkaid_wfq_1g2`: release 1.3's frozen netlist of
+`alkaid_wfq` (the same `synth.v`, SHA-256 c77d6f2e..., held by `make frozen-synth`) on 1.3's
+outline, pins, grid and bump map, closed at 833 ps. The period reaches the layout and sign-off
+from the level's own settings and the sign-off mode's variable, while `constraints/func.sdc`
+keeps 1,000 ps for the other levels. A first trial at 833 ps (run 13a,
+[runs/trial_1g2.rst](runs/trial_1g2.rst)) showed that the layout's own repairs close every group
+of endpoints with 17.6% SLVT and no SLVT flip-flop, so the RTL is unchanged and the grade is a
+drop-in for 1.3's floorplan. `make signoff LEVEL=alkaid_wfq_1g2` with `--record` (run 13, commit
+f898aef, [runs/closure_1.4.rst](runs/closure_1.4.rst)) ended in `SIGNOFF PASS alkaid_wfq_1g2: 29
+passed` at 52.38 mW; its own checks passed on the same layout once they had run again after the
+disk filled, and the ECO test after a fix of its own set-up (commit 4619231). The layouts of
+`alkaid_wfq` (release 1.3) and `alkaid_wfq128` (release 1.2) are unchanged: their GDS, SPEF and
+netlists rebuild byte for byte with the grade's changes in the flow.
+
+The release run of 1.4, `make release` for the three levels side by side in a clean checkout of
+bbc9328 with an empty build folder, ended in `SIGNOFF PASS alkaid_wfq: 30 passed` and `SIGNOFF
+PASS alkaid_wfq128: 30 passed` with every own check passing, 27 of 27 recorded figures each, and
+release 1.3's and 1.2's files byte for byte ([runs/release.rst](runs/release.rst)).
+For `alkaid_wfq_1g2` the first run failed one item of the `routing` check alone, whose tool was
+killed for want of memory while five runs shared the machine. The same `make release` was started
+again on the same build and had not ended when this was written, so the grade's release run is
+open, and release 1.4 is not yet tagged by a passing run of every level.
+
+Two targets are open. The DRC windows that no draw has reached hold more than the 2% of the
+routed wiring aimed at: 48.5% of the grade's, 12.8% of 1.3's and 22.6% of the derivative's, all
+drawn windows clean ([runs/drc_windows.rst](runs/drc_windows.rst)). The landing checks take 1,265
+s with three levels, 65 s over the 20 minutes aimed at.
+
 **Release 1.3** is a new revision of `alkaid_wfq`: the state of functions 96 to 127, which no
 input reaches at 96 functions, is removed (864 flip-flops, 64 clock gates, 3,493 cells at
 synthesis, [runs/area_recovery_1.3.rst](runs/area_recovery_1.3.rst)), the RTL is frozen again at
 commit 4fa59a5, and a new 2:1 outline is fixed for it at 49.9% starting utilization (die 273.24 x
-136.62 um). Its ports behave as release 1.1's cycle for cycle (`make port-compare`), but its pins,
-bumps, scan chains and timing views are new, so it is not a drop-in for releases 1.0 to 1.2; a
-chip floorplanned on 1.0's abstract keeps taking release 1.2's `alkaid_wfq` (the integration notes
-list what a chip redoes). `make signoff` with `--record` (run 12, commit ad36f26,
-[runs/closure_1.3.rst](runs/closure_1.3.rst)) ended in `SIGNOFF PASS alkaid_wfq: 29 passed`, with
-every own check passing once the committed spare list named the run's build. `alkaid_wfq128` is
-release 1.2's: its netlist, layout, SPEF and GDS rebuild byte for byte from this flow, and run 11
-([runs/closure_1.2.rst](runs/closure_1.2.rst)) gives its figures. **Release 1.3 is commit 272e73c.** Its release run, `make release` for both levels side by side in
-a clean checkout of 272e73c with an empty build folder, ended in `SIGNOFF PASS alkaid_wfq: 30
-passed` and `SIGNOFF PASS alkaid_wfq128: 30 passed` with every own check passing, each level's
-recorded figures within 2% of its run's (`record` 27 of 27), and the GDS, SPEF and netlists equal
-byte for byte to the runs' builds and, for `alkaid_wfq128`, to release 1.2's
-([runs/release.rst](runs/release.rst)). The release notes are
-[doc/release_notes.rst](doc/release_notes.rst). Nothing is pending in the sign-off, and every target
-of the statement of work is met at both levels.
+136.62 um, now the die goal of the locked limits). Its ports behave as release 1.1's cycle for
+cycle (`make port-compare`), but its pins, bumps, scan chains and timing views are new, so it is
+not a drop-in for releases 1.0 to 1.2; a chip floorplanned on 1.0's abstract keeps taking release
+1.2's `alkaid_wfq` (the integration notes list what a chip redoes). Run 12 (commit ad36f26,
+[runs/closure_1.3.rst](runs/closure_1.3.rst)) signed it off; release 1.3 is commit 272e73c, whose
+release run passed for both levels ([runs/release.rst](runs/release.rst)). `alkaid_wfq128` is
+release 1.2's layout, with run 11 ([runs/closure_1.2.rst](runs/closure_1.2.rst)) giving its
+figures. The release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 Earlier releases stay buildable from their commits, each rebuilt byte for byte by `make signoff`
-in a checkout of it: **release 1.2** is commit fd3bf1e (`alkaid_wfq` with 1.1's layout, and
-`alkaid_wfq128`), **release 1.1** is commit cb82f8c (run 10, 43.84 mW,
-[runs/closure_1.1.rst](runs/closure_1.1.rst)) and **release 1.0** is commit 8150a8f (run 9, 77.05
-mW, [runs/closure.rst](runs/closure.rst)). They are not signed off again against the limits as they
-stand after 1.3's outline.
+in a checkout of it: **release 1.3** is commit 272e73c, **release 1.2** is commit fd3bf1e
+(`alkaid_wfq` with 1.1's layout, and `alkaid_wfq128`), **release 1.1** is commit cb82f8c (run
+10, 43.84 mW, [runs/closure_1.1.rst](runs/closure_1.1.rst)) and **release 1.0** is commit
+8150a8f (run 9, 77.05 mW, [runs/closure.rst](runs/closure.rst)). Releases 1.0 to 1.2 are not
+signed off again against the limits as they stand after 1.3's outline.
 
 | Target | Required | `alkaid_wfq` 1.3 (run 12) | `alkaid_wfq128` (run 11) | State |
 |---|---|---|---|---|
@@ -61,7 +83,7 @@ stand after 1.3's outline.
 | Tag loop | <= 12 cycles | 8 (`tag_loop_cycles`); lone function re-granted every 13 cycles | 8; 13 | closed |
 | Ports against release 1.1 | cycle for cycle | `make port-compare`: 27 runs of every bench, 322,880 cycles of port traces equal to 1.1's RTL | not compared (128 functions) | closed |
 | No X on outputs | four-state runs, out-of-range headers | `make xcheck-sims`: 27 of 27 runs, no X or Z on an output after reset | 27 of 27 | closed |
-| Outline | 2:1 at 50% starting utilization, fixed at RTL freeze | die 273.24 x 136.62 um, 37,330.0 um2 (goal `die_area_um2` in the level's configuration), 49.9% of the frozen scan netlist; `make check-floorplan` fails unless within 0.5 points and on the frozen netlist | die 291.60 x 145.80 um, 42,515.3 um2 (goal in the locked limits), 50.0% | closed |
+| Outline | 2:1 at 50% starting utilization, fixed at RTL freeze | die 273.24 x 136.62 um, 37,330.0 um2 (goal `die_area_um2` in the locked limits), 49.9% of the frozen scan netlist; `make check-floorplan` fails unless within 0.5 points and on the frozen netlist | die 291.60 x 145.80 um, 42,515.3 um2 (goal in the locked limits), 50.0% | closed |
 | Abstract against the level's release | equal | `make lef-compare`: size and all 379 pins with their 593 shapes equal to 1.3's list ([runs/lef_pins_1.3.txt](runs/lef_pins_1.3.txt)) | equal to release 1.2's list, 609 shapes | closed |
 | Pins | fixed, intake and scan-in west, egress, credits and scan-out east | every pin from [flow/pins.csv](flow/pins.csv); `check-floorplan`, `check-final` and `readback` hold them to it | every pin from [flow/levels/alkaid_wfq128_pins.csv](flow/levels/alkaid_wfq128_pins.csv), same list, edges, layers and order (`tests/test_pins.py`) | closed |
 | Layers | signals M1-M7, M8/M9 power only | sign-off `routing` passes with `top_layer` M7 | passes | closed |
@@ -81,10 +103,39 @@ stand after 1.3's outline.
 | Equivalence without don't-cares | every x of the RTL free | synthesized and placed netlists `EQUIVALENT` | synthesized netlist `EQUIVALENT` | closed |
 | Hand-off views | committed, rebuilt by every run | LEF, Liberty of both modes and SDC in [handoff/](handoff/); `rebuilt` 8 of 8; `make readback` within 2.2 ps (5 ps) | `handoff/alkaid_wfq128*`, cell and libraries named `alkaid_wfq128`, logic netlist and SPEF renamed at write-out and read back (`make readback-netlist`); 8 of 8; read-back within 3.2 ps | closed |
 | Functional ECO | on spares, metal only | `make functional-eco-test` on 1.3's layout passes | passes on the derivative's layout | closed |
-| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean | pass; DRC clean on 210 of the die's 392 windows over five draws, the 182 not drawn (21.1% of the routed wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | pass; DRC clean on 244 of the die's 450 windows over five draws; the 206 not drawn hold 22.6% of the routed wiring and were not checked | closed |
+| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean; DRC windows not drawn at most 2% of the wiring | pass; DRC clean on 237 of the die's 392 windows over eight draws, the 155 not drawn (12.8% of the routed wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | pass; DRC clean on 244 of the die's 450 windows over five draws; the 206 not drawn hold 22.6% of the routed wiring and were not checked | DRC windows open |
 | Recorded figures | `runs/signoff.csv` | written by run 12 (25 figures) | written by run 11 (25 figures) | closed |
 | Whole sign-off | SIGNOFF PASS | run 12: SIGNOFF PASS, 29 passed | run 11: SIGNOFF PASS, 29 passed | closed |
-| Release run | SIGNOFF PASS with `--release` from a clean checkout | release 1.3: `make release` on 272e73c, SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27 equal to run 12; 28 of 30 and 19 of 20 mutants, 99.32% and 99.09% coverage by the main testbench alone ([runs/release.rst](runs/release.rst)) | `make release LEVEL=alkaid_wfq128` on 272e73c: SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27 equal to run 11, files equal to release 1.2's; 28 of 30 and 20 of 20 mutants by the main testbench alone | closed |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | release 1.4: `make release` on bbc9328, SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27, files equal to release 1.3's; 28 of 30 and 19 of 20 mutants, 99.32% and 99.09% coverage by the main testbench alone ([runs/release.rst](runs/release.rst)) | `make release LEVEL=alkaid_wfq128` on bbc9328: SIGNOFF PASS, 30 passed, every own check passed, record 27 of 27, files equal to release 1.2's; 28 of 30 and 20 of 20 mutants by the main testbench alone | closed |
+
+The speed grade `alkaid_wfq_1g2` is held to the same targets as `alkaid_wfq` at 1.2 GHz, with the
+changes of its locked limits and the plan (SRAM power scaled with the rate, skew within 80 ps).
+Targets it shares with `alkaid_wfq` unchanged in value (function count, grant rates, latency and
+tag loop in cycles, outline, pins, layers, size, coverage, mutants, equivalence, port comparison
+and X check on the same RTL) hold as above; its own runs are these:
+
+| Target | Required | `alkaid_wfq_1g2` (run 13, commit f898aef) | State |
+|---|---|---|---|
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.2 GHz (833 ps) | +44.9 ps at SS, +138.8 TT, +180.8 FF (sign-off `slack`, both modes); the `sdc` check reads `create_clock -period 0.833` | closed |
+| Hold, 8 ps uncertainty | >= 0 in both modes | +4.5 ps at FF, +12.3 TT, +18.1 SS; no SLVT flip-flop, least scan-input slack +6.5 ps at FF | closed |
+| Port groups at SS in the block | >= 18 ps | least +59.1 ps (`cr_*` inputs; `in_*` +90.3, `eg_*` +100.8), `make readback` | closed |
+| Port groups from the hand-off views | >= 0 | least +9.0 ps (`scan_in` hold at FF); `eg_*` setup +63.9 ps | closed |
+| Clock gate enables | timed in both modes | least slack 83.0 ps setup (SS), 76.3 ps hold (FF), 327 gates | closed |
+| Scan shift clock | 100 MHz | +5.66 ns at SS; 8 chains of 1,863 to 1,864 flip-flops, 0 errors (`make scan-sim`), the same order as 1.3's | closed |
+| Power at the peak workload | <= 72 mW | 52.38 mW by sign-off `power` (1.31 mW leakage); own 52.62 peak, 33.87 idle, 57.32 with 24 functions, by unit against 1.3 in [runs/power_1.4.rst](runs/power_1.4.rst) | closed |
+| SLVT share | <= 32% of cells | 17.5% (13,791 of 78,884 cells, `check-final`) | closed |
+| Static IR drop at peak workload | <= 2.4% per rail | 1.32% VDD, 1.29% VSS at 52.38 mW | closed |
+| Static IR drop at 1.25 x peak, own map | <= 3.0% per rail | 1.92% VDD, 1.91% VSS at 72.36 mW | closed |
+| Clock skew, registers and macro clock pins | <= 80 ps, every corner and mode | 23.7 ps registers, 12.5 ps macros (`make clock-report`) | closed |
+| Netlist and outline | release 1.3's `synth.v`, 49.9% on 1.3's outline | `make frozen-synth` passes; `make check-floorplan` 49.9% | closed |
+| Abstract against 1.3's | equal but for the cell name | `make lef-compare`: 379 pins and 593 shapes of 1.3's list | closed |
+| Reset and latency on the final netlist | as `alkaid_wfq` | no unknown output in 143 cycles; idle latency 19, lone interval 13 cycles, at 0.834 ns | closed |
+| ECO test, functional ECO test, spares | on this layout | ECO test repairs -5.5 ps to +38.0 ps; functional ECO test passes; 1,032 spares and 86 ties ([doc/alkaid_wfq_1g2_spares.csv](doc/alkaid_wfq_1g2_spares.csv)) | closed |
+| Hand-off views | committed, named `alkaid_wfq_1g2`, read back | `handoff/alkaid_wfq_1g2*`; `rebuilt` 8 of 8; read-back within 2.2 ps; renamed netlist and SPEF read back | closed |
+| DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean; DRC windows not drawn at most 2% of the wiring | pass; DRC clean on 134 of the die's 392 windows over two draws, the 258 not drawn (48.5% of the routed wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | DRC windows open |
+| Coverage, mutants | 90%; 85% and 70% by the main testbench at a release | 99.55% and 99.40%; 30 of 30 and 20 of 20 (93.3% and 95.0% by the main testbench alone) | closed |
+| Whole sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 passed | closed |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release LEVEL=alkaid_wfq_1g2` on bbc9328: SIGNOFF FAIL on one `routing` item, a tool killed for memory; every other check and own check passed; run again, not ended ([runs/release.rst](runs/release.rst)) | open |
 
 The survivors of the mutants check, the runs chosen for the main testbench's margin and the other
 known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst).
@@ -95,23 +146,29 @@ The test command, which the landing script runs on a clean clone, is:
 
     make ci
 
-It runs the project's own Python tests once, and then the two levels side by side, each as `make
-ci-level LEVEL=...` with 4 threads for the layout tools and 6 jobs for the sign-off command, and
-with its log in `build/ci-LEVEL.log`. Each level runs the sign-off command's lock, design, bench,
-coverage and mutants checks; the flow from synthesis through placement with its report checks;
-the leaf count of the synthesized netlist against the level's function count (`make leaf-count`);
-an equivalence proof of the placed netlist against the RTL; the floorplan and scan checks; the
-sign-off command's early constraint check on the placed design; and the four-state runs of every
-bench with the output X check (`make xcheck-sims`). `alkaid_wfq` also compares its port traces
-with release 1.1's RTL (`make port-compare`). A clean clone of commit f9f4ff3 with an empty home
-folder passed `.ci/run` in 1,156 s (19.3 minutes, against the 20 minutes aimed at) on an otherwise
-idle machine: `alkaid_wfq` took 983 s (function checks 466 s, early constraint check 322 s,
-placed-netlist proof 33 s, X check 25 s, port comparison 54 s) and `alkaid_wfq128` 1,147 s (559,
-436, 41 and 24 s), side by side. An earlier clone, of d2a38af, took 1,225 s beside a DRC run and
-the end of a release run.
+It runs the project's own Python tests once, and then the three levels side by side, each as
+`make ci-level LEVEL=...` with 4 threads for the layout tools and 6 jobs for the sign-off command,
+and with its log in `build/ci-LEVEL.log`. `alkaid_wfq` and `alkaid_wfq128` each run the sign-off
+command's lock, design, bench, coverage and mutants checks; the flow from synthesis through
+placement with its report checks; the leaf count of the synthesized netlist against the level's
+function count (`make leaf-count`); an equivalence proof of the placed netlist against the RTL; the
+floorplan and scan checks; the sign-off command's early constraint check on the placed design; and
+the four-state runs of every bench with the output X check (`make xcheck-sims`). `alkaid_wfq` also
+compares its port traces with release 1.1's RTL (`make port-compare`). `alkaid_wfq_1g2` reads the
+same RTL and benches as `alkaid_wfq`, whose part runs their function checks once; its own part runs
+the sign-off command's lock check and what reads its own netlist and constraints: the flow through
+placement at 833 ps, which starts only from release 1.3's netlist (`make frozen-synth`), the leaf
+count, the placed-netlist proof, the floorplan and scan checks and the early constraint check.
 
-Every target takes `LEVEL=alkaid_wfq` (the default) or `LEVEL=alkaid_wfq128`; each level has its
-design description ([design.json](design.json), [designs/alkaid_wfq128.json](designs/alkaid_wfq128.json)),
+A clean clone of commit 845ca3d with an empty home folder passed `.ci/run` in 1,265 s (21.1
+minutes, against the 20 minutes aimed at) with the three levels side by side on an otherwise idle
+machine: `alkaid_wfq` took 1,162 s (function checks 641 s), `alkaid_wfq128` 1,252 s and
+`alkaid_wfq_1g2` 593 s. The third level's part raised the time from 1,156 s with two levels
+(commit f9f4ff3), mostly by slowing the others' function checks while it ran beside them.
+
+Every target takes `LEVEL=alkaid_wfq` (the default), `LEVEL=alkaid_wfq128` or `LEVEL=alkaid_wfq_1g2`;
+each level has its design description ([design.json](design.json),
+[designs/alkaid_wfq128.json](designs/alkaid_wfq128.json), [designs/alkaid_wfq_1g2.json](designs/alkaid_wfq_1g2.json)),
 configuration in [signoff/](signoff/), settings and pin file in [flow/levels/](flow/levels/), build
 folder `build/LEVEL` and hand-off views. `make signoff` rebuilds the whole layout from the RTL to
 GDS and the hand-off views, runs the full sign-off, and then the project's own checks of the final
