@@ -129,7 +129,7 @@ and X check on the same RTL) hold as above; its own runs are these:
 | Clock skew, registers and macro clock pins | <= 80 ps, every corner and mode | 23.7 ps registers, 12.5 ps macros (`make clock-report`) | closed |
 | Netlist and outline | release 1.3's `synth.v`, 49.9% on 1.3's outline | `make frozen-synth` passes; `make check-floorplan` 49.9% | closed |
 | Abstract against 1.3's | equal but for the cell name | `make lef-compare`: 379 pins and 593 shapes of 1.3's list | closed |
-| Reset and latency on the final netlist | as `alkaid_wfq` | no unknown output in 143 cycles; idle latency 19, lone interval 13 cycles, at 0.834 ns | closed |
+| Reset and latency on the final netlist | as `alkaid_wfq` | no unknown output in 143 cycles; idle latency 19, lone interval 13 cycles, with clk at 0.833 ns (0.834 ns in the simulator) | closed |
 | ECO test, functional ECO test, spares | on this layout | ECO test repairs -5.5 ps to +38.0 ps; functional ECO test passes; 1,032 spares and 86 ties ([doc/alkaid_wfq_1g2_spares.csv](doc/alkaid_wfq_1g2_spares.csv)) | closed |
 | Hand-off views | committed, named `alkaid_wfq_1g2`, read back | `handoff/alkaid_wfq_1g2*`; `rebuilt` 8 of 8; read-back within 2.2 ps; renamed netlist and SPEF read back | closed |
 | DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean; DRC windows not drawn at most 2% of the wiring | pass; DRC clean on 134 of the die's 392 windows over two draws, the 258 not drawn (48.5% of the routed wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | DRC windows open |
