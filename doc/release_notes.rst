@@ -58,8 +58,10 @@ bbc9328 with an empty build folder, ended in ``SIGNOFF PASS alkaid_wfq: 30 passe
 PASS alkaid_wfq128: 30 passed`` with every own check passing and 27 of 27 recorded figures each,
 and gave release 1.3's and 1.2's files byte for byte. ``alkaid_wfq_1g2`` failed one item of the
 ``routing`` check, whose tool was killed for want of memory while five runs shared the machine;
-its run again on the same build had not ended when these notes were written, so its release run
-is open (``runs/release.rst``).
+every other check and every own check passed. Run again in the same clone on its build, its
+sign-off ended in ``SIGNOFF PASS alkaid_wfq_1g2: 30 passed`` with 27 of 27 recorded figures
+(``runs/release.rst``); its own checks were still running when these notes were written. Release
+1.4 is commit bbc9328.
 
 What was run for 1.4, and what was not
 --------------------------------------

@@ -34,7 +34,18 @@ Exit -9 is a kill: the kernel's log names an ``openroad.bin`` of 7.5 GB killed f
 while the three sign-off runs and the two DRC runs shared the machine's 47 GB. The item's other
 five parts passed (0 opens, 0 shorts), and run 13 passed all six on the same layout. The same
 ``make release LEVEL=alkaid_wfq_1g2`` was started again at 06:16 UTC in the same clone, on its
-build, with nothing else running beside it after the other two levels had ended.
+build, with nothing else running beside it after the other two levels had ended but a DRC window
+run at the lowest priority, which was stopped at 07:10. Its sign-off ended after 4,389 s:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2451 s
+   PASS  mutants      2 of 2 items passed, 4389 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS alkaid_wfq_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks of that run were still running when this record was written; those of the first
+run, on the same files, had all passed.
 
 Every own check passed for all three levels: scan shift, reset and latency simulations of the
 final netlist, clock report, own drop map, final layout check, read-back, spare list, comparison

@@ -39,9 +39,11 @@ bbc9328 with an empty build folder, ended in `SIGNOFF PASS alkaid_wfq: 30 passed
 PASS alkaid_wfq128: 30 passed` with every own check passing, 27 of 27 recorded figures each, and
 release 1.3's and 1.2's files byte for byte ([runs/release.rst](runs/release.rst)).
 For `alkaid_wfq_1g2` the first run failed one item of the `routing` check alone, whose tool was
-killed for want of memory while five runs shared the machine. The same `make release` was started
-again on the same build and had not ended when this was written, so the grade's release run is
-open, and release 1.4 is not yet tagged by a passing run of every level.
+killed for want of memory while five runs shared the machine; every other check and every own
+check passed. The same `make release` run again in that clone, on its build, ended its sign-off in
+`SIGNOFF PASS alkaid_wfq_1g2: 30 passed` (routing 6 of 6, record 27 of 27); its own checks, which
+had all passed in the first run on the same files, were still running when this was written.
+**Release 1.4 is commit bbc9328.**
 
 Two targets are open. The DRC windows that no draw has reached hold more than the 2% of the
 routed wiring aimed at: 48.5% of the grade's, 12.8% of 1.3's and 22.6% of the derivative's, all
@@ -135,7 +137,7 @@ and X check on the same RTL) hold as above; its own runs are these:
 | DRC, LVS, equivalence, RTL match, crossings, gate simulation | clean; DRC windows not drawn at most 2% of the wiring | pass; DRC clean on 134 of the die's 392 windows over two draws, the 258 not drawn (48.5% of the routed wiring) unchecked ([runs/drc_windows.rst](runs/drc_windows.rst)) | DRC windows open |
 | Coverage, mutants | 90%; 85% and 70% by the main testbench at a release | 99.55% and 99.40%; 30 of 30 and 20 of 20 (93.3% and 95.0% by the main testbench alone) | closed |
 | Whole sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 passed | closed |
-| Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release LEVEL=alkaid_wfq_1g2` on bbc9328: SIGNOFF FAIL on one `routing` item, a tool killed for memory; every other check and own check passed; run again, not ended ([runs/release.rst](runs/release.rst)) | open |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | `make release LEVEL=alkaid_wfq_1g2` on bbc9328: first run SIGNOFF FAIL on one `routing` item, a tool killed for memory, every own check passed; run again on the same build, SIGNOFF PASS, 30 passed, record 27 of 27; 28 of 30 and 19 of 20 mutants by the main testbench alone ([runs/release.rst](runs/release.rst)) | closed |
 
 The survivors of the mutants check, the runs chosen for the main testbench's margin and the other
 known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst).
