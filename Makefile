@@ -190,10 +190,11 @@ ci:
 
 # A level that places another level's frozen netlist (CI_FUNCTION_CHECKS = no in its settings) reads
 # the same RTL and benches as that level, so CI runs its function checks once, in that level's part,
-# and here only what reads the level's own netlist and constraints.
+# and here only its design check (its own description and run lists, held equal to that level's by
+# tests/test_grade_lists.py) and what reads the level's own netlist and constraints.
 CI_FUNCTION_CHECKS ?= yes
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
-CI_SIGNOFF_ONLY = $(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(CI_FUNCTION_GROUPS),lock)
+CI_SIGNOFF_ONLY = $(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(CI_FUNCTION_GROUPS),lock,design)
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
