@@ -336,8 +336,10 @@ def folder_windows(folder, columns, rows, width, height):
     return drawn
 
 
-def folder_run(folder):
-    """The drc check's verdict and the layout's sums from a run's report.json."""
+def folder_run(folder, layout_files=None):
+    """The drc check's verdict and the layout's sums from a run's report.json. A run whose build
+    folder was given by a variable lists no layout among its inputs; its DEF and GDS are then
+    layout_files, which must be the files that it read."""
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as stream:
@@ -347,10 +349,12 @@ def folder_run(folder):
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit(f"{path}: no drc check to read ({error})")
     sums = {}
-    for suffix in ("final.def", "final.gds"):
+    for index, suffix in enumerate(("final.def", "final.gds")):
         found = [digest for name, digest in inputs.items() if name.endswith("/" + suffix)]
+        if not found and layout_files:
+            found = [sha256(layout_files[index])]
         if len(found) != 1:
-            sys.exit(f"{path}: {len(found)} inputs named {suffix}")
+            sys.exit(f"{path}: {len(found)} inputs named {suffix}" + ("" if layout_files else "; give --run-layout"))
         sums[suffix] = found[0]
     figures = drc.get("figures", {})
     try:
@@ -425,6 +429,8 @@ def main():
     parser.add_argument("--list", dest="list_path", metavar="FILE",
                         help="save the window list and drc verdict of the one folder given, and count nothing")
     parser.add_argument("--cores", type=int, help="cores the run was given (-j), saved with --list")
+    parser.add_argument("--run-layout", nargs=2, metavar=("DEF", "GDS"),
+                        help="with --list, the layout that a run read when its report names none")
     parser.add_argument("--candidate", action="append", default=[], metavar="FOLDER",
                         help="a folder whose run was stopped once its windows were cut; with --def, the "
                              "candidates are ranked by the undrawn wiring they add, best first, each "
@@ -442,7 +448,7 @@ def main():
             sys.exit("--list needs --cores")
         folder = args.inputs[0]
         drawn = folder_windows(folder, columns, rows, width, height)
-        write_list(args.list_path, folder, folder_run(folder), drawn, columns, rows, width, height,
+        write_list(args.list_path, folder, folder_run(folder, args.run_layout), drawn, columns, rows, width, height,
                    args.cores, command)
         print(f"{folder}: {len(drawn)} windows saved in {args.list_path}")
         return 0
