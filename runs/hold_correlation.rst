@@ -101,3 +101,185 @@ of the 50 worst endpoints lay between 0.2 ps below and 4.4 ps above sign-off's, 
 endpoints with less than 50 ps at most 5.5 ps above at the macros' inputs, 2.8 ps on scan inputs
 and 4.8 ps elsewhere, all within the margins. The worst endpoint in sign-off is now a scan link
 in the sorter at +5.5 ps, where we read +6.3 ps.
+
+Release 1.5: SRAM inputs on the grade's layout
+----------------------------------------------
+
+On run 13's final layout of ``alkaid_wfq_1g2`` the layout tool's timer read up to 8.3 ps more FF
+hold slack than sign-off reports at the SRAM and register-file inputs among the 20 worst endpoints,
+and up to 10.2 ps over all 864 of them, where release 1.0's layout had shown 6.4 ps. The scan links
+among the 20 worst agreed within 1.6 ps. Sign-off's worst FF hold is +4.46 ps, at bank 3's
+``wd_in[41]``. We took that layout's comparison apart item by item, and then timed it in the layout
+tool on sign-off's SPEF as well as on ours.
+
+``scripts/hold_paths.tcl`` reports full hold paths through chosen pins in the layout tool's timer,
+set up by ``flow/hold_endpoints.tcl`` on the SPEF that ``HOLD_PARASITICS`` names, and writes that
+script's endpoint table as well. ``scripts/hold_compare.py`` sets such a table against the endpoint
+slacks in sign-off's timing folder. ``scripts/hold_paths.py`` sets the path reports side by side,
+element by element, and ``runs/hold_paths_1g2.txt`` holds the three worst SRAM and register-file
+inputs, bank 3's ``wd_in[82]`` (the largest difference among the 20 worst) and the worst scan
+link, each on sign-off's SPEF and on our final SPEF. ``scripts/spef_compare.py`` compares two SPEF
+files of a layout by the wire delay to every sink pin. The commands, from the checkout, with the
+five pins in ``build/hold_1g2/pins.txt`` and ``$PNR`` the layout tool's command of
+``tools/tools.mk``:
+
+.. code-block:: sh
+
+   export LEVEL=alkaid_wfq_1g2 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 THREADS=2 VIEW_CORNER=fast
+   export HOLD_DB=build/alkaid_wfq_1g2/final.odb HOLD_PINS="$(cat build/hold_1g2/pins.txt)"
+   ours=build/alkaid_wfq_1g2/final.spef signoff=build/signoff/alkaid_wfq_1g2/parasitics/FF.spef
+   timing=build/signoff/alkaid_wfq_1g2/timing/func/FF out=build/hold_1g2
+   HOLD_PARASITICS=$ours HOLD_OUT=$out/ours_final_spef.tsv HOLD_PATHS=$out/ours_final_spef.rpt \
+       $PNR scripts/hold_paths.tcl
+   HOLD_PARASITICS=$signoff HOLD_OUT=$out/ours_signoff_spef.tsv HOLD_PATHS=$out/ours_signoff_spef.rpt \
+       $PNR scripts/hold_paths.tcl
+   python3 scripts/hold_compare.py $out/ours_final_spef.tsv $timing/sta.tsv --count 20 --kinds 50 \
+       --other $out/ours_signoff_spef.tsv --by-macro
+   python3 scripts/hold_compare.py $out/ours_signoff_spef.tsv $timing/sta.tsv --count 20 --kinds 50
+   python3 scripts/hold_paths.py signoff_spef=$out/ours_signoff_spef.rpt \
+       final_spef=$out/ours_final_spef.rpt > runs/hold_paths_1g2.txt
+   python3 scripts/spef_compare.py signoff=$signoff ours=$ours --macros fakeram_256x128,fakeregfile_64x64
+
+The items, in the order we checked them, as the layout tool's timer reads them on the two SPEF
+files:
+
+======================  ==========================================================================
+Item                    Finding
+======================  ==========================================================================
+Macro timing model      The Liberty of ``fakeram_256x128`` and ``fakeregfile_64x64`` is the
+                        typical view that serves every corner. Its hold constraint is 50 ps at
+                        both ends of the slew index (9 and 227 ps) of the clock and of the data
+                        pin, so neither the corner nor a slew moves it. All 864 macro inputs show
+                        50.00 ps on either SPEF.
+Slews at the macros     Propagated, with no assigned or ideal transition, for example 69.2 ps on
+                        our SPEF and 68.4 ps on sign-off's at ``wd_in[41]``. The flat hold table
+                        makes the difference immaterial.
+Pin loads               The Liberty gives 5 fF for a data pin and 25 fF for a clock pin. The wire
+                        of ``wd_in[41]`` carries 11.9 fF in our SPEF and 10.5 fF in sign-off's.
+Clock arrival           ``clk`` is propagated from the port through the tree with no latency set,
+                        8 ps of uncertainty and the common path's pessimism removed. At the macro
+                        inputs the credits on the two SPEF files differ by 0.33 ps at most. Bank
+                        3's clock pin is reached 7.9 ps sooner on our SPEF.
+Parasitics              The cause (below).
+======================  ==========================================================================
+
+Given sign-off's SPEF, the layout tool's timer no longer reads above sign-off's report at the macros:
+
+====================================  =========  ===============================  ==============================
+Slack                                 At         Macro inputs under 50 ps,        Scan inputs under 50 ps,
+                                      wd_in[41]  minus sign-off's report (ps)     minus sign-off's report (ps)
+====================================  =========  ===============================  ==============================
+Sign-off's report                     +4.46
+Layout tool's timer, our final SPEF   +12.21     -11.17 to +10.18, mean +2.72     -3.13 to +4.83, mean +0.54
+Layout tool's timer, sign-off's SPEF  +4.45      -12.55 to +0.18, mean -0.12      -1.61 to +0.20, mean 0.00
+====================================  =========  ===============================  ==============================
+
+On sign-off's SPEF the layout tool's timer reads no endpoint more than 0.27 ps above sign-off's
+report, and the 20 worst within 0.08 ps. On our SPEF the same timer with the same set-up reads up
+to 10.18 ps above it at the macros. So the difference at the macros comes from the extraction, not
+from the timer.
+
+The cause
+~~~~~~~~~
+
+The two extractions agree on most wires. Over the 279,363 sink pins, the wire delay of our SPEF
+lies within -0.02 to +0.31 ps of sign-off's for 90% of them (Elmore, couplings as ground, pin loads
+left out). They part on long straight wires. Sign-off's extraction keeps such a wire as one
+resistor, puts its ground capacitance half at each end, and puts all its coupling capacitance at
+the end away from the driver. Its 1,000 resistors over 500 ohms carry 3,613 fF of coupling at their
+far ends and 21 fF at their near ends, against 1,811 and 1,804 fF of ground. Our final stage's
+extraction, which the ECO stage also uses, cuts every wire into resistors of at most 50 ohms and
+spreads both kinds along it. Coupling lumped at the far end adds about half the wire's resistance
+times its coupling to the delay there, and hides part of the load from the driver.
+
+The SRAM inputs sit at the end of such wires on both sides of the check. The clock gates of banks 2
+and 3 hang off ``clkbuf_leaf_100_clock_root6028``, whose input wire from ``clkbuf_leaf_6`` is one
+1,503-ohm resistor in sign-off's SPEF with 9.1 fF at its far end, 6.6 fF of it coupling. The layout
+tool's timer gives that wire 15.04 ps on sign-off's SPEF and 10.99 ps on ours. The data nets into
+the macros are long too. Their drivers see more of the wire's load in our SPEF and are slower,
+while the wire itself is quicker, so the data path also ends a little later on our side.
+
+The worst three endpoints, element by element, in the layout tool's timer on sign-off's SPEF and
+on ours, with sign-off's reported slack (ps):
+
+==========================  ================  ================  ================
+Element                     Bank 3            Register file     Bank 3
+                            ``wd_in[41]``     copy_g0           ``wd_in[61]``
+                                              ``wdata_in[32]``
+                            sign-off's SPEF   sign-off's SPEF   sign-off's SPEF
+                            / ours            / ours            / ours
+==========================  ================  ================  ================
+Launch clock latency        137.90 / 135.33   136.30 / 136.07   137.60 / 135.03
+Data path from clock pin    86.63 / 89.36     89.48 / 90.74     90.42 / 93.18
+Capture clock latency       173.30 / 165.38   166.69 / 162.84   173.30 / 165.38
+Clock uncertainty           8.00 / 8.00       8.00 / 8.00       8.00 / 8.00
+Reconvergence credit        -11.22 / -10.90   -6.22 / -6.15     -11.22 / -10.90
+Library hold time           50.00 / 50.00     50.00 / 50.00     50.00 / 50.00
+Slack                       +4.45 / +12.21    +7.31 / +12.12    +7.95 / +15.73
+Difference                  +7.77             +4.81             +7.78
+Sign-off's reported slack   +4.46             +7.37             +7.89
+==========================  ================  ================  ================
+
+At bank 3, 4.4 ps of the difference comes from the capture branch after ``clkbuf_2_3__f``, mostly
+the 4.06 ps of the long wire above and 0.71 ps in ``clkbuf_leaf_100``, whose input edge that wire
+slows to 49.1 ps on sign-off's SPEF against 39.2 ps on ours. The data path adds 2.7 ps. Its NAND2
+takes 4.1 ps longer on our side (4.5 ps for ``wd_in[61]``) while its wire into the macro is 1.9 ps
+quicker (2.6 ps). The wire into ``clkbuf_2_3__f`` is 2.1 to 2.4 ps quicker on our side as well,
+but launch and capture share it there. Register file copy_g0's capture clock goes through it
+alone, since its launching register hangs off ``clkbuf_2_2_0``. That wire gives about half of its
+4.81 ps, and its data path another 1.3 ps.
+
+The capture clock by macro, for all their inputs (median of the latency on our SPEF minus that on
+sign-off's, both in the layout tool's timer), with the largest amount by which our slack reads
+above sign-off's report:
+
+==========================  ==============  ===========  ================
+Macro                       Clock (ps)      Slack (ps)   Least sign-off
+                                                         slack (ps)
+==========================  ==============  ===========  ================
+Bank 0 SRAM                 -1.70           +2.80        +11.19
+Bank 1 SRAM                 -1.69           +3.90        +11.93
+Bank 2 SRAM                 -7.92           +9.65        +11.08
+Bank 3 SRAM                 -7.92           +10.18       +4.46
+Register file copy_g0       -3.85           +6.59        +7.37
+Register file copy_g1       -3.79           +6.19        +10.40
+Register file copy_i0       -2.13           +5.48        +10.55
+Register file copy_i1       -1.82           +4.59        +14.72
+==========================  ==============  ===========  ================
+
+The largest difference, +10.18 ps, is at bank 3's ``wd_in[113]``, where sign-off reads +36.77 ps.
+
+Fix
+~~~
+
+No extraction setting of the layout tool lumps coupling as sign-off's extraction does (Tools,
+section Notes, gives the trials). With a resistance limit of 100,000 ohms it keeps long wires
+whole but moves their capacitance so that each pin's Elmore delay stays, and the layout tool's timer
+then read +13.33 ps at ``wd_in[41]``, 1.1 ps further from sign-off. Its older extraction engines
+spread the coupling along the wire as well.
+Either of two changes to the ECO stage would close the gap:
+
+* Raise the extra hold uncertainty at the macros' clock pins from 4 to 5 ps, so that the ECO stage
+  repairs macro inputs to 11 ps. That is this layout's largest difference, 10.18 ps, rounded up as
+  the other margins were. On this layout one macro input reads under 11 ps in the layout tool
+  (bank 0's ``wd_in[107]``, +10.76 ps, and +12.49 ps in sign-off).
+* Repair hold in the ECO stage on a SPEF extracted the way sign-off extracts, which removes the
+  difference rather than covering it, at the cost of an extraction outside the layout tool.
+
+Either one changes what the ECO stage inserts and so moves the layout, which waits for a later
+release. Release 1.5 keeps run 13's layout, which sign-off passes at +4.46 ps. A margin only holds
+for the layout it was measured on, so the next layout needs the comparison again. A clock tree that
+reached the gates of banks 2 and 3 without the long wire into ``clkbuf_leaf_100`` would also remove
+most of their 7.9 ps.
+
+What was not determined
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We did not repeat the comparison on release 1.0's layout, so whether its 6.4 ps had the same cause
+is not known. Where sign-off's extraction places the coupling was read from its SPEF alone, not from
+the extractor. Only functional mode at FF was compared. Sign-off's own paths were not set beside
+ours element by element. The figures above compare its reported endpoint slacks alone. Given
+sign-off's SPEF, the layout tool's timer reads up to 15.7 ps below sign-off's report on some
+endpoints (12.6 ps among those under 50 ps), for example +35.18 against +47.73 ps at register file
+copy_g1's ``raddr_in[1]``. That is on the safe side and was not traced. Neither fix was tried on a
+layout.
