@@ -212,6 +212,9 @@ ci-level:
 include tests/compare/xcheck.mk
 include tests/compare/compare.mk
 
+# Seed sweep of the errors test
+include tests/sweep/errors_sweep.mk
+
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
 
