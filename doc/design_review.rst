@@ -508,15 +508,6 @@ not covered by a test that can fail on them.
   bits, and lets the next head meet a head started from virtual time at a tag distance of -2 to
   2. Its ``starts`` run catches the mutant at 128, where no other run does, and the fault bench's
   ``order`` run catches it at 96.
-* The main testbench's ``errors`` test counts one ``eg_err_corr`` pulse too few for some seeds
-  that no run list uses (27, 30, 32 and 43 at 128 functions, 29, 30 and 38 at 96), on release
-  1.1's RTL as on 1.3's. Its reference models a header accepted 2 to 6 cycles after its
-  function's emptying grant, but before that grant's header leaves, as the next head of the
-  grant loop with no copy I read. The specification has such a header wait for the grant's state
-  write and take the intake tag path, which reads copy I; where the injected error sits in that
-  word, the design corrects and reports it. The tags agree, so only the report count differs. The
-  seeds of the sign-off runs, whose random stream depends on the seed alone, do not reach the
-  case.
 * The weight races are judged by the function's share of grants after the race and, since row
   T5, by the agreement of copy I and copy G after each write. A wrong last finish tag is caught
   only where the ``errors`` run's exact tags meet weight writes.

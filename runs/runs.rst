@@ -65,3 +65,5 @@ outline at 833 ps, and their WNS is at 833 ps. Run 13a is the first trial, judge
 routing by ``make group-slack``, whose WNS is functional mode's and whose hold is before the ECO
 stage. Run 13 is the whole run, with ``--record``, of the same layout on commit f898aef, and gave
 ``SIGNOFF PASS`` at 52.38 mW.
+``errors_sweep_1.5.rst`` records the fix of the main testbench's ``errors`` reference, the test's
+directed case and its seed sweep at both function counts.

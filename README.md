@@ -181,7 +181,9 @@ the derivative's renamed netlist and SPEF (`make readback-netlist`) and the timi
 gates' enables (`make gate-timing`). `make handoff` copies the built views
 to `handoff/` and lists the build products with their sums, `make power` and `make power-record`
 give the own power figures and their record, `make functional-eco-test` tests the functional ECO,
-and `make model` runs the protocol models, outside CI. The hand-off views and how to integrate
+`make errors-sweep` runs the main testbench's `errors` test over seeds 1 to 50 at the level
+([runs/errors_sweep_1.5.rst](runs/errors_sweep_1.5.rst)), and `make model` runs the protocol
+models, outside CI. The hand-off views and how to integrate
 either block are described in [doc/integration.rst](doc/integration.rst). The floorplans by unit
 are in [doc/floorplan.png](doc/floorplan.png) and
 [doc/alkaid_wfq128_floorplan.png](doc/alkaid_wfq128_floorplan.png).
