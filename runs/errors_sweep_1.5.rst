@@ -77,7 +77,9 @@ Seeds 1 to 50 at 96, ``make errors-sweep``        45 pass, 5 fail   50 fail     
 Seeds 1 to 50 at 128, the same                    44 pass, 6 fail   50 fail         50 pass
 ================================================  ================  ==============  ==============
 
-The run lists' ``errors`` runs are seeds 12 and 22 at 128 and seed 12 at 96.
+The run lists' ``errors`` runs are seeds 12 and 22 at 128 and seed 12 at 96. Seeds 1 to 50 also
+passed at both levels in the sign-off simulator, 50 of 50 each, on an unoptimized build of this
+testbench run outside the sign-off command.
 
 Release 1.4's misses in the sweeps are the four-state seeds listed above. With the old reference
 and the directed case, 89 of the 100 sweep runs first fail in the directed case, at the header of
