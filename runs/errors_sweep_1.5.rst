@@ -112,16 +112,20 @@ The verdict step reads each run's exit status and last line, lists every failed 
 first error and ends in ``ERRORS SWEEP PASS`` or ``ERRORS SWEEP FAIL``. On release 1.4's
 testbench it printed ``50 seeds, 45 passed, 5 failed`` and ``failed seeds: 7 28 35 36 43`` at 96.
 
-The sign-off command's function checks in this worktree passed at both levels:
+The sign-off command's function checks passed at both levels on commit 51ead40, each with its own
+output folder:
 
 .. code-block:: text
 
    signoff run signoff/alkaid_wfq128.toml --only design,bench -j 4 --out build/signoff/e128
-   PASS  design       14 of 14 items passed, 12 s
-   PASS  bench        15 of 15 items passed, 170 s
-   signoff run signoff/alkaid_wfq.toml --only design,bench -j 4 --out build/signoff/e96
    PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        15 of 15 items passed, 134 s
+   PASS  bench        15 of 15 items passed, 239 s
+   signoff run signoff/alkaid_wfq.toml --only design,bench -j 4 --out build/signoff/e96
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        15 of 15 items passed, 208 s
+
+They had passed in the same way on commit 2d58c86, which has the same testbench (bench check 170
+s and 134 s, on a less loaded machine).
 
 Time added
 ----------
@@ -129,9 +133,9 @@ Time added
 The directed case adds 799 cycles to each run of the test: 31,847 to 32,646 cycles at 96
 functions (seed 12) and 36,907 to 37,706 and 36,485 to 37,284 at 128 (seeds 12 and 22) in the
 sign-off simulator, 2.5% and 2.2%. The wall time was measured on the sign-off simulator's own
-build of the testbench before (commit 80c151a) and after (commit aed9f22), both with the same options as the
-sign-off command's bench build (two-state, ``-O1``), one run after the other on a machine that
-other jobs kept at a load of about 14:
+builds of the testbench before (commit 80c151a) and after (commit aed9f22), both with the options
+of the sign-off command's bench build (two-state, ``-O1``), one run after the other on a machine
+that other jobs kept at a load of about 14:
 
 ==========================  ===========  ==============  ==============  ============
 Run                         Repeats      Before, median  After, median   Added
@@ -143,8 +147,9 @@ Run                         Repeats      Before, median  After, median   Added
 
 The spread between repeats (1.34 to 2.35 s for one build at 96) is larger than the difference,
 so the added time is best read from the cycles: about 2.5% of a run, some 0.03 s at 96 and 0.06 s
-at 128 at the sign-off command's own speeds (its runs of seed 12 took 1.10 s and 2.63 s). The
-sign-off command's twelve runs at 128 took 12.1 s together.
+at 128 at the sign-off command's own speeds (its runs of seed 12 took 1.10 s and 2.63 s on commit
+2d58c86, 1.53 s and 2.66 s on commit 51ead40). The sign-off command's twelve runs took 7.7 s
+together at 96 and 13.8 s at 128 on commit 51ead40, against the 40 s allowed.
 
 What was not checked
 --------------------
