@@ -236,9 +236,10 @@
   // ---------------------------------------------------------------------------
   // Completion data limit written before the header limit
 
-  // CPLD is limited to 256 and then CPLH to 255, so the last limit write carries a value other
-  // than the data limit. With returns held, exactly four completions of 256 dwords (64 data
-  // credits) may leave.
+  // CPLD is limited to 256 and then CPLH to 255. The value of the last limit write stays on the
+  // credit gate's input, and 255 less 256 is all ones in 13 bits, so any bit of that difference
+  // that reached the CPLD count without a CPLD write would let more completions leave. With
+  // returns held, exactly four completions of 256 dwords (64 data credits) may leave.
   task automatic cpl_limits_in_turn();
     int earlier;
     wait_settled();
