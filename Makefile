@@ -196,17 +196,37 @@ CI_FUNCTION_CHECKS ?= yes
 CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
 CI_SIGNOFF_ONLY = $(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(CI_FUNCTION_GROUPS),lock,design)
 
-ci-level:
-	signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function
-	$(MAKE) ci-flow
-	$(MAKE) leaf-count
-	$(MAKE) equiv
-	$(MAKE) check-floorplan
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early
-	$(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml)
-	$(if $(filter alkaid_wfq,$(LEVEL)),$(MAKE) -j2 port-compare COMPARE_DIR=$(BUILD)/compare)
+# A level's part runs three chains side by side, since none reads another's results: the sign-off
+# command's function checks, the flow through placement with the checks on its netlist, and the
+# simulator's four-state and port-comparison runs. Each chain logs to build/LEVEL/ci-CHAIN.log and
+# prints its time; a failing chain prints the end of its log.
+CI_CHAINS = ci-function ci-layout $(if $(filter yes,$(CI_FUNCTION_CHECKS)),ci-sims)
 
-.PHONY: ci ci-level
+# $(call ci_chain,NAME,COMMANDS): runs a chain's commands into its log, with its wall time
+define ci_chain
+	@mkdir -p $(BUILD)
+	@start=$$(date +%s); ( $(2) ) > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(BUILD)/$(1).log; fi; exit $$status
+endef
+
+ci-level:
+	@$(MAKE) --no-print-directory -j3 $(CI_CHAINS)
+
+ci-function:
+	$(call ci_chain,ci-function,signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-function)
+
+ci-layout:
+	$(call ci_chain,ci-layout,set -e; \
+	  $(MAKE) -j1 ci-flow; $(MAKE) -j1 leaf-count; $(MAKE) -j1 equiv; $(MAKE) -j1 check-floorplan; \
+	  signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early)
+
+ci-sims:
+	$(call ci_chain,ci-sims,set -e; \
+	  $(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml; \
+	  $(if $(filter alkaid_wfq,$(LEVEL)),$(MAKE) -j2 port-compare COMPARE_DIR=$(BUILD)/compare,true))
+
+.PHONY: ci ci-level ci-function ci-layout ci-sims
 
 # Four-state runs of every bench with the output X check, and the port traces of the 96-function
 # RTL against release 1.1's
