@@ -72,7 +72,7 @@ Fault  Level  Seeds (four-state; 2-state) First error
 Fault 2 at 96 functions passes, as it must: leaf 118 does not exist there. Fault 14 (the test
 enable of the weight merge register's clock gate stuck at 1) passed the ``credits``, ``refill``
 and ``weights`` runs at 128 and ``weights`` at 96: none of these tests injects the
-uncorrectable copy I word that the fault needs (below). Fault 95's row at 96 is the weight-in-flight
+uncorrectable copy I word that the fault needs; the ``errors`` test does (below). Fault 95's row at 96 is the weight-in-flight
 fault, control mutant 96 of the 96-function draw; the 96-function draw's control mutant 95 is
 function 68's count, fault 98's row.
 
@@ -96,8 +96,8 @@ Level  design  bench  Mutants      Main testbench Catching runs named
 The check names one catching run a mutant; where it names a run chosen by seed, the directed case
 of the table above catches the mutant too, as the scratch faults show. Against release 1.4's
 release run (main testbench alone 28 of 30 and 19 of 20 at 96, 28 of 30 and 20 of 20 at 128), the
-main testbench alone now catches 29 of 30 and 20 of 20 at both levels; the one it misses is mutant
-14.
+main testbench alone caught 29 of 30 and 20 of 20 at both levels on that commit, missing mutant 14,
+which the next section's case catches.
 
 Time
 ----
@@ -108,3 +108,49 @@ simulator's build the wall time of each affected run changed by less than the sp
 repetitions on a machine that other jobs kept at a load of 12 to 24 (+0.01 to +0.04 s median).
 Under fault 98 alone the ``refill`` run waits twice for 6,000 cycles before it reports the stuck
 header, about 0.4 s more.
+
+Mutant 14 in the ``errors`` test
+--------------------------------
+
+Mutant 14 holds the test enable of the weight merge register's clock gate at 1, so the register
+loads in every cycle. An output changes only when copy I's word of an idle function is
+uncorrectable, so that the weight write merges copy G's word, and grant-loop state writes hold
+the weight write off the port while copy G is read for other grants. Copy I errors come only with
+the ``errors`` runs' ``+rf_flip`` rules, so the case is a last part of that test, ``merged tag``,
+after ``refill reads`` and in its one-grant-at-a-time set-up, modelled on the merge testbench
+(whose ``group_of`` and ``idle_function`` now sit in the shared faults file):
+
+* the weight that the rules leave with an uncorrectable copy I word and a good copy G word is found
+  (131 with the run lists' rules); a target, a rival and three completion functions are taken idle
+  at weight 1 in separate stage-1 groups, with the completion credit limits at 0;
+* the target's one head of cost 257 puts its last finish tag far ahead of virtual time; it is given
+  weight 131 and then weight 1 again, and completions are timed to leave 26, 27 and 31 cycles after
+  that write, so that two grants' state writes hold the weight write off while the third grant
+  reads copy G;
+* the testbench fails unless the completions leave at those cycles, checks every grant and the
+  order of the drained heads against the reference tags, checks that the rival's head lies
+  between virtual time plus one head and the target's head, and counts the ``eg_err_corr``
+  pulses.
+
+With the fault in a scratch copy of the RTL, the ``errors`` run failed in the four-state simulator
+on seeds 12, 1 and 2 at 96 functions and 12, 22 and 1 at 128, and in a two-state build with the
+sign-off command's options on seeds 12, 1 and 2 at 96 (no two-state build with the fault was made
+at 128), each with one error, for example ``merged tag: grant 23 went to function 34 (tag
+010263a8), expected 72 (tag 004125a8)``. The same runs pass without it, and ``make errors-sweep``
+passes seeds 1 to 50 at both levels. The timing check failed with the merge testbench's leads
+(6, 7 and 11 cycles) and the pulse count with a second scratch fault that drops the weight write's
+report. The case adds 145 cycles to each ``errors`` run (0.4%).
+
+The mutants check, on the testbench of commit 734da7b:
+
+=====  ======  =====  ===========  =============  =====================================================
+Level  design  bench  Mutants      Main testbench Mutant 14 caught by
+                                   alone
+=====  ======  =====  ===========  =============  =====================================================
+128    14/14   15/15  30/30, 20/20 100%, 100%     ``errors`` seed 22 (main testbench)
+96     14/14   15/15  30/30, 20/20 100%, 100%     ``errors`` seed 12 (main testbench)
+=====  ======  =====  ===========  =============  =====================================================
+
+(``signoff run signoff/alkaid_wfq128.toml --only design,bench,mutants -j 4`` and the same for
+``signoff/alkaid_wfq.toml``, each with its own output folder; bench 385 and 390 s, mutants 730 and
+623 s beside other runs.) The main testbench alone now catches every mutant of both draws.
