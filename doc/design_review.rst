@@ -7,7 +7,7 @@ the RTL was written. A second review of the plan added four cases (rows S1 to S4
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
 cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
 review of the 128-function derivative (release 1.2), rows 24 to 27 that of the area recovery of
-release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4). The last column names the test or run that covers the fix and what it showed.
+release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), and rows 33 to 37 that of the sign-off completion (release 1.5). The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +492,63 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        input slack at FF is +6.5 ps. On the same SPEF our FF hold reads within 1.6 ps of sign-off's
        at the 20 worst scan and register endpoints and up to 8.3 ps above it at the SRAM inputs,
        which the extra 4 ps of the macros' margin leaves at +4.5 ps (``runs/closure_1.4.rst``).
+   * - 33
+     - The sign-off command allows twelve runs a bench, and every level's list holds twelve, so a
+       directed ``errors`` run or directed mutant runs added to 1.4's lists fail the ``design``
+       check in CI and at release.
+     - high
+     - The directed cases go into existing tests: the ``errors`` test always runs its refill case
+       at its end, and ``credits``, ``latency``, ``weights`` and ``refill`` end with cases on fixed
+       functions and cycles (``tb/wfq_tb_directed.svh``). No list entry was added or removed.
+     - ``signoff run --only design,bench,mutants`` at each level: ``bench/runs`` 12 runs (at most
+       12), bench 15 of 15, mutants 30 of 30 and 20 of 20, by the main testbench alone 100% and
+       100% at all three levels (1.4's release run: 28 of 30 and 19 of 20 at 96, 28 of 30 and 20 of
+       20 at 128); mutant 14 is now caught by the ``errors`` test (``runs/directed_mutants_1.5.rst``).
+   * - 34
+     - CI took 1,265 s with three levels, set by the 128 part (1,252 s), which repeats nothing, and
+       the directed cases add stimulus to every check that runs the benches.
+     - medium
+     - The directed cases have a budget of 5% of a run's cycles; each level's part runs its
+       function checks, its flow and its simulations as three chains side by side, since none
+       reads another's results.
+     - A clean clone of commit 928a15e with an empty home folder passed ``.ci/run`` in 1,012 s
+       with the three levels side by side: ``alkaid_wfq`` 924 s (function checks 920 s, flow and
+       netlist checks 829 s, simulations 171 s), ``alkaid_wfq128`` 997 s (993, 935 and 81 s) and
+       ``alkaid_wfq_1g2`` 849 s (22 and 845 s). The directed cases add 2.3% to 3.7% of the cycles of
+       the five runs that have them and 1.8% of the list's, within the 5% budget.
+   * - 35
+     - About 38 more DRC seeds at 45 to 75 minutes on 2 cores would be needed, some 75 core-hours on
+       a quiet machine, and a release run needs the machine without seeds beside it.
+     - medium
+     - Seeds are chosen among candidates by the windows that the command cuts for them, ranked by
+       the undrawn wiring they add (``scripts/drc_windows.py --candidate``); the grade takes 1.3's
+       known seeds first; runs are timed and their memory and disk measured; the work spans
+       sessions and stops for release runs.
+     - Seeds run in 1.5 on the released layouts, all clean, each at 2 cores with its time, memory
+       and disk recorded (``runs/drc_windows.rst``): the windows not drawn now hold 8.8% of 1.3's
+       routed wiring (12.8% before), 11.1% of the derivative's (22.6%) and 8.7% of the
+       grade's (48.5%), against 2%: still open.
+   * - 36
+     - The window count rebuilt the union from the cut window layouts and stopped at a folder
+       without them, so removing the cuts would break every later count.
+     - high
+     - Each run's window list, drc verdict, layout sums and cores are saved under ``runs/drc/``
+       (``--list``) before its cuts go, and the union is counted from the lists.
+     - The unions counted from the saved lists equal those counted from the cuts for every run
+       that had them (237 windows of 1.3, 244 of the derivative, 134 of the grade).
+       ``tests/test_drc_windows.py`` reads lists back and fails on a failed run and on malformed,
+       out-of-grid or miscounted lists.
+   * - 37
+     - The grade's design description and configuration repeat ``alkaid_wfq``'s bench lists, and
+       CI gave the grade only the lock check, so a drifted copy would first show an hour into the
+       grade's release run.
+     - medium
+     - ``tests/test_grade_lists.py`` holds the grade's description equal to ``alkaid_wfq``'s but
+       for the clock, and its configuration's extra benches, mutant, coverage and fault settings
+       equal; CI runs the grade's lock and design checks.
+     - The test passes on the committed files and failed on a copy with one seed changed (``+seed=40``
+       to ``+seed=41``) and on copies with an added run, another clock or a shortened extra bench.
+       The grade's CI part ran ``lock`` and ``design`` (14 of 14) on a scratch clone.
 
 Known weaknesses of the verification
 ------------------------------------
@@ -500,14 +557,12 @@ These were found by the mutants check, by the testbench's own probes or by reaso
 not covered by a test that can fail on them.
 
 * A mutant that sticks bit 1 of the intake tag path's start tag at 1 (mutant 9 at both levels)
-  is missed by the main testbench. The wrong start moves virtual time, so every later tag drifts
-  with it and the order changes only where heads of different histories nearly tie. Near ties
-  tried in a copy of the fault bench did not catch it at 128 functions, because by then both
-  heads had drifted. The tags testbench (``alkaid_wfq_tags_tb``, release 1.3) resets before each
-  trial so that virtual time is known, builds a last finish tag with each value of its two low
-  bits, and lets the next head meet a head started from virtual time at a tag distance of -2 to
-  2. Its ``starts`` run catches the mutant at 128, where no other run does, and the fault bench's
-  ``order`` run catches it at 96.
+  was missed by the main testbench's random stimulus. The wrong start moves virtual time, so every
+  later tag drifts with it and the order changes only where heads of different histories nearly
+  tie. The tags testbench (``alkaid_wfq_tags_tb``, release 1.3) and, since release 1.5, a
+  directed case at the end of the main testbench's ``refill`` test reset first, so that virtual
+  time is known, and let a head started from virtual time meet another head one tag unit away;
+  both catch it at both levels (``runs/directed_mutants_1.5.rst``).
 * The weight races are judged by the function's share of grants after the race and, since row
   T5, by the agreement of copy I and copy G after each write. A wrong last finish tag is caught
   only where the ``errors`` run's exact tags meet weight writes.
@@ -551,11 +606,14 @@ not covered by a test that can fail on them.
   main testbench alone had a margin of one mutant over the 85% bar at 128 (26 of 30), so two of
   its runs were replaced by runs that catch mutants 2, 5, 95 and 98 there (``random`` seed 51 and a
   second ``errors`` run, seed 22) and one at 96 by ``random`` seed 40, which catches control
-  mutant 95; the runs removed caught nothing that another run did not. These catches rest on the
-  seeds' random streams in the sign-off simulator; the four-state simulator draws other stimulus
-  from the same seeds and does not catch mutants 2 and 5 with them. Mutant 14, the test enable
-  of the weight merge register's gate stuck at 1, is caught by the clock and merge testbenches
-  only.
+  mutant 95; the runs removed caught nothing that another run did not. In release 1.4 these catches rested on the
+  seeds' random streams in the sign-off simulator, and mutant 14, the test enable of the weight
+  merge register's gate stuck at 1, was caught by the clock and merge testbenches only. Release 1.5
+  adds directed cases at the ends of the ``credits``, ``latency``, ``weights``, ``refill`` and
+  ``errors`` tests that reach each of these mutants on fixed functions and cycles, whatever the
+  seed, in both simulators; the main testbench alone then catches 30 of 30 and 20 of 20 at both
+  levels (``runs/directed_mutants_1.5.rst``). The mutants check still names a seed-chosen run as
+  the catch of some of them, since it names one run a mutant.
 * The clock testbench checks each gated clock against its own gate's enable (row C4), not the
   enable against the group's load condition. An enable forced high on a group whose data input
   holds its value (a function's queue state, the state write register) changes no output and

@@ -2,6 +2,64 @@
 Alkaid-WFQ release notes
 =========================
 
+Release 1.5 (in progress)
+=========================
+
+Release 1.5 completes the sign-off evidence of the three released layouts without changing any
+of them: no RTL, netlist, constraint or layout changes at any level, so ``alkaid_wfq`` stays
+release 1.3's layout, ``alkaid_wfq128`` release 1.2's and ``alkaid_wfq_1g2`` release 1.4's. Its
+release run has not been made yet.
+
+What changed
+------------
+
+* The main testbench's ``errors`` reference takes a header accepted after its function's emptying
+  grant, before that grant's header leaves, as a new head of the intake tag path with its copy I
+  read, as the specification (Pipeline; Function state) gives it, and the test ends with a
+  directed case that times such headers 0 to 6 cycles after 7 emptying grants on every seed. The
+  seeds that failed in 1.4's record pass, and ``make errors-sweep`` passes seeds 1 to 50 at both
+  function counts (``runs/errors_sweep_1.5.rst``).
+* Directed cases at the end of the ``credits``, ``latency``, ``weights`` and ``refill`` tests catch
+  mutants 2, 5, 9 and control mutants 95 and 98 at 128 functions, and 5, 9 and control mutants 95,
+  96 and 106 at 96, by construction on every seed and in both simulators
+  (``runs/directed_mutants_1.5.rst``). The run lists are unchanged, twelve runs each.
+* The ``errors`` test's merged-tag case catches mutant 14, the test enable of the weight merge
+  register's clock gate stuck at 1, which only the clock and merge testbenches caught before. The
+  main testbench alone now catches 30 of 30 and 20 of 20 at each level.
+* The grade's design description and configuration are held equal to ``alkaid_wfq``'s but for the
+  clock by ``tests/test_grade_lists.py``, and CI runs the grade's design check.
+* CI runs each level's function checks, flow and simulations as three chains side by side.
+* Each DRC seed run's window list and verdict are saved under ``runs/drc/`` and the union is
+  counted from them; candidate seeds are ranked by the undrawn wiring of the windows that the
+  command cuts for them.
+* The hold gap at the SRAM inputs of the grade's layout is traced to the extraction
+  (``runs/hold_correlation.rst``); the fix it calls for moves a layout and waits.
+
+What was run for 1.5, and what was not
+---------------------------------------
+
+* The sign-off command's ``design``, ``bench`` and ``mutants`` checks at each level on the new
+  testbenches: twelve runs a list, bench 15 of 15, mutants 30 of 30 and 20 of 20 with 100% and
+  100% by the main testbench alone (``runs/directed_mutants_1.5.rst``).
+* ``make errors-sweep`` at both function counts: 50 of 50 seeds each; the seeds that failed in
+  1.4's record pass in the sign-off simulator.
+* CI on a clean clone of 928a15e with an empty home folder: 1,012 s with three levels, against
+  1,265 s for 1.4; coverage 99.55% and 99.40%.
+* DRC seeds on the three released layouts, each run's windows saved under ``runs/drc/``
+  (``runs/drc_windows.rst``); all drawn windows clean. The windows not drawn hold 8.8% of 1.3's routed wiring, 11.1% of the derivative's and 8.7% of the grade's.
+* Not run yet: the release run of 1.5 (``make release`` of the three levels, each in one piece),
+  and with it the check that the products rebuild byte for byte, and the measurement of a whole
+  sign-off run's peak memory and disk per level.
+
+Open in 1.5
+-----------
+
+* DRC windows not drawn: 8.8% (``alkaid_wfq`` 1.3), 11.1% (``alkaid_wfq128``) and 8.7% (``alkaid_wfq_1g2``) of the routed wiring, against 2%; the seeds continue in the next sessions.
+* The release run of 1.5 has not been made.
+* The hold gap at the SRAM inputs (up to 10.2 ps on the grade's layout) is explained but not
+  removed; its fix moves a layout.
+
+
 Release 1.4
 ===========
 

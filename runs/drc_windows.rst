@@ -8,6 +8,116 @@ drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folde
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
 
+Release 1.5: seeds towards 2% (in progress)
+-------------------------------------------
+
+Release 1.5 runs further seeds on each released layout until the windows that no run has drawn
+hold at most 2% of its routed wiring. The layouts are those of the release runs: ``alkaid_wfq``
+1.3 (``final.def`` 18f28b8b...), ``alkaid_wfq128`` 1.2 (65a4d13e...) and ``alkaid_wfq_1g2`` 1.4
+(f6881d16...). Each seed runs with ``--only drc --seed N -j 2`` and its own ``--out``.
+
+Records. Before a run's cut windows are removed, ``scripts/drc_windows.py FOLDER --list`` saves
+its window list with the drc verdict, the markers, the layout's sums and the cores under
+``runs/drc/LAYOUT/``, one file a run; the runs of 1.1 to 1.4 on these layouts were saved the same
+way from their folders. The unions are counted from these lists. Counted from the lists, the
+unions of the runs that still had their cuts equal those counted from the cuts (237 windows of
+1.3, 244 of the derivative, 134 of the grade, the records below). The cut windows of drc13-s13
+were removed before its list was saved; the seed was cut again on the same layout, and its list
+was made from that second cut (a second cut of seed 12 gave seed 12's run list window for window).
+
+Choice of seeds. The command cuts a seed's windows within about four minutes of its start, before
+its deck runs. A candidate seed is started, stopped once its windows are cut, and ranked with
+``--candidate`` by the routed wiring of the windows it would add to the union (best first, each
+after those above it). No copy of the command's draw is made. The grade has 1.3's die, windows and
+nearly its wiring, so its first seeds were those that had added to 1.3's union (2 to 6 and 10),
+and the candidates cut on 1.3's layout rank the grade's next seeds as well.
+
+Cost. Each seed run's wall time and the peak memory and disk of its process tree were measured
+(a sampler every 10 s; GB are 2^30 bytes): 41 to 51 minutes on 2 cores for 1.3 and the grade, 50 to 60 for the derivative, at 2.7 to 3.2 GB of memory and 0.83 to 1.00 GB of disk, with other runs beside it. A cut-only
+candidate takes about 2.8 GB for four minutes. Early on, fourteen candidate cuts started at once
+beside three runs took 43 of the machine's 47 GB; six of them were stopped, and from then on at
+most two cuts ran at once and runs were started only while the sum of the peaks stayed under 80%
+of the memory and the disk had room. Cut windows and layout copies were removed once a run's list
+was saved. The peak memory and disk of a whole sign-off run are to be measured at the release run.
+
+alkaid_wfq 1.3
+~~~~~~~~~~~~~~
+
+Before release 1.5 the union held 237 windows, 12.8% of the wiring undrawn.
+The seeds below ran in release 1.5, each passing with no marker judged:
+
+=============  =======  ===  =====  =========================  ===============================
+Run            Windows  New  Union  Stock markers, not judged  Wall time, peak memory and disk
+=============  =======  ===  =====  =========================  ===============================
+``--seed 12``  79       8    245    66,370                     41 min, 2.9 GB, 0.83 GB
+``--seed 13``  79       5    250    64,150                     51 min, 2.8 GB, 0.85 GB
+``--seed 9``   79       5    255    63,107                     45 min, 2.8 GB, 0.83 GB
+``--seed 15``  79       4    259    62,723                     51 min, 2.9 GB, 0.83 GB
+=============  =======  ===  =====  =========================  ===============================
+
+The union covers 259 of the 392 windows (66.1%), every one clean. The 133 windows not drawn
+hold 56,588.4 um, 8.8% of the layout's 641,910.9 um of routed wiring
+(``drc_windows_1.3.txt``, whose first line gives the command that counted it), against
+the target of 2%.
+
+alkaid_wfq128 1.2
+~~~~~~~~~~~~~~~~~
+
+Before release 1.5 the union held 244 windows, 22.6% of the wiring undrawn.
+The seeds below ran in release 1.5, each passing with no marker judged:
+
+=============  =======  ===  =====  =========================  ===============================
+Run            Windows  New  Union  Stock markers, not judged  Wall time, peak memory and disk
+=============  =======  ===  =====  =========================  ===============================
+``--seed 5``   90       19   263    74,271                     50 min, 3.2 GB, 1.00 GB
+``--seed 8``   90       13   276    72,655                     52 min, 3.2 GB, 1.00 GB
+``--seed 10``  90       11   287    71,545                     58 min, 3.2 GB, 0.99 GB
+``--seed 9``   90       9    296    73,699                     54 min, 3.2 GB, 0.99 GB
+``--seed 6``   90       4    300    74,452                     60 min, 3.2 GB, 1.00 GB
+=============  =======  ===  =====  =========================  ===============================
+
+The union covers 300 of the 450 windows (66.7%), every one clean. The 150 windows not drawn
+hold 89,244.4 um, 11.1% of the layout's 803,700.1 um of routed wiring
+(``drc_windows_128.txt``, whose first line gives the command that counted it), against
+the target of 2%.
+
+alkaid_wfq_1g2 1.4
+~~~~~~~~~~~~~~~~~~
+
+Before release 1.5 the union held 134 windows, 48.5% of the wiring undrawn.
+The seeds below ran in release 1.5, each passing with no marker judged:
+
+=============  =======  ===  =====  =========================  ===============================
+Run            Windows  New  Union  Stock markers, not judged  Wall time, peak memory and disk
+=============  =======  ===  =====  =========================  ===============================
+``--seed 2``   79       33   167    62,353                     45 min, 2.8 GB, 0.84 GB
+``--seed 3``   79       26   193    62,841                     45 min, 2.7 GB, 0.85 GB
+``--seed 4``   79       18   211    63,312                     45 min, 2.7 GB, 0.83 GB
+``--seed 5``   79       10   221    64,417                     45 min, 2.7 GB, 0.87 GB
+``--seed 6``   79       8    229    63,157                     44 min, 2.7 GB, 0.85 GB
+``--seed 10``  79       10   239    62,078                     50 min, 2.7 GB, 0.83 GB
+``--seed 12``  79       7    246    65,218                     45 min, 2.7 GB, 0.83 GB
+``--seed 13``  79       5    251    63,739                     49 min, 2.8 GB, 0.85 GB
+``--seed 9``   79       6    257    62,635                     51 min, 2.7 GB, 0.83 GB
+=============  =======  ===  =====  =========================  ===============================
+
+The union covers 257 of the 392 windows (65.6%), every one clean. The 135 windows not drawn
+hold 55,435.5 um, 8.7% of the layout's 637,430.8 um of routed wiring
+(``drc_windows_1g2.txt``, whose first line gives the command that counted it), against
+the target of 2%.
+
+What remains
+~~~~~~~~~~~~
+
+The target of at most 2% is missed at every layout. The draw weights windows by their wiring, so
+the windows left are the lightly wired ones, and each new seed adds fewer: the last seeds added 4 to 8 windows, 0.5 to 1.5
+points of the wiring, even as the best of up to ten cut candidates. Among the candidates already
+ranked, seed 7 would add about 2,400 um to 1.3's union and 2,800 um to the grade's, and seed 25
+about 1,300 um to 1.3's; the derivative needs new candidates. At the present rate each layout
+needs about ten more runs, each chosen among about ten cut candidates, some 20 core-hours a
+layout. The work goes on in the next sessions, between release runs, which take the machine
+without seeds beside them.
+
 alkaid_wfq_1g2, release 1.4
 ---------------------------
 

@@ -67,3 +67,6 @@ stage. Run 13 is the whole run, with ``--record``, of the same layout on commit 
 ``SIGNOFF PASS`` at 52.38 mW.
 ``errors_sweep_1.5.rst`` records the fix of the main testbench's ``errors`` reference, the test's
 directed case and its seed sweep at both function counts.
+Release 1.5 makes no layout run: ``directed_mutants_1.5.rst`` records the main testbench's
+directed mutant cases and their checks, ``drc_windows.rst`` and ``drc/`` the DRC seeds run on the
+released layouts, and ``hold_correlation.rst`` the cause of the hold gap at the SRAM inputs.
