@@ -525,8 +525,8 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        known seeds first; runs are timed and their memory and disk measured; the work spans
        sessions and stops for release runs.
      - Seeds run in 1.5 on the released layouts, all clean, each at 2 cores with its time, memory
-       and disk recorded (``runs/drc_windows.rst``): the windows not drawn now hold 8.8% of 1.3's
-       routed wiring (12.8% before), 11.1% of the derivative's (22.6%) and 8.7% of the
+       and disk recorded (``runs/drc_windows.rst``): the windows not drawn now hold 7.6% of 1.3's
+       routed wiring (12.8% before), 9.6% of the derivative's (22.6%) and 7.5% of the
        grade's (48.5%), against 2%: still open.
    * - 36
      - The window count rebuilt the union from the cut window layouts and stopped at a folder

@@ -46,7 +46,7 @@ What was run for 1.5, and what was not
 * CI on a clean clone of 928a15e with an empty home folder: 1,012 s with three levels, against
   1,265 s for 1.4; coverage 99.55% and 99.40%.
 * DRC seeds on the three released layouts, each run's windows saved under ``runs/drc/``
-  (``runs/drc_windows.rst``); all drawn windows clean. The windows not drawn hold 8.8% of 1.3's routed wiring, 11.1% of the derivative's and 8.7% of the grade's.
+  (``runs/drc_windows.rst``); all drawn windows clean. The windows not drawn hold 7.6% of 1.3's routed wiring, 9.6% of the derivative's and 7.5% of the grade's.
 * Not run yet: the release run of 1.5 (``make release`` of the three levels, each in one piece),
   and with it the check that the products rebuild byte for byte, and the measurement of a whole
   sign-off run's peak memory and disk per level.
@@ -54,7 +54,7 @@ What was run for 1.5, and what was not
 Open in 1.5
 -----------
 
-* DRC windows not drawn: 8.8% (``alkaid_wfq`` 1.3), 11.1% (``alkaid_wfq128``) and 8.7% (``alkaid_wfq_1g2``) of the routed wiring, against 2%; the seeds continue in the next sessions.
+* DRC windows not drawn: 7.6% (``alkaid_wfq`` 1.3), 9.6% (``alkaid_wfq128``) and 7.5% (``alkaid_wfq_1g2``) of the routed wiring, against 2%; the seeds continue in the next sessions.
 * The release run of 1.5 has not been made.
 * The hold gap at the SRAM inputs (up to 10.2 ps on the grade's layout) is explained but not
   removed; its fix moves a layout.

@@ -33,7 +33,7 @@ nearly its wiring, so its first seeds were those that had added to 1.3's union (
 and the candidates cut on 1.3's layout rank the grade's next seeds as well.
 
 Cost. Each seed run's wall time and the peak memory and disk of its process tree were measured
-(a sampler every 10 s; GB are 2^30 bytes): 41 to 51 minutes on 2 cores for 1.3 and the grade, 50 to 60 for the derivative, at 2.7 to 3.2 GB of memory and 0.83 to 1.00 GB of disk, with other runs beside it. A cut-only
+(a sampler every 10 s; GB are 2^30 bytes): 41 to 51 minutes on 2 cores for 1.3 and the grade, 50 to 60 for the derivative, at 2.7 to 3.4 GB of memory and 0.82 to 1.00 GB of disk, with other runs beside it. A cut-only
 candidate takes about 2.8 GB for four minutes. Early on, fourteen candidate cuts started at once
 beside three runs took 43 of the machine's 47 GB; six of them were stopped, and from then on at
 most two cuts ran at once and runs were started only while the sum of the peaks stayed under 80%
@@ -53,10 +53,12 @@ Run            Windows  New  Union  Stock markers, not judged  Wall time, peak m
 ``--seed 13``  79       5    250    64,150                     51 min, 2.8 GB, 0.85 GB
 ``--seed 9``   79       5    255    63,107                     45 min, 2.8 GB, 0.83 GB
 ``--seed 15``  79       4    259    62,723                     51 min, 2.9 GB, 0.83 GB
+``--seed 21``  79       7    266    62,289                     48 min, 2.8 GB, 0.82 GB
+``--seed 23``  79       2    268    65,564                     50 min, 2.8 GB, 0.85 GB
 =============  =======  ===  =====  =========================  ===============================
 
-The union covers 259 of the 392 windows (66.1%), every one clean. The 133 windows not drawn
-hold 56,588.4 um, 8.8% of the layout's 641,910.9 um of routed wiring
+The union covers 268 of the 392 windows (68.4%), every one clean. The 124 windows not drawn
+hold 48,524.2 um, 7.6% of the layout's 641,910.9 um of routed wiring
 (``drc_windows_1.3.txt``, whose first line gives the command that counted it), against
 the target of 2%.
 
@@ -74,10 +76,12 @@ Run            Windows  New  Union  Stock markers, not judged  Wall time, peak m
 ``--seed 10``  90       11   287    71,545                     58 min, 3.2 GB, 0.99 GB
 ``--seed 9``   90       9    296    73,699                     54 min, 3.2 GB, 0.99 GB
 ``--seed 6``   90       4    300    74,452                     60 min, 3.2 GB, 1.00 GB
+``--seed 11``  90       5    305    73,279                     58 min, 3.2 GB, 1.00 GB
+``--seed 12``  90       7    312    73,948                     57 min, 3.4 GB, 0.99 GB
 =============  =======  ===  =====  =========================  ===============================
 
-The union covers 300 of the 450 windows (66.7%), every one clean. The 150 windows not drawn
-hold 89,244.4 um, 11.1% of the layout's 803,700.1 um of routed wiring
+The union covers 312 of the 450 windows (69.3%), every one clean. The 138 windows not drawn
+hold 76,859.0 um, 9.6% of the layout's 803,700.1 um of routed wiring
 (``drc_windows_128.txt``, whose first line gives the command that counted it), against
 the target of 2%.
 
@@ -99,10 +103,12 @@ Run            Windows  New  Union  Stock markers, not judged  Wall time, peak m
 ``--seed 12``  79       7    246    65,218                     45 min, 2.7 GB, 0.83 GB
 ``--seed 13``  79       5    251    63,739                     49 min, 2.8 GB, 0.85 GB
 ``--seed 9``   79       6    257    62,635                     51 min, 2.7 GB, 0.83 GB
+``--seed 15``  79       4    261    62,027                     49 min, 2.7 GB, 0.82 GB
+``--seed 21``  79       7    268    62,079                     49 min, 2.7 GB, 0.82 GB
 =============  =======  ===  =====  =========================  ===============================
 
-The union covers 257 of the 392 windows (65.6%), every one clean. The 135 windows not drawn
-hold 55,435.5 um, 8.7% of the layout's 637,430.8 um of routed wiring
+The union covers 268 of the 392 windows (68.4%), every one clean. The 124 windows not drawn
+hold 47,928.5 um, 7.5% of the layout's 637,430.8 um of routed wiring
 (``drc_windows_1g2.txt``, whose first line gives the command that counted it), against
 the target of 2%.
 
@@ -110,7 +116,7 @@ What remains
 ~~~~~~~~~~~~
 
 The target of at most 2% is missed at every layout. The draw weights windows by their wiring, so
-the windows left are the lightly wired ones, and each new seed adds fewer: the last seeds added 4 to 8 windows, 0.5 to 1.5
+the windows left are the lightly wired ones, and each new seed adds fewer: the last seeds added 2 to 8 windows, 0.2 to 1.5
 points of the wiring, even as the best of up to ten cut candidates. Among the candidates already
 ranked, seed 7 would add about 2,400 um to 1.3's union and 2,800 um to the grade's, and seed 25
 about 1,300 um to 1.3's; the derivative needs new candidates. At the present rate each layout

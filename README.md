@@ -43,8 +43,8 @@ changing any layout, netlist, constraint or RTL, and is in progress:
   cause of the hold gap at the SRAM inputs (the extraction,
   [runs/hold_correlation.rst](runs/hold_correlation.rst)); and CI within 20 minutes with the three levels (1,012 s).
 - Open: 
-  - the DRC windows that no seed has drawn still hold 8.8% of `alkaid_wfq`'s routed
-    wiring, 11.1% of `alkaid_wfq128`'s and 8.7% of `alkaid_wfq_1g2`'s, against 2%, every
+  - the DRC windows that no seed has drawn still hold 7.6% of `alkaid_wfq`'s routed
+    wiring, 9.6% of `alkaid_wfq128`'s and 7.5% of `alkaid_wfq_1g2`'s, against 2%, every
     drawn window clean ([runs/drc_windows.rst](runs/drc_windows.rst)); the seeds go on in the
     next sessions;
   - the release run of 1.5 (each level in one piece, its products byte for byte to its release)
@@ -96,7 +96,7 @@ counts, coverage and mutants are `alkaid_wfq`'s.
 | Coverage, lines and branches | >= 90% | 99.55% and 99.40%; 99.3% and 99.1% by the main testbench alone (CI of 928a15e) | 99.55% and 99.40%; 99.3% and 99.1% alone | `alkaid_wfq`'s | closed |
 | Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 30 of 30 and 20 of 20 (CI of 928a15e) | 30 of 30 and 20 of 20 (100%, 100%) | 100% and 100% (its own `--only design,bench,mutants`) | closed |
 | `errors` test on any seed | passes | `make errors-sweep`: seeds 1 to 50 pass | 50 of 50 | `alkaid_wfq`'s | closed |
-| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 259 of 392 windows drawn, all clean; the 133 not drawn hold 8.8% of the wiring (12.8% before 1.5) | 300 of 450 windows drawn, all clean; the 150 not drawn hold 11.1% of the wiring (22.6% before 1.5) | 257 of 392 windows drawn, all clean; the 135 not drawn hold 8.7% of the wiring (48.5% before 1.5) | open |
+| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 268 of 392 windows drawn, all clean; the 124 not drawn hold 7.6% of the wiring (12.8% before 1.5) | 312 of 450 windows drawn, all clean; the 138 not drawn hold 9.6% of the wiring (22.6% before 1.5) | 268 of 392 windows drawn, all clean; the 124 not drawn hold 7.5% of the wiring (48.5% before 1.5) | open |
 | Hold at the SRAM inputs against sign-off | cause found | the layout tool reads up to 10.2 ps more on the grade's layout: extraction ([runs/hold_correlation.rst](runs/hold_correlation.rst)); fix waits for a new layout | | | closed |
 | Whole sign-off | SIGNOFF PASS | run 12, 29 passed | run 11, 29 passed | run 13, 29 passed | closed |
 | Release run | SIGNOFF PASS `--release`, each level in one piece | 1.4: 30 passed | 1.4: 30 passed | 1.4: 30 passed in a second run on the same build; 1.5: not yet run | open |
