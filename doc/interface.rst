@@ -76,9 +76,12 @@ when the intake buffer is full, because the header at its head has to wait. This
 * its function already holds 8 headers (a ninth header),
 * the write queue of its header bank is full,
 * a grant emptied its function in the previous 2 to 5 cycles,
-* new heads for idle functions are held for a state-word repair or a weight write,
-* it is a configuration header and the previous weight write has not yet been taken (18 cycles
-  at least),
+* new heads for idle functions are held for a state-word repair or a weight write (for a weight
+  write the hold starts 19 cycles after the write leaves the intake buffer and lasts 1 cycle when
+  its function is busy and 6 when it is idle, longer while the function state is busy),
+* it is a configuration header and the previous weight write has not yet been taken (it leaves
+  the intake buffer 20 cycles after the weight write when the write's function is busy and 25
+  when it is idle, and later while grant-loop state writes use the function state),
 * its function is out of range and the previous out-of-range report still waits.
 
 The headers behind it wait too, whatever their function.
@@ -151,10 +154,11 @@ Address                     Register      Data bits  Meaning, reset value
 ==========================  ============  =========  ===============================================
 
 The limits have no reset value. Each credit type is unconfigured after reset until its first limit
-write. Limit and bus number writes take effect before any later header can be granted. A weight
-write takes effect when the function state takes it, at least 19 cycles after its handshake
-because the reciprocal ``floor(65280 / w)`` is computed by a sequential divider. Data headers
-behind it are not held for it.
+write. Limit and bus number writes take effect before any later header can be granted. A limit
+write is counted from the second cycle after it leaves the intake buffer. A weight write takes
+effect when the function state takes it, at least 19 cycles after its handshake because the
+reciprocal ``floor(65280 / w)`` is computed by a sequential divider. Data headers behind it are
+not held for it.
 
 Credits
 =======
@@ -163,7 +167,9 @@ A class 0 header uses the PH and PD types, class 1 NPH and NPD, and class 2 CPLH
 type has an available count, kept from the first cycle with ``rst_n`` high, as the sum of the
 limit changes (each write adds the new limit minus the old one, the old one being 0 before the
 first write) plus the credits returned, minus the credits consumed. The count runs in all
-states, before the first limit write and under an unlimited limit too.
+states, before the first limit write and under an unlimited limit too. A count holds -256 to 255
+header or -4,096 to 4,095 data credits, so a type with more than 255 header or 4,095 data credits
+outstanding under an unlimited limit must not be given a limit before the next reset.
 
 * A type has no credit before its first limit write, so nothing is granted in a class until its
   header type has been written, and no header with data until its data type has been written too.
@@ -177,11 +183,12 @@ states, before the first limit write and under an unlimited limit too.
 * A limit lowered below what is outstanding leaves the count negative, and nothing that needs that
   type is granted until returns lift it again.
 * Per class, once some head has lacked data credits for 35 cycles while its class had a header
-  credit (gaps of fewer than 8 cycles, in which the head fits but loses the credits to a grant
-  already in the tree, do not restart the count), no header of that class is granted until the
-  class's heads all fit its data credits, or until every data credit of the class has been
-  returned. A head that needs more than its type's limit can never be granted and costs its class
-  about 2 of every 34 cycles.
+  credit and a data type written with a limit other than 0 (an unconfigured or unlimited one
+  starts no hold), no header of that class is granted until the class's heads all fit its data
+  credits, or until every data credit of the class has been returned. Gaps of fewer than 8 cycles,
+  in which the head fits but loses the credits to a grant already in the tree, do not restart the
+  count. A head that needs more than its type's limit can never be granted, and the rate of its
+  class is then not specified.
 
 For a limited type, the credits of the headers sent on egress so far never exceed the limits
 written plus the credits returned in earlier cycles. A data limit must be 0 or at least the data
@@ -234,7 +241,8 @@ Error reports
    * - State word bad in both copies
      - weight 1 and last tag ``V``, ``eg_err_drop`` with the function, no header lost
    * - Function number at or above ``NUM_FUNCS``
-     - header dropped, ``eg_err_drop`` with ``in_func``, no ``in_free``
+     - header dropped, ``eg_err_drop`` with ``in_func`` 2 cycles after the header leaves the
+       intake buffer when no other report waits, no ``in_free``
    * - Single error in a state word
      - corrected on use, ``eg_err_corr`` without a header
 
@@ -249,9 +257,10 @@ Reset at the ports
 
 Call r0 the first cycle in which ``rst_n`` is low. ``rst_n`` must stay low for at least 2 cycles.
 A header accepted in r0 is lost, because ``in_ready`` is registered. ``in_ready`` is low from r0+1.
-Headers granted before the reset may still leave in r0 and r0+1, with their ``in_free`` and error
-reports. From r0+2 the outputs are at their reset values, with ``eg_valid``, ``eg_err_corr``,
-``eg_err_drop`` and ``in_free_valid`` low. Queued headers, tags, credit counts, pending weights
+Headers granted before the reset may still leave in r0 and r0+1, with their error reports. A
+header leaving in r0 has its ``in_free`` in r0+1, and one leaving in r0+1 has none. From r0+2 the
+outputs are at their reset values, with ``eg_valid``, ``eg_err_corr``, ``eg_err_drop`` and
+``in_free_valid`` low. Queued headers, tags, credit counts, pending weights
 and configuration registers are cleared. In the first cycle with ``rst_n`` high, and until the
 function-state initialization ends, ``in_ready`` stays low and no header is accepted. The queue
 engines must restore 8 slot credits per function whenever ``rst_n`` is asserted, and ignore
@@ -294,7 +303,8 @@ is busy from the enqueue of a header into its empty queue until the grant that e
      - starts from the granted finish tag at once
    * - Ninth header of a function
      - ``in_ready`` stalls and nothing is overwritten. The header is taken once a header of that
-       function has been granted.
+       function has been granted, and it leaves the intake buffer 3 cycles after that grant, 3
+       cycles before the granted header's ``eg_valid``.
    * - Function number at or above ``NUM_FUNCS``
      - dropped and reported, no slot, no ``in_free``
    * - Weight write, function busy
@@ -307,7 +317,9 @@ is busy from the enqueue of a header into its empty queue until the grant that e
    * - Weight write and heads of that function tagged in the same few cycles
      - order free, either weight may tag such a head
    * - Bus number write and headers leaving in the next few cycles
-     - order free, and the bus number should be changed only while egress is idle
+     - a header whose ``eg_valid`` comes 2 or more cycles after the write leaves the intake
+       buffer carries the new number and an earlier one the old, and the bus number should be
+       changed only while egress is idle
    * - Credit return in a grant cycle
      - both counted
    * - Limit write, credit return and grant in one cycle

@@ -301,10 +301,11 @@ Large heads
 
 A head that needs many data credits could wait forever behind small heads of its class that take
 the credits as they return. To avoid this, a head is called blocked when it is valid, its class
-has a header credit, and its data type is limited and shows fewer than ``d`` credits. A blocked
-run of a class starts in a cycle with a blocked head and ends only after 8 cycles in a row with
-none, because a head that fits for a cycle or two can lose those credits to a grant already in
-the tree and be short again. In the run's 32nd cycle the class enters hold, and no head of the
+has a header credit, and it finds fewer than ``d`` credits in a data type written with a limit
+other than 0 (an unconfigured or unlimited one starts no hold). A blocked run of a class starts
+in a cycle with a blocked head and ends only after 8 cycles in a row with none, because a head
+that fits for a cycle or two can lose those credits to a grant already in the tree and be short
+again. In the run's 32nd cycle the class enters hold, and no head of the
 class is eligible, in the tree or at the root. A hold lasts at least 2 cycles, which clears the
 class from every stage of the tree. From its 2nd cycle it ends when the returns of the cycle
 cover every outstanding data credit of the class, and from its 4th cycle also when no head of
