@@ -1,5 +1,5 @@
-# laypnr's own commands for the stages after placement, sourced by flow/cts.tcl to flow/final.tcl
-# and flow/eco.tcl
+# laypnr's own commands and messages for the stages after placement, sourced by flow/cts.tcl to
+# flow/final.tcl and flow/eco.tcl
 # through LAYOUT_HOOKS. Another OpenROAD-compatible tool gets its own file with these procedures.
 
 # Session settings
@@ -18,4 +18,23 @@ proc hook_clock_figures {} {
 # Only the ends under the margin get cells; the plain repair also pads ends that meet it narrowly.
 proc hook_eco_hold_repair {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Overflow of a global route, from what the route printed
+# Under -verbose laypnr ends each route, an incremental one too, with its final congestion table
+# (GRT-0096), whose Total row ends in the overflow in tracks. Empty when no table was printed.
+proc hook_route_overflow {output} {
+    set total_row {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+    set overflow ""
+    set in_table 0
+    foreach line [split $output \n] {
+        if {[string match {*GRT-0096*} $line]} {
+            set overflow ""
+            set in_table 1
+        } elseif {$in_table && [regexp $total_row $line -> total]} {
+            set overflow $total
+            set in_table 0
+        }
+    }
+    return $overflow
 }
