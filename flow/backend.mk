@@ -9,7 +9,7 @@ VIEW_CORNERS := slow typical fast
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: cts groute route final gds views handoff signoff release
+.PHONY: cts groute test-groute-check route final gds views handoff signoff release
 
 # Clock tree and timing repair
 cts: $(BUILD)/cts.odb
@@ -23,9 +23,15 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha
 groute: $(BUILD)/groute.odb
 
 $(BUILD)/groute.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/groute.tcl $(BACKEND_COMMON),$(PNR))
+	$(call stamp,$(BUILD)/cts.odb flow/groute.tcl flow/route_overflow.tcl $(BACKEND_COMMON),$(PNR))
 $(BUILD)/groute.odb: $(BUILD)/groute.sha
 	$(call timed,groute,$(PNR) flow/groute.tcl)
+
+# Overflow check of the global-routing stage on stub outputs and a tiny case
+GROUTE_TEST_BUILD ?= build/groute-test
+
+test-groute-check:
+	PNR='$(PNR)' sh tests/groute/groute_check_test.sh $(GROUTE_TEST_BUILD)
 
 # Fill, detailed routing and antenna check
 route: $(BUILD)/route.odb

@@ -21,18 +21,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.2
 
-# A route with overflow stops the flow here, before detailed routing. The router writes its
-# congestion report only when some gcell edge is left over its capacity.
-proc check_overflow {step report} {
-    if {[file exists $report]} {
-        error "groute: $step left overflow; the crowded gcells are listed in $report"
-    }
-}
-
-set report $build/groute_congestion.rpt
-file delete $report
-global_route -verbose -congestion_report_file $report
-check_overflow "global routing" $report
+# A route with overflow stops the flow here, before detailed routing.
+source flow/route_overflow.tcl
+global_route_checked "global routing" $build/groute_congestion.rpt
 
 # Repair on the global routes
 estimate_parasitics -global_routing
@@ -44,8 +35,8 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold buffers on long register-file data nets can leave a slow edge behind.
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $report
-check_overflow "incremental global routing" $report
+global_route_checked "incremental global routing" $build/groute_incremental_congestion.rpt \
+    -end_incremental
 global_connect
 
 # Reports, in functional mode as signed off
