@@ -1,4 +1,5 @@
-// Testbench of alkaid_wfq for large heads under a limited header type
+// Testbench of alkaid_wfq for large heads under a limited header type and for grant cycles
+// around weight writes
 module alkaid_wfq_config_tb;
   import wfq_tb_pkg::*;
 
@@ -21,6 +22,12 @@ module alkaid_wfq_config_tb;
   localparam int REACH_LIMIT = 20000;
   // an intake head is tagged from V by this many cycles after its handshake
   localparam int TAG_SETTLE = 12;
+  localparam int WINDOW = 2400;
+  localparam int WRITE_SPACING = 60;
+  localparam int WRITES = 40;
+  localparam int LONE_GAP = 13;
+  // a weight write is checked against the heads in flight this many cycles after its handshake
+  localparam int WEIGHT_CHECK = 20;
 
   int small_funcs [7] = '{13, 39, 91, 22, 48, 94, 87};
 
@@ -110,6 +117,60 @@ module alkaid_wfq_config_tb;
 
   // ---------------------------------------------------------------------------
   // Helpers
+
+  // count functions spread evenly over the tree positions, at most two to a stage-1 node
+  function automatic void spread_set(int count, output int funcs [$]);
+    int quarter;
+    int pos;
+    quarter = num_funcs / 4;
+    funcs.delete();
+    for (int k = 0; k < count; k++) begin
+      pos = k * num_funcs / count;
+      funcs.push_back(4 * (pos % quarter) + pos / quarter);
+    end
+  endfunction
+
+  function automatic bit queues_full(int funcs [$]);
+    foreach (funcs[i])
+      if (credit[funcs[i]] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic fill(string label, int funcs [$]);
+    int waited;
+    waited = 0;
+    while (!queues_full(funcs) && waited < 3 * SLOTS * funcs.size()) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!queues_full(funcs))
+      fail($sformatf("%s: bench: queues did not fill before the limits were written", label));
+  endtask
+
+  // the next function outside taken, from after
+  function automatic int next_idle(int after, int taken [$]);
+    int func;
+    func = after;
+    for (int step = 0; step < num_funcs; step++) begin
+      func = (func + 1) % num_funcs;
+      if (!(func inside {taken}) && expected[func].size() == 0)
+        return func;
+    end
+    return -1;
+  endfunction
+
+  function automatic item_t config_item(logic [31:0] address, logic [31:0] data);
+    item_t item;
+    item.hdr = config_header(address, data);
+    item.func = 8'(urange(0, 255));
+    item.cls = 2'(CLS_CFG);
+    item.force_send = 0;
+    item.directed = 1;
+    item.gap = 0;
+    item.timed = 0;
+    return item;
+  endfunction
 
   // write of 1,024 DW, 256 data credits
   function automatic logic [127:0] large_header(int cls);
@@ -219,6 +280,251 @@ module alkaid_wfq_config_tb;
     endcase
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Weight writes of idle functions
+
+  // Thirty functions spread over the tree, backlogged with posted headers without data and
+  // every limit 0, take one grant a cycle. A weight write of an idle function every 60 cycles
+  // must not change that.
+  task automatic weight_window(string label, int funcs [$], bit writes, output int count);
+    int start;
+    int func;
+    int taken;
+    int config_seen;
+    start = cycle;
+    start_window();
+    func = urange(0, num_funcs - 1);
+    taken = 0;
+    config_seen = config_at;
+    while (cycle - start < WINDOW) begin
+      if (writes && (cycle - start) % WRITE_SPACING == 10) begin
+        func = next_idle(func, funcs);
+        directed.push_back(config_item(32'(func), 32'(urange(0, 255))));
+      end
+      wait_cycles(1);
+      if (config_at != config_seen) begin
+        config_seen = config_at;
+        taken++;
+      end
+    end
+    void'(stop_window());
+    count = window_total;
+    if (writes && taken != WRITES)
+      fail($sformatf("%s: bench: %0d weight writes taken in the window, not %0d", label, taken,
+                     WRITES));
+  endtask
+
+  task automatic weight_idle();
+    int funcs [$];
+    int base;
+    int count;
+    begin_run();
+    spread_set(30, funcs);
+    foreach (funcs[i])
+      gen_function(funcs[i], CLS_P, 0, 0);
+    fill("weight_idle", funcs);
+    set_limits(0, 0, 0, 0, 0, 0);
+    wait_cycles(300);
+    weight_window("weight_idle", funcs, 0, base);
+    note($sformatf("weight_idle: %0d headers in %0d cycles without writes", base, WINDOW));
+    if (base != WINDOW)
+      fail($sformatf("weight_idle: bench: %0d headers in %0d cycles without writes, the set does not take one grant a cycle",
+                     base, WINDOW));
+    weight_window("weight_idle", funcs, 1, count);
+    $display("FIGURE weight_idle_headers %0d", count);
+    note($sformatf("weight_idle: %0d headers in %0d cycles with %0d weight writes of idle functions",
+                   count, WINDOW, WRITES));
+    if (count != WINDOW)
+      fail($sformatf("weight_idle: %0d headers in %0d cycles with a weight write of an idle function every %0d cycles, expected %0d",
+                     count, WINDOW, WRITE_SPACING, WINDOW));
+    gen_stop();
+    wait_drained();
+  endtask
+
+  // Gaps between the headers of a lone function, counted in clock edges, with the last
+  // configuration handshake before each
+  int lone_func = -1;
+  int lone_tick = 0;
+  int lone_last;
+  int lone_config;
+  int lone_worst;
+  string lone_bad;
+
+  always @(posedge clk) begin
+    lone_tick++;
+    if (started && !done && lone_func >= 0 && rst_n) begin
+      if (in_valid && in_ready && in_class == 2'(CLS_CFG))
+        lone_config = lone_tick;
+      if (eg_valid && int'(eg_func) == lone_func) begin
+        if (lone_last >= 0) begin
+          if (lone_tick - lone_last > lone_worst)
+            lone_worst = lone_tick - lone_last;
+          if (lone_tick - lone_last != LONE_GAP)
+            lone_bad = {lone_bad, $sformatf(" %0d (at cycle %0d, %0d cycles after a weight write)",
+                                            lone_tick - lone_last, cycle, lone_tick - lone_config)};
+        end
+        lone_last = lone_tick;
+      end
+    end
+  end
+
+  // A lone backlogged function leaves a header every 13 cycles. Weight writes of idle
+  // functions are taken at every offset of that interval, twice over, and every gap must
+  // stay 13.
+  task automatic weight_lone();
+    int lone;
+    int seen;
+    int left;
+    int offset;
+    int func;
+    bit phase [LONE_GAP];
+    begin_run();
+    set_limits(0, 0, 0, 0, 0, 0);
+    lone = urange(0, num_funcs - 1);
+    gen_function(lone, CLS_P, 0, 0);
+    while (egress_count[lone] < 4)
+      wait_cycles(1);
+    foreach (phase[i])
+      phase[i] = 0;
+    lone_last = -1;
+    lone_config = -1;
+    lone_worst = 0;
+    lone_bad = "";
+    lone_func = lone;
+    wait_cycles(4 * LONE_GAP);
+
+    func = lone;
+    for (int trial = 0; trial < 2 * LONE_GAP; trial++) begin
+      seen = egress_count[lone];
+      while (egress_count[lone] == seen)
+        wait_cycles(1);
+      left = egress_at[lone];
+      wait_cycles(trial);
+      func = next_idle(func, '{lone});
+      directed.push_back(config_item(32'(func), 32'(urange(2, 255))));
+      wait_sent();
+      offset = (config_at - left) % LONE_GAP;
+      phase[offset] = 1;
+      wait_cycles(4 * LONE_GAP);
+    end
+    lone_func = -1;
+    foreach (phase[i])
+      if (!phase[i])
+        fail($sformatf("weight_lone: bench: no weight write taken %0d cycles after an egress", i));
+    $display("FIGURE weight_lone_gap %0d", lone_worst);
+    if (lone_worst == 0)
+      fail("weight_lone: bench: no gap measured");
+    else if (lone_bad.len() > 0)
+      fail($sformatf("weight_lone: function %0d alone, gaps other than %0d between its headers:%s",
+                     lone, LONE_GAP, lone_bad));
+    else
+      note($sformatf("weight_lone: function %0d alone, every gap %0d", lone, LONE_GAP));
+    gen_stop();
+    wait_drained();
+  endtask
+
+  // PH limit 1 and its credit used. Seven posted heads wait from V = 0, the earliest of cost
+  // 1 (tag 65,280) and the others of costs 2 to 51. One PH credit is returned so that the grant
+  // would fall in cycle G, while an idle function's weight write is checked from G-10 to G+2.
+  // The credit must go to the earliest head every time. Whether a late grant misses it
+  // depends on where the heads sit in the tree, so the sweep is made twice.
+  localparam int CREDIT_ROUNDS = 2;
+  int credit_wrong = 0;
+  string credit_wrong_at = "";
+
+  task automatic weight_credit_trial(int reach);
+    string label;
+    int heads [$];
+    int taken [$];
+    int func;
+    int earliest;
+    int writer;
+    int timer;
+    int start;
+    int release_at;
+    int push_at;
+    int seen;
+    int weight;
+    bit pushed;
+    item_t item;
+
+    label = $sformatf("weight_credit at G%s%0d", (reach < 0) ? "" : "+", reach);
+    apply_reset(2);
+    wait_ready();
+    one_at_a_time(urange(0, num_funcs - 1));
+    taken.delete();
+    taken.push_back(last_egress_func);
+    // a second fresh function times the returned credit and leaves V at 0
+    timer = next_idle(urange(0, num_funcs - 1), taken);
+    taken.push_back(timer);
+    ref_send(timer, header_of_cost(1));
+    ref_drain(label);
+
+    heads.delete();
+    while (heads.size() < 7) begin
+      func = urange(0, num_funcs - 1);
+      if (!(func inside {taken}) && !(func inside {heads}))
+        heads.push_back(func);
+    end
+    foreach (heads[i])
+      taken.push_back(heads[i]);
+    writer = next_idle(urange(0, num_funcs - 1), taken);
+    earliest = heads[0];
+    ref_send(earliest, header_of_cost(1));
+    for (int i = 1; i < 7; i++)
+      ref_send(heads[i], header_of_cost(urange(2, 51)));
+    calm();
+    wait_cycles(70);
+    if (ref_best() != earliest || ref_leaf_tag[earliest] != 32'(RECIP_ONE))
+      fail($sformatf("%s: bench: earliest head is %0d (tag %0d), not %0d", label, ref_best(),
+                     ref_leaf_tag[ref_best()], earliest));
+
+    weight = urange(2, 255);
+    item = config_item(32'(writer), 32'(weight));
+    start = cycle;
+    release_at = start + 30;
+    push_at = release_at + release_delay - GRANT_TO_EGRESS + reach - WEIGHT_CHECK - 2;
+    if (push_at <= cycle)
+      fail($sformatf("%s: bench: weight write planned too early", label));
+    pushed = 0;
+    seen = egress_total;
+    while (cycle <= release_at || !pushed) begin
+      if (cycle == push_at) begin
+        directed.push_back(item);
+        pushed = 1;
+      end
+      if (cycle == release_at)
+        partner_grant[CR_PH] = 1;
+      wait_cycles(1);
+    end
+    wait_sent();
+    ref_weight(writer, weight);
+    weight_taken(writer);
+    ref_expect(label, earliest, start, seen);
+    note($sformatf("%s: weight of idle function %0d checked %0d cycles from the grant, which went to %0d (earliest %0d)",
+                   label, writer,
+                   config_at + WEIGHT_CHECK - (egress_at[last_egress_func] - GRANT_TO_EGRESS),
+                   last_egress_func, earliest));
+    if (last_egress_func != earliest) begin
+      credit_wrong++;
+      credit_wrong_at = {credit_wrong_at, $sformatf(" G%s%0d", (reach < 0) ? "" : "+", reach)};
+    end
+    ref_drain(label);
+    end_one_at_a_time();
+    wait_drained();
+  endtask
+
+  task automatic weight_credit();
+    begin_run();
+    for (int round = 0; round < CREDIT_ROUNDS; round++)
+      for (int reach = -10; reach <= 2; reach++)
+        weight_credit_trial(reach);
+    $display("FIGURE weight_credit_wrong %0d", credit_wrong);
+    if (credit_wrong > 0)
+      fail($sformatf("weight_credit: %0d of %0d credits went past the earliest head, with the weight write checked at%s",
+                     credit_wrong, 13 * CREDIT_ROUNDS, credit_wrong_at));
+  endtask
+
   initial begin
     bench_start();
     mirror_on = 0;
@@ -227,6 +533,9 @@ module alkaid_wfq_config_tb;
       "large_ph12": run_large("ph12");
       "large_ph7": run_large("ph7");
       "large_np7": run_large("np7");
+      "weight_idle": weight_idle();
+      "weight_lone": weight_lone();
+      "weight_credit": weight_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
