@@ -1,5 +1,5 @@
 // Testbench of alkaid_wfq for large heads under a limited header type and for grant cycles
-// around weight writes
+// around weight and limit writes
 module alkaid_wfq_config_tb;
   import wfq_tb_pkg::*;
 
@@ -525,6 +525,76 @@ module alkaid_wfq_config_tb;
                      credit_wrong, 13 * CREDIT_ROUNDS, credit_wrong_at));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Limit rewrites of a limited type
+
+  // Thirty functions backlogged with posted writes of 8 DW, PH limit 200 and PD limit 2,000,
+  // far above the credits in flight. Forty PH limit writes (200 and 201 in turn) 60 cycles
+  // apart, then forty PD limit writes (2,000 and 2,001), must each leave one grant a cycle.
+  task automatic limit_window(string label, int kind, int low, output int count);
+    int start;
+    int taken;
+    int config_seen;
+    int value;
+    start = cycle;
+    start_window();
+    taken = 0;
+    value = low;
+    config_seen = config_at;
+    while (cycle - start < WINDOW) begin
+      if (kind >= 0 && (cycle - start) % WRITE_SPACING == 10) begin
+        directed.push_back(config_item(ADDR_LIMIT + 32'(kind), 32'(value)));
+        value = (value == low) ? low + 1 : low;
+      end
+      wait_cycles(1);
+      if (config_at != config_seen) begin
+        config_seen = config_at;
+        taken++;
+      end
+    end
+    void'(stop_window());
+    count = window_total;
+    if (kind >= 0 && taken != WRITES)
+      fail($sformatf("%s: bench: %0d limit writes taken in the window, not %0d", label, taken,
+                     WRITES));
+  endtask
+
+  task automatic limit_rewrite();
+    int funcs [$];
+    int count;
+    begin_run();
+    spread_set(30, funcs);
+    foreach (funcs[i])
+      gen_function(funcs[i], CLS_P, 8, 8);
+    fill("limit_rewrite", funcs);
+    set_limits(0, 0, 0, 0, 0, 0);
+    config_write(ADDR_LIMIT + CR_PH, 200);
+    config_write(ADDR_LIMIT + CR_PD, 2000);
+    wait_sent();
+    wait_cycles(300);
+    limit_window("limit_rewrite", -1, 0, count);
+    note($sformatf("limit_rewrite: %0d headers in %0d cycles without writes", count, WINDOW));
+    if (count != WINDOW)
+      fail($sformatf("limit_rewrite: bench: %0d headers in %0d cycles without writes, the set does not take one grant a cycle",
+                     count, WINDOW));
+    limit_window("limit_rewrite PH", CR_PH, 200, count);
+    $display("FIGURE limit_rewrite_ph_headers %0d", count);
+    note($sformatf("limit_rewrite: %0d headers in %0d cycles with %0d PH limit writes", count,
+                   WINDOW, WRITES));
+    if (count != WINDOW)
+      fail($sformatf("limit_rewrite: %0d headers in %0d cycles with a PH limit write (200 or 201) every %0d cycles, expected %0d",
+                     count, WINDOW, WRITE_SPACING, WINDOW));
+    limit_window("limit_rewrite PD", CR_PD, 2000, count);
+    $display("FIGURE limit_rewrite_pd_headers %0d", count);
+    note($sformatf("limit_rewrite: %0d headers in %0d cycles with %0d PD limit writes", count,
+                   WINDOW, WRITES));
+    if (count != WINDOW)
+      fail($sformatf("limit_rewrite: %0d headers in %0d cycles with a PD limit write (2,000 or 2,001) every %0d cycles, expected %0d",
+                     count, WINDOW, WRITE_SPACING, WINDOW));
+    gen_stop();
+    wait_drained();
+  endtask
+
   initial begin
     bench_start();
     mirror_on = 0;
@@ -536,6 +606,7 @@ module alkaid_wfq_config_tb;
       "weight_idle": weight_idle();
       "weight_lone": weight_lone();
       "weight_credit": weight_credit();
+      "limit_rewrite": limit_rewrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
