@@ -83,6 +83,22 @@ plusargs = [
   "+test=starts +seed=52",
 ]
 
+# Large heads under a limited header type whose credits come back in bursts, which must leave
+# within a hold and a return time of their tag becoming the earliest, and grant cycles around
+# weight writes of idle functions and rewrites of a limited type's limit, which must lose none
+[[extra_bench]]
+top = "alkaid_wfq_config_tb"
+files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_config_tb.sv"]
+plusargs = [
+  "+test=large_ph12 +seed=61",
+  "+test=large_ph7 +seed=62",
+  "+test=large_np7 +seed=63",
+  "+test=weight_idle +seed=64",
+  "+test=weight_lone +seed=65",
+  "+test=weight_credit +seed=66",
+  "+test=limit_rewrite +seed=67",
+]
+
 # Function numbers stop at 127, so bit 7 of every function number that leaves is 0
 [[allow]]
 what = "constant_output"
