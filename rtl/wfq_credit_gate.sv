@@ -27,22 +27,23 @@
 // st_hdr_one[c]: the header type is limited and its count after the grant was
 // exactly 1, so at most one head of the class can be granted before returns.
 //
-// Large-head hold: a class is blocked while the sorter reports a head short of
-// data credits (data_short), its data type is limited and its header check
-// passes. A run starts in a blocked cycle and lasts until 8 cycles in a row are
-// not blocked. In the 32nd cycle of a run the class is held, which clears its
-// ex_hdr_ok and st_hdr_ok. From the second held cycle the hold ends when the
-// returns of the cycle bring back every data credit outstanding, and from the
-// fourth when no head is short, since data_short then reflects the counts after
-// the last grant of the class.
+// Large-head hold: a class is waiting while the sorter reports a head short of
+// data credits (data_short) and its data type is limited, and blocked while it
+// is waiting and its header check passes. A run starts in a blocked cycle and
+// lasts until 8 cycles in a row are not waiting. In the 32nd cycle of a run the
+// class is held, which clears its ex_hdr_ok and st_hdr_ok. From the second held
+// cycle the hold ends when the returns of the cycle bring back every data credit
+// outstanding, and from the fourth when no head is short, since data_short then
+// reflects the counts after the last grant of the class.
 // A head that fits for a cycle can still lose the credits to a grant already in
 // the tree and be short again about five cycles later. Runs therefore bridge
 // gaps of up to 7 cycles. For the same reason a hold lasts at least two cycles,
 // which is what it takes to clear the class from every stage of the tree, even
 // when nothing is outstanding at its start.
 // data_short is two cycles behind the status, so the header check and the
-// limited flag are delayed to match. While held the header check is not looked
-// at, so that the hold cannot end for lack of a header credit.
+// limited flag are delayed to match. Only the start of a run looks at the header
+// check. A limited header type that is refilled in bursts has no credit in most
+// cycles, and neither a run nor a hold may end for that.
 module wfq_credit_gate
   import wfq_pkg::*;
 (
@@ -148,8 +149,8 @@ module wfq_credit_gate
     assign owed_d = 14'(lim_d[c]) - {cnt_d[c][12], cnt_d[c]};
     assign back_d = 14'(cr_d[c]) + {1'b0, ref_d};
     assign returned = $signed(back_d) >= $signed(owed_d);
-    assign blocked = data_short[c] && lim_seen[2] && hdr_seen[2];
     assign waiting = data_short[c] && lim_seen[2];
+    assign blocked = waiting && hdr_seen[2];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -191,7 +192,7 @@ module wfq_credit_gate
           run_cycles <= {4'd0, blocked};
           gap_cycles <= '0;
           held_cycles <= '0;
-        end else if (!blocked && (gap_cycles == 3'd7)) begin
+        end else if (!waiting && (gap_cycles == 3'd7)) begin
           run_cycles <= '0;
           gap_cycles <= '0;
         end else if (run_cycles == 5'd31) begin
@@ -200,7 +201,7 @@ module wfq_credit_gate
           gap_cycles <= '0;
         end else begin
           run_cycles <= run_cycles + 5'd1;
-          gap_cycles <= blocked ? 3'd0 : gap_cycles + 3'd1;
+          gap_cycles <= waiting ? 3'd0 : gap_cycles + 3'd1;
         end
       end
     end

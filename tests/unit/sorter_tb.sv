@@ -403,9 +403,10 @@ module sorter_tb;
       m_cfg[lim_sel] = 1;
       m_lim[lim_sel] = (lim_sel[0] == 1'b0) ? int'(lim_value[7:0]) : int'(lim_value);
     end
-    // hold: in the 32nd cycle of a run of blocked cycles that ends after 8 cycles
-    // without; ends from the second held cycle when every data credit is back (by
-    // the counts after this cycle), or from the fourth when nothing is short
+    // hold: in the 32nd cycle of a run that starts in a blocked cycle and ends after
+    // 8 cycles with no head short, header credit or not; ends from the second held
+    // cycle when every data credit is back (by the counts after this cycle), or from
+    // the fourth when nothing is short
     for (int c = 0; c < 3; c++) begin
       bit blocked, waiting, back;
       int cd;
@@ -422,7 +423,7 @@ module sorter_tb;
         m_run[c] = blocked;
         m_gap[c] = 0;
         m_held[c] = 0;
-      end else if (!blocked && m_gap[c] == 7) begin
+      end else if (!waiting && m_gap[c] == 7) begin
         m_run[c] = 0;
         m_gap[c] = 0;
       end else if (m_run[c] == 31) begin
@@ -432,7 +433,7 @@ module sorter_tb;
         n_hold++;
       end else begin
         m_run[c]++;
-        m_gap[c] = blocked ? 0 : m_gap[c] + 1;
+        m_gap[c] = waiting ? 0 : m_gap[c] + 1;
       end
       for (int k = 2; k > 0; k--) begin
         m_hdrq[k][c] = m_hdrq[k-1][c];
