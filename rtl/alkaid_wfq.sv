@@ -99,6 +99,9 @@ module alkaid_wfq #(
   logic                 lim_we;
   logic [2:0]           lim_sel;
   logic [11:0]          lim_value;
+  logic                 lim_we_next;
+  logic [2:0]           lim_sel_next;
+  logic [11:0]          lim_value_next;
   logic                 wt_req;
   logic                 wt_ack;
   logic [FUNC_W-1:0]    wt_func;
@@ -254,6 +257,9 @@ module alkaid_wfq #(
     .lim_we     (lim_we),
     .lim_sel    (lim_sel),
     .lim_value  (lim_value),
+    .lim_we_next    (lim_we_next),
+    .lim_sel_next   (lim_sel_next),
+    .lim_value_next (lim_value_next),
     .wt_req     (wt_req),
     .wt_ack     (wt_ack),
     .wt_func    (wt_func),
@@ -473,6 +479,9 @@ module alkaid_wfq #(
     .lim_we    (lim_we),
     .lim_sel   (lim_sel),
     .lim_value (lim_value),
+    .lim_we_next    (lim_we_next),
+    .lim_sel_next   (lim_sel_next),
+    .lim_value_next (lim_value_next),
     .cr_ph     (cr_ph_q),
     .cr_pd     (cr_pd_q),
     .cr_nph    (cr_nph_q),

@@ -1,7 +1,7 @@
 // Configuration registers written by class 3 packets. A weight write runs the reciprocal
 // divider and then offers the result to the function state until it is accepted, and no
-// further packet is taken meanwhile. Limit writes leave as a one-cycle pulse, and the bus
-// number is held here for the ID rebuild at egress.
+// further packet is taken meanwhile. Limit writes leave as a one-cycle pulse, also shown a
+// cycle early as lim_*_next, and the bus number is held here for the ID rebuild at egress.
 module wfq_config
   import wfq_pkg::*;
 #(
@@ -20,6 +20,9 @@ module wfq_config
   output logic               lim_we,
   output logic [2:0]         lim_sel,
   output logic [11:0]        lim_value,
+  output logic               lim_we_next,
+  output logic [2:0]         lim_sel_next,
+  output logic [11:0]        lim_value_next,
 
   output logic               wt_req,
   input  logic               wt_ack,
@@ -70,6 +73,10 @@ module wfq_config
   end
 
   // credit limits, header types take data bits 7:0
+  assign lim_we_next = limit_write;
+  assign lim_sel_next = cfg_addr[2:0];
+  assign lim_value_next = cfg_addr[0] ? cfg_data[11:0] : {4'd0, cfg_data[7:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lim_we <= 1'b0;
@@ -80,8 +87,8 @@ module wfq_config
 
   always_ff @(posedge clk) begin
     if (limit_write) begin
-      lim_sel <= cfg_addr[2:0];
-      lim_value <= cfg_addr[0] ? cfg_data[11:0] : {4'd0, cfg_data[7:0]};
+      lim_sel <= lim_sel_next;
+      lim_value <= lim_value_next;
     end
   end
 

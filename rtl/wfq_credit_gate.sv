@@ -14,9 +14,17 @@
 // credits, applied at the end of the cycle in which gr_valid is 1.
 // Exact check (ex_*, combinational, for the root's grant select): the counts
 // after the current grant record's consumption (returns of this cycle are not
-// counted yet). A limited type whose limit is written in this cycle has no
-// counted credit in the check, so a lowered limit cannot be overdrawn (an
-// unlimited type stays unlimited in that cycle; PCIe never changes one).
+// counted yet).
+// Limit writes: a write is applied at the end of the cycle in which it reaches
+// lim_*, so the check counts it from the next cycle, but one that lowers a
+// limited type's limit is applied to the limit and the count a cycle earlier, at
+// the end of the cycle in which configuration takes it (lim_*_next). In the
+// cycle of a write the check therefore sees the smaller of the old and the new
+// count, so a lowered limit cannot be overdrawn and a raise or a rewrite costs no
+// grant. An unlimited type stays unlimited in that cycle (PCIe never changes
+// one). Note that cnt_* shows a lowering write a cycle before the interface
+// counts it, and that the grant of the cycle in which the write was taken,
+// checked against the old limit, is consumed from the lowered count.
 //   ex_hdr_ok[c]: class not held, header type configured and (unlimited or
 //                 count >= 1)
 //   ex_dunl[c]:   data type configured and unlimited
@@ -49,10 +57,14 @@ module wfq_credit_gate
 (
   input  logic                          clk,
   input  logic                          rst,
-  // limit writes from configuration (header types use lim_value[7:0])
+  // limit writes from configuration (header types use lim_value[7:0]), and the
+  // same write a cycle early
   input  logic                          lim_we,
   input  logic [2:0]                    lim_sel,
   input  logic [11:0]                   lim_value,
+  input  logic                          lim_we_next,
+  input  logic [2:0]                    lim_sel_next,
+  input  logic [11:0]                   lim_value_next,
   // credit returns (registered by the top)
   input  logic [7:0]                    cr_ph,
   input  logic [11:0]                   cr_pd,
@@ -98,12 +110,20 @@ module wfq_credit_gate
   for (genvar c = 0; c < 3; c++) begin : g_cls
     logic        we_h;
     logic        we_d;
+    logic        we_h_next;
+    logic        we_d_next;
+    logic [8:0]  delta_h_next;
+    logic [12:0] delta_d_next;
+    logic        lower_h;
+    logic        lower_d;
     logic        con;
     logic        ref_c;
     logic [8:0]  delta_h;
     logic [12:0] delta_d;
     logic [8:0]  eff_h;
     logic [12:0] eff_d;
+    logic [8:0]  step_h;
+    logic [12:0] step_d;
     logic [12:0] con_d;
     logic [12:0] ref_d;
     logic        hdr_raw;
@@ -132,14 +152,29 @@ module wfq_credit_gate
     assign eff_h = cnt_h[c] - 9'(con);
     assign eff_d = cnt_d[c] - con_d;
 
-    assign hdr_raw = cfg_h[c] && ((lim_h[c] == 8'd0) || (!we_h && !eff_h[8] && (eff_h != 9'd0)));
+    assign hdr_raw = cfg_h[c] && ((lim_h[c] == 8'd0) || (!eff_h[8] && (eff_h != 9'd0)));
     assign ex_hdr_ok[c] = hdr_raw && !hold[c];
     assign ex_dunl[c] = cfg_d[c] && (lim_d[c] == 12'd0);
-    assign ex_dsat[c] = (!cfg_d[c] || we_d || eff_d[12]) ? '0
+    assign ex_dsat[c] = (!cfg_d[c] || eff_d[12]) ? '0
                         : (|eff_d[11:9]) ? '1
                         : eff_d[8:0];
 
-    assign next_d = eff_d + 13'(cr_d[c]) + ref_d + delta_d;
+    // lowering writes taken now
+    // The delta of a lowering write, the new limit less the limit now, takes in
+    // any write of this cycle to the same type. Both compares run beside the
+    // subtraction, so that the step is no later than the delta it replaces.
+    assign we_h_next = lim_we_next && (lim_sel_next == 3'(2 * c));
+    assign we_d_next = lim_we_next && (lim_sel_next == 3'(2 * c + 1));
+    assign delta_h_next = 9'(lim_value_next[7:0]) - 9'(lim_h[c]);
+    assign delta_d_next = 13'(lim_value_next) - 13'(lim_d[c]);
+    assign lower_h = we_h_next && (lim_value_next[7:0] != 8'd0)
+                     && (we_h ? (lim_value_next[7:0] < lim_value[7:0]) : delta_h_next[8]);
+    assign lower_d = we_d_next && (lim_value_next != 12'd0)
+                     && (we_d ? (lim_value_next < lim_value) : delta_d_next[12]);
+    assign step_h = lower_h ? delta_h_next : delta_h;
+    assign step_d = lower_d ? delta_d_next : delta_d;
+
+    assign next_d = eff_d + 13'(cr_d[c]) + ref_d + step_d;
 
     // hold
     // The returned test is used only from the second held cycle, when the class
@@ -173,9 +208,9 @@ module wfq_credit_gate
       end else begin
         cfg_h[c] <= cfg_h[c] || we_h;
         cfg_d[c] <= cfg_d[c] || we_d;
-        lim_h[c] <= we_h ? lim_value[7:0] : lim_h[c];
-        lim_d[c] <= we_d ? lim_value : lim_d[c];
-        cnt_h[c] <= eff_h + 9'(cr_h[c]) + 9'(ref_c) + delta_h;
+        lim_h[c] <= lower_h ? lim_value_next[7:0] : we_h ? lim_value[7:0] : lim_h[c];
+        lim_d[c] <= lower_d ? lim_value_next : we_d ? lim_value : lim_d[c];
+        cnt_h[c] <= eff_h + 9'(cr_h[c]) + 9'(ref_c) + step_h;
         cnt_d[c] <= next_d;
         st_hdr_ok[c] <= ex_hdr_ok[c];
         st_dunl[c] <= ex_dunl[c];

@@ -40,6 +40,9 @@ module edge_tb;
   logic                 lim_we;
   logic [2:0]           lim_sel;
   logic [11:0]          lim_value;
+  logic                 lim_we_next;
+  logic [2:0]           lim_sel_next;
+  logic [11:0]          lim_value_next;
   logic                 wt_req;
   logic                 wt_ack = 1'b0;
   logic [6:0]           wt_func;
@@ -82,6 +85,7 @@ module edge_tb;
     .cfg_valid(cfg_valid), .cfg_ready(cfg_ready), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .bus_number(bus_number),
     .lim_we(lim_we), .lim_sel(lim_sel), .lim_value(lim_value),
+    .lim_we_next(lim_we_next), .lim_sel_next(lim_sel_next), .lim_value_next(lim_value_next),
     .wt_req(wt_req), .wt_ack(wt_ack), .wt_func(wt_func), .wt_recip(wt_recip)
   );
 
@@ -362,6 +366,10 @@ module edge_tb;
     end
 
     // intake queue and in_ready of the next cycle
+    // the limit write taken now, shown a cycle ahead of lim_*
+    expect_true(lim_we_next === expect_lim_we, "lim_we_next with the take");
+    if (expect_lim_we)
+      expect_true(lim_sel_next == expect_lim_sel && lim_value_next == expect_lim_value, "next limit select and value");
     if (pop) void'(intake_queue.pop_front());
     push = in_valid && in_ready;
     if (push) intake_queue.push_back('{hdr: in_hdr, func: in_func, cls: in_class});

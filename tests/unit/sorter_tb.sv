@@ -79,6 +79,9 @@ module sorter_tb;
   logic        lim_we = 0;
   logic [2:0]  lim_sel = 0;
   logic [11:0] lim_value = 0;
+  logic        lim_we_next = 0;     // the next cycle's lim_*, as configuration shows it
+  logic [2:0]  lim_sel_next = 0;
+  logic [11:0] lim_value_next = 0;
   logic [7:0]  cr_ph = 0, cr_nph = 0, cr_cplh = 0;
   logic [11:0] cr_pd = 0, cr_npd = 0, cr_cpld = 0;
   logic        rf_valid = 0;
@@ -107,7 +110,7 @@ module sorter_tb;
   );
 
   wfq_credit_gate gate (
-    .clk, .rst, .lim_we, .lim_sel, .lim_value,
+    .clk, .rst, .lim_we, .lim_sel, .lim_value, .lim_we_next, .lim_sel_next, .lim_value_next,
     .cr_ph, .cr_pd, .cr_nph, .cr_npd, .cr_cplh, .cr_cpld,
     .gr_valid, .gr_class, .gr_dcred,
     .rf_valid, .rf_class, .rf_dcred, .data_short,
@@ -159,6 +162,7 @@ module sorter_tb;
   cand_t       m_gr;
   bit          m_cfg[6];
   int          m_lim[6];
+  int          m_lim_if[6];   // the limit as the interface counts it, from the cycle after lim_we
   int          m_out[6];      // consumed - returned - refunded (gate's view)
   bit          m_st_hok[3], m_st_dunl[3];
   int          m_st_dsat[3];
@@ -239,6 +243,7 @@ module sorter_tb;
     for (int t = 0; t < 6; t++) begin
       m_cfg[t] = 0;
       m_lim[t] = 0;
+      m_lim_if[t] = 0;
       m_out[t] = 0;
     end
     for (int c = 0; c < 3; c++) begin
@@ -262,18 +267,16 @@ module sorter_tb;
   // exact check values from the current state and this cycle's inputs
   function automatic void calc_ex();
     for (int c = 0; c < 3; c++) begin
-      bit con, weh, wed;
+      bit con;
       int eh, ed;
       con = m_gr.v && m_gr.cls == 2'(c);
-      weh = lim_we && lim_sel == 3'(2 * c);
-      wed = lim_we && lim_sel == 3'(2 * c + 1);
       eh = wrap_s(mcnt_h(c) - int'(con), 9);
       ed = wrap_s(mcnt_d(c) - (con ? int'(m_gr.dc) : 0), 13);
-      m_ex_hraw[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || (!weh && eh > 0));
+      m_ex_hraw[c] = m_cfg[2*c] && (m_lim[2*c] == 0 || eh > 0);
       m_ex_hok[c] = m_ex_hraw[c] && !m_hold[c];
       m_ex_one[c] = m_lim[2*c] != 0 && eh == 1;
       m_ex_dunl[c] = m_cfg[2*c+1] && m_lim[2*c+1] == 0;
-      if (!m_cfg[2*c+1] || wed || ed < 0) m_ex_dsat[c] = 0;
+      if (!m_cfg[2*c+1] || ed < 0) m_ex_dsat[c] = 0;
       else if (ed > 511) m_ex_dsat[c] = 511;
       else m_ex_dsat[c] = ed;
     end
@@ -402,6 +405,14 @@ module sorter_tb;
     if (lim_we) begin
       m_cfg[lim_sel] = 1;
       m_lim[lim_sel] = (lim_sel[0] == 1'b0) ? int'(lim_value[7:0]) : int'(lim_value);
+      m_lim_if[lim_sel] = m_lim[lim_sel];
+    end
+    // the gate applies a write that lowers a limited type's limit a cycle before it reaches
+    // lim_*, so that the check in that cycle sees the smaller count
+    if (lim_we_next) begin
+      int v;
+      v = (lim_sel_next[0] == 1'b0) ? int'(lim_value_next[7:0]) : int'(lim_value_next);
+      if (v != 0 && v < m_lim[lim_sel_next]) m_lim[lim_sel_next] = v;
     end
     // hold: in the 32nd cycle of a run that starts in a blocked cycle and ends after
     // 8 cycles with no head short, header credit or not; ends from the second held
@@ -614,13 +625,14 @@ module sorter_tb;
       end else begin
         if (hstate[f] != TREE) err($sformatf("function %0d granted without a head in the tree (state %0d)", f, hstate[f]));
         hstate[f] = LOOP;
-        // no grant without credit: counts before this grant's consumption
+        // no grant without credit: counts before this grant's consumption, with the limits
+        // as the interface counts them
         if (gr_class != 2'd3) begin
           int c;
           c = int'(gr_class);
-          if (!m_cfg[2*c] || (m_lim[2*c] != 0 && m_lim[2*c] - m_out[2*c] < 1))
+          if (!m_cfg[2*c] || (m_lim_if[2*c] != 0 && m_lim_if[2*c] - m_out[2*c] < 1))
             err($sformatf("grant f%0d class %0d without header credit", f, c));
-          if (gr_dcred != 0 && (!m_cfg[2*c+1] || (m_lim[2*c+1] != 0 && m_lim[2*c+1] - m_out[2*c+1] < int'(gr_dcred))))
+          if (gr_dcred != 0 && (!m_cfg[2*c+1] || (m_lim_if[2*c+1] != 0 && m_lim_if[2*c+1] - m_out[2*c+1] < int'(gr_dcred))))
             err($sformatf("grant f%0d class %0d dcred %0d without data credit", f, c, gr_dcred));
         end else begin
           n_cls3++;
@@ -781,10 +793,13 @@ module sorter_tb;
   task automatic drive_inputs();
     logic [31:0] s, step;
     int f, slot;
-    // defaults
+    // defaults; the limit write chosen in the previous cycle reaches lim_*
     wa_valid = 0;
     wb_valid = 0;
-    lim_we = 0;
+    lim_we = lim_we_next;
+    lim_sel = lim_sel_next;
+    lim_value = lim_value_next;
+    lim_we_next = 0;
     rf_valid = 0;
     grant_inhibit = 0;
     for (int t = 0; t < 6; t++) ret[t] = 0;
@@ -821,9 +836,9 @@ module sorter_tb;
     if (cfg_next < 6) begin
       // the stale test leaves NPH unconfigured: class 1 heads never get credit
       if (!(test == "stale" && cfg_next == 2)) begin
-        lim_we = 1;
-        lim_sel = 3'(cfg_next);
-        lim_value = 12'(rand_limit(cfg_next));
+        lim_we_next = 1;
+        lim_sel_next = 3'(cfg_next);
+        lim_value_next = 12'(rand_limit(cfg_next));
         n_limw++;
       end
       cfg_next++;
@@ -832,9 +847,9 @@ module sorter_tb;
       int t;
       t = urange(0, 5);
       if (m_cfg[t] && m_lim[t] != 0) begin
-        lim_we = 1;
-        lim_sel = 3'(t);
-        lim_value = (t % 2 == 0) ? 12'(urange(1, hdr_lim_max)) : 12'(urange(1, 900));
+        lim_we_next = 1;
+        lim_sel_next = 3'(t);
+        lim_value_next = (t % 2 == 0) ? 12'(urange(1, hdr_lim_max)) : 12'(urange(1, 900));
         n_limw++;
       end
     end
