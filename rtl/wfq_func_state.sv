@@ -88,15 +88,18 @@ module wfq_func_state
     WEIGHT_IDLE,
     WEIGHT_CHECK,
     WEIGHT_WAIT,
-    WEIGHT_INHIBIT,
+    WEIGHT_LAND,
     WEIGHT_READ,
     WEIGHT_MERGE,
-    WEIGHT_WRITE
+    WEIGHT_WRITE,
+    WEIGHT_INHIBIT
   } weight_state_t;
 
   weight_state_t             weight_state;
+  logic                      weight_copy_g;
   logic                      weight_in_flight;
   logic                      weight_read;
+  logic                      weight_read_g;
   logic                      weight_write;
   logic                      pend_set;
   logic [TAG_W-1:0]          weight_tag;
@@ -166,9 +169,7 @@ module wfq_func_state
   end
 
   // copy I read port
-  assign weight_read = weight_state == WEIGHT_READ
-                       && !grant_repair_read_en
-                       && !intake_repair_read_en;
+  assign weight_read = weight_state == WEIGHT_READ && !weight_copy_g && !grant_repair_read_en;
   // No macro is clocked in reset, when the grant and intake registers that start reads are
   // not yet cleared.
   assign read_i_en = !rst && (grant_repair_read_en || weight_read || intake_read_en);
@@ -184,12 +185,13 @@ module wfq_func_state
   end
 
   // copy G read port
-  assign read_g_en = !rst && (intake_repair_read_en || weight_read || grant_read_en);
+  assign weight_read_g = weight_state == WEIGHT_READ && weight_copy_g && !intake_repair_read_en;
+  assign read_g_en = !rst && (intake_repair_read_en || weight_read_g || grant_read_en);
 
   always_comb begin
     if (intake_repair_read_en) begin
       read_g_func = intake_repair_read_func;
-    end else if (weight_read) begin
+    end else if (weight_read_g) begin
       read_g_func = wt_func;
     end else begin
       read_g_func = grant_read_func;
@@ -407,18 +409,25 @@ module wfq_func_state
           weight_state <= weight_in_flight ? WEIGHT_IDLE : WEIGHT_WAIT;
         end
         WEIGHT_WAIT: begin
-          weight_state <= WEIGHT_INHIBIT;
+          weight_state <= WEIGHT_LAND;
         end
-        WEIGHT_INHIBIT: begin
+        WEIGHT_LAND: begin
           weight_state <= WEIGHT_READ;
         end
+        // An intake repair may take copy G's port in the cycle that the inhibit freed. We then
+        // inhibit once more, because the grant register fills again in the next cycle.
         WEIGHT_READ: begin
-          if (weight_read) begin
+          if (weight_read || weight_read_g) begin
             weight_state <= WEIGHT_MERGE;
+          end else if (weight_copy_g) begin
+            weight_state <= WEIGHT_INHIBIT;
           end
         end
         WEIGHT_MERGE: begin
-          weight_state <= WEIGHT_WRITE;
+          weight_state <= (copy_i_uncorr && !weight_copy_g) ? WEIGHT_INHIBIT : WEIGHT_WRITE;
+        end
+        WEIGHT_INHIBIT: begin
+          weight_state <= WEIGHT_READ;
         end
         WEIGHT_WRITE: begin
           if (weight_write) begin
@@ -429,6 +438,16 @@ module wfq_func_state
           weight_state <= WEIGHT_IDLE;
         end
       endcase
+    end
+  end
+
+  // Set when copy I's word proves uncorrectable, so that the read and the merge are made again
+  // from copy G.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_copy_g <= 1'b0;
+    end else if (weight_state == WEIGHT_MERGE) begin
+      weight_copy_g <= copy_i_uncorr && !weight_copy_g;
     end
   end
 
@@ -443,7 +462,7 @@ module wfq_func_state
   );
 
   always_ff @(posedge weight_tag_clk) begin
-    if (!copy_i_uncorr) begin
+    if (!weight_copy_g) begin
       weight_tag <= copy_i_tag;
     end else if (!copy_g_uncorr) begin
       weight_tag <= copy_g_tag;
@@ -452,18 +471,15 @@ module wfq_func_state
     end
   end
 
-  assign config_corr = weight_merge
-                       && (copy_i_corr || (copy_i_uncorr && !copy_g_uncorr));
-  assign config_lost = weight_merge && copy_i_uncorr && copy_g_uncorr;
+  assign config_corr = weight_merge && (weight_copy_g ? !copy_g_uncorr : copy_i_corr);
+  assign config_lost = weight_merge && weight_copy_g && copy_g_uncorr;
 
   assign wt_ack = pend_set || weight_write;
 
-  // An idle function's weight is written from a read of both copies, so the intake path and the
-  // grant register leave both read ports free during that read.
+  // No intake tag path starts until an idle function's new word is written, and a read of copy G
+  // for it gives up one grant cycle.
   assign start_block = intake_start_block || grant_start_block || weight_state != WEIGHT_IDLE;
-  assign grant_inhibit = intake_grant_inhibit
-                         || weight_state == WEIGHT_INHIBIT
-                         || weight_state == WEIGHT_READ;
+  assign grant_inhibit = intake_grant_inhibit || weight_state == WEIGHT_INHIBIT;
 
   // Reports. Lost words go out one a cycle with the grant loop's first, and a later one waits in
   // a register of its own source.
@@ -510,7 +526,8 @@ module wfq_func_state
     if (!rst) begin
       assert (!(intake_read_en && grant_repair_read_en));
       assert (!(grant_read_en && intake_repair_read_en));
-      assert (!(weight_state == WEIGHT_READ && (intake_read_en || grant_read_en)));
+      assert (!(weight_state == WEIGHT_READ && intake_read_en));
+      assert (!(weight_read_g && grant_read_en));
     end
   end
 
