@@ -180,14 +180,17 @@ outstanding under an unlimited limit must not be given a limit before the next r
   partner is not told.
 * ``cr_*`` is added in each cycle with ``rst_n`` high. Values presented while ``rst_n`` is low are
   ignored.
+* In the cycle before a limit write is counted, a header is granted only when the smaller of the
+  old and the new count allows it, so a raise or a rewrite costs no grant and a lowered limit is
+  never overdrawn.
 * A limit lowered below what is outstanding leaves the count negative, and nothing that needs that
   type is granted until returns lift it again.
-* Per class, once some head has lacked data credits for 35 cycles while its class had a header
-  credit and a data type written with a limit other than 0 (an unconfigured or unlimited one
-  starts no hold), no header of that class is granted until the class's heads all fit its data
-  credits, or until every data credit of the class has been returned. Gaps of fewer than 8 cycles,
-  in which the head fits but loses the credits to a grant already in the tree, do not restart the
-  count. A head that needs more than its type's limit can never be granted, and the rate of its
+* Per class, once heads have lacked data credits for 35 cycles from a cycle in which the class had
+  a header credit, in a data type written with a limit other than 0 (an unconfigured or unlimited
+  one starts no hold), no header of that class is granted until the class's heads all fit its data
+  credits, or until every data credit of the class has been returned. Gaps of fewer than 8 cycles
+  in which no head lacks data credits do not restart the count, whether the class has a header
+  credit or not. A head that needs more than its type's limit can never be granted, and the rate of its
   class is then not specified.
 
 For a limited type, the credits of the headers sent on egress so far never exceed the limits

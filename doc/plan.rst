@@ -252,7 +252,8 @@ idle function (A+2), for a weight write of an idle function, and at G+3 when the
 function's copy G word cannot be corrected. A header that becomes a head through the grant loop
 does not read it. The read enable of each copy I macro is low in every other cycle, because an
 extra read changes no result but costs read power. Copy G is read likewise only in each grant
-cycle (G), for a weight write of an idle function and for the repair of a copy I word.
+cycle (G) and for the repair of a copy I word, including a weight write of an idle function whose
+copy I word cannot be corrected.
 
 One write owner in ``wfq_func_state`` merges all writes to both copies. A lower-priority write
 waits for a free cycle. The priority is:
@@ -269,7 +270,8 @@ function's pending entry, and a later write replaces it. A weight write therefor
 for a grant. The grant loop reads and clears the entry at G+5 for the next head's tag, and its
 state write carries the new reciprocal into both copies. Copy G then again holds the reciprocal
 of the current head. For an idle function the weight is written at once by reading copy I,
-merging the reciprocal and writing both copies, and no intake tag path starts meanwhile. A header
+merging the reciprocal and writing both copies, which takes no grant cycle, and no intake tag
+path starts meanwhile. A header
 of that function taken in the same cycle as the weight write is held as well, so that its tag
 path reads the merged word. A weight write within 5 cycles after a grant of that function (G+1 to
 G+5, the cycle of the grant's state write included) waits until the grant's state write has
@@ -283,7 +285,10 @@ The credit gate keeps a counter for each of the six credit types (PH, PD, NPH, N
 Class ``c`` (0 posted, 1 non-posted, 2 completion) uses one header type and one data type. Each
 counter holds the limits written so far (each write adds new minus old), plus credits returned
 on ``cr_*`` and refunded by egress drops, minus credits consumed. A grant consumes one header
-credit and ``d`` data credits of its class in the grant cycle. The rules seen at the ports are
+credit and ``d`` data credits of its class in the grant cycle. A limit write is counted from the
+second cycle after it leaves the intake buffer. A write that lowers a limited type's limit is
+applied to the limit and the counter a cycle earlier, so in the cycle between the root's check
+sees the smaller of the old and the new count, and a raise or a rewrite costs no grant. The rules seen at the ports are
 given under Credits in the interface document.
 
 A head of class ``c`` with ``d`` data credits is eligible when the class is not held, its header
@@ -300,24 +305,25 @@ Large heads
 -----------
 
 A head that needs many data credits could wait forever behind small heads of its class that take
-the credits as they return. To avoid this, a head is called blocked when it is valid, its class
-has a header credit, and it finds fewer than ``d`` credits in a data type written with a limit
-other than 0 (an unconfigured or unlimited one starts no hold). A blocked run of a class starts
-in a cycle with a blocked head and ends only after 8 cycles in a row with none, because a head
-that fits for a cycle or two can lose those credits to a grant already in the tree and be short
-again. In the run's 32nd cycle the class enters hold, and no head of the
+the credits as they return. To avoid this, a head is called short when it is valid and finds
+fewer than ``d`` credits in a data type written with a limit other than 0 (an unconfigured or
+unlimited one starts no hold), and blocked when it is short while its class has a header credit.
+A run of a class starts in a cycle with a blocked head and ends only after 8 cycles in a row in
+which no head of the class is short, whether the class has a header credit or not. A head that
+fits for a cycle or two can lose those credits to a grant already in the tree and be short again,
+and a limited header type that is refilled in bursts has no credit in most cycles. In the run's 32nd cycle the class enters hold, and no head of the
 class is eligible, in the tree or at the root. A hold lasts at least 2 cycles, which clears the
 class from every stage of the tree. From its 2nd cycle it ends when the returns of the cycle
 cover every outstanding data credit of the class, and from its 4th cycle also when no head of
-the class is blocked any longer. The run then starts afresh.
+the class is short any longer. The run then starts afresh.
 
-The blocked flags are ORed over the leaves per class in two register stages, so the hold starts
+The short flags are ORed over the leaves per class in two register stages, so the hold starts
 34 cycles after a run starts. Allowing for the tournaments in flight, no head of the class is
 granted from 35 cycles after the run starts. A held class consumes no data credit, and the hold
 ends at the latest two cycles after the partner has returned the data credits that were
 outstanding when it began, and after two cycles when nothing was outstanding. The blocked head then has its credits and competes by its tag like
-any other head. Header credits of the class are not consumed during the hold either, and the
-hold cannot end for lack of a header credit. A head with more data credits than its type's limit
+any other head. Header credits of the class are not consumed during the hold either, and neither
+the run nor the hold can end for lack of a header credit. A head with more data credits than its type's limit
 can never be granted. A data limit must therefore be 0 or at least the credits of the largest
 TLP that the queue engines send (256 for a 4 KB payload).
 
@@ -335,15 +341,19 @@ When the grant register holds function ``f``, stages 2 and 3 and the root mask `
 in that cycle. Stage 1 and the leaves see the grant one cycle later, from a register of the grant
 placed among the leaves, because a same-cycle broadcast to the far stage-1 nodes would not meet
 1 ns. The leaf is invalidated then, and stage 2 also masks the previous grant. No tournament in
-flight can grant ``f`` twice. Above stage 1 each node keeps its best two. A masked winner leaves
-its runner-up instead of a hole, and a run of grants from one subtree still gives one grant per
-cycle. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
+flight can grant ``f`` twice. Above stage 1 each node keeps its best two, and a masked winner
+leaves its runner-up instead of a hole. Each of these registers therefore holds at most two heads
+of one stage-2 subtree, and once both are granted the subtree's next heads need three cycles from
+the stage-2 register to the grant register. Stage 2 masks the likely next grant (below), so that
+the head the root is about to grant leaves its place a cycle earlier. The 16 functions of one
+stage-2 node alone then get about 0.76 grants per cycle, close to the 0.8 that their four stage-1
+groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
 the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
 
 The root also names the likely next grant. It is the first of its two candidates that is not the
 current grant, passing over one whose class has a single header credit that the current grant
-takes. The exact counts are not looked at, which keeps this path short. Stage 3 and the root mask
-the likely next grant one cycle early, so that its copies leave their best-two places to other
+takes. The exact counts are not looked at, which keeps this path short. Stages 2 and 3 and the
+root mask the likely next grant one cycle early, so that its copies leave their best-two places to other
 heads. A register among the leaves takes it as well, and stage 1 hides that head in the cycle of
 its grant. A wrong guess only hides a head for one cycle.
 
@@ -371,8 +381,12 @@ functions at equal costs, 4 at weight 255 in four groups and 20 at weight 1. The
 heavy function to 1 / 13 of the grants and each light one gets 9 / 260, so a group with one heavy
 and three light functions asks for 47 / 260, about 0.18 grants per cycle, which a fifth covers and
 a sixth would not. Any 24 backlogged functions span at least 6 groups, which allow 6 / 5 grants per
-cycle between them, and the loop allows 24 / 13 grants per cycle. Neither bound keeps 24
-backlogged functions below one grant per cycle.
+cycle between them, and the loop allows 24 / 13 grants per cycle. At most 16 of them share a
+stage-2 node, which allows about 0.76, and the other 8 span at least two more groups. None of
+these bounds keeps 24 backlogged functions below one grant per cycle in steady state. With equal
+weights the heads of each round have equal tags, and in the first rounds after the queues fill
+the lower-position tie-break can still leave a cycle without a grant (three in 2,000 cycles in
+one set of the rate run).
 
 Errors
 ======
@@ -390,7 +404,9 @@ paměti typu ROM, section 3.4).
   its turn without taking credit, and egress drops and reports it.
 * An uncorrectable state word in copy I is read again from copy G. The intake tag path moves the
   head to a repair slot, holds new intake tag paths, and asks the root for one cycle without a
-  grant, which frees copy G's read port. An uncorrectable copy G word in the grant loop is read
+  grant, which frees copy G's read port. A weight write of an idle function that finds copy I's
+  word uncorrectable asks for one cycle without a grant in the same way, reads copy G and merges
+  the new reciprocal into copy G's word. An uncorrectable copy G word in the grant loop is read
   again from copy I at G+3. A word rebuilt from the other copy is written back to both copies and
   reported on ``eg_err_corr``.
 * When both copies are bad, the word becomes a last finish tag of ``V`` and weight 1 (``R`` 65280),
