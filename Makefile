@@ -198,7 +198,7 @@ CI_SIGNOFF_ONLY = $(if $(filter yes,$(CI_FUNCTION_CHECKS)),$(CI_FUNCTION_GROUPS)
 
 # A level's part runs three chains side by side, since none reads another's results: the sign-off
 # command's function checks, the flow through placement with the checks on its netlist, and the
-# simulator's four-state and port-comparison runs. Each chain logs to build/LEVEL/ci-CHAIN.log and
+# simulator's four-state runs. Each chain logs to build/LEVEL/ci-CHAIN.log and
 # prints its time; a failing chain prints the end of its log.
 CI_CHAINS = ci-function ci-layout $(if $(filter yes,$(CI_FUNCTION_CHECKS)),ci-sims)
 
@@ -221,10 +221,11 @@ ci-layout:
 	  $(MAKE) -j1 ci-flow; $(MAKE) -j1 leaf-count; $(MAKE) -j1 equiv; $(MAKE) -j1 check-floorplan; \
 	  signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)-ci-early)
 
+# The port traces against release 1.1's RTL (make port-compare) stay out of CI: the repairs of
+# the grant rate and of configuration writes change the cycles in which headers leave.
 ci-sims:
 	$(call ci_chain,ci-sims,set -e; \
-	  $(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml; \
-	  $(if $(filter alkaid_wfq,$(LEVEL)),$(MAKE) -j2 port-compare COMPARE_DIR=$(BUILD)/compare,true))
+	  $(MAKE) -j2 xcheck-sims XCHECK_DIR=$(BUILD)/xcheck XCHECK_SIGNOFF=signoff/$(LEVEL).toml)
 
 .PHONY: ci ci-level ci-function ci-layout ci-sims
 
@@ -235,6 +236,9 @@ include tests/compare/compare.mk
 
 # Seed sweep of the errors test
 include tests/sweep/errors_sweep.mk
+
+# Bench cases not met yet
+include tests/misses/misses.mk
 
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
