@@ -16,15 +16,17 @@
 // after the current grant record's consumption (returns of this cycle are not
 // counted yet).
 // Limit writes: a write is applied at the end of the cycle in which it reaches
-// lim_*, so the check counts it from the next cycle, but one that lowers a
-// limited type's limit is applied to the limit and the count a cycle earlier, at
-// the end of the cycle in which configuration takes it (lim_*_next). In the
-// cycle of a write the check therefore sees the smaller of the old and the new
-// count, so a lowered limit cannot be overdrawn and a raise or a rewrite costs no
-// grant. An unlimited type stays unlimited in that cycle (PCIe never changes
-// one). Note that cnt_* shows a lowering write a cycle before the interface
-// counts it, and that the grant of the cycle in which the write was taken,
-// checked against the old limit, is consumed from the lowered count.
+// lim_*, so the check counts it from the next cycle, but one that lowers what
+// the type admits is applied to the limit and the count a cycle earlier, at the
+// end of the cycle in which configuration takes it (lim_*_next). A lowering
+// gives a limit other than 0 that is below the old one or replaces an unlimited
+// one, the old one being the write still in lim_* if it is to the same type.
+// In the cycle of a write the check therefore sees the smaller of the old and
+// the new setting, so a lowered limit cannot be overdrawn and a raise (also to
+// unlimited) or a rewrite costs no grant. Note that cnt_* shows a lowering write
+// a cycle before the interface counts it, and that the grant of the cycle in
+// which the write was taken, checked against the old limit, is consumed from
+// the lowered count.
 //   ex_hdr_ok[c]: class not held, header type configured and (unlimited or
 //                 count >= 1)
 //   ex_dunl[c]:   data type configured and unlimited
@@ -104,8 +106,13 @@ module wfq_credit_gate
   logic [2:0][11:0]  cr_d;
   logic [2:0]        hold;
 
+  logic              last_unl;
+
   assign cr_h = {cr_cplh, cr_nph, cr_ph};
   assign cr_d = {cr_cpld, cr_npd, cr_pd};
+
+  // header writes carry zeros in lim_value[11:8]
+  assign last_unl = (lim_value == 12'd0);
 
   for (genvar c = 0; c < 3; c++) begin : g_cls
     logic        we_h;
@@ -168,9 +175,11 @@ module wfq_credit_gate
     assign delta_h_next = 9'(lim_value_next[7:0]) - 9'(lim_h[c]);
     assign delta_d_next = 13'(lim_value_next) - 13'(lim_d[c]);
     assign lower_h = we_h_next && (lim_value_next[7:0] != 8'd0)
-                     && (we_h ? (lim_value_next[7:0] < lim_value[7:0]) : delta_h_next[8]);
+                     && (we_h ? (last_unl || (lim_value_next[7:0] < lim_value[7:0]))
+                              : ((cfg_h[c] && (lim_h[c] == 8'd0)) || delta_h_next[8]));
     assign lower_d = we_d_next && (lim_value_next != 12'd0)
-                     && (we_d ? (lim_value_next < lim_value) : delta_d_next[12]);
+                     && (we_d ? (last_unl || (lim_value_next < lim_value))
+                              : (ex_dunl[c] || delta_d_next[12]));
     assign step_h = lower_h ? delta_h_next : delta_h;
     assign step_d = lower_d ? delta_d_next : delta_d;
 
