@@ -41,10 +41,15 @@
 // data credits (data_short) and its data type is limited, and blocked while it
 // is waiting and its header check passes. A run starts in a blocked cycle and
 // lasts until 8 cycles in a row are not waiting. In the 32nd cycle of a run the
-// class is held, which clears its ex_hdr_ok and st_hdr_ok. From the second held
-// cycle the hold ends when the returns of the cycle bring back every data credit
-// outstanding, and from the fourth when no head is short, since data_short then
-// reflects the counts after the last grant of the class.
+// class is held, which clears its ex_hdr_ok and st_hdr_ok, once a head of the
+// class has been granted in a waiting cycle of the run (robbed), or else in the
+// first later cycle of the run that has such a grant. A class whose heads only
+// wait for returns takes each return with no head short, so it is never held,
+// while small heads that take a large head's credits rob it at once. From the
+// second held cycle the hold ends when the returns of the cycle bring back every
+// data credit outstanding, and from the fourth when no head is short, since
+// data_short then reflects the counts after the last grant of the class (the
+// status takes the count after the grant of its cycle).
 // A head that fits for a cycle can still lose the credits to a grant already in
 // the tree and be short again about five cycles later. Runs therefore bridge
 // gaps of up to 7 cycles. For the same reason a hold lasts at least two cycles,
@@ -145,6 +150,7 @@ module wfq_credit_gate
     logic [4:0]  run_cycles;
     logic [2:0]  gap_cycles;
     logic [1:0]  held_cycles;
+    logic        robbed;
 
     assign we_h = lim_we && (lim_sel == 3'(2 * c));
     assign we_d = lim_we && (lim_sel == 3'(2 * c + 1));
@@ -214,6 +220,7 @@ module wfq_credit_gate
         run_cycles <= '0;
         gap_cycles <= '0;
         held_cycles <= '0;
+        robbed <= 1'b0;
       end else begin
         cfg_h[c] <= cfg_h[c] || we_h;
         cfg_d[c] <= cfg_d[c] || we_d;
@@ -232,20 +239,23 @@ module wfq_credit_gate
           held_cycles <= (held_cycles == 2'd3) ? held_cycles : held_cycles + 2'd1;
           run_cycles <= '0;
           gap_cycles <= '0;
+          robbed <= 1'b0;
         end else if (run_cycles == 5'd0) begin
           run_cycles <= {4'd0, blocked};
           gap_cycles <= '0;
           held_cycles <= '0;
+          robbed <= 1'b0;
         end else if (!waiting && (gap_cycles == 3'd7)) begin
           run_cycles <= '0;
           gap_cycles <= '0;
-        end else if (run_cycles == 5'd31) begin
+        end else if ((run_cycles == 5'd31) && (robbed || (waiting && con))) begin
           hold[c] <= 1'b1;
           run_cycles <= '0;
           gap_cycles <= '0;
         end else begin
-          run_cycles <= run_cycles + 5'd1;
+          run_cycles <= (run_cycles == 5'd31) ? run_cycles : run_cycles + 5'd1;
           gap_cycles <= waiting ? 3'd0 : gap_cycles + 3'd1;
+          robbed <= robbed || (waiting && con);
         end
       end
     end

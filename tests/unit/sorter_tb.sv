@@ -174,6 +174,7 @@ module sorter_tb;
   bit          m_hdrq[3][3], m_limq[3][3];    // [delay][class], delay 0 = status cycle
   bit          m_hold[3];
   int          m_run[3], m_gap[3], m_held[3];
+  bit          m_robbed[3];
   int          n_hold = 0;     // holds entered
 
   cand_t cbuf[8];
@@ -257,6 +258,7 @@ module sorter_tb;
       m_run[c] = 0;
       m_gap[c] = 0;
       m_held[c] = 0;
+      m_robbed[c] = 0;
       for (int k = 0; k < 3; k++) begin
         m_hdrq[k][c] = 0;
         m_limq[k][c] = 0;
@@ -415,14 +417,16 @@ module sorter_tb;
       if (v != 0 && v < m_lim[lim_sel_next]) m_lim[lim_sel_next] = v;
     end
     // hold: in the 32nd cycle of a run that starts in a blocked cycle and ends after
-    // 8 cycles with no head short, header credit or not; ends from the second held
+    // 8 cycles with no head short, header credit or not, or later, once a head of the
+    // class has been granted in a cycle of the run with a head short; ends from the second held
     // cycle when every data credit is back (by the counts after this cycle), or from
     // the fourth when nothing is short
     for (int c = 0; c < 3; c++) begin
-      bit blocked, waiting, back;
+      bit blocked, waiting, back, taken;
       int cd;
       blocked = m_sh2[c] && m_limq[2][c] && m_hdrq[2][c];
       waiting = m_sh2[c] && m_limq[2][c];
+      taken = waiting && m_gr.v && m_gr.cls == 2'(c);
       cd = mcnt_d(c);
       back = cd >= 0 && cd >= m_lim[2*c+1];
       if (m_hold[c]) begin
@@ -430,21 +434,24 @@ module sorter_tb;
         if (m_held[c] < 3) m_held[c]++;
         m_run[c] = 0;
         m_gap[c] = 0;
+        m_robbed[c] = 0;
       end else if (m_run[c] == 0) begin
         m_run[c] = blocked;
         m_gap[c] = 0;
         m_held[c] = 0;
+        m_robbed[c] = 0;
       end else if (!waiting && m_gap[c] == 7) begin
         m_run[c] = 0;
         m_gap[c] = 0;
-      end else if (m_run[c] == 31) begin
+      end else if (m_run[c] == 31 && (m_robbed[c] || taken)) begin
         m_hold[c] = 1;
         m_run[c] = 0;
         m_gap[c] = 0;
         n_hold++;
       end else begin
-        m_run[c]++;
+        if (m_run[c] < 31) m_run[c]++;
         m_gap[c] = waiting ? 0 : m_gap[c] + 1;
+        m_robbed[c] = m_robbed[c] || taken;
       end
       for (int k = 2; k > 0; k--) begin
         m_hdrq[k][c] = m_hdrq[k-1][c];
