@@ -34,8 +34,6 @@ module wfq_best2_node
   input  logic [FUNC_W-1:0]             ma_func,
   input  logic                          mb_valid,
   input  logic [FUNC_W-1:0]             mb_func,
-  input  logic                          mc_valid,
-  input  logic [FUNC_W-1:0]             mc_func,
   // registered credit status, per class 0..2
   input  logic [2:0]                    st_hdr_ok,
   input  logic [2:0]                    st_dunl,
@@ -76,8 +74,7 @@ module wfq_best2_node
 
   for (genvar i = 0; i < N; i++) begin : g_v
     logic masked;
-    assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func))
-                    || (mc_valid && (in_func[i] == mc_func));
+    assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func));
     assign v[i] = in_valid[i] && !masked && elig(in_cls[i], in_dcred[i], st_hdr_ok, st_dunl, st_dsat);
   end
 

@@ -74,8 +74,6 @@ module wfq_root
     .ma_func  (gr_func),
     .mb_valid (pd_valid),
     .mb_func  (pd_func),
-    .mc_valid (1'b0),
-    .mc_func  ('0),
     .st_hdr_ok(st_hdr_ok),
     .st_dunl  (st_dunl),
     .st_dsat  (st_dsat),
