@@ -16,11 +16,14 @@
 // and two heads of that class ahead of a candidate count as one. The ranks stay
 // one level deep because the class test of a pair does not depend on the tags.
 // Outputs: index 0 the first, index 1 the second (ahead of nothing but first).
+// KEEP = 3 (stage 2) also keeps the third, so that the next stage still has two
+// of this node's heads when the current or the likely next grant takes one.
 module wfq_best2_node
   import wfq_pkg::*;
 #(
   parameter int N = 4,
-  parameter bit PAIRED = 1'b0
+  parameter bit PAIRED = 1'b0,
+  parameter int KEEP = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -40,12 +43,12 @@ module wfq_best2_node
   input  logic [2:0][DCRED_W-1:0]       st_dsat,
   // classes with exactly one header credit
   input  logic [2:0]                    st_one,
-  // best two, registered
-  output logic [1:0]                    o_valid,
-  output logic [1:0][TAG_W-1:0]         o_tag,
-  output logic [1:0][1:0]               o_cls,
-  output logic [1:0][DCRED_W-1:0]       o_dcred,
-  output logic [1:0][FUNC_W-1:0]        o_func
+  // best two (or three), registered
+  output logic [KEEP-1:0]               o_valid,
+  output logic [KEEP-1:0][TAG_W-1:0]    o_tag,
+  output logic [KEEP-1:0][1:0]          o_cls,
+  output logic [KEEP-1:0][DCRED_W-1:0]  o_dcred,
+  output logic [KEEP-1:0][FUNC_W-1:0]   o_func
 );
 
   // class 3 is always eligible
@@ -67,10 +70,12 @@ module wfq_best2_node
   logic [3:0]          one4;
   logic [N-1:0]        first;
   logic [N-1:0]        second;
-  logic [1:0][TAG_W-1:0]   m_tag;
-  logic [1:0][1:0]         m_cls;
-  logic [1:0][DCRED_W-1:0] m_dcred;
-  logic [1:0][FUNC_W-1:0]  m_func;
+  logic [N-1:0]        third;
+  logic [KEEP-1:0][N-1:0]     place;
+  logic [KEEP-1:0][TAG_W-1:0]   m_tag;
+  logic [KEEP-1:0][1:0]         m_cls;
+  logic [KEEP-1:0][DCRED_W-1:0] m_dcred;
+  logic [KEEP-1:0][FUNC_W-1:0]  m_func;
 
   for (genvar i = 0; i < N; i++) begin : g_v
     logic masked;
@@ -107,20 +112,32 @@ module wfq_best2_node
     logic [N-1:0] lost;       // lost[j]: slot j takes part and is ahead of slot i
     logic [N-1:0] kin_lost;   // and holds the same one-credit class as slot i
     logic         two;        // two or more are ahead, not counting kin twice
+    logic         three;      // three or more
     for (genvar j = 0; j < N; j++) begin : g_l
       assign lost[j] = v[j] && beats[j][i];
       assign kin_lost[j] = lost[j] && kin[j][i];
     end
     always_comb begin
       two = 1'b0;
+      three = 1'b0;
       for (int a = 0; a < N; a++) begin
         for (int b = a + 1; b < N; b++) begin
           two = two | (lost[a] & lost[b] & !kin[a][b]);
+          for (int c = b + 1; c < N; c++) begin
+            three = three | (lost[a] & lost[b] & lost[c] & !kin[a][b] & !kin[a][c] & !kin[b][c]);
+          end
         end
       end
     end
     assign first[i] = v[i] && !(|lost);
     assign second[i] = v[i] && (|lost) && !two && !(|kin_lost);
+    assign third[i] = v[i] && two && !three && !(|kin_lost);
+  end
+
+  assign place[0] = first;
+  assign place[1] = second;
+  if (KEEP > 2) begin : g_third
+    assign place[2] = third;
   end
 
   always_comb begin
@@ -128,23 +145,23 @@ module wfq_best2_node
     m_cls = '0;
     m_dcred = '0;
     m_func = '0;
-    for (int i = 0; i < N; i++) begin
-      m_tag[0] = m_tag[0] | ({TAG_W{first[i]}} & in_tag[i]);
-      m_cls[0] = m_cls[0] | ({2{first[i]}} & in_cls[i]);
-      m_dcred[0] = m_dcred[0] | ({DCRED_W{first[i]}} & in_dcred[i]);
-      m_func[0] = m_func[0] | ({FUNC_W{first[i]}} & in_func[i]);
-      m_tag[1] = m_tag[1] | ({TAG_W{second[i]}} & in_tag[i]);
-      m_cls[1] = m_cls[1] | ({2{second[i]}} & in_cls[i]);
-      m_dcred[1] = m_dcred[1] | ({DCRED_W{second[i]}} & in_dcred[i]);
-      m_func[1] = m_func[1] | ({FUNC_W{second[i]}} & in_func[i]);
+    for (int k = 0; k < KEEP; k++) begin
+      for (int i = 0; i < N; i++) begin
+        m_tag[k] = m_tag[k] | ({TAG_W{place[k][i]}} & in_tag[i]);
+        m_cls[k] = m_cls[k] | ({2{place[k][i]}} & in_cls[i]);
+        m_dcred[k] = m_dcred[k] | ({DCRED_W{place[k][i]}} & in_dcred[i]);
+        m_func[k] = m_func[k] | ({FUNC_W{place[k][i]}} & in_func[i]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      o_valid <= 2'b00;
+      o_valid <= '0;
     end else begin
-      o_valid <= {|second, |first};
+      for (int k = 0; k < KEEP; k++) begin
+        o_valid[k] <= |place[k];
+      end
     end
   end
 

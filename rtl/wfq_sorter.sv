@@ -114,11 +114,19 @@ module wfq_sorter
   logic [N1-1:0][2:0]                  s1_short;
   logic [N2-1:0][2:0]                  s2_short;
 
-  logic [7:0][1:0]                     s2_valid;
-  logic [7:0][1:0][TAG_W-1:0]          s2_tag;
-  logic [7:0][1:0][1:0]                s2_cls;
-  logic [7:0][1:0][DCRED_W-1:0]        s2_dcred;
-  logic [7:0][1:0][FUNC_W-1:0]         s2_func;
+  logic [7:0][2:0]                     s2_valid;
+  logic [7:0][2:0][TAG_W-1:0]          s2_tag;
+  logic [7:0][2:0][1:0]                s2_cls;
+  logic [7:0][2:0][DCRED_W-1:0]        s2_dcred;
+  logic [7:0][2:0][FUNC_W-1:0]         s2_func;
+
+  // stage-2 pairs seen by stage 3: the first two of each node's three that are
+  // neither the current nor the likely next grant
+  logic [7:0][1:0]                     s2p_valid;
+  logic [7:0][1:0][TAG_W-1:0]          s2p_tag;
+  logic [7:0][1:0][1:0]                s2p_cls;
+  logic [7:0][1:0][DCRED_W-1:0]        s2p_dcred;
+  logic [7:0][1:0][FUNC_W-1:0]         s2p_func;
 
   // likely next grant (from the root registers)
   logic                pd_valid;
@@ -218,7 +226,8 @@ module wfq_sorter
     if (j < N2) begin : g_node
       wfq_best2_node #(
         .N     (4),
-        .PAIRED(1'b0)
+        .PAIRED(1'b0),
+        .KEEP  (3)
       ) u_s2 (
         .clk      (clk),
         .rst      (rst),
@@ -250,6 +259,45 @@ module wfq_sorter
     end
   end
 
+  for (genvar j = 0; j < 8; j++) begin : g_s2_pair
+    logic [2:0] live;
+    for (genvar k = 0; k < 3; k++) begin : g_live
+      assign live[k] = s2_valid[j][k] && !(gr_valid && (s2_func[j][k] == gr_func))
+                       && !(pd_valid && (s2_func[j][k] == pd_func));
+    end
+    assign s2p_valid[j][0] = |live;
+    assign s2p_valid[j][1] = (live[0] && live[1]) || ((live[0] || live[1]) && live[2]);
+    always_comb begin
+      if (live[0]) begin
+        s2p_tag[j][0] = s2_tag[j][0];
+        s2p_cls[j][0] = s2_cls[j][0];
+        s2p_dcred[j][0] = s2_dcred[j][0];
+        s2p_func[j][0] = s2_func[j][0];
+      end else if (live[1]) begin
+        s2p_tag[j][0] = s2_tag[j][1];
+        s2p_cls[j][0] = s2_cls[j][1];
+        s2p_dcred[j][0] = s2_dcred[j][1];
+        s2p_func[j][0] = s2_func[j][1];
+      end else begin
+        s2p_tag[j][0] = s2_tag[j][2];
+        s2p_cls[j][0] = s2_cls[j][2];
+        s2p_dcred[j][0] = s2_dcred[j][2];
+        s2p_func[j][0] = s2_func[j][2];
+      end
+      if (live[0] && live[1]) begin
+        s2p_tag[j][1] = s2_tag[j][1];
+        s2p_cls[j][1] = s2_cls[j][1];
+        s2p_dcred[j][1] = s2_dcred[j][1];
+        s2p_func[j][1] = s2_func[j][1];
+      end else begin
+        s2p_tag[j][1] = s2_tag[j][2];
+        s2p_cls[j][1] = s2_cls[j][2];
+        s2p_dcred[j][1] = s2_dcred[j][2];
+        s2p_func[j][1] = s2_func[j][2];
+      end
+    end
+  end
+
   // short of data credits, second register
   for (genvar j = 0; j < N2; j++) begin : g_short
     always_ff @(posedge clk) begin
@@ -276,14 +324,14 @@ module wfq_sorter
     ) u_s3 (
       .clk      (clk),
       .rst      (rst),
-      .in_valid (s2_valid[4*m+:4]),
-      .in_tag   (s2_tag[4*m+:4]),
-      .in_cls   (s2_cls[4*m+:4]),
-      .in_dcred (s2_dcred[4*m+:4]),
-      .in_func  (s2_func[4*m+:4]),
-      .ma_valid (gr_valid),
+      .in_valid (s2p_valid[4*m+:4]),
+      .in_tag   (s2p_tag[4*m+:4]),
+      .in_cls   (s2p_cls[4*m+:4]),
+      .in_dcred (s2p_dcred[4*m+:4]),
+      .in_func  (s2p_func[4*m+:4]),
+      .ma_valid (1'b0),
       .ma_func  (gr_func),
-      .mb_valid (pd_valid),
+      .mb_valid (1'b0),
       .mb_func  (pd_func),
       .st_hdr_ok(st_hdr_ok),
       .st_dunl  (st_dunl),
