@@ -105,7 +105,7 @@ module alkaid_wfq #(
   logic [RECIP_W-1:0]   wt_recip;
 
   // queue controller and header store
-  logic [BANKS-1:0]     wq_space_ok;
+  logic                 wq_space_ok;
   logic                 wr_valid;
   logic [1:0]           wr_bank;
   logic [ROW_W-1:0]     wr_row;
@@ -116,6 +116,7 @@ module alkaid_wfq #(
   logic                 deq_valid;
   logic [FUNC_W-1:0]    deq_func;
   logic                 rd_valid;
+  logic [BANKS-1:0]     rd_first;
   logic [1:0]           rd_bank_eg;
   logic [ROW_W-1:0]     rd_row_eg;
   logic                 rd_next_valid;
@@ -125,7 +126,7 @@ module alkaid_wfq #(
   logic                 deq_next;
   logic [NUM_FUNCS-1:0] busy_vec;
   logic [WORD_W-1:0]    eg_word;
-  logic [WORD_W-1:0]    nx_word;
+  logic [63:0]          nx_code;
   logic                 nx_valid;
 
   // function state ports
@@ -286,6 +287,7 @@ module alkaid_wfq #(
     .deq_valid        (deq_valid),
     .deq_func         (deq_func),
     .rd_valid         (rd_valid),
+    .rd_first         (rd_first),
     .rd_bank_eg       (rd_bank_eg),
     .rd_row_eg        (rd_row_eg),
     .rd_next_valid    (rd_next_valid),
@@ -306,13 +308,14 @@ module alkaid_wfq #(
     .wr_payload    (enq_payload),
     .wq_space_ok   (wq_space_ok),
     .rd_valid      (rd_valid),
+    .rd_first      (rd_first),
     .rd_bank_eg    (rd_bank_eg),
     .rd_row_eg     (rd_row_eg),
     .rd_next_valid (rd_next_valid),
     .rd_bank_nx    (rd_bank_nx),
     .rd_row_nx     (rd_row_nx),
     .eg_word       (eg_word),
-    .nx_word       (nx_word),
+    .nx_code       (nx_code),
     .nx_valid      (nx_valid)
   );
 
@@ -440,7 +443,7 @@ module alkaid_wfq #(
     .deq_func          (deq_func),
     .deq_empty         (deq_empty),
     .deq_next          (deq_next),
-    .nx_word           (nx_word),
+    .nx_code           (nx_code),
     .pend_query_valid  (pend_query_valid),
     .pend_query_func   (pend_query_func),
     .pend_hit          (pend_hit),

@@ -36,7 +36,7 @@ module wfq_grant_loop
   output logic [FUNC_W-1:0]             deq_func,
   input  logic                          deq_empty,
   input  logic                          deq_next,
-  input  logic [WORD_W-1:0]             nx_word,
+  input  logic [63:0]                   nx_code,
 
   // pending weight at G+4
   output logic                          pend_query_valid,
@@ -250,7 +250,7 @@ module wfq_grant_loop
   assign pend_query_func = g4_func;
 
   wfq_ecc_dec u_decode_next (
-    .code       (nx_word[127:64]),
+    .code       (nx_code),
     .data       (next_data),
     .err_corr   (),
     .err_uncorr (next_uncorr)

@@ -1,8 +1,9 @@
-// Header store: four single-port banks, each with a write queue. An enqueued header is encoded
-// on its way into the W0 register and joins its bank's queue at the end of the W0 cycle, and a
-// bank writes its oldest queued entry whenever no read uses it. A grant reads two slots in two
-// different banks, and each read takes the youngest queued or W0 write of its row over the
-// bank's word, so the words leave registers two cycles after the read.
+// Header store: four single-port banks and one write buffer that they share. An enqueued header is
+// encoded on its way into the W0 register. From W0 it is written into its bank in the W0 cycle
+// when the bank is not read and the buffer writes a bank of the other parity, and else it joins
+// the buffer, which writes one entry a cycle into a bank that is not read. A grant reads two slots
+// in two different banks, and each read takes the youngest buffered or W0 write of its slot over
+// the bank's word, so the words leave registers two cycles after the read.
 module wfq_hdr_store (
   input  logic                        clk,
   input  logic                        rst,
@@ -13,26 +14,26 @@ module wfq_hdr_store (
   input  logic [1:0]                  wr_bank,
   input  logic [wfq_pkg::ROW_W-1:0]   wr_row,
   input  logic [wfq_pkg::PAYLOAD_W-1:0] wr_payload,
-  output logic [wfq_pkg::BANKS-1:0]   wq_space_ok,
+  output logic                        wq_space_ok,
 
   // reads of one grant
   input  logic                        rd_valid,
+  input  logic [wfq_pkg::BANKS-1:0]   rd_first,
   input  logic [1:0]                  rd_bank_eg,
   input  logic [wfq_pkg::ROW_W-1:0]   rd_row_eg,
   input  logic                        rd_next_valid,
   input  logic [1:0]                  rd_bank_nx,
   input  logic [wfq_pkg::ROW_W-1:0]   rd_row_nx,
 
-  // words, two cycles after the reads
+  // words, two cycles after the reads, and codeword 0 of the next header
   output logic [wfq_pkg::WORD_W-1:0]  eg_word,
-  output logic [wfq_pkg::WORD_W-1:0]  nx_word,
+  output logic [63:0]                 nx_code,
   output logic                        nx_valid
 );
 
   import wfq_pkg::*;
 
-  localparam int QUEUE_DEPTH = 6;
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int BUFFER_DEPTH = 24;
 
   logic                 w0_valid;
   logic [1:0]           w0_bank;
@@ -45,18 +46,21 @@ module wfq_hdr_store (
   logic [BANKS-1:0]     read_nx;
   logic [BANKS-1:0]     bank_read;
   logic [BANKS-1:0]     bank_write;
-  logic [BANKS-1:0]     push;
+  logic [BANKS-1:0]     entry_write;
+  logic [ROW_W-1:0]     entry_row;
+  logic [WORD_W-1:0]    entry_word;
+  logic [BANKS-1:0]     w0_write;
+  logic                 entry_even;
+  logic                 entry_odd;
+  logic [WORD_W-1:0]    bus_word [2];
   logic [ROW_W-1:0]     read_row [BANKS];
   logic [ROW_W-1:0]     bank_addr [BANKS];
-  logic [BANKS-1:0]     queue_valid;
-  logic [ROW_W-1:0]     queue_row [BANKS];
-  logic [WORD_W-1:0]    queue_word [BANKS];
-  logic [COUNT_W-1:0]   queue_count [BANKS];
-  logic [BANKS-1:0]     search_hit;
-  logic [WORD_W-1:0]    search_word [BANKS];
   logic [WORD_W-1:0]    read_data [BANKS];
 
-  logic [WORD_W-1:0]    bank_word [BANKS];
+  logic                 eg_hit;
+  logic [WORD_W-1:0]    eg_buffered;
+  logic                 nx_hit;
+  logic [63:0]          nx_buffered;
   logic [1:0]           eg_bank;
   logic [1:0]           nx_bank;
   logic                 next_read;
@@ -86,7 +90,7 @@ module wfq_hdr_store (
 
   // two codewords per word
   // We encode ahead of W0, where the payload comes straight from the intake register, so that
-  // W0's cycle is left to the wire to the queues and their 24-way fanout.
+  // W0's cycle is left to the wire to the buffer and its fanout.
   wfq_ecc_enc u_enc_high (
     .data (wr_payload[PAYLOAD_W-1:57]),
     .code (wr_word[WORD_W-1:64])
@@ -97,37 +101,51 @@ module wfq_hdr_store (
     .code (wr_word[63:0])
   );
 
+  // write buffer
+  wfq_write_queue #(
+    .DEPTH (BUFFER_DEPTH)
+  ) u_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .w0_valid    (w0_valid),
+    .w0_bank     (w0_bank),
+    .w0_row      (w0_row),
+    .w0_word     (w0_word),
+    .first_bank  (rd_first),
+    .bank_read   (bank_read),
+    .entry_write (entry_write),
+    .entry_row   (entry_row),
+    .entry_word  (entry_word),
+    .entry_even  (entry_even),
+    .entry_odd   (entry_odd),
+    .w0_write    (w0_write),
+    .space_ok    (wq_space_ok),
+    .eg_valid    (rd_valid),
+    .eg_bank     (rd_bank_eg),
+    .eg_row      (rd_row_eg),
+    .eg_hit      (eg_hit),
+    .eg_word     (eg_buffered),
+    .nx_bank     (rd_bank_nx),
+    .nx_row      (rd_row_nx),
+    .nx_hit      (nx_hit),
+    .nx_code     (nx_buffered)
+  );
+
+  // write buses, one for the even and one for the odd banks
+  assign bus_word[0] = entry_even ? entry_word : w0_word;
+  assign bus_word[1] = entry_odd ? entry_word : w0_word;
+
   // banks, reads first
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign read_eg[b] = rd_valid && rd_bank_eg == 2'(b);
-    assign read_nx[b] = rd_next_valid && rd_bank_nx == 2'(b);
+    // The next slot lies in the bank after the granted slot's.
+    assign read_eg[b] = rd_valid && rd_first[b];
+    assign read_nx[b] = rd_next_valid && rd_first[(b + BANKS - 1) % BANKS];
     assign read_row[b] = read_eg[b] ? rd_row_eg : rd_row_nx;
     assign bank_read[b] = !rst && (read_eg[b] || read_nx[b]);
-    assign bank_write[b] = !rst && !bank_read[b] && queue_valid[b];
-    assign bank_addr[b] = bank_read[b] ? read_row[b] : queue_row[b];
-    assign push[b] = w0_valid && w0_bank == 2'(b);
-
-    // The W0 entry counts against its queue, since it is pushed whatever the bank does.
-    assign wq_space_ok[b] = queue_count[b] + COUNT_W'(push[b]) < COUNT_W'(QUEUE_DEPTH);
-
-    wfq_write_queue #(
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk         (clk),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .push        (push[b]),
-      .push_row    (w0_row),
-      .push_word   (w0_word),
-      .pop         (bank_write[b]),
-      .head_valid  (queue_valid[b]),
-      .head_row    (queue_row[b]),
-      .head_word   (queue_word[b]),
-      .count       (queue_count[b]),
-      .search_row  (read_row[b]),
-      .search_hit  (search_hit[b]),
-      .search_word (search_word[b])
-    );
+    assign bank_write[b] = !rst && (entry_write[b] || w0_write[b]);
+    assign bank_addr[b] = ({ROW_W{bank_read[b]}} & read_row[b]) | ({ROW_W{entry_write[b]}} & entry_row)
+                          | ({ROW_W{w0_write[b]}} & w0_row);
 
     wfq_hdr_sram u_sram (
       .clk        (clk),
@@ -135,25 +153,20 @@ module wfq_hdr_store (
       .read_en    (bank_read[b]),
       .write_en   (bank_write[b]),
       .addr       (bank_addr[b]),
-      .write_data (queue_word[b]),
+      .write_data (bus_word[b % 2]),
       .read_data  (read_data[b])
     );
   end
 
-  // bypass and selected words
-  // W0 needs no search of its own: it is the queue's push, which the search counts as youngest.
-  for (genvar b = 0; b < BANKS; b++) begin : g_word
-    assign bank_word[b] = search_hit[b] ? search_word[b] : read_data[b];
-  end
-
+  // buffered or bank words
   always_ff @(posedge clk) begin
     eg_bank <= rd_bank_eg;
     nx_bank <= rd_bank_nx;
   end
 
   always_ff @(posedge clk) begin
-    eg_word <= bank_word[eg_bank];
-    nx_word <= bank_word[nx_bank];
+    eg_word <= eg_hit ? eg_buffered : read_data[eg_bank];
+    nx_code <= nx_hit ? nx_buffered : read_data[nx_bank][WORD_W-1:64];
   end
 
   always_ff @(posedge clk) begin

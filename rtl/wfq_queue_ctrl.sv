@@ -18,7 +18,7 @@ module wfq_queue_ctrl #(
   input  logic [wfq_pkg::DCRED_W-1:0]       enq_dcred,
   output logic                              enq_ready,
 
-  input  logic [wfq_pkg::BANKS-1:0]         wq_space_ok,
+  input  logic                              wq_space_ok,
   input  logic [4:0]                        stall_func_valid,
   input  logic [4:0][wfq_pkg::FUNC_W-1:0]   stall_func,
   input  logic                              start_block,
@@ -40,6 +40,7 @@ module wfq_queue_ctrl #(
 
   // reads and dequeue result
   output logic                              rd_valid,
+  output logic [wfq_pkg::BANKS-1:0]         rd_first,
   output logic [1:0]                        rd_bank_eg,
   output logic [wfq_pkg::ROW_W-1:0]         rd_row_eg,
   output logic                              rd_next_valid,
@@ -93,19 +94,16 @@ module wfq_queue_ctrl #(
   logic [FUNC_W-1:0] rd_func;
   logic              rd_half_eg;
   logic              rd_half_nx;
+  logic [1:0]        deq_bank;
+  logic              idle_turn;
 
   // per-function status
   // can_take leaves out the pending dequeue (the previous cycle's, now in rd_func), so a freed
   // slot is offered one cycle later; can_take_two is the same question one header later, for a
   // function with a pending enqueue. busy_vec counts both pending updates.
   for (genvar i = 0; i < FUNCS; i++) begin : g_status
-    logic [1:0] bank;
-    logic [1:0] bank_after;
-
-    assign bank = tail[i][1:0] + 2'(i);
-    assign bank_after = bank + 1'b1;
-    assign can_take[i] = !count[i][3] && wq_space_ok[bank];
-    assign can_take_two[i] = count[i] < 4'd7 && wq_space_ok[bank_after];
+    assign can_take[i] = !count[i][3];
+    assign can_take_two[i] = count[i] < 4'd7;
     assign pending_sel[i] = pending_valid && pending_func == FUNC_W'(i);
     assign taken_sel[i] = rd_valid && rd_func == FUNC_W'(i);
     assign busy_vec[i] = count[i] > 4'd1 || (count[i] == 4'd1 && !taken_sel[i]) || pending_sel[i];
@@ -133,7 +131,7 @@ module wfq_queue_ctrl #(
     end
   end
 
-  assign enq_ready = enq_room && !(enq_idle && (start_block || stall_hit));
+  assign enq_ready = enq_room && !(enq_idle && (start_block || stall_hit)) && wq_space_ok;
   assign enq_fire = enq_valid && enq_ready;
 
   assign wr_valid = enq_fire;
@@ -228,13 +226,22 @@ module wfq_queue_ctrl #(
   end
 
   // reads of the granted slot and the next one
+  // The granted slot's bank also goes out one-hot, so that the store's write choice, prepared
+  // for each bank, takes only a few gates after it. Without a grant it names banks 0 and 2 in
+  // turn, for which the store writes the two banks after each.
+  assign deq_bank = deq_head[1:0] + deq_func[1:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= 1'b0;
+      rd_first <= BANKS'(1);
+      idle_turn <= 1'b0;
       next_valid <= 1'b0;
       deq_empty <= 1'b0;
     end else begin
       rd_valid <= deq_valid;
+      rd_first <= BANKS'(1) << (deq_valid ? deq_bank : {idle_turn, 1'b0});
+      idle_turn <= !idle_turn;
       next_valid <= deq_valid && deq_more;
       deq_empty <= deq_valid && !deq_more;
     end
@@ -242,7 +249,7 @@ module wfq_queue_ctrl #(
 
   always_ff @(posedge clk) begin
     rd_func <= deq_func;
-    rd_bank_eg <= deq_head[1:0] + deq_func[1:0];
+    rd_bank_eg <= deq_bank;
     rd_half_eg <= deq_head[2];
     rd_bank_nx <= next_slot[1:0] + deq_func[1:0];
     rd_half_nx <= next_slot[2];
