@@ -1,4 +1,4 @@
-// Queue controller and header store against a model of per-function FIFOs and bank queues
+// Queue controller and header store against a model of per-function FIFOs and the write buffer
 `timescale 1ns / 1ps
 
 module store_tb;
@@ -6,10 +6,10 @@ module store_tb;
   import wfq_pkg::*;
 
   localparam int FUNCS = NUM_FUNCS_MAX;
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 24;
   localparam int NEVER = 32'h7fff_ffff;
 
-  // locations of a read, for coverage
+  // locations of a read, for coverage: a buffer entry, W0 or the bank
   localparam int LOC_W0 = DEPTH;
   localparam int LOC_SRAM = DEPTH + 1;
 
@@ -47,7 +47,7 @@ module store_tb;
   logic [DCRED_W-1:0]       enq_dcred;
   logic [PAYLOAD_W-1:0]     enq_payload;
   logic                     enq_ready;
-  logic [BANKS-1:0]         wq_space_ok;
+  logic                     wq_space_ok;
   logic [4:0]               stall_func_valid;
   logic [4:0][FUNC_W-1:0]   stall_func;
   logic                     start_block;
@@ -61,6 +61,7 @@ module store_tb;
   logic                     deq_valid;
   logic [FUNC_W-1:0]        deq_func;
   logic                     rd_valid;
+  logic [BANKS-1:0]         rd_first;
   logic [1:0]               rd_bank_eg;
   logic [ROW_W-1:0]         rd_row_eg;
   logic                     rd_next_valid;
@@ -70,12 +71,13 @@ module store_tb;
   logic                     deq_next;
   logic [FUNCS-1:0]         busy_vec;
   logic [WORD_W-1:0]        eg_word;
-  logic [WORD_W-1:0]        nx_word;
+  logic [63:0]              nx_code;
   logic                     nx_valid;
 
   wfq_queue_ctrl u_ctrl (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .enq_valid        (enq_valid),
     .enq_func         (enq_func),
     .enq_cls          (enq_cls),
@@ -95,6 +97,7 @@ module store_tb;
     .deq_valid        (deq_valid),
     .deq_func         (deq_func),
     .rd_valid         (rd_valid),
+    .rd_first         (rd_first),
     .rd_bank_eg       (rd_bank_eg),
     .rd_row_eg        (rd_row_eg),
     .rd_next_valid    (rd_next_valid),
@@ -108,36 +111,39 @@ module store_tb;
   wfq_hdr_store u_store (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
     .wr_row        (wr_row),
     .wr_payload    (enq_payload),
     .wq_space_ok   (wq_space_ok),
     .rd_valid      (rd_valid),
+    .rd_first      (rd_first),
     .rd_bank_eg    (rd_bank_eg),
     .rd_row_eg     (rd_row_eg),
     .rd_next_valid (rd_next_valid),
     .rd_bank_nx    (rd_bank_nx),
     .rd_row_nx     (rd_row_nx),
     .eg_word       (eg_word),
-    .nx_word       (nx_word),
+    .nx_code       (nx_code),
     .nx_valid      (nx_valid)
   );
 
-  // bank pins and queue occupancy, read by name
+  // bank pins and buffer occupancy, read by name
   logic [BANKS-1:0]  pin_read;
   logic [BANKS-1:0]  pin_write;
   logic [ROW_W-1:0]  pin_addr [BANKS];
   logic [WORD_W-1:0] pin_data [BANKS];
-  int                dut_occupancy [BANKS];
+  int                dut_occupancy;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe
     assign pin_read[b] = u_store.g_bank[b].u_sram.read_en;
     assign pin_write[b] = u_store.g_bank[b].u_sram.write_en;
     assign pin_addr[b] = u_store.g_bank[b].u_sram.addr;
     assign pin_data[b] = u_store.g_bank[b].u_sram.write_data;
-    assign dut_occupancy[b] = int'(u_store.g_bank[b].u_queue.count);
   end
+
+  assign dut_occupancy = int'(u_store.u_queue.count);
 
   function automatic logic [WORD_W-1:0] bank_word(input int b, input int row);
     case (b)
@@ -184,12 +190,24 @@ module store_tb;
   int                   ready_at [FUNCS];
   int                   emptied_at [FUNCS];
 
-  // model: bank queues, W0 and bank contents
-  entry_t               queue [BANKS][$];
+  // model: write buffer, W0 and bank contents. An entry that W0 loads can be written from the
+  // second cycle on, and the entry that a granted read took goes in the next cycle.
+  logic                 buffer_valid [DEPTH];
+  logic                 buffer_new [DEPTH];
+  int                   buffer_bank [DEPTH];
+  entry_t               buffer_entry [DEPTH];
+  int                   taken_entry;
+  int                   taken_next;
+  int                   dropped_bank;
+  int                   dropped_row;
   logic                 w0_valid;
   int                   w0_bank;
   entry_t               w0_entry;
   logic [WORD_W-1:0]    shadow [BANKS][int];
+
+  // model: bank of the granted read, which names banks 0 and 2 in turn without a grant
+  int                   first_bank;
+  logic                 idle_turn;
 
   // reads of the previous cycle's dequeue
   logic                 read_valid;
@@ -229,6 +247,7 @@ module store_tb;
   int                   force_enq;
   int                   force_enq_left;
   int                   force_deq;
+  int                   keep_func;
 
   // phase settings
   string                phase;
@@ -256,8 +275,16 @@ module store_tb;
   int                   n_space_wait;
   int                   n_full_wait;
   int                   n_refill;
-  int                   n_superseded;
+  int                   n_dropped;
+  int                   n_dropped_written;
+  int                   n_refill_at_drop;
+  int                   n_w0_direct;
   int                   n_two_writes;
+  int                   n_w0_read;
+  int                   n_w0_side;
+  int                   n_idle_writes;
+  int                   loc_group_eg [4];
+  int                   loc_group_nx [4];
   int                   n_back_to_back;
   int                   max_occupancy;
 
@@ -291,8 +318,35 @@ module store_tb;
     return 2 * f + slot / 4;
   endfunction
 
-  function automatic int occupancy_with_w0(input int b);
-    return queue[b].size() + ((w0_valid && w0_bank == b) ? 1 : 0);
+  function automatic int buffer_count();
+    int n;
+    n = 0;
+    for (int i = 0; i < DEPTH; i++) begin
+      n += buffer_valid[i] ? 1 : 0;
+    end
+    return n;
+  endfunction
+
+  function automatic int lowest_free();
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!buffer_valid[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the buffer's write for reads from bank first: the lowest entry of bank first + 3, else of
+  // first + 2, among the entries written at least one cycle before
+  function automatic int buffer_write(input int first);
+    for (int k = 3; k >= 2; k--) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (buffer_valid[i] && !buffer_new[i] && buffer_bank[i] == (first + k) % 4) begin
+          return i;
+        end
+      end
+    end
+    return -1;
   endfunction
 
   function automatic logic in_stall(input int f);
@@ -304,24 +358,24 @@ module store_tb;
     return 1'b0;
   endfunction
 
-  // where a read finds its word: youngest first
+  // where a read finds its word: W0 first, then the buffer, which holds a slot once at most
   function automatic int locate(input int b, input int row);
     if (w0_valid && w0_bank == b && int'(w0_entry.row) == row) begin
       return LOC_W0;
     end
-    for (int k = queue[b].size() - 1; k >= 0; k--) begin
-      if (int'(queue[b][k].row) == row) begin
-        return k;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (buffer_valid[i] && buffer_bank[i] == b && int'(buffer_entry[i].row) == row) begin
+        return i;
       end
     end
     return LOC_SRAM;
   endfunction
 
-  function automatic int writes_queued(input int b, input int row);
+  function automatic int writes_buffered(input int b, input int row);
     int n;
     n = 0;
-    foreach (queue[b][k]) begin
-      if (int'(queue[b][k].row) == row) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (buffer_valid[i] && buffer_bank[i] == b && int'(buffer_entry[i].row) == row) begin
         n++;
       end
     end
@@ -335,7 +389,7 @@ module store_tb;
     if (loc == LOC_SRAM) begin
       return shadow[b].exists(row) ? shadow[b][row] : 'x;
     end
-    return queue[b][loc].word;
+    return buffer_entry[loc].word;
   endfunction
 
   function automatic void new_header(input int f);
@@ -425,7 +479,7 @@ module store_tb;
     int list [$];
     int preferred [$];
     for (int f = 0; f < FUNCS; f++) begin
-      if (grantable(f)) begin
+      if (grantable(f) && f != keep_func) begin
         list.push_back(f);
       end
     end
@@ -434,7 +488,7 @@ module store_tb;
     end
     case (deq_mode)
       DEQ_SAME: begin
-        if (offer && grantable(offer_func)) begin
+        if (offer && grantable(offer_func) && offer_func != keep_func) begin
           return offer_func;
         end
       end
@@ -451,7 +505,7 @@ module store_tb;
       DEQ_PRESSURE: begin
         // the latest enqueued functions first, else the pool; bank 0 is read in every cycle
         for (int k = 0; k < 3; k++) begin
-          if (recent_enq[k] >= 0 && grantable(recent_enq[k]) && reads_bank0(recent_enq[k])) begin
+          if (recent_enq[k] >= 0 && recent_enq[k] != keep_func && grantable(recent_enq[k]) && reads_bank0(recent_enq[k])) begin
             return recent_enq[k];
           end
         end
@@ -471,7 +525,7 @@ module store_tb;
     return list[$urandom_range(0, list.size() - 1)];
   endfunction
 
-  // reset, with the model cleared; queued writes are lost, bank contents stay
+  // reset, with the model cleared; buffered writes are lost, bank contents stay
   task automatic apply_reset(input int cycles);
     rst = 1'b1;
     enq_valid = 1'b0;
@@ -486,9 +540,16 @@ module store_tb;
       ready_at[f] = NEVER;
       emptied_at[f] = -100;
     end
-    for (int b = 0; b < BANKS; b++) begin
-      queue[b].delete();
+    for (int i = 0; i < DEPTH; i++) begin
+      buffer_valid[i] = 1'b0;
+      buffer_new[i] = 1'b0;
     end
+    taken_entry = -1;
+    taken_next = -1;
+    dropped_bank = -1;
+    dropped_row = -1;
+    first_bank = 0;
+    idle_turn = 1'b1;
     w0_valid = 1'b0;
     read_valid = 1'b0;
     read_next = 1'b0;
@@ -498,6 +559,7 @@ module store_tb;
     prev_deq = -1;
     force_enq_left = 0;
     force_deq = -1;
+    keep_func = -1;
     for (int k = 0; k < 3; k++) begin
       recent_enq[k] = -1;
     end
@@ -519,6 +581,11 @@ module store_tb;
     int      b;
     int      tail;
     logic    bank_read [BANKS];
+    int      entry_w;
+    int      entry_b;
+    logic    direct;
+    int      alloc;
+    logic    space;
 
     @(negedge clk);
     cycle++;
@@ -540,8 +607,8 @@ module store_tb;
     if (e.words && eg_word !== e.eg) begin
       fail($sformatf("eg_word %h, expected %h", eg_word, e.eg));
     end
-    if (e.words && e.nx && nx_word !== e.nx_word) begin
-      fail($sformatf("nx_word %h, expected %h", nx_word, e.nx_word));
+    if (e.words && e.nx && nx_code !== e.nx_word[WORD_W-1:64]) begin
+      fail($sformatf("nx_code %h, expected %h", nx_code, e.nx_word[WORD_W-1:64]));
     end
 
     // counts
@@ -558,6 +625,11 @@ module store_tb;
     for (b = 0; b < BANKS; b++) begin
       bank_read[b] = 1'b0;
     end
+    if (rd_first !== BANKS'(1) << first_bank) begin
+      fail($sformatf("rd_first %b, expected bank %0d", rd_first, first_bank));
+    end
+    taken_next = -1;
+    alloc = lowest_free();
     if (read_valid) begin
       int eg_bank;
       int eg_row;
@@ -570,8 +642,17 @@ module store_tb;
       bank_read[eg_bank] = 1'b1;
       loc = locate(eg_bank, eg_row);
       loc_eg[loc]++;
-      if (writes_queued(eg_bank, eg_row) > 1) begin
-        n_two_writes++;
+      if (loc < DEPTH) begin
+        loc_group_eg[loc / 6]++;
+      end
+      if (writes_buffered(eg_bank, eg_row) > 1) begin
+        fail("a slot held twice in the buffer");
+      end
+      // the entry that the read took goes in the next cycle
+      if (loc < DEPTH) begin
+        taken_next = loc;
+      end else if (loc == LOC_W0) begin
+        taken_next = alloc;
       end
       if (located_word(eg_bank, eg_row, loc) !== expected[cycle + 2].eg) begin
         fail("model bank contents disagree with the FIFO model (egress)");
@@ -590,8 +671,11 @@ module store_tb;
         bank_read[nx_bank] = 1'b1;
         loc = locate(nx_bank, nx_row);
         loc_nx[loc]++;
-        if (writes_queued(nx_bank, nx_row) > 1) begin
-          n_two_writes++;
+        if (loc < DEPTH) begin
+          loc_group_nx[loc / 6]++;
+        end
+        if (writes_buffered(nx_bank, nx_row) > 1) begin
+          fail("a slot held twice in the buffer");
         end
         if (located_word(nx_bank, nx_row, loc) !== expected[cycle + 2].nx_word) begin
           fail("model bank contents disagree with the FIFO model (next)");
@@ -599,27 +683,46 @@ module store_tb;
       end
     end
 
-    // bank pins: reads first, else the oldest queued write
+    // writes of this cycle: the buffer's entry for the read bank, and W0 into its own bank when
+    // that bank is not read and of the other parity than the buffer's
+    entry_w = buffer_write(first_bank);
+    entry_b = (entry_w >= 0) ? buffer_bank[entry_w] : -1;
+    direct = w0_valid && !bank_read[w0_bank] && !(entry_b >= 0 && entry_b % 2 == w0_bank % 2);
+    if (w0_valid && !direct) begin
+      if (bank_read[w0_bank]) begin
+        n_w0_read++;
+      end else begin
+        n_w0_side++;
+      end
+    end
+
+    // bank pins: reads first
     for (b = 0; b < BANKS; b++) begin
       if (pin_read[b] !== bank_read[b]) begin
         fail($sformatf("bank %0d read_en %b, expected %b", b, pin_read[b], bank_read[b]));
       end
-      if (!bank_read[b] && queue[b].size() != 0) begin
-        if (pin_write[b] !== 1'b1 || pin_addr[b] !== queue[b][0].row || pin_data[b] !== queue[b][0].word) begin
-          fail($sformatf("bank %0d write missing or wrong (row %0d)", b, queue[b][0].row));
+      if (b == entry_b) begin
+        if (bank_read[b]) begin
+          fail($sformatf("model writes bank %0d while it is read", b));
+        end
+        if (pin_write[b] !== 1'b1 || pin_addr[b] !== buffer_entry[entry_w].row || pin_data[b] !== buffer_entry[entry_w].word) begin
+          fail($sformatf("bank %0d write of buffer entry %0d missing or wrong (row %0d)", b, entry_w, buffer_entry[entry_w].row));
+        end
+      end else if (direct && b == w0_bank) begin
+        if (pin_write[b] !== 1'b1 || pin_addr[b] !== w0_entry.row || pin_data[b] !== w0_entry.word) begin
+          fail($sformatf("bank %0d write from W0 missing or wrong (row %0d)", b, w0_entry.row));
         end
       end else if (pin_write[b] !== 1'b0) begin
-        fail($sformatf("bank %0d written while read or with an empty queue", b));
+        fail($sformatf("bank %0d written while read or without a write due", b));
       end
-      if (dut_occupancy[b] != queue[b].size()) begin
-        fail($sformatf("bank %0d queue holds %0d, model %0d", b, dut_occupancy[b], queue[b].size()));
-      end
-      if (dut_occupancy[b] > DEPTH) begin
-        fail($sformatf("bank %0d queue overflow", b));
-      end
-      if (wq_space_ok[b] !== (occupancy_with_w0(b) < DEPTH)) begin
-        fail($sformatf("wq_space_ok[%0d] %b with %0d queued or in W0", b, wq_space_ok[b], occupancy_with_w0(b)));
-      end
+    end
+    if (dut_occupancy != buffer_count()) begin
+      fail($sformatf("buffer holds %0d, model %0d", dut_occupancy, buffer_count()));
+    end
+    space = buffer_count() + (w0_valid ? 1 : 0) - ((entry_w >= 0) ? 1 : 0) - (direct ? 1 : 0)
+            - ((taken_entry >= 0 && taken_entry != entry_w) ? 1 : 0) < DEPTH;
+    if (wq_space_ok !== space) begin
+      fail($sformatf("wq_space_ok %b with %0d buffered", wq_space_ok, buffer_count()));
     end
 
     // stimulus
@@ -662,7 +765,7 @@ module store_tb;
     f = offer_func;
     tail = tail_slot(f);
     b = bank_of(f, tail);
-    room = fifo[f].size() + ((prev_deq == f) ? 1 : 0) < 8 && occupancy_with_w0(b) < DEPTH;
+    room = fifo[f].size() + ((prev_deq == f) ? 1 : 0) < 8 && space;
     idle = fifo[f].size() == 0;
     ready_model = room && !(idle && (start_block || in_stall(f)));
     if (offer) begin
@@ -688,26 +791,53 @@ module store_tb;
       fail($sformatf("write to bank %0d row %0d, expected %0d %0d", wr_bank, wr_row, b, row_of(f, tail)));
     end
 
-    // model: bank cycle, with the W0 entry pushed after the writes
-    for (b = 0; b < BANKS; b++) begin
-      if (!bank_read[b] && queue[b].size() != 0) begin
-        shadow[b][int'(queue[b][0].row)] = queue[b][0].word;
-        void'(queue[b].pop_front());
+    // model: bank cycle; W0 joins the buffer in the lowest entry that was free at its start
+    if (!rst) begin
+      if (entry_w >= 0) begin
+        shadow[entry_b][int'(buffer_entry[entry_w].row)] = buffer_entry[entry_w].word;
+        buffer_valid[entry_w] = 1'b0;
       end
-    end
-    if (w0_valid) begin
-      foreach (queue[w0_bank][k]) begin
-        if (queue[w0_bank][k].row == w0_entry.row) begin
-          n_superseded++;
+      if (!bank_read[0] && !bank_read[1] && !bank_read[2] && !bank_read[3] && (entry_w >= 0 || direct)) begin
+        n_idle_writes++;
+      end
+      if (w0_valid && w0_bank == dropped_bank && int'(w0_entry.row) == dropped_row) begin
+        n_refill_at_drop++;
+      end
+      dropped_bank = -1;
+      dropped_row = -1;
+      if (taken_entry >= 0) begin
+        n_dropped++;
+        if (taken_entry == entry_w) begin
+          n_dropped_written++;
+        end
+        buffer_valid[taken_entry] = 1'b0;
+        dropped_bank = buffer_bank[taken_entry];
+        dropped_row = int'(buffer_entry[taken_entry].row);
+      end
+      if (direct) begin
+        n_w0_direct++;
+        if (entry_w >= 0) begin
+          n_two_writes++;
+        end
+        shadow[w0_bank][int'(w0_entry.row)] = w0_entry.word;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        buffer_new[i] = 1'b0;
+      end
+      if (w0_valid && !direct) begin
+        if (alloc < 0) begin
+          fail("model buffer overflow");
+        end else begin
+          buffer_valid[alloc] = 1'b1;
+          buffer_new[alloc] = 1'b1;
+          buffer_bank[alloc] = w0_bank;
+          buffer_entry[alloc] = w0_entry;
+        end
+        if (buffer_count() > max_occupancy) begin
+          max_occupancy = buffer_count();
         end
       end
-      queue[w0_bank].push_back(w0_entry);
-      if (queue[w0_bank].size() > max_occupancy) begin
-        max_occupancy = queue[w0_bank].size();
-      end
-      if (queue[w0_bank].size() > DEPTH) begin
-        fail($sformatf("model queue %0d overflow", w0_bank));
-      end
+      taken_entry = taken_next;
     end
 
     // model: enqueue
@@ -753,6 +883,7 @@ module store_tb;
       end
       read_func = deq_f;
       read_head = head_slot[deq_f];
+      first_bank = bank_of(deq_f, head_slot[deq_f]);
       e = expected_at(cycle + 1);
       e.deq = 1'b1;
       e.deq_next = fifo[deq_f].size() > 1;
@@ -772,7 +903,10 @@ module store_tb;
         ready_at[deq_f] = NEVER;
         emptied_at[deq_f] = cycle;
       end
+    end else begin
+      first_bank = idle_turn ? 2 : 0;
     end
+    idle_turn = !idle_turn;
     prev_deq = deq_f;
   endtask
 
@@ -855,37 +989,57 @@ module store_tb;
     run_phase("breather", DEPTH + 4, ENQ_ANY, DEQ_ANY, FUNCS, 0, 0, 1, 2, 0, 0);
   endtask
 
-  // A write of slot s waits behind four others in queue 0 while its function goes once
-  // round its slots, and the next header, written to slot s again, is read with both writes
-  // queued. The function's dequeues of slots s+1, s+2, s+5 and s+6 leave bank 0 free and pop
-  // the four entries ahead; the pool reads bank 0 in every other cycle.
+  // A write of slot s waits behind twelve lower entries of bank 0 while its function fills its
+  // eight slots. The function is then dequeued with a ninth header offered, which is taken as
+  // soon as the slot is free and so reaches W0 for slot s in the cycle after the old entry of
+  // slot s, taken by the granted read, went; the rest of the queue follows. The pool reads bank 0
+  // in every other cycle.
   task automatic slot_turn();
     int f;
+    int waited;
     phase = "slot turn";
     deq_mode = DEQ_PRESSURE;
     deq_pct = 100;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 12; k++) begin
       force_header(idle_function(0));
     end
     f = idle_function(0);
     if (f >= 0) begin
+      keep_func = f;
       repeat (8) begin
         force_header(f);
       end
-      force_dequeue(f);
-      force_dequeue(f);
-      force_header(f);
-      repeat (7) begin
+      keep_func = -1;
+      force_deq = f;
+      force_enq = f;
+      force_enq_left = 1;
+      waited = 0;
+      while ((force_deq >= 0 || force_enq_left > 0 || offer) && waited < 100) begin
+        step();
+        waited++;
+      end
+      repeat (8) begin
         force_dequeue(f);
       end
     end
   endtask
 
-  // A pool of full functions keeps bank 0 read in every cycle, so that its queue fills and
-  // reads find their words in every queue entry. Each pool function reads bank 0 in two grants
-  // out of four, so the pressure lasts about a hundred cycles a round. Early in the round,
-  // reads are aimed at given entries of queue 0, and a row is read while two writes of it
-  // wait there.
+  // Every function below the pool gets 0 to 3 headers, so that its next header goes to bank 0.
+  task automatic tails_to_bank0();
+    phase = "tails to bank 0";
+    deq_pct = 0;
+    for (int g = 0; g < pool_first; g++) begin
+      while (bank_of(g, tail_slot(g)) != 0) begin
+        force_header(g);
+      end
+    end
+  endtask
+
+  // A pool of full functions keeps bank 0 read in every cycle, so that the write buffer fills with
+  // writes of bank 0 and reads find their words in its entries. Each pool function reads bank 0
+  // in two grants out of four, so the pressure lasts about a hundred cycles a round. Early in the
+  // round, reads are aimed at given entries of the buffer, and a slot is rewritten just after its
+  // old entry went.
   task automatic bank0_pressure(input int rounds);
     pool_first = 64;
     for (int r = 0; r < rounds; r++) begin
@@ -894,6 +1048,8 @@ module store_tb;
       phase = "reset";
       apply_reset(2);
       run_phase("pool fill", 600, ENQ_POOL, DEQ_ANY, FUNCS, 100, 0, 1, 2, 0, 0);
+      run_phase("breather", DEPTH + 4, ENQ_ANY, DEQ_ANY, FUNCS, 0, 0, 1, 2, 0, 0);
+      tails_to_bank0();
       run_phase("breather", DEPTH + 4, ENQ_ANY, DEQ_ANY, FUNCS, 0, 0, 1, 2, 0, 0);
       if (r % 2 == 0) begin
         read_behind(DEPTH - 1 - r / 2, 1'b1);
@@ -932,10 +1088,10 @@ module store_tb;
     if (left != 0) begin
       fail($sformatf("%0d headers left after the drain", left));
     end
+    if (buffer_count() != 0 || dut_occupancy != 0) begin
+      fail("write buffer not written out");
+    end
     for (int b = 0; b < BANKS; b++) begin
-      if (queue[b].size() != 0 || dut_occupancy[b] != 0) begin
-        fail($sformatf("bank %0d queue not written out", b));
-      end
       foreach (shadow[b][row]) begin
         if (bank_word(b, row) !== shadow[b][row]) begin
           fail($sformatf("bank %0d row %0d holds %h, last write %h", b, row, bank_word(b, row), shadow[b][row]));
@@ -997,9 +1153,9 @@ module store_tb;
     require("enqueues", n_enq);
     require("dequeues", n_deq);
     require("dequeues with a next header", n_next);
-    for (int k = 0; k < DEPTH; k++) begin
-      require($sformatf("egress read from queue entry %0d", k), loc_eg[k]);
-      require($sformatf("next read from queue entry %0d", k), loc_nx[k]);
+    for (int k = 0; k < 4; k++) begin
+      require($sformatf("egress read from buffer entries %0d to %0d", 6 * k, 6 * k + 5), loc_group_eg[k]);
+      require($sformatf("next read from buffer entries %0d to %0d", 6 * k, 6 * k + 5), loc_group_nx[k]);
     end
     require("next read from W0", loc_nx[LOC_W0]);
     require("egress read from the bank", loc_eg[LOC_SRAM]);
@@ -1010,11 +1166,17 @@ module store_tb;
     require("refills within 8 cycles of empty", n_refill);
     require("waits on a recent grant", n_stall_wait);
     require("waits on start_block", n_block_wait);
-    require("waits on a full bank queue", n_space_wait);
+    require("waits on a full buffer", n_space_wait);
     require("waits on a ninth header", n_full_wait);
-    require("writes superseding a queued one", n_superseded);
-    require("reads with two writes of the row queued", n_two_writes);
-    require("queue filled to 6", (max_occupancy == DEPTH) ? 1 : 0);
+    require("entries dropped after their granted read", n_dropped);
+    require("dropped entries written in their last cycle", n_dropped_written);
+    require("slots rewritten one cycle after their old entry went", n_refill_at_drop);
+    require("W0 written straight into its bank", n_w0_direct);
+    require("buffer and W0 written in one cycle", n_two_writes);
+    require("W0 buffered behind a read of its bank", n_w0_read);
+    require("W0 buffered behind the buffer's parity", n_w0_side);
+    require("writes in a cycle without reads", n_idle_writes);
+    require($sformatf("buffer filled (%0d entries at most)", max_occupancy), (max_occupancy == DEPTH) ? 1 : 0);
     $display("  egress read from W0 (never expected) %0d", loc_eg[LOC_W0]);
 
     if (errors == 0) begin

@@ -94,7 +94,7 @@ module tags_tb;
   logic [DCRED_W-1:0]        gr_dcred = '0;
   logic                      deq_empty = 1'b0;
   logic                      deq_next = 1'b0;
-  logic [WORD_W-1:0]         nx_word = '0;
+  logic [63:0]               nx_code = '0;
   logic [FUNCS-1:0]          busy_vec = '0;
   logic                      wt_req = 1'b0;
   logic [FUNC_W-1:0]         wt_func = '0;
@@ -103,6 +103,7 @@ module tags_tb;
   wfq_func_state u_func_state (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_en                 (1'b0),
     .init_done               (init_done),
     .intake_read_en          (intake_read_en),
     .intake_read_func        (intake_read_func),
@@ -218,7 +219,7 @@ module tags_tb;
     .deq_func          (deq_func),
     .deq_empty         (deq_empty),
     .deq_next          (deq_next),
-    .nx_word           (nx_word),
+    .nx_code           (nx_code),
     .pend_query_valid  (pend_query_valid),
     .pend_query_func   (pend_query_func),
     .pend_hit          (pend_hit),
@@ -897,7 +898,7 @@ module tags_tb;
         end else if (offset < 6) begin
           mask[random_below(64)] = 1'b1;
         end
-        nx_word <= {record.next_header.cw0 ^ mask, random_next(), random_next()};
+        nx_code <= record.next_header.cw0 ^ mask;
         if ($countones(mask) == 2) begin
           grants[(now - 3) % RING].next_cls = CLS_CFG;
           grants[(now - 3) % RING].next_dcred = '0;
@@ -907,7 +908,7 @@ module tags_tb;
           grants[(now - 3) % RING].next_dcred = record.next_header.dcred;
         end
       end else begin
-        nx_word <= {random_next(), random_next(), random_next(), random_next()};
+        nx_code <= {random_next(), random_next()};
       end
 
       // weight acknowledge
