@@ -6,12 +6,15 @@
 -- rewrite, function-state repair, header credits and the non-posted and
 -- completion classes (a poisoned head is the second class), egress after the
 -- header store read, and in_free.
--- Scaled: 2 functions, one per stage-1 node, 2 slots and 2 banks, write
--- queues of 2 entries, a PD limit of 2, and a hold after 3 cycles instead of
--- 32. The tree is stage 1, stage 2 and the root. The intake tag path writes
--- the leaf 2 cycles after the enqueue instead of 5. The grant loop keeps the
--- plan's cycles (dequeue G+1, store reads G+2, W_grant G+5) and writes the
--- leaf at G+6 instead of G+7. A header's slot stands for its identity.
+-- Scaled: 2 functions, one per stage-1 node, 2 slots and 2 banks, a write
+-- buffer of 2 entries, a PD limit of 2, and a hold after 3 cycles instead of
+-- 32. The buffer writes any one of its entries, not the lowest of a bank that
+-- the plan names, into a bank that is not read, or none; W0 writes its own
+-- bank when that is neither read nor the buffer's. The tree is stage 1, stage
+-- 2 and the root. The intake tag path writes the leaf 2 cycles after the
+-- enqueue instead of 5. The grant loop keeps the plan's cycles (dequeue G+1,
+-- store reads G+2, W_grant G+5) and writes the leaf at G+6 instead of G+7. A
+-- header's slot stands for its identity.
 -- The environment runs in one of three modes, chosen at the start, because
 -- all features at once exceed five minutes. In the credit mode function 0
 -- sends posted writes of 1 or 2 data credits and function 1 writes of 1
@@ -20,8 +23,8 @@
 -- mode both send writes of 1 credit, function 0 gets weight writes, credits
 -- are unlimited and no read fails. In the store mode only function 0 sends,
 -- credits are unlimited, and reads of other functions (not modelled) may keep
--- both banks busy in any cycle, so that a slot can be written again while
--- its older write still waits in a queue.
+-- both banks busy in any cycle, so that writes wait in the buffer and a
+-- slot's granted and next reads find them there.
 -- Deadlock is checked by a rule that, from every reachable state, stops the
 -- intake and returns one credit a cycle, and then requires a header to be
 -- dequeued, or the pipeline to empty, within PROGRESS_CYCLES cycles.
@@ -31,7 +34,7 @@ const
   NUM_NODES: 2;
   NUM_SLOTS: 2;
   NUM_BANKS: 2;
-  QUEUE_DEPTH: 2;
+  BUFFER_DEPTH: 2;
   LOOP_STAGES: 6;
   READ_STAGE: 2;
   WGRANT_STAGE: 5;
@@ -93,14 +96,18 @@ type
     recip: recip_t;
   end;
 
+  -- fresh: pushed in the last cycle, so not yet written from the buffer;
+  -- taken: read as a granted slot in the last cycle, so dropped in this one
   write_t: record
     valid: boolean;
     func: func_t;
     slot: slot_t;
     current: boolean;
+    fresh: boolean;
+    taken: boolean;
   end;
 
-  wqueue_t: array [0..QUEUE_DEPTH-1] of write_t;
+  buffer_t: array [0..BUFFER_DEPTH-1] of write_t;
 
   state_word_t: record
     recip: recip_t;
@@ -122,11 +129,11 @@ var
   count: array [func_t] of count_t;
   busy: array [func_t] of boolean;
 
-  -- header store: W0, bank write queues, and whether a slot's bank word is
-  -- the header now in the slot
+  -- header store: W0, the write buffer in push order, and whether a slot's
+  -- bank word is the header now in the slot
   w0: write_t;
-  wqueue: array [bank_t] of wqueue_t;
-  wqueue_count: array [bank_t] of 0..QUEUE_DEPTH;
+  buffer: buffer_t;
+  buffer_count: 0..BUFFER_DEPTH;
   landed: array [func_t] of array [slot_t] of boolean;
 
   -- intake tag path: copy I read, then copy I data and leaf write
@@ -252,16 +259,16 @@ begin
   return false;
 end;
 
-function space_ok(b: bank_t): boolean;
-var n: 0..QUEUE_DEPTH+1;
+-- room for an enqueue whose header reaches W0 in the next cycle: the buffer
+-- and W0 less the writes and the drop of this cycle
+function space_ok(leaving: 0..BUFFER_DEPTH+1): boolean;
+var n: 0..BUFFER_DEPTH+1;
 begin
-  n := wqueue_count[b];
+  n := buffer_count;
   if w0.valid then
-    if bank_of(w0.func, w0.slot) = b then
-      n := n + 1;
-    end;
+    n := n + 1;
   end;
-  return n < QUEUE_DEPTH;
+  return n < BUFFER_DEPTH + leaving;
 end;
 
 function queued(): 0..NUM_FUNCS * NUM_SLOTS;
@@ -281,26 +288,32 @@ begin
        & (forall f: func_t do count[f] = 0 & !busy[f] end);
 end;
 
--- store read with the bypass from W0 and the write queue, youngest first;
--- ok tells whether the word read is the header now in the slot
-procedure read_store(f: func_t; s: slot_t; var ok: boolean; var from_bank: boolean);
-var b: bank_t;
-    found: boolean;
+-- store read with the bypass from W0, then the buffer, which holds a slot
+-- once at most; ok tells whether the word read is the header now in the slot,
+-- and at is the buffer entry read, BUFFER_DEPTH for W0 and none for the bank
+procedure read_store(f: func_t; s: slot_t; var ok: boolean; var from_bank: boolean;
+                     var at: 0..BUFFER_DEPTH+1);
+var found: boolean;
 begin
-  b := bank_of(f, s);
   found := false;
   from_bank := false;
+  at := BUFFER_DEPTH + 1;
   if w0.valid then
     if w0.func = f & w0.slot = s then
       found := true;
       ok := w0.current;
+      at := BUFFER_DEPTH;
     end;
   end;
-  for i := QUEUE_DEPTH-1 to 0 by -1 do
-    if !found & i < wqueue_count[b] then
-      if wqueue[b][i].func = f & wqueue[b][i].slot = s then
-        found := true;
-        ok := wqueue[b][i].current;
+  for i := 0 to BUFFER_DEPTH-1 do
+    if i < buffer_count then
+      if buffer[i].func = f & buffer[i].slot = s then
+        assert !found | at = BUFFER_DEPTH "a slot held twice in the write buffer";
+        if !found then
+          found := true;
+          ok := buffer[i].current;
+          at := i;
+        end;
       end;
     end;
   end;
@@ -310,7 +323,7 @@ begin
   end;
 end;
 
--- writes still queued for a slot no longer hold the header in it
+-- writes still buffered for a slot no longer hold the header in it
 procedure forget_writes(f: func_t; s: slot_t);
 begin
   if w0.valid then
@@ -318,16 +331,27 @@ begin
       w0.current := false;
     end;
   end;
-  for b: bank_t do
-    for i := 0 to QUEUE_DEPTH-1 do
-      if i < wqueue_count[b] then
-        if wqueue[b][i].func = f & wqueue[b][i].slot = s then
-          wqueue[b][i].current := false;
-        end;
+  for i := 0 to BUFFER_DEPTH-1 do
+    if i < buffer_count then
+      if buffer[i].func = f & buffer[i].slot = s then
+        buffer[i].current := false;
       end;
     end;
   end;
   landed[f][s] := false;
+end;
+
+-- an entry leaves the buffer, and those behind it close up
+procedure remove_entry(k: 0..BUFFER_DEPTH-1);
+var i: 0..BUFFER_DEPTH;
+begin
+  i := k + 1;
+  while i < buffer_count do
+    buffer[i-1] := buffer[i];
+    i := i + 1;
+  end;
+  undefine buffer[buffer_count-1];
+  buffer_count := buffer_count - 1;
 end;
 
 procedure clear_cand(var c: cand_t);
@@ -407,7 +431,7 @@ end;
 
 -- one clock cycle
 procedure clock(action: action_t; weight: recip_t; ret: boolean; order: 0..1; poison: boolean;
-                busy_banks: boolean);
+                busy_banks: boolean; pick: 0..BUFFER_DEPTH-1);
 var
   offer: boolean;
   offer_func: func_t;
@@ -426,6 +450,12 @@ var
   ok: boolean;
   from_bank: boolean;
   next_poisoned: boolean;
+  eg_at: 0..BUFFER_DEPTH+1;
+  nx_at: 0..BUFFER_DEPTH+1;
+  entry_write: boolean;
+  entry_bank: bank_t;
+  w0_direct: boolean;
+  leaving: 0..BUFFER_DEPTH+1;
 
   wgrant: boolean;
   wg: grant_t;
@@ -450,7 +480,7 @@ var
   leaf_b: grant_t;
   loop_next: array [stage_t] of grant_t;
   e: write_t;
-  i: 0..QUEUE_DEPTH;
+  k: 0..BUFFER_DEPTH;
 begin
   offer := action >= 1 & action <= 3;
   if offer then
@@ -464,38 +494,71 @@ begin
     deq_func := loop[1].func;
   end;
 
-  -- enqueue: a full function or bank queue stalls; an idle function's start
-  -- waits out its own grants of the last STALL_CYCLES cycles and weight writes
-  enq := false;
-  start := false;
-  if offer then
-    enq_slot := (head[offer_func] + count[offer_func]) % NUM_SLOTS;
-    if count[offer_func] < NUM_SLOTS & space_ok(bank_of(offer_func, enq_slot))
-       & (busy[offer_func] | (!loop_holds(offer_func, 1, STALL_CYCLES) & !weight_block())) then
-      enq := true;
-      start := !busy[offer_func];
-    end;
-  end;
-
   -- store reads in G+2: egress slot and next slot, in two banks
   for b: bank_t do
     reads[b] := false;
   end;
   next_poisoned := false;
+  eg_at := BUFFER_DEPTH + 1;
   if loop[READ_STAGE].valid then
     alias g: loop[READ_STAGE] do
-      read_store(g.func, g.slot, ok, from_bank);
+      read_store(g.func, g.slot, ok, from_bank, eg_at);
       assert ok "egress read returns another header";
       assert !isundefined(truth[g.func][g.slot]) "egress slot already reused";
       reads[bank_of(g.func, g.slot)] := true;
       if g.has_next then
-        read_store(g.func, (g.slot + 1) % NUM_SLOTS, ok, from_bank);
+        read_store(g.func, (g.slot + 1) % NUM_SLOTS, ok, from_bank, nx_at);
         assert ok "next-header fetch returns another header";
         assert !reads[bank_of(g.func, (g.slot + 1) % NUM_SLOTS)] "two reads in one bank";
         reads[bank_of(g.func, (g.slot + 1) % NUM_SLOTS)] := true;
         -- only a bank word can carry an uncorrectable error
         next_poisoned := poison & from_bank;
       end;
+    end;
+  end;
+
+  -- store writes: the picked entry, written at least one cycle before, into a
+  -- bank that is not read, and W0 into its own bank when that is free and not
+  -- the buffer's; reads of other functions can keep every bank busy
+  entry_write := false;
+  undefine entry_bank;
+  if pick < buffer_count & !busy_banks then
+    if !buffer[pick].fresh & !reads[bank_of(buffer[pick].func, buffer[pick].slot)] then
+      entry_write := true;
+      entry_bank := bank_of(buffer[pick].func, buffer[pick].slot);
+    end;
+  end;
+  w0_direct := false;
+  if w0.valid & !busy_banks then
+    if !reads[bank_of(w0.func, w0.slot)] & !(entry_write & entry_bank = bank_of(w0.func, w0.slot)) then
+      w0_direct := true;
+    end;
+  end;
+  leaving := 0;
+  if entry_write then
+    leaving := leaving + 1;
+  end;
+  if w0_direct then
+    leaving := leaving + 1;
+  end;
+  for j := 0 to BUFFER_DEPTH-1 do
+    if j < buffer_count then
+      if buffer[j].taken & !(entry_write & pick = j) then
+        leaving := leaving + 1;
+      end;
+    end;
+  end;
+
+  -- enqueue: a full function or a full buffer stalls; an idle function's start
+  -- waits out its own grants of the last STALL_CYCLES cycles and weight writes
+  enq := false;
+  start := false;
+  if offer then
+    enq_slot := (head[offer_func] + count[offer_func]) % NUM_SLOTS;
+    if count[offer_func] < NUM_SLOTS & space_ok(leaving)
+       & (busy[offer_func] | (!loop_holds(offer_func, 1, STALL_CYCLES) & !weight_block())) then
+      enq := true;
+      start := !busy[offer_func];
     end;
   end;
 
@@ -647,28 +710,44 @@ begin
   ----------------------------------------------------------------------------
   -- registers
 
-  -- header store: drain queues of unread banks, push W0, load W0; reads of
-  -- other functions, not modelled, can keep every bank busy for a cycle
-  for b: bank_t do
-    if !reads[b] & !busy_banks & wqueue_count[b] > 0 then
-      e := wqueue[b][0];
-      if e.current then
-        landed[e.func][e.slot] := true;
+  -- header store: the buffer's write and the drop of the entry that a granted
+  -- read took in the last cycle, then W0 into its bank or the buffer; the
+  -- entry that this cycle's granted read takes goes in the next cycle
+  -- a write of a header no longer in its slot leaves a stale word
+  if entry_write then
+    e := buffer[pick];
+    landed[e.func][e.slot] := e.current;
+    buffer[pick].valid := false;
+  end;
+  if eg_at < BUFFER_DEPTH then
+    buffer[eg_at].taken := true;
+  end;
+  k := 0;
+  while k < buffer_count do
+    if !buffer[k].valid | (buffer[k].taken & !(eg_at = k)) then
+      remove_entry(k);
+      if eg_at < BUFFER_DEPTH & eg_at > k then
+        eg_at := eg_at - 1;
       end;
-      i := 1;
-      while i < QUEUE_DEPTH do
-        wqueue[b][i-1] := wqueue[b][i];
-        i := i + 1;
-      end;
-      undefine wqueue[b][QUEUE_DEPTH-1];
-      wqueue_count[b] := wqueue_count[b] - 1;
+    else
+      buffer[k].fresh := false;
+      k := k + 1;
     end;
   end;
   if w0.valid then
-    alias b: bank_of(w0.func, w0.slot) do
-      assert wqueue_count[b] < QUEUE_DEPTH "write queue overflow";
-      wqueue[b][wqueue_count[b]] := w0;
-      wqueue_count[b] := wqueue_count[b] + 1;
+    for j := 0 to BUFFER_DEPTH-1 do
+      if j < buffer_count then
+        assert !(buffer[j].func = w0.func & buffer[j].slot = w0.slot) "a slot written again while its old write waits";
+      end;
+    end;
+    if w0_direct then
+      landed[w0.func][w0.slot] := w0.current;
+    else
+      assert buffer_count < BUFFER_DEPTH "write buffer overflow";
+      buffer[buffer_count] := w0;
+      buffer[buffer_count].fresh := true;
+      buffer[buffer_count].taken := eg_at = BUFFER_DEPTH;
+      buffer_count := buffer_count + 1;
     end;
   end;
   undefine w0;
@@ -688,6 +767,8 @@ begin
     w0.func := offer_func;
     w0.slot := enq_slot;
     w0.current := true;
+    w0.fresh := false;
+    w0.taken := false;
   end;
 
   -- queue controller
@@ -866,10 +947,8 @@ begin
   end;
   undefine w0;
   w0.valid := false;
-  undefine wqueue;
-  for b: bank_t do
-    wqueue_count[b] := 0;
-  end;
+  undefine buffer;
+  buffer_count := 0;
   clear_tag(tag1);
   clear_tag(tag2);
   for n: node_t do
@@ -897,7 +976,7 @@ end;
 end;
 
 ruleset action: action_t; weight: recip_t; ret: boolean; order: 0..1; poison: boolean;
-        busy_banks: boolean do
+        busy_banks: boolean; pick: 0..BUFFER_DEPTH-1 do
 rule "clock"
   action_allowed(action)
   & (action = 4 | weight = RECIP_A)
@@ -905,10 +984,11 @@ rule "clock"
   & (order = 0 | (stage1[0].valid & stage1[1].valid))
   & (!poison | (mode = CREDIT_MODE & loop[READ_STAGE].valid & loop[READ_STAGE].has_next
                  & loop[READ_STAGE].func = POISON_FUNC))
-  & (!busy_banks | (mode = STORE_MODE & exists b: bank_t do wqueue_count[b] > 0 end))
+  & (!busy_banks | (mode = STORE_MODE & (buffer_count > 0 | w0.valid)))
+  & (pick = 0 | pick < buffer_count)
 ==>
 begin
-  clock(action, weight, ret, order, poison, busy_banks);
+  clock(action, weight, ret, order, poison, busy_banks, pick);
 end;
 end;
 
@@ -925,8 +1005,8 @@ var
   s_count: array [func_t] of count_t;
   s_busy: array [func_t] of boolean;
   s_w0: write_t;
-  s_wqueue: array [bank_t] of wqueue_t;
-  s_wqueue_count: array [bank_t] of 0..QUEUE_DEPTH;
+  s_buffer: buffer_t;
+  s_buffer_count: 0..BUFFER_DEPTH;
   s_landed: array [func_t] of array [slot_t] of boolean;
   s_tag1: tag_t;
   s_tag2: tag_t;
@@ -958,7 +1038,7 @@ var
   before: 0..NUM_FUNCS * NUM_SLOTS;
 begin
   s_head := head; s_count := count; s_busy := busy;
-  s_w0 := w0; s_wqueue := wqueue; s_wqueue_count := wqueue_count; s_landed := landed;
+  s_w0 := w0; s_buffer := buffer; s_buffer_count := buffer_count; s_landed := landed;
   s_tag1 := tag1; s_tag2 := tag2;
   s_leaf := leaf; s_stage1 := stage1; s_stage2 := stage2; s_grant := grant;
   s_prev_valid := prev_valid; s_loop := loop;
@@ -976,13 +1056,13 @@ begin
   before := queued();
   cycles := 0;
   while !idle() & queued() = before & cycles < PROGRESS_CYCLES do
-    clock(0, RECIP_A, mode = CREDIT_MODE & avail < PD_LIMIT, 0, false, false);
+    clock(0, RECIP_A, mode = CREDIT_MODE & avail < PD_LIMIT, 0, false, false, 0);
     cycles := cycles + 1;
   end;
   assert idle() | queued() < before "no progress with the intake stopped and credits returning";
 
   head := s_head; count := s_count; busy := s_busy;
-  w0 := s_w0; wqueue := s_wqueue; wqueue_count := s_wqueue_count; landed := s_landed;
+  w0 := s_w0; buffer := s_buffer; buffer_count := s_buffer_count; landed := s_landed;
   tag1 := s_tag1; tag2 := s_tag2;
   leaf := s_leaf; stage1 := s_stage1; stage2 := s_stage2; grant := s_grant;
   prev_valid := s_prev_valid; loop := s_loop;
