@@ -33,7 +33,9 @@ module wfq_hdr_store (
 
   import wfq_pkg::*;
 
-  localparam int BUFFER_DEPTH = 24;
+  // 24 functions moving in step leave at most 17 writes of one bank waiting (see the plan's
+  // Header store), and the fixed outlines have room for no more entries.
+  localparam int BUFFER_DEPTH = 17;
 
   logic                 w0_valid;
   logic [1:0]           w0_bank;
