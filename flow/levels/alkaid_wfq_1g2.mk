@@ -1,4 +1,4 @@
-# Level alkaid_wfq_1g2: the speed grade of alkaid_wfq at 1.2 GHz, on release 1.3's netlist, outline
+# Level alkaid_wfq_1g2: the speed grade of alkaid_wfq at 1.2 GHz, on alkaid_wfq's netlist, outline
 # and pins
 
 DESIGN_JSON := designs/alkaid_wfq_1g2.json
@@ -6,9 +6,10 @@ DESIGN_JSON := designs/alkaid_wfq_1g2.json
 DOC_PREFIX := doc/alkaid_wfq_1g2_
 # The abstract must equal release 1.3's in size and every pin; only the cell name differs
 LEF_COMPARE_REFERENCE := runs/lef_pins_1.3.txt
-# Synthesis runs at 1,000 ps from the same RTL and script as alkaid_wfq, and must give release 1.3's
-# frozen netlist byte for byte (SHA-256 of its synth.v); the grade's period applies from floorplan on.
-FROZEN_SYNTH_SHA256 := c77d6f2e8d2c2d0440b687ff0f6c18b00175fdb2ed38d838bc30f3f597bd9ec5
+# Synthesis runs at 1,000 ps from the same RTL and script as alkaid_wfq, and must give alkaid_wfq's
+# frozen netlist of release 1.6 byte for byte (SHA-256 of its synth.v); the grade's period applies
+# from floorplan on.
+FROZEN_SYNTH_SHA256 := d76fa0f57099856a5843245e26a8609be7b077129b239bb54b3a67d9407c9812
 # Skew of registers and macro clock pins at every corner and mode: the plan's 100 ps scaled with the period
 CLOCK_SKEW_LIMIT_PS := 80
 # Every port group closes at SS with at least 18 ps in the block, since the budgets stay in ps as the
