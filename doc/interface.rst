@@ -74,7 +74,8 @@ writes, and their ``in_func`` is ignored.
 when the intake buffer is full, because the header at its head has to wait. This happens when:
 
 * its function already holds 8 headers (a ninth header),
-* the write queue of its header bank is full,
+* the header store's write buffer is full (functions that move in step can fill it for a few
+  cycles in their first round, see the plan's Header store),
 * a grant emptied its function in the previous 2 to 5 cycles,
 * new heads for idle functions are held for a state-word repair or a weight write (for a weight
   write the hold starts 19 cycles after the write leaves the intake buffer and lasts 1 cycle when
@@ -180,21 +181,21 @@ outstanding under an unlimited limit must not be given a limit before the next r
   partner is not told.
 * ``cr_*`` is added in each cycle with ``rst_n`` high. Values presented while ``rst_n`` is low are
   ignored.
-* In the cycle before a limit write is counted, a header is granted only when the smaller of the
-  old and the new count allows it, so a raise or a rewrite costs no grant and a lowered limit is
-  never overdrawn.
+* In the cycle before a limit write is counted, a header is granted only when both the old and the
+  new setting allow it (an unlimited setting allows every header), so a raise or a rewrite costs
+  no grant and a lowered limit is never overdrawn.
 * A limit lowered below what is outstanding leaves the count negative, and nothing that needs that
   type is granted until returns lift it again.
 * Per class, once heads have lacked data credits for 35 cycles from a cycle in which the class had
   a header credit, in a data type written with a limit other than 0 (an unconfigured or unlimited
-  one starts no hold), no header of that class is granted until the class's heads all fit its data
+  one starts no hold), and a header of the class was granted in one of those cycles while another
+  lacked data credits (or else from the first such grant after them), no header of that class is granted until the class's heads all fit its data
   credits, or until every data credit of the class has been returned. Gaps of fewer than 8 cycles
   in which no head lacks data credits do not restart the count, whether the class has a header
   credit or not. A head that needs more than its type's limit can never be granted, and the rate of its
   class is then not specified.
 
-For a limited type, the credits of the headers sent on egress so far never exceed the limits
-written plus the credits returned in earlier cycles. A data limit must be 0 or at least the data
+A limited type never grants a header that its count, as described above, does not cover. A data limit must be 0 or at least the data
 credits of the largest TLP sent, since a header needing more is never granted.
 
 Egress and ordering

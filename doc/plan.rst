@@ -22,7 +22,7 @@ Module                 Job
 ``wfq_intake``         two-entry intake buffer, header parse, function range check
 ``wfq_config``         configuration writes, reciprocal divider (``wfq_recip_div``)
 ``wfq_queue_ctrl``     head pointer, count and busy flag of each function
-``wfq_hdr_store``      four header banks, their write queues, ECC encoders
+``wfq_hdr_store``      four header banks, their write buffer, ECC encoders
 ``wfq_func_state``     copies I and G of the function state, write owner, pending weights
 ``wfq_tag_intake``     tags of a new head for an idle function
 ``wfq_grant_loop``     tags of the next head after a grant, virtual time, state writes
@@ -57,7 +57,7 @@ reset is enabled while ``rst`` is high. ``rst_n`` is asserted only together with
 A reset returns every queue, tag, credit count, pending weight and configuration register to its
 reset value:
 
-* The intake buffer, head pointers, counts, busy flags, write queues and grant pipeline empty.
+* The intake buffer, head pointers, counts, busy flags, write buffer and grant pipeline empty.
   The header banks keep contents that no pointer reaches any more.
 * The leaves become invalid with tag 0, and virtual time ``V`` returns to 0.
 * The six credit types become unconfigured with a count of 0, and the hold counters clear.
@@ -87,7 +87,7 @@ Gated group                                  Gates  Registers   Enable
 Header bank ``clk``                          4      macro       read or write of that bank
 Register file ``rclk``                       4      macro       read enable of that file
 Register file ``wclk``                       4      macro       write enable of that file
-Write-queue entry (row and word)             24     3,264       push into that entry
+Write-buffer entry (bank, row and word)      17     2,346       push into that entry
 Store register W0 (bank, row and word)       1      138         header written (``wr_valid``)
 Queue controller, head, tail and count       96     960         reset, enqueue or dequeue of the
 of one function                                                 function
@@ -105,7 +105,7 @@ testbench counted 4.0 pins a cycle on average and at most 5 over 1,000 peak cycl
 entry loads about once in 24 cycles, and a function's queue state twice in each of its grant
 intervals, so these clocks are stopped in most cycles.
 
-The table is for ``alkaid_wfq``, 327 gates in all. Queue state, pending weights and leaves have
+The table is for ``alkaid_wfq``, 320 gates in all. Queue state, pending weights and leaves have
 one gate for each function (128 each in ``alkaid_wfq128``, and 128 for queue state and pending
 weights in releases 1.1 and 1.2 of ``alkaid_wfq``).
 
@@ -127,7 +127,7 @@ Cycle    Intake and intake tag path
 =======  ======================================================================================
 A        handshake, header into the intake buffer
 A+1 (E)  parse, range check, configuration write, or enqueue at the queue controller
-A+2      ECC encode into store register W0, push to the bank's write queue, copy I read
+A+2      ECC encode into store register W0, push to the write buffer, copy I read
 A+3      copy I word decoded
 A+4      start tag ``S``
 A+5      product ``cost x R``
@@ -178,7 +178,7 @@ dequeue per cycle. When both name one function in one cycle and the dequeue empt
 header becomes the next head through the grant loop. A header for a function that a grant
 emptied 2 to 5 cycles earlier waits in the intake buffer until the grant's state write (G+5) has
 landed in copy I, and its start tag then comes from the granted finish tag. The grant loop keeps
-the last five grants for this check. When the next header is still in W0 or a write queue, the
+the last five grants for this check. When the next header is still in W0 or the write buffer, the
 grant loop's read takes it from there.
 
 Tags
@@ -229,12 +229,27 @@ of one grant (the granted slot and the next) always fall in different banks. An 
 header without its ID field, plus its class, as two (64,57) SEC-DED codewords. Its layout is
 given under Stored form in the interface document.
 
-At peak there are two reads and one write per cycle over the four banks. Reads have priority. An
-encoded header waits in its bank's write queue of 6 entries and is written in a cycle in which
-that bank is not read. A read whose bank and row match an entry in W0 or in the queue takes the
-youngest matching entry instead of the bank's word. The queue controller enqueues a header only
-when its bank's queue has room for it, counting the entry in W0. A queue cannot overflow, and
-``in_ready`` falls behind a full queue instead.
+At peak there are two reads and one write per cycle over the four banks. Reads have priority.
+Writes wait in one buffer of 17 entries that the four banks share, each entry holding a bank, a
+row and a word. With reads of banks ``b`` and ``b + 1`` the buffer writes its lowest entry of
+bank ``b + 3``, or of ``b + 2`` when ``b + 3`` has none, and in a cycle without reads ``b`` is
+taken as 0 and 2 in turn. W0 writes its own bank directly when that bank is not read and the
+buffer writes a bank of the other parity, and otherwise joins the buffer. At most two banks are
+written in a cycle. A slot's entry is dropped in the cycle after its granted read, and the slot's
+next header reaches W0 a cycle later at the earliest, so the buffer holds a slot at most once. A
+read takes W0 when W0 holds its slot, else the buffer's entry, else the bank's word, which is
+always the youngest write. The queue controller enqueues a header only when the buffer and W0,
+less the cycle's writes and drop, hold fewer than 17 headers. The buffer cannot overflow, and
+``in_ready`` falls behind a full buffer instead.
+
+Whatever the map of slots to banks, for a given slot a quarter of the functions keep it in one
+bank. When ``n`` such functions move in step, that bank is read in ``2n`` cycles running (the next
+slot in one round, the granted slot in the next), and each granted slot is refilled in the same
+bank, because a full queue's only free slot is the one just granted. A refill reaches the buffer
+7 cycles after its granted read at the earliest, so ``n - 8`` refills plus W0 wait for that bank.
+With 24 functions in step that is 17, the buffer's size. At 128 functions 32 in step need 25, and
+two such sets in adjacent phases need more than any buffer of this size, so ``in_ready`` falls for
+some cycles in their first round. The fixed outlines leave no room for more entries.
 
 Function state
 ==============
@@ -254,6 +269,13 @@ does not read it. The read enable of each copy I macro is low in every other cyc
 extra read changes no result but costs read power. Copy G is read likewise only in each grant
 cycle (G) and for the repair of a copy I word, including a weight write of an idle function whose
 copy I word cannot be corrected.
+
+Copy I's two macros share one read address and one decoder, and the grant loop's read at G+3 has
+priority on that port because the grant loop cannot wait. A weight write of an idle function whose
+read falls in that cycle reads a cycle later, and its hold on new intake tag paths grows by that
+cycle. A header for an idle function is not enqueued in G+2 when the grant loop has found the
+granted copy G word uncorrectable, so that no A+2 read meets the G+3 read, and it is enqueued a
+cycle later.
 
 One write owner in ``wfq_func_state`` merges all writes to both copies. A lower-priority write
 waits for a free cycle. The priority is:
@@ -286,9 +308,11 @@ Class ``c`` (0 posted, 1 non-posted, 2 completion) uses one header type and one 
 counter holds the limits written so far (each write adds new minus old), plus credits returned
 on ``cr_*`` and refunded by egress drops, minus credits consumed. A grant consumes one header
 credit and ``d`` data credits of its class in the grant cycle. A limit write is counted from the
-second cycle after it leaves the intake buffer. A write that lowers a limited type's limit is
-applied to the limit and the counter a cycle earlier, so in the cycle between the root's check
-sees the smaller of the old and the new count, and a raise or a rewrite costs no grant. The rules seen at the ports are
+second cycle after it leaves the intake buffer. A write that lowers what the type admits (a
+non-zero limit below the old one, or any non-zero limit in place of an unlimited one) is applied
+to the limit, the counter and the unlimited flag a cycle earlier, so that in the cycle between the
+root's check sees the stricter of the old and the new setting. The old limit is that of a write to
+the same type still in flight. A write of 0 is a raise, and a raise or a rewrite costs no grant. The rules seen at the ports are
 given under Credits in the interface document.
 
 A head of class ``c`` with ``d`` data credits is eligible when the class is not held, its header
@@ -311,15 +335,21 @@ unlimited one starts no hold), and blocked when it is short while its class has 
 A run of a class starts in a cycle with a blocked head and ends only after 8 cycles in a row in
 which no head of the class is short, whether the class has a header credit or not. A head that
 fits for a cycle or two can lose those credits to a grant already in the tree and be short again,
-and a limited header type that is refilled in bursts has no credit in most cycles. In the run's 32nd cycle the class enters hold, and no head of the
-class is eligible, in the tree or at the root. A hold lasts at least 2 cycles, which clears the
+and a limited header type that is refilled in bursts has no credit in most cycles. In the run's
+32nd cycle the class enters hold, provided that a head of the class was granted in a cycle of the
+run in which another was short, and otherwise at the first such grant after that. A class whose
+heads only wait for returns, with none granted past a short head, is therefore never held. In
+hold no head of the class is eligible, in the tree or at the root. A hold lasts at least 2
+cycles, which clears the
 class from every stage of the tree. From its 2nd cycle it ends when the returns of the cycle
 cover every outstanding data credit of the class, and from its 4th cycle also when no head of
 the class is short any longer. The run then starts afresh.
 
 The short flags are ORed over the leaves per class in two register stages, so the hold starts
-34 cycles after a run starts. Allowing for the tournaments in flight, no head of the class is
-granted from 35 cycles after the run starts. A held class consumes no data credit, and the hold
+34 cycles after a run starts at the earliest. Allowing for the tournaments in flight, no head of
+the class is granted from 35 cycles after the run starts at the earliest. The status is loaded
+with the counts after the current grant, so the flags that end a hold in its 4th cycle already
+include the last grant before it. A held class consumes no data credit, and the hold
 ends at the latest two cycles after the partner has returned the data credits that were
 outstanding when it began, and after two cycles when nothing was outstanding. The blocked head then has its credits and competes by its tag like
 any other head. Header credits of the class are not consumed during the hold either, and neither
@@ -332,30 +362,33 @@ Sorter
 
 There is one leaf per function, holding ``{valid, F, class, d, expired}`` behind its own clock
 gate. Function ``f`` sits at tree position ``p = (f mod 4) x (NUM_FUNCS / 4) + floor(f / 4)``, and
-neighbouring functions meet late in the tree. Stage 1 takes four leaves to the best one. Stages 2
-and 3 take four candidates or pairs to the best two, and the root takes the two stage-3 pairs to
-the best two. Candidates are ordered by the wrap-safe compare, and equal tags go to the lower
+neighbouring functions meet late in the tree. Stage 1 takes four leaves to the best one. Stage 2
+takes four candidates to the best three, stage 3 takes the first two of each of four stage-2
+triples to the best two, and the root takes the two stage-3 pairs to the best two. Candidates are ordered by the wrap-safe compare, and equal tags go to the lower
 tree position. Inputs of nodes beyond ``NUM_FUNCS`` are invalid.
 
 When the grant register holds function ``f``, stages 2 and 3 and the root mask ``f`` at their inputs
 in that cycle. Stage 1 and the leaves see the grant one cycle later, from a register of the grant
 placed among the leaves, because a same-cycle broadcast to the far stage-1 nodes would not meet
 1 ns. The leaf is invalidated then, and stage 2 also masks the previous grant. No tournament in
-flight can grant ``f`` twice. Above stage 1 each node keeps its best two, and a masked winner
-leaves its runner-up instead of a hole. Each of these registers therefore holds at most two heads
-of one stage-2 subtree, and once both are granted the subtree's next heads need three cycles from
-the stage-2 register to the grant register. Stage 2 masks the likely next grant (below), so that
-the head the root is about to grant leaves its place a cycle earlier. The 16 functions of one
-stage-2 node alone then get about 0.76 grants per cycle, close to the 0.8 that their four stage-1
-groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
+flight can grant ``f`` twice. A masked winner leaves its runner-up instead of a hole. Stage 2
+keeps a third head because the registers above it hold only two, and the heads that the root is
+about to grant often hold both places of one stage-2 node there. Stage 3 takes from each stage-2
+triple the first two heads that are neither the current nor the likely next grant, so it still
+sees two of the node's heads when one of them is being granted. With only two kept at stage 2,
+the 16 functions of one stage-2 node alone got 0.57 grants per cycle, since the subtree's next
+heads needed three cycles from the stage-2 register to the grant register once the two were
+granted. With three they get the 0.8 that their four stage-1 groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
 the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
 
 The root also names the likely next grant. It is the first of its two candidates that is not the
 current grant, passing over one whose class has a single header credit that the current grant
-takes. The exact counts are not looked at, which keeps this path short. Stages 2 and 3 and the
-root mask the likely next grant one cycle early, so that its copies leave their best-two places to other
-heads. A register among the leaves takes it as well, and stage 1 hides that head in the cycle of
-its grant. A wrong guess only hides a head for one cycle.
+takes. The exact counts are not looked at, which keeps this path short. Stage 3 and the root
+mask the likely next grant one cycle early, so that its copies leave their best-two places to
+other heads. A register among the leaves takes it as well, and stage 1 hides that head in the
+cycle of its grant. A wrong guess keeps that head out of stage 3 and the root for a cycle. It
+comes back from the stage-2 register and reaches the grant register two cycles later than it
+could have.
 
 A class with exactly one header credit takes at most one of the two places of each best-two
 register, because its second head could not be granted next. The other place keeps a head of
@@ -382,11 +415,9 @@ heavy function to 1 / 13 of the grants and each light one gets 9 / 260, so a gro
 and three light functions asks for 47 / 260, about 0.18 grants per cycle, which a fifth covers and
 a sixth would not. Any 24 backlogged functions span at least 6 groups, which allow 6 / 5 grants per
 cycle between them, and the loop allows 24 / 13 grants per cycle. At most 16 of them share a
-stage-2 node, which allows about 0.76, and the other 8 span at least two more groups. None of
-these bounds keeps 24 backlogged functions below one grant per cycle in steady state. With equal
-weights the heads of each round have equal tags, and in the first rounds after the queues fill
-the lower-position tie-break can still leave a cycle without a grant (three in 2,000 cycles in
-one set of the rate run).
+stage-2 node, which allows 0.8, and the other 8 span at least two more groups. None of these
+bounds keeps 24 backlogged functions below one grant per cycle. The rate run checks a full
+stage-2 node with two more groups at every node, with equal and with unequal weights and costs.
 
 Errors
 ======
@@ -434,15 +465,16 @@ poisoned next header, the bus number and the completion class.
 
 The pipeline model steps the grant pipeline cycle by cycle with the queue controller, the
 in-flight table, the stage masks (stage 1 one cycle late), the credit gate, the pending weight and
-two banks with their write queues. It has 2 functions and 2 slots, and shortens the intake tag
+two banks with a shared write buffer of 2 entries. It has 2 functions and 2 slots, and shortens the intake tag
 path to 2 cycles and the class hold to 3. It checks that no head is granted twice, that a slot is
 not rewritten before its granted header has been read, that the next-header fetch returns the
 header now in the slot, that copy G holds the reciprocal that tagged the head, that no tag path
 reads a stale last finish tag, and that the pipeline always makes progress once the intake stops.
-It leaves out tag values and ``V``, the stale-tag rewrite, state-word repair, header credits, and
-egress after the bank read.
+It leaves out tag values and ``V``, the stale-tag rewrite, state-word repair, header credits,
+egress after the bank read, and the buffer's choice of entry (in the model it may write any entry,
+or none, into a bank that is not read).
 
-Both models pass (3,785,118 and 1,101,036 states). Their earlier versions gave two decisions that
+Both models pass (3,785,118 and 975,198 states). Their earlier versions gave two decisions that
 are now part of Function state. A weight write for an idle function must also hold a header of
 that function taken in the same cycle, or its tag path reads the old reciprocal. A weight write
 in the cycle of a grant's state write (G+5) must wait a cycle, or one of the two writes is lost.
@@ -473,7 +505,9 @@ because the write queues and the per-function arrays need wide enable multiplexe
 record of the first synthesis has the details. In release 1.1 the clock gates of those groups
 replace their hold multiplexers, and synthesis counts 72,496 cells against 82,535 in release 1.0,
 with the same 15,771 flip-flops. Release 1.3 removes the state of functions 96 to 127 at 96
-functions: 69,003 cells, 14,907 flip-flops and 327 clock gates.
+functions: 69,003 cells, 14,907 flip-flops and 327 clock gates. Release 1.6 shares the write
+buffer at 17 entries and keeps three heads at stage 2: 69,091 cells, 14,408 flip-flops and 320
+clock gates.
 
 The derivative ``alkaid_wfq128`` builds 128 leaves, for which the plan had estimated about 50,000
 cells. Synthesis counts 85,423 cells and 17,813 flip-flops (19,187 um2), against 72,496 and
