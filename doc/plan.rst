@@ -378,7 +378,7 @@ triple the first two heads that are neither the current nor the likely next gran
 sees two of the node's heads when one of them is being granted. With only two kept at stage 2,
 the 16 functions of one stage-2 node alone got 0.57 grants per cycle, since the subtree's next
 heads needed three cycles from the stage-2 register to the grant register once the two were
-granted. With three they get the 0.8 that their four stage-1 groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
+granted. With three they get 0.79, of the 0.8 that their four stage-1 groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
 the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
 
 The root also names the likely next grant. It is the first of its two candidates that is not the
@@ -415,7 +415,7 @@ heavy function to 1 / 13 of the grants and each light one gets 9 / 260, so a gro
 and three light functions asks for 47 / 260, about 0.18 grants per cycle, which a fifth covers and
 a sixth would not. Any 24 backlogged functions span at least 6 groups, which allow 6 / 5 grants per
 cycle between them, and the loop allows 24 / 13 grants per cycle. At most 16 of them share a
-stage-2 node, which allows 0.8, and the other 8 span at least two more groups. None of these
+stage-2 node, which allows about 0.79, and the other 8 span at least two more groups. None of these
 bounds keeps 24 backlogged functions below one grant per cycle. The rate run checks a full
 stage-2 node with two more groups at every node, with equal and with unequal weights and costs.
 
