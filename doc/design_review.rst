@@ -7,7 +7,7 @@ the RTL was written. A second review of the plan added four cases (rows S1 to S4
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
 cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
 review of the 128-function derivative (release 1.2), rows 24 to 27 that of the area recovery of
-release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), and rows 33 to 37 that of the sign-off completion (release 1.5). The last column names the test or run that covers the fix and what it showed.
+release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), rows 33 to 37 that of the sign-off completion (release 1.5), and rows 38 to 52 the repairs of release 1.6: the faults found in release 1.5 and the review of the changed plan. The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +550,130 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        to ``+seed=41``) and on copies with an added run, another clock or a shortened extra bench.
        The grade's CI part ran ``lock`` and ``design`` (14 of 14) on a scratch clone.
 
+   * - 38
+     - 24 backlogged functions of which 16 share a stage-2 node get 0.91 to 0.93 grants per cycle
+       (one node's 16 functions with two more stage-1 groups, equal weights, cost 1), since every
+       best-two register above stage 1 holds at most two heads of one stage-2 subtree and the
+       subtree's next heads then need three cycles to the grant register.
+     - high
+     - Stage 2 keeps the best three of its four stage-1 winners, and stage 3 takes from each node
+       the first two that are neither the current nor the likely next grant. Masking the likely
+       next grant at stage 2 instead (tried first) left 0.9985 at the last node and 0.9845 in the
+       weighted case of row 45.
+     - ``rate24`` run: one set per stage-2 node at both function counts, 2,000 grants in 2,000
+       cycles at every node (0.9105 before). One node's 16 functions alone get 0.787 (0.571
+       before).
+   * - 39
+     - A large head under a limited header type that the partner refills in bursts is never
+       granted (PH limit 12, returns 33 cycles after ``eg_valid``), because a cycle without a
+       header credit counted as one without a blocked head and ended every run.
+     - high
+     - A run ends only after 8 cycles in which no head of the class is short, header credit or
+       not.
+     - ``alkaid_wfq_config_tb`` runs ``large_ph12``, ``large_ph7`` and ``large_np7``: granted
+       within the 120-cycle bound at both counts (never in 3,000 cycles before).
+   * - 40
+     - A weight write to an idle function removes two grant cycles and can give a credit to the
+       second-earliest head, because it read copy G beside copy I and inhibited the grant.
+     - medium
+     - The weight write reads copy I alone; copy G only when copy I's word is uncorrectable.
+     - ``alkaid_wfq_config_tb`` runs ``weight_idle`` (2,400 of 2,400, 2,320 before),
+       ``weight_lone`` (13 cycles, 16 before) and ``weight_credit`` (no wrong grant, 3 to 4
+       before).
+   * - 41
+     - A limit write to a limited type costs its class 5 grant cycles, since the type showed no
+       credit in the cycle of the write.
+     - medium
+     - The check sees the stricter of the old and the new setting in that cycle, and a lowering
+       write is applied a cycle early.
+     - ``alkaid_wfq_config_tb`` run ``limit_rewrite``: 2,400 of 2,400 for PH and PD rewrites
+       (2,200 before).
+   * - 42
+     - Heads of a class at one or four header credits hold up the other classes: 600 cycles
+       without a header in 3,000 while completions wait (24 non-posted functions at weight 255
+       and 24 completion functions in the same stage-1 groups).
+     - high
+     - Open. Holding a few-credit class to one place of each best-two register gave no gain, and
+       letting stage 1 forward such a class only in alternate cycles cut the idle cycles to 6 and
+       0 but hid the earliest eligible head, which broke the service order (``weights``: 0 of 36
+       grants for one function) and the ``refill`` order. A second stage-1 place for another
+       class needs about 1,200 flip-flops, which the fixed outlines do not hold.
+     - ``make bench-misses`` (test ``scarce``) fails: 600 and 600 idle cycles; listed in
+       ``signoff/pending``.
+   * - 43
+     - Functions that move in step with one ``f mod 4`` overload one header bank's write queue
+       of 6, and ``in_ready`` falls for the whole block.
+     - high
+     - One write buffer of 17 entries for all four banks, W0 writing its own bank directly. 24
+       functions in step leave at most 17 writes of one bank waiting.
+     - ``rate24`` run's bank set: ``in_ready`` never low, 3,000 taken and left (9 and 5 low
+       cycles before). At 128, 32 functions in one phase and two sets in adjacent phases still
+       lower ``in_ready`` in their first round (plan, Header store).
+   * - 44
+     - The global-routing stage judged a route only by whether a congestion report existed, so
+       an incremental route with overflow went on to detailed routing.
+     - medium
+     - Each global route, the incremental one included, is judged by the overflow the router
+       reports, and the stage stops on any.
+     - ``make test-groute-check``: passes, and fails on a test database routed with 95% of its
+       tracks removed (48 tracks) and on one whose incremental route overflows (1,091 tracks).
+   * - 45
+     - One stage-2 node of 1-DW writers beside two groups of readers, or the plan's weighted
+       example spread over 24 functions, leaves the tree below one grant per cycle.
+     - high
+     - Covered by row 38's third stage-2 place; before it the weighted example gave 0.9845.
+     - ``rate24`` run: both sets added, 1.0 at both counts.
+   * - 46
+     - A wrong likely-grant guess keeps the head out of stage 3 and the root for a cycle, more
+       than "one cycle" of delay.
+     - low
+     - The plan states the delay (two cycles at the grant register).
+     - Analysis of the pipeline; no run.
+   * - 47
+     - Two limit writes to one type in consecutive cycles could count the first twice.
+     - medium
+     - None needed: the gate already takes the old limit from a write still in flight.
+     - Scratch bench of the configuration and credit gate against the interface's count, 200,000
+       random cycles with bursts of writes: 0 differences (1,214 with the in-flight compare
+       removed). Not kept as a project test.
+   * - 48
+     - A write that switches a type between limited and unlimited was timed by its numeric
+       value, so for a cycle a head was granted that the old or the new setting refused.
+     - low
+     - Timed by what the setting admits: unlimited to limited is a lowering, applied in the cycle
+       after the write leaves the intake buffer.
+     - The same scratch bench: 4,247 differing cycles and 684 refused grants before, 0 after on
+       five seeds. Not kept as a project test.
+   * - 49
+     - The interface's running sum of credits sent fails after any lowering below what is
+       outstanding.
+     - low
+     - The interface states the rule per grant.
+     - Document only.
+   * - 50
+     - A hold could end on short flags taken before the last grant's consumption.
+     - medium
+     - None needed: the status is loaded with the counts after the current grant; the plan says
+       so.
+     - Reading of the RTL; a scratch monitor over about 190 hold ends of the benches saw none
+       early, but it also missed a hand-made fault that ends holds a cycle early.
+   * - 51
+     - A class that only waits for returns is held without a large head, and each round trip
+       grows by about 4 cycles.
+     - low
+     - A run holds its class only once a head was granted while another was short.
+     - Scratch bench (PD limit 32, 4-credit writes, returns after 40 cycles): 0.1700 grants per
+       cycle (0.1536 with 385 holds before); the large-head runs still pass. Not kept as a
+       project test.
+   * - 52
+     - No rule named the winner when an idle weight write's copy I read or an intake read meets
+       the grant loop's G+3 repair read.
+     - medium
+     - None needed in the RTL, which gives the G+3 read priority and holds the other a cycle;
+       the plan states it.
+     - Collision cases at 96 and 128 pass, and fail on two hand-made faults (the weight read not
+       yielding, the intake hold tied off).
+
 Known weaknesses of the verification
 ------------------------------------
 
@@ -619,5 +743,15 @@ not covered by a test that can fail on them.
   holds its value (a function's queue state, the state write register) changes no output and
   costs only power; the sign-off mutants check replaces such a mutant when a proof shows it
   changes no output.
-* 16 backlogged functions in four stage-1 groups of one quarter get about 0.57 grants per cycle.
-  The specification promises one grant per cycle only from 24 functions, so nothing fails.
+* The 16 functions of one stage-2 node alone get 0.787 grants per cycle, and one stage-1 group
+  0.2. The specification promises one grant per cycle only from 24 functions, so nothing fails.
+* Heads of a class at one or a few header credits still hold up the other classes (row 42): 600
+  of 3,000 cycles idle in the ``scarce`` test, which runs in ``make bench-misses`` and stands in
+  ``signoff/pending``.
+* At 128 functions, 32 functions that move in one phase, and two such sets in adjacent phases at
+  either count, fill the 17-entry write buffer in their first round, and ``in_ready`` falls for
+  some cycles (plan, Header store). No bench set runs them.
+* The review cases of rows 47, 48, 50 and 51 rest on scratch benches that are not kept in the
+  project.
+* An RTL assertion that fires prints its message but leaves the bench's verdict at BENCH PASS.
+* The unit benches under ``tests/unit`` run by hand or by ``make unit-benches``, not in CI.
