@@ -31,6 +31,9 @@ module wfq_root
   // counts not looked at), masked by stage 3 and the root as well
   output logic                          pd_valid,
   output logic [FUNC_W-1:0]             pd_func,
+  // the same as a choice of root register entry, for stage 3's masks
+  output logic [1:0]                    pd_pick,
+  output logic [1:0][FUNC_W-1:0]        pd_entry,
   // grant record
   output logic                          gr_valid,
   output logic [FUNC_W-1:0]             gr_func,
@@ -103,6 +106,8 @@ module wfq_root
 
   assign pd_valid = |likely;
   assign pd_func = likely[0] ? rt_func[0] : rt_func[1];
+  assign pd_pick = {!likely[0] && likely[1], likely[0]};
+  assign pd_entry = rt_func;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -131,6 +131,8 @@ module wfq_sorter
   // likely next grant (from the root registers)
   logic                pd_valid;
   logic [FUNC_W-1:0]   pd_func;
+  logic [1:0]          pd_pick;
+  logic [1:0][FUNC_W-1:0] pd_entry;
 
   logic [1:0][1:0]                     s3_valid;
   logic [1:0][1:0][TAG_W-1:0]          s3_tag;
@@ -262,8 +264,10 @@ module wfq_sorter
   for (genvar j = 0; j < 8; j++) begin : g_s2_pair
     logic [2:0] live;
     for (genvar k = 0; k < 3; k++) begin : g_live
+      // each root entry is compared at once, ahead of the choice of the likely grant
       assign live[k] = s2_valid[j][k] && !(gr_valid && (s2_func[j][k] == gr_func))
-                       && !(pd_valid && (s2_func[j][k] == pd_func));
+                       && !(pd_pick[0] && (s2_func[j][k] == pd_entry[0]))
+                       && !(pd_pick[1] && (s2_func[j][k] == pd_entry[1]));
     end
     assign s2p_valid[j][0] = |live;
     assign s2p_valid[j][1] = (live[0] && live[1]) || ((live[0] || live[1]) && live[2]);
@@ -364,6 +368,8 @@ module wfq_sorter
     .grant_inhibit(grant_inhibit),
     .pd_valid     (pd_valid),
     .pd_func      (pd_func),
+    .pd_pick      (pd_pick),
+    .pd_entry     (pd_entry),
     .gr_valid     (gr_valid),
     .gr_func      (gr_func),
     .gr_tag       (gr_tag),
