@@ -2,9 +2,11 @@
 //
 // The bench keeps an independent cycle model of the sorter plan (leaves, stage 1
 // with the one-cycle-late grant mask and the likely grant of the cycle hidden,
-// best-two stages 2 and 3 and root with the likely-next-grant mask and at most
-// one head of a class with one header credit, grant select with the exact
-// credit check, credit gate as limit - outstanding, large-head hold) and
+// stage 2 keeping the best three, stage 3 taking the first two of each node's
+// three that are neither the current nor the likely next grant, root with both
+// masks, at most one head of a class with one header credit in every register,
+// grant select with the exact credit check, credit gate as limit - outstanding,
+// large-head hold once a head was granted while another was short) and
 // compares, every cycle: the grant record, expired_out, the credit counts, the
 // exact check values, the registered status, data_short and the hold. The model
 // picks candidates by a linear scan (strictly earlier tag replaces, so ties go
@@ -156,7 +158,7 @@ module sorter_tb;
   bit          m_lkv;          // likely grant of this cycle, hidden at stage 1
   logic [6:0]  m_lkf;
   cand_t       m_s1[N1];
-  cand_t       m_s2[N2][2];
+  cand_t       m_s2[N2][3];
   cand_t       m_s3[2][2];
   cand_t       m_rt[2];
   cand_t       m_gr;
@@ -206,19 +208,30 @@ module sorter_tb;
     return c != 2'd3 && m_st_one[c];
   endfunction
 
-  // best two of cbuf[0..cn-1] by scan; the second is not of the first's class
-  // when that class has one header credit
+  // best three of cbuf[0..cn-1] by scan; a later place never takes a head of the
+  // class of an earlier one when that class has one header credit
+  function automatic void best3(output cand_t o0, output cand_t o1, output cand_t o2);
+    int b[3];
+    cand_t o[3];
+    for (int k = 0; k < 3; k++) begin
+      b[k] = -1;
+      for (int i = 0; i < cn; i++) begin
+        bit free;
+        free = cbuf[i].v;
+        for (int e = 0; e < k; e++)
+          if (b[e] >= 0 && (i == b[e] || (cbuf[i].cls == cbuf[b[e]].cls && one_credit(cbuf[i].cls)))) free = 0;
+        if (free && (b[k] < 0 || tb_before(cbuf[i].tag, cbuf[b[k]].tag))) b[k] = i;
+      end
+      o[k] = (b[k] >= 0) ? cbuf[b[k]] : '0;
+    end
+    o0 = o[0];
+    o1 = o[1];
+    o2 = o[2];
+  endfunction
+
   function automatic void best2(output cand_t o0, output cand_t o1);
-    int b0, b1;
-    b0 = -1;
-    b1 = -1;
-    for (int i = 0; i < cn; i++)
-      if (cbuf[i].v && (b0 < 0 || tb_before(cbuf[i].tag, cbuf[b0].tag))) b0 = i;
-    for (int i = 0; i < cn; i++)
-      if (i != b0 && cbuf[i].v && !(b0 >= 0 && cbuf[i].cls == cbuf[b0].cls && one_credit(cbuf[i].cls))
-          && (b1 < 0 || tb_before(cbuf[i].tag, cbuf[b1].tag))) b1 = i;
-    o0 = (b0 >= 0) ? cbuf[b0] : '0;
-    o1 = (b1 >= 0) ? cbuf[b1] : '0;
+    cand_t dummy;
+    best3(o0, o1, dummy);
   endfunction
 
   function automatic void model_reset();
@@ -231,8 +244,7 @@ module sorter_tb;
     m_lkv = 0;
     for (int k = 0; k < N1; k++) m_s1[k] = '0;
     for (int j = 0; j < N2; j++) begin
-      m_s2[j][0] = '0;
-      m_s2[j][1] = '0;
+      for (int s = 0; s < 3; s++) m_s2[j][s] = '0;
     end
     for (int m = 0; m < 2; m++) begin
       m_s3[m][0] = '0;
@@ -292,7 +304,7 @@ module sorter_tb;
     logic [8:0]  n_ldc[NF];
     bit          n_lexp[NF];
     cand_t       n_s1[N1];
-    cand_t       n_s2[N2][2];
+    cand_t       n_s2[N2][3];
     cand_t       n_s3[2][2];
     cand_t       n_rt[2];
     cand_t       n_gr;
@@ -352,7 +364,7 @@ module sorter_tb;
         cbuf[i].v = cbuf[i].v && !(m_gr.v && cbuf[i].fn == m_gr.fn) && !(m_gpv && cbuf[i].fn == m_gpf)
                     && elig_st(cbuf[i].cls, cbuf[i].dc);
       end
-      best2(n_s2[j][0], n_s2[j][1]);
+      best3(n_s2[j][0], n_s2[j][1], n_s2[j][2]);
     end
     // likely next grant: first root candidate that is not the current grant and
     // whose class does not lose its only header credit to the current grant
@@ -360,18 +372,26 @@ module sorter_tb;
     for (int k = 1; k >= 0; k--)
       if (m_rt[k].v && !(m_gr.v && m_rt[k].fn == m_gr.fn)
           && !(m_gr.v && m_gr.cls == m_rt[k].cls && one_credit(m_rt[k].cls))) pd = m_rt[k];
-    // stage 3: current grant and likely next grant
+    // stage 3: from each stage-2 node the first two of its three that are neither
+    // the current nor the likely next grant, no masks of its own
     for (int m = 0; m < 2; m++) begin
       cn = 0;
       for (int q = 0; q < 4; q++) begin
+        int taken;
+        taken = 0;
         if (4 * m + q < N2) begin
-          for (int s = 0; s < 2; s++) begin
-            cbuf[cn] = m_s2[4*m+q][s];
-            cbuf[cn].v = cbuf[cn].v && !(m_gr.v && cbuf[cn].fn == m_gr.fn) && !(pd.v && cbuf[cn].fn == pd.fn)
-                         && elig_st(cbuf[cn].cls, cbuf[cn].dc);
-            cn++;
+          for (int s = 0; s < 3; s++) begin
+            cand_t c;
+            c = m_s2[4*m+q][s];
+            if (taken < 2 && c.v && !(m_gr.v && c.fn == m_gr.fn) && !(pd.v && c.fn == pd.fn)) begin
+              cbuf[cn + taken] = c;
+              cbuf[cn + taken].v = elig_st(c.cls, c.dc);
+              taken++;
+            end
           end
         end
+        for (int s = taken; s < 2; s++) cbuf[cn + s] = '0;
+        cn += 2;
       end
       best2(n_s3[m][0], n_s3[m][1]);
     end
@@ -749,8 +769,8 @@ module sorter_tb;
                m_s3[m][1].v, m_s3[m][1].fn, m_s3[m][1].tag);
     for (int j = 0; j < N2; j++)
       if (m_s2[j][0].v)
-        $display("  s2[%0d]: %0b f%0d %h | %0b f%0d %h", j, m_s2[j][0].v, m_s2[j][0].fn, m_s2[j][0].tag,
-                 m_s2[j][1].v, m_s2[j][1].fn, m_s2[j][1].tag);
+        $display("  s2[%0d]: %0b f%0d %h | %0b f%0d %h | %0b f%0d %h", j, m_s2[j][0].v, m_s2[j][0].fn, m_s2[j][0].tag,
+                 m_s2[j][1].v, m_s2[j][1].fn, m_s2[j][1].tag, m_s2[j][2].v, m_s2[j][2].fn, m_s2[j][2].tag);
     l = "  s1:";
     for (int k = 0; k < N1; k++)
       if (m_s1[k].v) l = {l, $sformatf(" [%0d]f%0d", k, m_s1[k].fn)};
