@@ -6,7 +6,7 @@ module store_tb;
   import wfq_pkg::*;
 
   localparam int FUNCS = NUM_FUNCS_MAX;
-  localparam int DEPTH = 24;
+  localparam int DEPTH = 17;
   localparam int NEVER = 32'h7fff_ffff;
 
   // locations of a read, for coverage: a buffer entry, W0 or the bank
@@ -643,7 +643,7 @@ module store_tb;
       loc = locate(eg_bank, eg_row);
       loc_eg[loc]++;
       if (loc < DEPTH) begin
-        loc_group_eg[loc / 6]++;
+        loc_group_eg[loc * 4 / DEPTH]++;
       end
       if (writes_buffered(eg_bank, eg_row) > 1) begin
         fail("a slot held twice in the buffer");
@@ -672,7 +672,7 @@ module store_tb;
         loc = locate(nx_bank, nx_row);
         loc_nx[loc]++;
         if (loc < DEPTH) begin
-          loc_group_nx[loc / 6]++;
+          loc_group_nx[loc * 4 / DEPTH]++;
         end
         if (writes_buffered(nx_bank, nx_row) > 1) begin
           fail("a slot held twice in the buffer");
@@ -1131,6 +1131,9 @@ module store_tb;
     deq_func = '0;
     apply_reset(4);
 
+    // the model's buffer must have the store's size
+    if (u_store.BUFFER_DEPTH != DEPTH) fail($sformatf("store buffer of %0d entries, model %0d", u_store.BUFFER_DEPTH, DEPTH));
+
     //        name           cycles      enqueue     dequeue    funcs enq% deq% gap    9th% block%
     run_phase("random",      cycles,     ENQ_ANY,    DEQ_ANY,   128,  80,  80,  11, 20, 2,   5);
     run_phase("tight",       cycles,     ENQ_ANY,    DEQ_ANY,   24,   90,  90,  1,  4,  5,   5);
@@ -1154,8 +1157,12 @@ module store_tb;
     require("dequeues", n_deq);
     require("dequeues with a next header", n_next);
     for (int k = 0; k < 4; k++) begin
-      require($sformatf("egress read from buffer entries %0d to %0d", 6 * k, 6 * k + 5), loc_group_eg[k]);
-      require($sformatf("next read from buffer entries %0d to %0d", 6 * k, 6 * k + 5), loc_group_nx[k]);
+      // entries of quarter k: (k * DEPTH + 3) / 4 up to the next quarter's first
+      int first, last;
+      first = (k * DEPTH + 3) / 4;
+      last = ((k + 1) * DEPTH + 3) / 4 - 1;
+      require($sformatf("egress read from buffer entries %0d to %0d", first, last), loc_group_eg[k]);
+      require($sformatf("next read from buffer entries %0d to %0d", first, last), loc_group_nx[k]);
     end
     require("next read from W0", loc_nx[LOC_W0]);
     require("egress read from the bank", loc_eg[LOC_SRAM]);
