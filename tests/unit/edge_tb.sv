@@ -2,7 +2,12 @@
 module edge_tb;
   import wfq_pkg::*;
 
+  // the level's function count when given, as the top takes it
+`ifdef WFQ_NUM_FUNCS
+  parameter int NUM_FUNCS = `WFQ_NUM_FUNCS;
+`else
   parameter int NUM_FUNCS = 96;
+`endif
   localparam int WATCHDOG_CYCLES = 200000;
 
   logic clk = 1'b0;

@@ -53,7 +53,12 @@
 module sorter_tb;
   import wfq_pkg::*;
 
+  // the level's function count when given, as the top takes it
+`ifdef WFQ_NUM_FUNCS
+  parameter int NF = `WFQ_NUM_FUNCS;
+`else
   parameter int NF = 128;
+`endif
   localparam int Q = NF / 4;
   localparam int N1 = NF / 4;
   localparam int N2 = NF / 16;

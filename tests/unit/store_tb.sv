@@ -5,7 +5,12 @@ module store_tb;
 
   import wfq_pkg::*;
 
+  // the level's function count when given, as the top takes it
+`ifdef WFQ_NUM_FUNCS
+  localparam int FUNCS = `WFQ_NUM_FUNCS;
+`else
   localparam int FUNCS = NUM_FUNCS_MAX;
+`endif
   localparam int DEPTH = 17;
   localparam int NEVER = 32'h7fff_ffff;
 
@@ -74,7 +79,9 @@ module store_tb;
   logic [63:0]              nx_code;
   logic                     nx_valid;
 
-  wfq_queue_ctrl u_ctrl (
+  wfq_queue_ctrl #(
+    .NUM_FUNCS (FUNCS)
+  ) u_ctrl (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (1'b0),
@@ -1116,7 +1123,7 @@ module store_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     void'($urandom(seed));
-    $display("store_tb seed %0d, %0d cycles a phase", seed, cycles);
+    $display("store_tb %0d functions, seed %0d, %0d cycles a phase", FUNCS, seed, cycles);
 
     cycle = 0;
     errors = 0;
@@ -1135,7 +1142,7 @@ module store_tb;
     if (u_store.BUFFER_DEPTH != DEPTH) fail($sformatf("store buffer of %0d entries, model %0d", u_store.BUFFER_DEPTH, DEPTH));
 
     //        name           cycles      enqueue     dequeue    funcs enq% deq% gap    9th% block%
-    run_phase("random",      cycles,     ENQ_ANY,    DEQ_ANY,   128,  80,  80,  11, 20, 2,   5);
+    run_phase("random",      cycles,     ENQ_ANY,    DEQ_ANY,   FUNCS, 80,  80,  11, 20, 2,   5);
     run_phase("tight",       cycles,     ENQ_ANY,    DEQ_ANY,   24,   90,  90,  1,  4,  5,   5);
     run_phase("burst",       cycles,     ENQ_BURST,  DEQ_ANY,   16,   100, 70,  1,  12, 0,   5);
     run_phase("refill",      cycles,     ENQ_REFILL, DEQ_ANY,   12,   60,  90,  1,  6,  0,   5);

@@ -3,7 +3,12 @@ module tags_tb;
 
   import wfq_pkg::*;
 
+  // the level's function count when given, as the top takes it
+`ifdef WFQ_NUM_FUNCS
+  localparam int FUNCS = `WFQ_NUM_FUNCS;
+`else
   localparam int FUNCS = NUM_FUNCS_MAX;
+`endif
   localparam int HISTORY = 200000;
   localparam int RING = 16;
   localparam int TRAFFIC_START = 100;
@@ -100,7 +105,9 @@ module tags_tb;
   logic [FUNC_W-1:0]         wt_func = '0;
   logic [RECIP_W-1:0]        wt_recip = '0;
 
-  wfq_func_state u_func_state (
+  wfq_func_state #(
+    .NUM_FUNCS (FUNCS)
+  ) u_func_state (
     .clk                     (clk),
     .rst                     (rst),
     .scan_en                 (1'b0),
@@ -160,7 +167,9 @@ module tags_tb;
     .st_lost_func            (st_lost_func)
   );
 
-  wfq_tag_intake u_tag_intake (
+  wfq_tag_intake #(
+    .NUM_FUNCS (FUNCS)
+  ) u_tag_intake (
     .clk                (clk),
     .rst                (rst),
     .start_valid        (start_valid),
@@ -1451,7 +1460,8 @@ module tags_tb;
     expect_equal("start block at rest", start_block, 0);
     expect_equal("grant inhibit at rest", grant_inhibit, 0);
 
-    $display("cycles %0d, checks %0d, starts %0d, next heads %0d", cycle, checks, seen_start, seen_next);
+    $display("%0d functions, cycles %0d, checks %0d, starts %0d, next heads %0d", FUNCS, cycle, checks, seen_start,
+             seen_next);
     $display("cost 257 at weight 1: start %0d, next %0d, granted %0d", seen_max_start, seen_max_next,
              seen_max_granted);
     $display("weights: pending %0d (replaced %0d, applied %0d), idle writes %0d", seen_pend,
