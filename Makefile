@@ -240,6 +240,9 @@ include tests/sweep/errors_sweep.mk
 # Bench cases not met yet
 include tests/misses/misses.mk
 
+# Unit benches at both function counts, outside CI
+include tests/unit/unit.mk
+
 # Clock tree, routing, final views and the whole sign-off
 include flow/backend.mk
 
