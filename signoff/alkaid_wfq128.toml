@@ -34,8 +34,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
-# Injected memory errors and exact tags, in a bench of its own; the last run mixes single and
-# double state-word errors in each copy
+# Injected memory errors and exact tags, in a bench of its own. The eighth run mixes single and
+# double state-word errors in each copy. The collide runs place a weight write's read and an
+# intake read of copy I on the grant loop's repair read in G+3, in one macro and in two.
 [[extra_bench]]
 top = "alkaid_wfq_fault_tb"
 files = ["tb/wfq_tb_pkg.sv", "tb/alkaid_wfq_fault_tb.sv"]
@@ -48,6 +49,8 @@ plusargs = [
   "+test=refills +seed=26",
   "+test=groups +seed=27",
   "+test=states +seed=28 +rf_flip=498:copy_i:1,1020:copy_g:1,2040:copy_:1,4080:copy_i:2,4080:copy_g:1,652:copy_g:2,652:copy_i:1",
+  "+test=collide +seed=29 +rf_flip=1020:copy_g:2,498:copy_i:1",
+  "+test=collide +seed=30 +rf_flip=1020:copy_g:2,498:copy_i:1",
 ]
 
 # Gated macro clocks: each macro clock pin rises exactly in its access cycles, stays still at
