@@ -48,7 +48,10 @@ module wfq_best2_node
   output logic [KEEP-1:0][TAG_W-1:0]    o_tag,
   output logic [KEEP-1:0][1:0]          o_cls,
   output logic [KEEP-1:0][DCRED_W-1:0]  o_dcred,
-  output logic [KEEP-1:0][FUNC_W-1:0]   o_func
+  output logic [KEEP-1:0][FUNC_W-1:0]   o_func,
+  // the function numbers being registered
+  output logic [KEEP-1:0]               n_valid,
+  output logic [KEEP-1:0][FUNC_W-1:0]   n_func
 );
 
   // class 3 is always eligible
@@ -154,6 +157,11 @@ module wfq_best2_node
       end
     end
   end
+
+  for (genvar k = 0; k < KEEP; k++) begin : g_next
+    assign n_valid[k] = |place[k];
+  end
+  assign n_func = m_func;
 
   always_ff @(posedge clk) begin
     if (rst) begin

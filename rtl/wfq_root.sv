@@ -85,11 +85,18 @@ module wfq_root
     .o_tag    (rt_tag),
     .o_cls    (rt_cls),
     .o_dcred  (rt_dcred),
-    .o_func   (rt_func)
+    .o_func   (rt_func),
+    .n_valid  (nx_valid),
+    .n_func   (nx_func)
   );
 
   logic [1:0] live;
   logic [1:0] likely;
+  logic [1:0] nx_valid;
+  logic [1:0][FUNC_W-1:0] nx_func;
+  logic       grant_next;
+  logic [FUNC_W-1:0] grant_func;
+  logic [1:0] was_granted;
   logic [3:0] one4;
 
   // class 3 never runs out of header credit
@@ -99,7 +106,7 @@ module wfq_root
   // header credit to the current grant. Otherwise the entry granted instead
   // would stay unmasked and come back as a duplicate in the root register.
   for (genvar k = 0; k < 2; k++) begin : g_ok
-    assign live[k] = rt_valid[k] && !(gr_valid && (rt_func[k] == gr_func));
+    assign live[k] = rt_valid[k] && !was_granted[k];
     assign likely[k] = live[k] && !(gr_valid && (gr_class == rt_cls[k]) && one4[rt_cls[k]]);
     assign ok[k] = live[k] && elig(rt_cls[k], rt_dcred[k], ex_hdr_ok, ex_dunl, ex_dsat);
   end
@@ -109,16 +116,26 @@ module wfq_root
   assign pd_pick = {!likely[0] && likely[1], likely[0]};
   assign pd_entry = rt_func;
 
+  // Whether each entry that the root register takes is the grant that the grant
+  // register takes, compared a cycle early so that the likely grant is known
+  // soon enough for the masks of stages 2 and 3
+  assign grant_next = !grant_inhibit && (|ok);
+  assign grant_func = ok[0] ? rt_func[0] : rt_func[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       gr_valid <= 1'b0;
+      was_granted <= 2'b00;
     end else begin
-      gr_valid <= !grant_inhibit && (|ok);
+      gr_valid <= grant_next;
+      for (int k = 0; k < 2; k++) begin
+        was_granted[k] <= grant_next && nx_valid[k] && (nx_func[k] == grant_func);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    gr_func <= ok[0] ? rt_func[0] : rt_func[1];
+    gr_func <= grant_func;
     gr_tag <= ok[0] ? rt_tag[0] : rt_tag[1];
     gr_class <= ok[0] ? rt_cls[0] : rt_cls[1];
     gr_dcred <= ok[0] ? rt_dcred[0] : rt_dcred[1];

@@ -250,7 +250,9 @@ module wfq_sorter
         .o_tag    (s2_tag[j]),
         .o_cls    (s2_cls[j]),
         .o_dcred  (s2_dcred[j]),
-        .o_func   (s2_func[j])
+        .o_func   (s2_func[j]),
+        .n_valid  (),
+        .n_func   ()
       );
     end else begin : g_pad
       assign s2_valid[j] = '0;
@@ -345,7 +347,9 @@ module wfq_sorter
       .o_tag    (s3_tag[m]),
       .o_cls    (s3_cls[m]),
       .o_dcred  (s3_dcred[m]),
-      .o_func   (s3_func[m])
+      .o_func   (s3_func[m]),
+      .n_valid  (),
+      .n_func   ()
     );
   end
 
