@@ -210,6 +210,7 @@ module alkaid_wfq #(
   logic [2:0]              st_dunl;
   logic [2:0][DCRED_W-1:0] st_dsat;
   logic [2:0]              st_hdr_one;
+  logic [2:0]              hdr_one_next;
   logic [2:0][8:0]         credit_count_hdr;
   logic [2:0][12:0]        credit_count_data;
   logic [2:0]              data_short;
@@ -504,6 +505,7 @@ module alkaid_wfq #(
     .st_dunl   (st_dunl),
     .st_dsat   (st_dsat),
     .st_hdr_one (st_hdr_one),
+    .hdr_one_next(hdr_one_next),
     .cnt_h     (credit_count_hdr),
     .cnt_d     (credit_count_data),
     .data_short (data_short)
@@ -531,6 +533,7 @@ module alkaid_wfq #(
     .st_dunl       (st_dunl),
     .st_dsat       (st_dsat),
     .st_hdr_one    (st_hdr_one),
+    .hdr_one_next  (hdr_one_next),
     .ex_hdr_ok     (ex_hdr_ok),
     .ex_dunl       (ex_dunl),
     .ex_dsat       (ex_dsat),

@@ -98,6 +98,7 @@ module wfq_credit_gate
   output logic [2:0]                    st_dunl,
   output logic [2:0][DCRED_W-1:0]       st_dsat,
   output logic [2:0]                    st_hdr_one,
+  output logic [2:0]                    hdr_one_next,
   // available counts (for observation)
   output logic [2:0][8:0]               cnt_h,
   output logic [2:0][12:0]              cnt_d
@@ -163,6 +164,7 @@ module wfq_credit_gate
 
     // counts after the current grant's consumption
     assign eff_h = cnt_h[c] - 9'(con);
+    assign hdr_one_next[c] = (lim_h[c] != 8'd0) && (eff_h == 9'd1);
     assign eff_d = cnt_d[c] - con_d;
 
     assign hdr_raw = cfg_h[c] && ((lim_h[c] == 8'd0) || (!eff_h[8] && (eff_h != 9'd0)));
@@ -231,7 +233,7 @@ module wfq_credit_gate
         st_hdr_ok[c] <= ex_hdr_ok[c];
         st_dunl[c] <= ex_dunl[c];
         st_dsat[c] <= ex_dsat[c];
-        st_hdr_one[c] <= (lim_h[c] != 8'd0) && (eff_h == 9'd1);
+        st_hdr_one[c] <= hdr_one_next[c];
         hdr_seen <= {hdr_seen[1:0], hdr_raw};
         lim_seen <= {lim_seen[1:0], lim_d[c] != 12'd0};
         if (hold[c]) begin

@@ -21,6 +21,7 @@ module wfq_root
   input  logic [2:0]                    st_dunl,
   input  logic [2:0][DCRED_W-1:0]       st_dsat,
   input  logic [2:0]                    st_hdr_one,
+  input  logic [2:0]                    hdr_one_next,
   // exact credit state after the current grant (combinational, credit gate)
   input  logic [2:0]                    ex_hdr_ok,
   input  logic [2:0]                    ex_dunl,
@@ -98,9 +99,19 @@ module wfq_root
   logic [FUNC_W-1:0] grant_func;
   logic [1:0] was_granted;
   logic [3:0] one4;
+  logic [2:0] one_here;
 
   // class 3 never runs out of header credit
-  assign one4 = {1'b0, st_hdr_one};
+  // A copy of the status register beside the root, which the likely grant reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      one_here <= 3'b000;
+    end else begin
+      one_here <= hdr_one_next;
+    end
+  end
+
+  assign one4 = {1'b0, one_here};
 
   // The likely next grant passes over an entry whose class loses its last
   // header credit to the current grant. Otherwise the entry granted instead
