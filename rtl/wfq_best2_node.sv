@@ -51,6 +51,7 @@ module wfq_best2_node
   output logic [KEEP-1:0][FUNC_W-1:0]   o_func,
   // the function numbers being registered
   output logic [KEEP-1:0]               n_valid,
+  output logic [KEEP-1:0][1:0]          n_cls,
   output logic [KEEP-1:0][FUNC_W-1:0]   n_func
 );
 
@@ -161,6 +162,7 @@ module wfq_best2_node
   for (genvar k = 0; k < KEEP; k++) begin : g_next
     assign n_valid[k] = |place[k];
   end
+  assign n_cls = m_cls;
   assign n_func = m_func;
 
   always_ff @(posedge clk) begin

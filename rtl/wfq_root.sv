@@ -88,6 +88,7 @@ module wfq_root
     .o_dcred  (rt_dcred),
     .o_func   (rt_func),
     .n_valid  (nx_valid),
+    .n_cls    (nx_cls),
     .n_func   (nx_func)
   );
 
@@ -99,26 +100,19 @@ module wfq_root
   logic [FUNC_W-1:0] grant_func;
   logic [1:0] was_granted;
   logic [3:0] one4;
-  logic [2:0] one_here;
+  logic [1:0][1:0] nx_cls;
+  logic [1:0] grant_cls;
+  logic [1:0] pass_over;
 
   // class 3 never runs out of header credit
-  // A copy of the status register beside the root, which the likely grant reads
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      one_here <= 3'b000;
-    end else begin
-      one_here <= hdr_one_next;
-    end
-  end
-
-  assign one4 = {1'b0, one_here};
+  assign one4 = {1'b0, hdr_one_next};
 
   // The likely next grant passes over an entry whose class loses its last
   // header credit to the current grant. Otherwise the entry granted instead
   // would stay unmasked and come back as a duplicate in the root register.
   for (genvar k = 0; k < 2; k++) begin : g_ok
     assign live[k] = rt_valid[k] && !was_granted[k];
-    assign likely[k] = live[k] && !(gr_valid && (gr_class == rt_cls[k]) && one4[rt_cls[k]]);
+    assign likely[k] = live[k] && !pass_over[k];
     assign ok[k] = live[k] && elig(rt_cls[k], rt_dcred[k], ex_hdr_ok, ex_dunl, ex_dsat);
   end
 
@@ -128,19 +122,22 @@ module wfq_root
   assign pd_entry = rt_func;
 
   // Whether each entry that the root register takes is the grant that the grant
-  // register takes, compared a cycle early so that the likely grant is known
-  // soon enough for the masks of stages 2 and 3
+  // register takes, or would be passed over for its class, is decided a cycle
+  // early, so that the likely grant is known soon enough for stage 3's masks
   assign grant_next = !grant_inhibit && (|ok);
   assign grant_func = ok[0] ? rt_func[0] : rt_func[1];
+  assign grant_cls = ok[0] ? rt_cls[0] : rt_cls[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gr_valid <= 1'b0;
       was_granted <= 2'b00;
+      pass_over <= 2'b00;
     end else begin
       gr_valid <= grant_next;
       for (int k = 0; k < 2; k++) begin
         was_granted[k] <= grant_next && nx_valid[k] && (nx_func[k] == grant_func);
+        pass_over[k] <= grant_next && (nx_cls[k] == grant_cls) && one4[nx_cls[k]];
       end
     end
   end
@@ -148,7 +145,7 @@ module wfq_root
   always_ff @(posedge clk) begin
     gr_func <= grant_func;
     gr_tag <= ok[0] ? rt_tag[0] : rt_tag[1];
-    gr_class <= ok[0] ? rt_cls[0] : rt_cls[1];
+    gr_class <= grant_cls;
     gr_dcred <= ok[0] ? rt_dcred[0] : rt_dcred[1];
   end
 

@@ -253,6 +253,7 @@ module wfq_sorter
         .o_dcred  (s2_dcred[j]),
         .o_func   (s2_func[j]),
         .n_valid  (),
+        .n_cls    (),
         .n_func   ()
       );
     end else begin : g_pad
@@ -350,6 +351,7 @@ module wfq_sorter
       .o_dcred  (s3_dcred[m]),
       .o_func   (s3_func[m]),
       .n_valid  (),
+      .n_cls    (),
       .n_func   ()
     );
   end
