@@ -2,6 +2,37 @@
 Alkaid-WFQ release notes
 =========================
 
+Release 1.6 (in progress)
+=========================
+
+Release 1.6 repairs faults found in the RTL of release 1.5 (commit 2abe012) and makes a new
+layout of each level from the repaired RTL. The outlines, pins, macro places, grid and bump maps
+stay as they were.
+
+What changed
+------------
+
+* Stage 2 of the sorter keeps the best three of its four stage-1 winners, and stage 3 takes from
+  each stage-2 node the first two that are neither the current nor the likely next grant. Sets of
+  24 functions of which 16 share a stage-2 node got 0.91 to 0.93 grants per cycle and now get one
+  at every node of both function counts, with equal weights, with unequal costs and with the
+  plan's weighted example.
+* The four header banks share one write buffer of 17 entries in place of four queues of 6, and
+  W0 writes its own bank directly when it can. Functions moving in step on one bank no longer
+  lower ``in_ready`` at 96 functions. The seven entries saved pay for stage 2's third place.
+* A large head under a limited header type that is refilled in bursts is granted within the hold
+  bound (it could wait forever), and a class that only waits for returns is no longer held.
+* Weight writes of idle functions and limit writes cost no grant cycle; a write that ends an
+  unlimited setting is applied as a lowering.
+* The global-routing stage stops on overflow left by any global route, the incremental one
+  included.
+* The interface and the plan give the cycles of eight rules, the range of the credit counts, and
+  no rate for a head larger than its type's limit.
+* New tests: a set per stage-2 node, a bank set and two review sets in ``rate24``; the
+  configuration testbench (large heads, weight and limit writes); the fault testbench's
+  ``collide`` run; ``make unit-benches``. The case of a class at one or four header credits
+  beside other classes fails and runs in ``make bench-misses``.
+
 Release 1.5 (in progress)
 =========================
 
