@@ -95,7 +95,7 @@ module sorter_tb;
   logic [1:0]  rf_class = 0;
   logic [8:0]  rf_dcred = 0;
 
-  logic [2:0]       ex_hdr_ok, ex_dunl, st_hdr_ok, st_dunl, st_hdr_one;
+  logic [2:0]       ex_hdr_ok, ex_dunl, st_hdr_ok, st_dunl, st_hdr_one, hdr_one_next;
   logic [2:0][8:0]  ex_dsat, st_dsat;
   logic [2:0][8:0]  cnt_h;
   logic [2:0][12:0] cnt_d;
@@ -112,7 +112,7 @@ module sorter_tb;
     .wa_valid, .wa_func, .wa_tag, .wa_class, .wa_dcred,
     .wb_valid, .wb_func, .wb_tag, .wb_class, .wb_dcred,
     .grant_inhibit,
-    .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one, .ex_hdr_ok, .ex_dunl, .ex_dsat,
+    .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one, .hdr_one_next, .ex_hdr_ok, .ex_dunl, .ex_dsat,
     .gr_valid, .gr_func, .gr_tag, .gr_class, .gr_dcred, .expired_out, .data_short
   );
 
@@ -121,7 +121,7 @@ module sorter_tb;
     .cr_ph, .cr_pd, .cr_nph, .cr_npd, .cr_cplh, .cr_cpld,
     .gr_valid, .gr_class, .gr_dcred,
     .rf_valid, .rf_class, .rf_dcred, .data_short,
-    .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one,
+    .ex_hdr_ok, .ex_dunl, .ex_dsat, .st_hdr_ok, .st_dunl, .st_dsat, .st_hdr_one, .hdr_one_next,
     .cnt_h, .cnt_d
   );
 
