@@ -260,3 +260,67 @@
     partner_release(CR_CPLD);
     wait_drained();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Functions in step on one header bank
+
+  // Functions of one f mod 4 that start together at slot 0 with full queues read and refill one
+  // bank in step. The write buffer and W0 hold exactly the refills of 24 such functions, so
+  // in_ready stays high for them. More cannot fit, and in_ready must fall until the buffer has
+  // room, while no header is lost, repeated or changed and a header still leaves every cycle.
+  task automatic store_in_step(string label, int funcs [$], bit overflow);
+    localparam int SETTLE = 20;
+    localparam int WINDOW = 300;
+    int start;
+    int low;
+    int first_low;
+    int left;
+    wait_settled();
+    apply_reset(2);
+    wait_ready();
+    foreach (funcs[i])
+      gen_function(funcs[i], CLS_P, 0, 0);
+    fill_queues();
+    set_limits(0, 0, 0, 0, 0, 0);
+    start = cycle;
+    low = 0;
+    first_low = -1;
+    left = 0;
+    while (cycle - start < SETTLE + WINDOW) begin
+      if (!in_ready) begin
+        low++;
+        if (first_low < 0)
+          first_low = cycle - start;
+      end
+      if (cycle - start >= SETTLE && eg_valid)
+        left++;
+      wait_cycles(1);
+    end
+    gen_stop();
+    wait_drained();
+    note($sformatf("%s: %0d functions in step, in_ready low in %0d of %0d cycles from the limit writes (first after %0d), %0d headers left in %0d cycles",
+                   label, funcs.size(), low, SETTLE + WINDOW, first_low, left, WINDOW));
+    if (!overflow && low > 0)
+      fail($sformatf("%s: in_ready fell %0d cycles after the limit writes with %0d functions in step",
+                     label, first_low, funcs.size()));
+    if (overflow && low == 0)
+      fail($sformatf("%s: in_ready never fell with %0d functions in step, more than the write buffer holds",
+                     label, funcs.size()));
+    if (left < WINDOW)
+      fail($sformatf("%s: %0d headers left in %0d cycles with %0d functions backlogged", label,
+                     left, WINDOW, funcs.size()));
+  endtask
+
+  // 24 functions of one f mod 4, then functions that need more than the buffer: at 96 functions
+  // all 48 of two adjacent f mod 4, at 128 all 32 of one
+  task automatic store_cases();
+    int fit [$];
+    int over [$];
+    for (int i = 0; i < 24; i++)
+      fit.push_back(4 * i + 2);
+    for (int func = 0; func < num_funcs; func++)
+      if ((num_funcs == 128) ? (func % 4 == 1) : (func % 4 < 2))
+        over.push_back(func);
+    store_in_step("store fit", fit, 0);
+    store_in_step("store overflow", over, 1);
+  endtask
