@@ -96,6 +96,7 @@ plusargs = [
   "+test=large_ph12 +seed=61",
   "+test=large_ph7 +seed=62",
   "+test=large_np7 +seed=63",
+  "+test=large_cpl12 +seed=68",
   "+test=weight_idle +seed=64",
   "+test=weight_lone +seed=65",
   "+test=weight_credit +seed=66",

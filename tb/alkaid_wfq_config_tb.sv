@@ -172,7 +172,7 @@ module alkaid_wfq_config_tb;
     return item;
   endfunction
 
-  // write of 1,024 DW, 256 data credits
+  // 1,024 DW of data, 256 data credits
   function automatic logic [127:0] large_header(int cls);
     logic [127:0] hdr;
     hdr = make_header(cls, 4);
@@ -185,7 +185,7 @@ module alkaid_wfq_config_tb;
   // ---------------------------------------------------------------------------
   // Large head under a limited header type refilled in bursts
 
-  // Seven functions keep the class backlogged with writes of 1 to 16 DW (1 to 8 when
+  // Seven functions keep the class backlogged with 1 to 16 DW of data (1 to 8 when
   // non-posted), and every credit comes back 33 cycles after its eg_valid. A head of 256 data
   // credits for the function at the given weight must leave within LARGE_BOUND of the cycle
   // from which it is at its leaf with the earliest tag.
@@ -202,10 +202,11 @@ module alkaid_wfq_config_tb;
       partner_policy(kind, MODE_RANDOM, RETURN_DELAY, RETURN_DELAY);
     mirror_reset();
     mirror_on = 1;
-    if (cls == CLS_P)
-      set_limits(header_limit, 259, 0, 0, 0, 0);
-    else
-      set_limits(0, 0, header_limit, 259, 0, 0);
+    case (cls)
+      CLS_P: set_limits(header_limit, 259, 0, 0, 0, 0);
+      CLS_NP: set_limits(0, 0, header_limit, 259, 0, 0);
+      default: set_limits(0, 0, 0, 0, header_limit, 259);
+    endcase
     set_weight(LARGE_FUNC, weight);
     wait_sent();
     mirror_recip[LARGE_FUNC] = longint'(recip_table[weight]);
@@ -276,6 +277,7 @@ module alkaid_wfq_config_tb;
     case (variant)
       "ph12": large_head("large_ph12", CLS_P, 12, 255, cap);
       "ph7": large_head("large_ph7", CLS_P, 7, 1, cap);
+      "cpl12": large_head("large_cpl12", CLS_CPL, 12, 255, cap);
       default: large_head("large_np7", CLS_NP, 7, 1, cap);
     endcase
   endtask
@@ -603,6 +605,7 @@ module alkaid_wfq_config_tb;
       "large_ph12": run_large("ph12");
       "large_ph7": run_large("ph7");
       "large_np7": run_large("np7");
+      "large_cpl12": run_large("cpl12");
       "weight_idle": weight_idle();
       "weight_lone": weight_lone();
       "weight_credit": weight_credit();
