@@ -375,11 +375,11 @@ flight can grant ``f`` twice. A masked winner leaves its runner-up instead of a 
 keeps a third head because the registers above it hold only two, and the heads that the root is
 about to grant often hold both places of one stage-2 node there. Stage 3 takes from each stage-2
 triple the first two heads that are neither the current nor the likely next grant, so it still
-sees two of the node's heads when one of them is being granted. With only two kept at stage 2,
-the 16 functions of one stage-2 node alone got 0.57 grants per cycle, since the subtree's next
-heads needed three cycles from the stage-2 register to the grant register once the two were
-granted. With three they get 0.79, of the 0.8 that their four stage-1 groups allow. Leaf writes come from port A (intake tag path), port B (grant loop), the invalidation and
-the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
+sees two of the node's heads when one of them is being granted. With two kept, a subtree whose
+two heads above stage 2 are granted would need three cycles from the stage-2 register to the
+grant register for its next head; with three, the 16 functions of one stage-2 node alone get
+0.79 grants per cycle, of the 0.8 that their four stage-1 groups allow. Leaf writes come from
+port A (intake tag path), port B (grant loop), the invalidation and the stale rewrite. A new tag from port A or B wins over a stale rewrite in the same cycle.
 
 The root also names the likely next grant. It is the first of its two candidates that is not the
 current grant, passing over one whose class has a single header credit that the current grant

@@ -25,6 +25,13 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 12     ad36f26     sign-off     +60.8      0          +6.2 FF   1 track    0      12,396      ``closure_1.3.rst``
 13a    d03d610     trial        +47.1      0          +1.9 FF   0          n/a    12,769      ``trial_1g2.rst``
 13     f898aef     sign-off     +44.9      0          +4.5 FF   0          0      12,623      ``closure_1.4.rst``
+14     c359596     sign-off     +55.4      0          +6.8 FF   0          0      12,368      ``closure_1.6.rst``
+15     c359596     sign-off     +60.0      0          +6.6 FF   0          0      15,205      ``closure_1.6.rst``
+16a    d5f909d     trial        -107.7     -30,242    +6.2 FF   0          n/a    n/a         ``closure_1.6.rst``
+16b    3f637c0     trial        -16.5      -735       +8.4 FF   0          n/a    n/a         ``closure_1.6.rst``
+16c    ce359a0     trial        -31.5      -5,205     +7.3 FF   0          n/a    n/a         ``closure_1.6.rst``
+16d    500dcfc     trial        -32.5      -4,016     +6.8 FF   0          n/a    n/a         ``closure_1.6.rst``
+16     c359596     sign-off     +18.1      0          +7.4 FF   0          0      12,603      ``closure_1.6.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -70,3 +77,8 @@ directed case and its seed sweep at both function counts.
 Release 1.5 makes no layout run: ``directed_mutants_1.5.rst`` records the main testbench's
 directed mutant cases and their checks, ``drc_windows.rst`` and ``drc/`` the DRC seeds run on the
 released layouts, and ``hold_correlation.rst`` the cause of the hold gap at the SRAM inputs.
+Runs 14, 15 and 16 are release 1.6, the repaired RTL frozen at commit c359596 on each level's
+outline and pins: the whole runs, with ``--record``, of ``alkaid_wfq`` (14), ``alkaid_wfq128`` (15)
+and ``alkaid_wfq_1g2`` (16, at 833 ps). Runs 16a to 16d are the grade's layouts of the RTL commits
+before the freeze, judged by the final stage's own report at 833 ps; their hold is that report's
+at the fast corner, and their area was not kept.
