@@ -506,8 +506,8 @@ record of the first synthesis has the details. In release 1.1 the clock gates of
 replace their hold multiplexers, and synthesis counts 72,496 cells against 82,535 in release 1.0,
 with the same 15,771 flip-flops. Release 1.3 removes the state of functions 96 to 127 at 96
 functions: 69,003 cells, 14,907 flip-flops and 327 clock gates. Release 1.6 shares the write
-buffer at 17 entries and keeps three heads at stage 2: 69,091 cells, 14,408 flip-flops and 320
-clock gates.
+buffer at 17 entries and keeps three heads at stage 2: 69,586 cells, 14,412 flip-flops and 320
+clock gates (85,830 cells and 17,420 flip-flops at 128 functions).
 
 The derivative ``alkaid_wfq128`` builds 128 leaves, for which the plan had estimated about 50,000
 cells. Synthesis counts 85,423 cells and 17,813 flip-flops (19,187 um2), against 72,496 and
@@ -542,8 +542,9 @@ the other clock gates are those of ``alkaid_wfq``. The header store and the regi
 function state is the whole array, and the derivative's netlist is the same as before release
 1.3's resizing. The
 derivative has an outline of its own, derived from its own scan netlist by the rule under
-Floorplan: its frozen scan netlist has ``A`` = 14,064.9 um2, which gives a core of 287.28 x 143.64
-um (532 rows) in a die of 291.60 x 145.80 um. The macros stand as in ``alkaid_wfq``, relative to
+Floorplan: its scan netlist frozen for release 1.2 had ``A`` = 14,064.9 um2, which gave a core of
+287.28 x 143.64 um (532 rows) in a die of 291.60 x 145.80 um; release 1.6's has 14,117.5 um2 and
+starts there at 50.1%. The macros stand as in ``alkaid_wfq``, relative to
 the core's edges, so the sorter field to the west grows with the outline, and the pins keep the
 order of ``alkaid_wfq`` on the taller edges.
 
@@ -551,8 +552,8 @@ Speed grade alkaid_wfq_1g2
 ==========================
 
 The speed grade is ``alkaid_wfq`` at 1.2 GHz (833 ps) in functional mode. It is not a new design:
-it places release 1.3's synthesized netlist of ``alkaid_wfq``, which synthesis gives at 1,000 ps
-from the same RTL, on 1.3's outline, pins and bump map, and only the layout's repairs work to the
+it places the synthesized netlist of ``alkaid_wfq`` of the same release, which synthesis gives at
+1,000 ps from the same RTL, on ``alkaid_wfq``'s outline, pins and bump map, and only the layout's repairs work to the
 shorter period. Everything in this specification holds for it unchanged, the cycle counts of the
 pipeline included, since the logic is the same. The shift clock stays at 100 MHz, and the port
 budgets stay in picoseconds (400, 500 and 450 ps), so they take a larger share of the period. The
@@ -568,8 +569,8 @@ the scan netlist, ``W x H = 2 (A + 6,554)`` and ``W = 2H``, which gives
 
     ``H = sqrt(A + 6,554) um`` and ``W = 2H``,
 
-rounded up to whole rows and sites. The scan netlist frozen for release 1.3 has ``A`` = 11,479.3
-um2, which gives the outline below. It is fixed in the level's settings at that freeze, so that
+rounded up to whole rows and sites. The scan netlist frozen for release 1.3 had ``A`` = 11,479.3
+um2, which gave the outline below; release 1.6's has 11,490.2 um2 and starts in it at 49.9%. It is fixed in the level's settings at that freeze, so that
 the macro places and the bump feed points stay put, and the floorplan check fails unless the scan
 netlist is the frozen one and starts within half a point of 50%. Releases 1.0 to 1.2 had a core of
 278.64 x 139.32 um (516 rows) in a die of 282.96 x 141.48 um, fixed at the first freeze for ``A`` =
@@ -581,7 +582,7 @@ Outline                Width x height (um)             Rows and sites
 =====================  ==============================  =====================
 Core                   268.92 x 134.46                 498 rows, 4,980 sites
 Die                    273.24 x 136.62                 2.16 um margin east and west, 1.08 um north and south
-Starting utilization   49.9%                           (11,479 + 6,554) / 36,159 um2
+Starting utilization   49.9%                           (11,490 + 6,554) / 36,159 um2
 =====================  ==============================  =====================
 
 ===========  ==========  =============================================================================

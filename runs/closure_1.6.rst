@@ -136,8 +136,8 @@ Hold, 8 ps, both modes                 >= 0                     +7.4 ps at FF (T
 Scan shift at 100 MHz                  >= 0                     +5.64 ns
 Clock gate enables (own)               >= 0                     +49.2 ps setup (SS), +81.4 ps hold
                                                                 (FF), 320 gates
-Port groups at SS in the block         >= 18 ps                 +59.0 ps (``in_*`` outputs, without
-                                                                the reconvergence credit)
+Port groups at SS in the block         >= 18 ps                 +71.3 ps (``in_*`` outputs; 59.0
+                                                                without the reconvergence credit)
 Port groups from the views             >= 0                     +13.2 ps (``cr_*`` hold at FF)
 Read-back of the views                 within 5 ps              2.6 ps
 Grant rate, 24 functions / peak        1.0                      1.0 / 1.0
