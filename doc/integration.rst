@@ -6,9 +6,10 @@ Alkaid-WFQ integration
 with ``NUM_FUNCS`` = 96, eight SRAM macros, full scan and clock gating. Its signal pins lie on the
 west and east edges only, it is powered through M9 from bumps directly above it, and it takes one
 clock and one reset, both synchronous. The ports and the rules seen at them are given in the
-Alkaid-WFQ interface document. Figures taken from a layout come from run 12 of the run table, the
-whole sign-off run of the layout of release 1.3. The release notes and the Status section of the
-project's readme give the sign-off verdict.
+Alkaid-WFQ interface document. Figures taken from a layout come from run 14 of the run table, the
+whole sign-off run of release 1.6's layout on the RTL frozen at commit c359596 (run record *Runs
+14 to 16: the repaired RTL of release 1.6 at each level*). The release notes and the Status section
+of the project's readme give the sign-off verdict.
 
 Deliverables
 ============
@@ -52,9 +53,8 @@ extraction rules.
 Outline and pins
 ================
 
-The outline was derived from the area of the scan netlist at 50% utilization and is fixed at the
-RTL freeze of release 1.3. Releases 1.0 to 1.2 had a larger outline, fixed at the first RTL freeze
-for a netlist that still held the state of 128 functions.
+The outline was derived from the area of the scan netlist at 50% utilization. It was fixed at the
+RTL freeze of release 1.3, and every later release keeps it.
 
 =================  =================================================  ==============================
 Figure             Value                                              Source
@@ -63,9 +63,9 @@ Shape              rectangle, twice as wide (west to east) as tall    specificat
 Utilization        50% of the core at the start, cells and macros     specification
 Die                273.24 x 136.62 um, 37,330.0 um2                   fixed at the 1.3 RTL freeze
 Core               268.92 x 134.46 um, from (2.16, 1.08) um           fixed at the 1.3 RTL freeze
-Utilization, 1.3   49.9% of the core at the start (11,479.3 um2 of    ``make check-floorplan``
-                   cells and 6,554.2 um2 of macros)
-Placed cells       76,756, of which 1,118 spare and tie cells         run 12
+Utilization        49.9% of the core at the start (11,490.2 um2 of    ``make check-floorplan``,
+                   cells and 6,554.2 um2 of macros)                   run 14
+Placed cells       76,497, of which 1,131 spare and tie cells         run 14
 =================  =================================================  ==============================
 
 Signal pins are on M4 and M6, at least two tracks apart, and every pin stands where
@@ -107,54 +107,64 @@ one of the layout checks that ``make signoff`` runs, and ``make lef-compare-self
 failing on an abstract 0.054 um wider, on one with ``clk`` moved north by 0.048 um and on one
 without ``eg_valid``.
 
-Release 1.3 is a new revision of the block and not a drop-in for releases 1.0 to 1.2. Against 1.0's
-abstract its die is 9.72 um narrower and 4.86 um lower, and every pin but ``in_free_valid`` has
-moved (1,136 differences, listed in ``runs/lef_diff_1.0_1.3.txt``). A chip that takes 1.3 redoes:
+The abstract of release 1.6 equals this list, so 1.6 is a drop-in at the abstract level for a
+chip floorplanned on release 1.3 or a later one. The layout inside is new, made from the RTL of
+1.6 on the same outline, pins, macro places, grid and bump map. Such a chip keeps its floorplan,
+pin plan and bump map, and takes from 1.6:
 
-* its floorplan and the block's pin positions, from ``flow/pins.csv`` and the new abstract,
-* its bump map over the block, with the centres given under Power,
-* the scan chain lengths and its scan patterns, from the new ``scan_chains.txt``,
-* its clock tree against the new insertion delay, and its timing with 1.3's views and SPEF.
+* the timing views, the SPEF, both netlists and the GDS, with which it redoes its timing, LVS and
+  DRC,
+* the insertion delay under Clocking, to which it balances its clock tree again,
+* the new ``scan_chains.txt``, from which it makes its scan patterns again, because the chains
+  hold other flip-flops in another order,
+* the spare list, for any later functional ECO,
+* the power and drop figures under Power.
 
-A chip floorplanned on 1.0's abstract keeps taking release 1.2's ``alkaid_wfq``, whose layout,
-views and figures are release 1.1's (commit fd3bf1e, rebuilt byte for byte).
+Releases 1.0 to 1.2 of ``alkaid_wfq`` had a larger outline. Against 1.0's abstract the present
+die is 9.72 um narrower and 4.86 um lower, and every pin but ``in_free_valid`` has moved (1,136
+differences, listed in ``runs/lef_diff_1.0_1.3.txt``). A chip floorplanned on those releases
+also redoes its floorplan, the block's pin positions from ``flow/pins.csv`` and its bump map over
+the block, with the centres given under Power. Without that, it can take only release 1.2's
+``alkaid_wfq`` (commit fd3bf1e), which has none of the later releases' RTL changes.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, in one domain without switches, at the kit's 0.7 V
-(0.63 V at the slow corner). Signals use M1 to M7. Inside, the grid has M1 and M2 rails, M5, M6
-and M7 straps, a denser M5 grid over the banks and denser M5, M6 and M7 grids over the register
-files. The M8 straps (east-west) and the M9 straps (north-south) are 2.0 um wide at a pitch of
-10 um for each net, with VDD and VSS alternating 5 um apart. The M9 straps run over the full height and are the supply pins of the abstract.
+(0.63 V at the slow corner). Signals use M1 to M7. Inside, the grid has M1 and M2 rails, M5, M6 and
+M7 straps, a denser M5 grid over the banks and denser M5, M6 and M7 grids over the register files.
+The M8 straps (east-west) and the M9 straps (north-south) are 2.0 um wide at a pitch of 10 um for
+each net, with VDD and VSS alternating 5 um apart. The M9 straps run over the full height and are
+the supply pins of the abstract.
 
 The chip feeds the block from bumps on a 40 um checkerboard, VDD and VSS alternating, with 16 um
-pads centred on the outline and every pad inside it. For the outline of 1.3 this gives
-7 columns and 4 rows, with centres at x = 16.62 + 40i um and y = 8.31 + 40j um (21.48 + 40i and
-10.74 + 40j in releases 1.0 to 1.2), and the south-west bump is VDD. The top row's pads reach
-136.31 um, inside the 136.62 um die. Each bump feeds the M9 straps of its own net under its pad. ``bumps.toml``
-lists these feed points as the sign-off's drop analysis uses them (140 per net). The power-grid
-stage writes it, and the copy kept with the sign-off configuration equals it for the fixed
-outline.
+pads centred on the outline and every pad inside it. For this outline that gives 7 columns and 4
+rows, with centres at x = 16.62 + 40i um and y = 8.31 + 40j um, and the south-west bump is VDD. The
+top row's pads reach 136.31 um, inside the 136.62 um die. Each bump feeds the M9 straps of its own
+net under its pad. ``bumps.toml`` lists these feed points as the sign-off's drop analysis uses them
+(140 per net). The power-grid stage writes it, and the copy kept with the sign-off configuration
+equals it for the fixed outline.
 
 Static drop must stay within 3% per rail at 1.25 times the power of the peak workload, which is
 2.4% at the peak workload's power. The analysis holds the feed points at the supply, and the drop
-in the package and the bumps counts against the chip's own budget. Release 1.3 takes 43.45 mW at
-the peak workload by sign-off (43.84 mW in release 1.1, 77.05 mW in release 1.0), and
-``runs/power_1.3.rst`` breaks this down by unit and by kind. At that power run 12 measured 0.97% on
-VDD and 1.09% on VSS. Our own map (``make ir-map``) counts 48.0 mW at the peak workload and reads
-1.43% and 1.44% against 3% at 1.25 times that power (59.99 mW), worst between copy G's register
-files on VDD and east of bank 3 on VSS. The plan's power section has the grid's layer table and both maps.
+in the package and the bumps counts against the chip's own budget. The block takes 44.47 mW at
+the peak workload by sign-off in run 14, of which 1.22 mW is leakage. The sign-off report's power
+check splits it into 26.52 mW in the macros, 8.37 mW in the registers, 4.81 mW in the clock tree
+and 4.77 mW in the other logic. At that power run 14 measured 0.84% on VDD and 1.34% on VSS. Our
+own map (``make ir-map``) counts 49.34 mW at the peak workload and reads 1.37% on VDD and 1.89% on
+VSS against 3% at 1.25 times that power (61.67 mW). The worst drop on VDD lies at the south end of
+the gap between banks 2 and 3, and on VSS between copy G's register files. The plan's Power grid
+section has the grid's layer table and both maps.
 
 Clocking
 ========
 
 ``clk`` is the only clock port. It carries the 1.0 ns clock in functional mode and the 10 ns shift
 clock in shift mode. The chip selects the test clock ahead of the block. The tree inside starts at
-a root buffer at the centre of the sorter's registers and is balanced through the 327 clock gates
+a root buffer at the centre of the sorter's registers and is balanced through the 320 clock gates
 to the register and macro clock pins. Each of the 12 macro clock pins sits behind a clock gate of
 its own, which the tree balances like the gates of the register groups. The tree is routed on M4
-to M7 and built for 30 ps of skew and 60 ps of slew (37.7 ps of skew at SS in run 12).
+to M7 and built for 30 ps of skew and 60 ps of slew (27.7 ps of register skew at SS in run 14).
 
 The chip must balance its own tree to the block's insertion delay, treating the ``clk`` pin as a
 sink whose registers are clocked one insertion delay later. ``make clock-report`` writes the
@@ -165,22 +175,21 @@ macro clock pin with the clock gate it comes through, if any, and its arrival in
 The report fails when a macro clock pin cannot be traced back to ``clk`` through buffers,
 inverters and the clock inputs of clock gates. The final stage also sums up the tree in
 ``final_clock.txt``, and the timing views carry the latency as the clock-tree path of ``clk`` at
-each corner. These figures change with every layout. For run 12 they were, from the ``clk`` pin
+each corner. These figures change with every layout. For run 14 they are, from the ``clk`` pin
 with the port driver of the constraints and without derates:
 
 ======  =====================  ==============  =============  =========================
 Corner  Registers, min-max     Register mean   Register skew  Macro pins from the mean
 ======  =====================  ==============  =============  =========================
-SS      223.4 to 261.1 ps      245.6 ps        37.7 ps        -6.9 to +2.6 ps
-TT      170.7 to 196.9 ps      182.4 ps        26.3 ps        -3.4 to +3.4 ps
-FF      138.4 to 161.6 ps      147.5 ps        23.3 ps        -1.7 to +9.6 ps
+SS      227.2 to 254.9 ps      246.6 ps        27.7 ps        -9.4 to -1.5 ps
+TT      169.7 to 190.1 ps      182.9 ps        20.4 ps        -5.3 to +1.9 ps
+FF      137.6 to 154.4 ps      147.3 ps        16.9 ps        -3.1 to +3.8 ps
 ======  =====================  ==============  =============  =========================
 
 Shift mode has the same tree and the same figures.
 
-The register mean at SS was 222.4 ps in run 9 (release 1.0), 254.7 ps in run 10 (releases 1.1
-and 1.2) and is 245.6 ps in run 12, so a chip balances its tree to the views of the release it
-takes.
+A chip balances its tree to the views of the release it takes. The register mean at SS was
+245.6 ps in release 1.3's layout, so a chip that moves from it to 1.6 balances again.
 
 ``make gate-timing`` reports the setup and hold slack at the enable (ENA) and test (SE) pins of
 every clock gate, again in one session for each corner and mode, and writes the tables to
@@ -189,17 +198,17 @@ and inverters are listed on their own with that pin. The check fails on negative
 session that finds no clock gate or does not finish, on a table line that it cannot read, and on
 an enable that is neither timed nor held by case analysis. Both modes hold ``scan_en``, so the
 test pins have no timing and are shown as held at 0 in functional mode and at 1 in shift mode.
-The least slack at ENA over the 327 gates of run 12, in functional mode, was:
+The least slack at ENA over the 320 gates of run 14, in functional mode, is:
 
 ======  =========  ========
 Corner  Setup      Hold
 ======  =========  ========
-SS      89.2 ps    166.7 ps
-TT      352.2 ps   110.0 ps
-FF      481.9 ps   76.4 ps
+SS      119.4 ps   167.3 ps
+TT      366.8 ps   111.9 ps
+FF      500.0 ps   79.2 ps
 ======  =========  ========
 
-In shift mode hold was the same and setup 9 ns larger. ``make gate-timing-selftest`` shows the
+In shift mode hold is the same and setup 9 ns larger. ``make gate-timing-selftest`` shows the
 check failing with a 600 ps clock and 300 ps of hold uncertainty, and on a database cut short.
 
 Port timing
@@ -249,20 +258,19 @@ Every flip-flop is a scan flip-flop in one of 8 chains, from ``scan_in[i]`` on t
 ``scan_out[i]`` on the east edge. ``scan_en`` high selects shift. The chains are stitched by
 location after placement. The flip-flops are cut into 8 bands of equal count from south to north,
 and each band is walked west to east in 10 um columns, up one column and down the next. Chain
-lengths differ by one at most (1,863 or 1,864 of the 14,907 flip-flops in run 12, against 1,971
-or 1,972 in releases 1.0 to 1.2). The 86 spare
+lengths differ by one at most (1,801 or 1,802 of the 14,412 flip-flops in run 14). The 87 spare
 flip-flops are on no chain, with their scan inputs and clocks on tie cells.
 
 The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so the
 shifted data is inverted at every flip-flop. The buffers on the chains never invert, and
-inverters appear on them only in pairs (counted on the netlist of run 5, and the same polarity
-was measured on run 12's netlist by ``make scan-sim``). A bit applied at
-``scan_in[i]`` thus leaves ``scan_out[i]`` inverted once for each flip-flop of the chain, and the
-pattern generator must take each chain's polarity from the netlist. ``scan_chains.txt`` has for
+inverters appear on them only in pairs (``make scan-sim`` measured each chain's polarity on run
+14's final netlist). A bit applied at ``scan_in[i]`` thus leaves ``scan_out[i]`` inverted once for
+each flip-flop of the chain, and the pattern generator must take each chain's polarity from the
+netlist. ``scan_chains.txt`` has for
 each chain a line ``chain i scan_in[i] scan_out[i] length``, followed by the instance names of
 its flip-flops from scan input to scan output, one a line.
 
-There is no test-mode pin. ``scan_en`` is also the test enable of the 327 clock gates, which opens
+There is no test-mode pin. ``scan_en`` is also the test enable of the 320 clock gates, which opens
 every gate during shift. In capture the gates follow their functional enables and must be modelled
 that way. The eight macros belong to no chain and have no bypass or built-in test. Their read data
 must be taken as unknown in capture. In functional mode ``scan_en`` must be held low. Both modes
@@ -280,25 +288,25 @@ without the port drivers, because the model would otherwise count a driver into 
 clock port. The chip times the ports with its own drivers.
 
 =================  =====================  ====================================
-View               Corner                 Slack in run 12, setup/hold (ps)
+View               Corner                 Slack in run 14, setup/hold (ps)
 =================  =====================  ====================================
-``func_ss``        SS, 0.63 V, 100 C      +60.8 / +19.4
-``func_tt``        TT, 0.70 V, 25 C       +244.2 / +15.2
-``func_ff``        FF, 0.77 V, 0 C        +311.2 / +6.2
-``shift_ss``       SS                     +5,523 / +19.4
-``shift_ff``       FF                     +5,711 / +6.2
+``func_ss``        SS, 0.63 V, 100 C      +55.4 / +17.5
+``func_tt``        TT, 0.70 V, 25 C       +267.4 / +11.9
+``func_ff``        FF, 0.77 V, 0 C        +322.1 / +6.8
+``shift_ss``       SS                     +5,564 / +17.5
+``shift_ff``       FF                     +5,722 / +6.8
 =================  =====================  ====================================
 
 Two properties of the views matter when the chip reads them. The clock-to-output arcs are
 nominal delays, while the setup and hold arcs already hold the block's 5% variation, so the chip
 must apply its own cell-delay derate to the views as it does to its cells. With the 5% derate the
 views agreed with the block's own output timing to 0.3 ps on run 8's layout, and without it the
-outputs read 14 to 30 ps better than they are at SS. Runs 10 to 12 were read back with the derate
-only (``make readback`` below), so these two figures are not available for them. The block's own output
-slack also counts the clock-reconvergence credit between its reference register and the launching
-register (up to 17.9 ps at SS and 10.9 ps at FF in run 12), which the views cannot carry, so the
-chip sees less output slack than the block's timing shows, for example 153.7 ps of setup slack on
-``eg_*`` at SS where the block reads 166.6 ps.
+outputs read 14 to 30 ps better than they are at SS. Later layouts, run 14's included, were read
+back with the derate only (``make readback`` below), so these two figures were not measured on
+them. The block's own output slack also counts the clock-reconvergence credit between its
+reference register and the launching register (up to 12.6 ps at SS and 11.1 ps at FF in run 14),
+which the views cannot carry, so the chip sees less output slack than the block's timing shows,
+for example 162.3 ps of setup slack on ``eg_*`` at SS where the block reads 177.2 ps.
 
 ``make readback`` reads the committed abstract and the SS and FF functional views the way the
 chip does. It instantiates the block in a top level, gives each port the budget, driver and load
@@ -306,20 +314,20 @@ of the constraints, and reports the setup and hold slack of each port group at b
 fails when any group or port differs from the block's own timing of the same ports by more than
 5 ps. The top level's clock driver sees the view's clock pin as one lumped capacitance, where the
 block's sees the resistive net, and the view's tables are interpolated. Together these moved the
-port slacks of run 12 by 1.0 to 2.2 ps, and the two parts were not measured apart. It also fails
+port slacks of run 14 by 1.2 to 2.7 ps, and the two parts were not measured apart. It also fails
 when a port is missing from the abstract or a pin is not where ``flow/pins.csv`` puts it.
 ``make readback-selftest`` shows it failing on a view with one arc removed, on an abstract with
 one pin moved to the north edge, on the slow view given as the fast one and on a cut file. The
-largest difference in run 12 was 2.2 ps.
+largest difference in run 14 is 2.7 ps.
 
 Spare cells and ECOs
 ====================
 
-The layout carries 86 clusters of spare cells, 1,032 cells and 86 tie cells, listed with their
+The layout carries 87 clusters of spare cells, 1,044 cells and 87 tie cells, listed with their
 master and place in ``doc/spares.csv``. Each cluster has two each of INVx1, BUFx2, NAND2x1 and
 NOR2x1, and one each of AOI21x1, OAI21x1, AO22x1 and SDFHx1 (LVT), all inputs on one TIELOx1 and
-the outputs open. The clusters follow the logic, and run 12 has 49 in the sorter, 12 in the grant
-loop, 16 in the header store with egress and 9 in intake. The spare flip-flops are on no scan
+the outputs open. The clusters follow the logic, and run 14 has 51 in the sorter, 12 in the grant
+loop, 14 in the header store with egress and 10 in intake. The spare flip-flops are on no scan
 chain and their clock pins are tied low.
 
 A timing ECO is a stage of the flow. ``flow/eco.tcl`` reads the routed database, extracts it,
@@ -327,8 +335,8 @@ times SS and FF in both modes, repairs whatever misses by sizing and buffering, 
 nets again and writes ``eco.odb``, which the final stage reads. ``flow/eco_changes.txt`` in the
 build lists every change with the slacks before and after. A database with nothing to fix passes
 through unchanged. Hold is repaired here on extracted wires, to 6 ps and to 10 ps at the macros'
-inputs, because our hold slack there reads up to 6.4 ps above sign-off's. ``make eco-test``
-weakens a routed copy and shows that the stage repairs it.
+inputs, because our hold slack there reads above sign-off's (run record *Hold: the layout tool
+against sign-off*). ``make eco-test`` weakens a routed copy and shows that the stage repairs it.
 
 A functional ECO changes the logic in metal and vias only, on the spare cells. The RTL change is
 made first, and a short description of the matching netlist change, in the names of ``final.v``,
@@ -402,8 +410,8 @@ The chip must repeat these checks with the block in place:
   the bumps,
 * DRC and LVS of the chip with the block's GDS and netlist with supply pins, and the antenna
   check of the chip's nets that reach the block's pins, since the abstract carries no antenna
-  data; the block's own DRC was run on the windows that ``runs/drc_windows.rst`` lists, not on the
-  whole die,
+  data; the block's own DRC in run 14 drew 79 of the die's 392 windows, listed in
+  ``runs/drc/alkaid_wfq-1.6/``, and the other windows were not checked,
 * after a functional ECO, the equivalence, ``frozen`` and whole sign-off runs named above,
 * a shift simulation through all 8 chains in the order of the chain file and with each chain's
   polarity, as ``make scan-sim`` runs it on the block's final netlist,
@@ -416,8 +424,11 @@ The derivative alkaid_wfq128
 ``alkaid_wfq128`` is the same RTL with 128 functions, for an endpoint that exposes all of them. It
 is a block of its own: another outline, other timing and other views, with the same ports, pin
 order, clocks, modes, scan chains, memories and power rules. Everything above holds for it, with
-the changes below. Its figures come from run 11 of the run table, the whole sign-off run of its
-layout.
+the changes below. Its figures come from run 15 of the run table, the whole sign-off run of its
+layout of release 1.6, on the same RTL commit as ``alkaid_wfq``'s. Its outline and pins are those
+of release 1.2, so 1.6 is a drop-in at the abstract level for a chip floorplanned on 1.2 or a
+later release, which takes the new views, netlists, SPEF, GDS, scan chains and spare list as
+listed under Outline and pins.
 
 A chip takes it by running ``make handoff LEVEL=alkaid_wfq128`` in a checkout of the release
 commit. Its views are committed as ``handoff/alkaid_wfq128.lef``, ``handoff/alkaid_wfq128_func.sdc``,
@@ -439,11 +450,19 @@ Figure             Value                                              Source
 =================  =================================================  ==============================
 Die                291.60 x 145.80 um, 42,515.3 um2                   fixed at its RTL freeze
 Core               287.28 x 143.64 um, from (2.16, 1.08) um           fixed at its RTL freeze
-Utilization        50.0% of the core at the start (14,064.9 um2 of    ``make check-floorplan``
-                   cells and 6,554.2 um2 of macros)
-Placed cells       95,551, of which 1,391 spare and tie cells         run 11
-Insertion delay    275.6 ps mean at SS (204.4 TT, 165.1 FF)           ``make clock-report``, run 11
-Register skew      23.6 ps SS, 19.8 TT, 21.0 FF                       ``make clock-report``, run 11
+Utilization        50.1% of the core at the start (14,117.5 um2 of    ``make check-floorplan``,
+                   cells and 6,554.2 um2 of macros)                   run 15
+Placed cells       94,099, of which 1,391 spare and tie cells         run 15
+Spare cells        107 clusters, 1,284 cells and 107 tie cells        ``make handoff``, run 15
+Clock gates        416, least ENA slack +90.5 ps setup (SS) and       ``make gate-timing``, run 15
+                   +71.5 ps hold (FF)
+Insertion delay    280.2 ps mean at SS (208.4 TT, 168.3 FF)           ``make clock-report``, run 15
+Register skew      17.0 ps SS, 13.8 TT, 13.2 FF                       ``make clock-report``, run 15
+Macro pins         -5.0 to +3.5 ps from the register mean at SS       ``make clock-report``, run 15
+Setup, hold        +60.0 ps at SS, +6.6 ps at FF                      sign-off, run 15
+Power              46.40 mW at the peak workload, 1.29 mW leakage     sign-off, run 15
+Static drop        0.91% VDD, 1.11% VSS at that power                 sign-off, run 15
+Own drop map       1.44% VDD, 1.82% VSS at 65.19 mW                   ``make ir-map``, run 15
 =================  =================================================  ==============================
 
 The pins come from ``flow/levels/alkaid_wfq128_pins.csv``, written by ``scripts/pin_plan.py`` from
@@ -462,31 +481,34 @@ credit return (``cr_*``)                   E     M4 and M6 in turn  55.644 to 77
 =========================================  ====  =================  ================
 
 The bump feed points for the derivative's grid are in ``signoff/alkaid_wfq128.bumps.toml``, 140 for
-each rail on the same 40 um checkerboard. Its eight scan chains hold 2,226 or 2,227 flip-flops each,
-in the order of ``build/alkaid_wfq128/scan_chains.txt``. The chip must re-time the block with the
-derivative's views and balance its clock to the derivative's insertion delay, which is about 21 ps
-longer at SS than ``alkaid_wfq``'s of release 1.1 and 30 ps longer than 1.3's, and run the checks at the top level above with the
-derivative's files in place of ``alkaid_wfq``'s.
+each rail on the same 40 um checkerboard. Its eight scan chains hold 2,177 or 2,178 of the 17,420
+flip-flops each, in the order of ``build/alkaid_wfq128/scan_chains.txt``, and its 107 spare
+flip-flops are on no chain. The chip must re-time the block with the derivative's views and
+balance its clock to the derivative's insertion delay, which is 33.6 ps longer at SS than
+``alkaid_wfq``'s, and run the checks at the top level above with the derivative's files in place
+of ``alkaid_wfq``'s. Its DRC in run 15 drew 90 of the die's 450 windows, listed in
+``runs/drc/alkaid_wfq128-1.6/``.
 
 The speed grade alkaid_wfq_1g2
 ==============================
 
-``alkaid_wfq_1g2`` is ``alkaid_wfq`` of release 1.3 closed at 1.2 GHz (833 ps) for a chip that
-needs the faster bin or more margin. It is the same synthesized netlist (release 1.3's
-``synth.v``), on the same outline, pins, macro places, power grid and bump map, so it is a
-drop-in for release 1.3's floorplan: its abstract equals 1.3's in size and in every pin and shape,
-and only the cell name differs (``make lef-compare LEVEL=alkaid_wfq_1g2`` against
-``runs/lef_pins_1.3.txt``). Its ports, clocks, modes, reset, scan ports and memories are 1.3's,
-and it behaves as 1.3 cycle for cycle, so its latency and rate in cycles are the same. Its
-figures come from run 13 of the run table.
+``alkaid_wfq_1g2`` is ``alkaid_wfq`` closed at 1.2 GHz (833 ps) for a chip that needs the faster
+bin or more margin. It places ``alkaid_wfq``'s synthesized netlist of release 1.6 (``synth.v``,
+SHA-256 16d24342...) on the same outline, pins, macro places, power grid and bump map, so it is a
+drop-in for ``alkaid_wfq``'s floorplan: its abstract equals ``alkaid_wfq``'s in size and in every
+pin and shape, and only the cell name differs (``make lef-compare LEVEL=alkaid_wfq_1g2`` against
+``runs/lef_pins_1.3.txt``). A chip floorplanned on the grade of release 1.4 takes 1.6's grade in
+the same way, with the new files listed under Outline and pins. Its ports, clocks, modes, reset,
+scan ports and memories are ``alkaid_wfq``'s, and it behaves as ``alkaid_wfq`` cycle for cycle, so
+its latency and rate in cycles are the same. Its figures come from run 16 of the run table.
 
-The layout inside is its own. The repairs at 833 ps made 17.5% of the cells SLVT and resized
-others, so the tree, the hold buffers and the spare cells' places differ from 1.3's. The scan
-chains are stitched after the first global placement, which the period does not change, so
-``build/alkaid_wfq_1g2/scan_chains.txt`` equals 1.3's line for line, with the same polarity
-(``make scan-sim``), and 1.3's scan patterns apply to the grade, shifted at the same 100 MHz. A
-chip that takes the grade in place of 1.3 keeps its floorplan, pin plan, bump map and scan
-patterns and changes these:
+The layout inside is its own. The repairs at 833 ps made 21.0% of the cells SLVT and resized
+others, so the tree, the hold buffers and the spare cells' places differ from ``alkaid_wfq``'s. The
+scan chains are stitched after the first global placement, which the period does not change, so
+``build/alkaid_wfq_1g2/scan_chains.txt`` equals ``alkaid_wfq``'s line for line, with the same
+polarity (``make scan-sim``), and ``alkaid_wfq``'s scan patterns apply to the grade, shifted at the
+same 100 MHz. A chip that takes the grade in place of ``alkaid_wfq`` keeps its floorplan, pin plan,
+bump map and scan patterns and changes these:
 
 * the views: ``handoff/alkaid_wfq_1g2.lef``, ``handoff/alkaid_wfq_1g2_func.sdc``, ``_shift.sdc``
   and ``handoff/alkaid_wfq_1g2_func_ss.lib`` to ``_shift_ff.lib``, whose functional views are
@@ -498,24 +520,32 @@ patterns and changes these:
 * the clock: 833 ps at ``clk`` in functional mode, and the tree balanced to the grade's insertion
   delay,
 * the spare list, ``doc/alkaid_wfq_1g2_spares.csv``,
-* the power budget: 52.38 mW at the peak workload in sign-off, with 1.31 mW of leakage.
+* the power budget: 53.34 mW at the peak workload in sign-off, with 1.33 mW of leakage.
 
 =================  =================================================  ==============================
 Figure             Value                                              Source
 =================  =================================================  ==============================
-Die                273.24 x 136.62 um, 37,330.0 um2, as 1.3           1.3's RTL freeze
+Die                273.24 x 136.62 um, 37,330.0 um2                   ``alkaid_wfq``'s outline
 Clock              833 ps in ``func``, 10 ns in ``shift``             the grade's limits
-Placed cells       78,884, of which 1,118 spare and tie cells         run 13
-SLVT               13,791 cells (17.5%), no flip-flop                 ``make check-final``, run 13
-Insertion delay    253.1 ps mean at SS (188.2 TT, 152.0 FF)           ``make clock-report``, run 13
-Register skew      23.7 ps SS, 21.4 TT, 21.7 FF                       ``make clock-report``, run 13
-Macro pins         -6.0 to +6.6 ps from the register mean at SS       ``make clock-report``, run 13
+Placed cells       80,107, of which 1,131 spare and tie cells         run 16
+SLVT               16,818 cells (21.0%), no flip-flop                 ``make check-final``, run 16
+Clock gates        320, least ENA slack +49.2 ps setup (SS) and       ``make gate-timing``, run 16
+                   +81.4 ps hold (FF)
+Insertion delay    257.3 ps mean at SS (192.0 TT, 155.8 FF)           ``make clock-report``, run 16
+Register skew      20.3 ps SS, 18.2 TT, 18.3 FF                       ``make clock-report``, run 16
+Macro pins         -7.7 to +3.5 ps from the register mean at SS       ``make clock-report``, run 16
+Setup, hold        +18.1 ps at SS, +7.4 ps at FF                      sign-off, run 16
+Static drop        1.29% VDD, 1.27% VSS at 53.34 mW                   sign-off, run 16
+Own drop map       1.92% VDD, 1.63% VSS at 74.05 mW                   ``make ir-map``, run 16
 =================  =================================================  ==============================
 
 The port budgets stay those of the interface document in picoseconds (400 ps for intake and
 configuration, 500 ps for credit return, 450 ps for egress), since the neighbours' launch and
-wire delays do not shrink with the clock. Inside the block every port group met them at SS with
-at least 18 ps in run 13 (59.1 ps for the credit inputs, 90.3 ps for intake, 100.8 ps for egress),
-and the views, which lack the block's clock reconvergence credit, read +63.9 ps for egress and
-at least +9.0 ps for any group at either corner. The grade's insertion delay at SS is 7.5 ps more
-than 1.3's (245.6 ps), so a chip balanced to 1.3 must balance again to the grade's views.
+wire delays do not shrink with the clock. Inside the block every port group meets them at SS
+with at least 18 ps in run 16 (71.3 ps for the intake outputs, 74.6 ps for the intake inputs,
+80.0 ps for the credit inputs, 82.4 ps for egress). The views, which lack the block's clock
+reconvergence credit, read +67.5 ps for egress at SS and at least +13.2 ps for any group at
+either corner (``cr_*`` hold at FF). The grade's register mean at SS is 10.7 ps more than
+``alkaid_wfq``'s (246.6 ps), so a chip that swaps one level for the other balances its tree again
+to the views it takes. Its DRC in run 16 drew 79 of the die's 392 windows, listed in
+``runs/drc/alkaid_wfq_1g2-1.6/``.
