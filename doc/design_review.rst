@@ -7,7 +7,7 @@ the RTL was written. A second review of the plan added four cases (rows S1 to S4
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
 cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
 review of the 128-function derivative (release 1.2), rows 24 to 27 that of the area recovery of
-release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), rows 33 to 37 that of the sign-off completion (release 1.5), and rows 38 to 52 the repairs of release 1.6: the faults found in release 1.5 and the review of the changed plan. The last column names the test or run that covers the fix and what it showed.
+release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), rows 33 to 37 that of the sign-off completion (release 1.5), and rows 38 to 53 the repairs of release 1.6: the faults found in release 1.5 and the review of the changed plan. The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +571,8 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
      - A run ends only after 8 cycles in which no head of the class is short, header credit or
        not.
      - ``alkaid_wfq_config_tb`` runs ``large_ph12``, ``large_ph7`` and ``large_np7``: granted
-       within the 120-cycle bound at both counts (never in 3,000 cycles before).
+       within the 120-cycle bound at both counts (never in 3,000 cycles before). ``large_cpl12``
+       runs the same case on completions (51 cycles at 96, 59 at 128).
    * - 40
      - A weight write to an idle function removes two grant cycles and can give a credit to the
        second-earliest head, because it read copy G beside copy I and inhibited the grant.
@@ -607,8 +608,10 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
      - One write buffer of 17 entries for all four banks, W0 writing its own bank directly. 24
        functions in step leave at most 17 writes of one bank waiting.
      - ``rate24`` run's bank set: ``in_ready`` never low, 3,000 taken and left (9 and 5 low
-       cycles before). At 128, 32 functions in one phase and two sets in adjacent phases still
-       lower ``in_ready`` in their first round (plan, Header store).
+       cycles before). The ``refill`` run ends with 24 functions in step on one bank, with
+       ``in_ready`` never low and 300 headers in 300 cycles, then 48 in two adjacent phases at 96
+       or 32 in one at 128, which fill the buffer: ``in_ready`` falls, a header still leaves
+       every cycle and none is lost, repeated, reordered or changed.
    * - 44
      - The global-routing stage judged a route only by whether a congestion report existed, so
        an incremental route with overflow went on to detailed routing.
@@ -673,6 +676,22 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        the plan states it.
      - Collision cases at 96 and 128 pass, and fail on two hand-made faults (the weight read not
        yielding, the intake hold tied off).
+   * - 53
+     - The mutants check of release 1.6's RTL left survivors: at 96 the stage-2 mask compare of
+       the current grant (24), the write buffer's room check (27, 92) and class 2's ``robbed``
+       flag held at 0 at a run's gap end (103); at 128, 27 and the ``robbed`` change (101).
+     - medium
+     - Tests: the ``refill`` run's write-buffer cases (27, 92), and its grant-mask trials, which
+       are now repeated until the head comes at the asked lead after the masking grant and fail
+       when it never does (24: a grant of f + 16 held f back a cycle, which the trial's
+       bystander did not always take). 103 and 101 change no output: ``robbed`` keeps its value
+       in the gap-end branch only for the next cycle, whose ``run_cycles == 0`` branch clears it
+       without reading it.
+     - Each case fails on a hand-made copy of its mutant at 96 and 128 and passes on the RTL.
+       Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the tests of commit
+       2c11632 and the layouts of runs 14 and 15 passed: 30 of 30 and 19 of 20 at both counts,
+       the main testbench alone 93.3% and 95.0% (86.7% and 90.0% at 96 in run 14), with 103 and
+       101 left.
 
 Known weaknesses of the verification
 ------------------------------------
@@ -750,7 +769,10 @@ not covered by a test that can fail on them.
   ``signoff/pending``.
 * At 128 functions, 32 functions that move in one phase, and two such sets in adjacent phases at
   either count, fill the 17-entry write buffer in their first round, and ``in_ready`` falls for
-  some cycles (plan, Header store). No bench set runs them.
+  some cycles (plan, Header store). The ``refill`` run checks that nothing is lost then, but not
+  that ``in_ready`` falls only while the buffer is full, which the ports do not show.
+* Mutants 103 (96) and 101 (128) change no output (row 53), but the mutants check did not prove
+  them equivalent, so they count as survivors.
 * The review cases of rows 47, 48, 50 and 51 rest on scratch benches that are not kept in the
   project.
 * An RTL assertion that fires prints its message but leaves the bench's verdict at BENCH PASS.

@@ -18,8 +18,13 @@ What changed
   at every node of both function counts, with equal weights, with unequal costs and with the
   plan's weighted example.
 * The four header banks share one write buffer of 17 entries in place of four queues of 6, and
-  W0 writes its own bank directly when it can. Functions moving in step on one bank no longer
-  lower ``in_ready`` at 96 functions. The seven entries saved pay for stage 2's third place.
+  W0 writes its own bank directly when it can. 24 functions moving in step on one bank no longer
+  lower ``in_ready``; larger sets in step (48 on two adjacent banks at 96 functions, 32 on one at
+  128) still fill the buffer in their first round. The seven entries saved pay for stage 2's
+  third place.
+* The root decides which of its entries is the current grant, and whether the other one's class
+  is at its last header credit, in the cycle before, in registers beside the grant, so that the
+  likely next grant reaches stage 3's masks early enough for the grade's 833 ps.
 * A large head under a limited header type that is refilled in bursts is granted within the hold
   bound (it could wait forever), and a class that only waits for returns is no longer held.
 * Weight writes of idle functions and limit writes cost no grant cycle; a write that ends an
@@ -29,9 +34,31 @@ What changed
 * The interface and the plan give the cycles of eight rules, the range of the credit counts, and
   no rate for a head larger than its type's limit.
 * New tests: a set per stage-2 node, a bank set and two review sets in ``rate24``; the
-  configuration testbench (large heads, weight and limit writes); the fault testbench's
-  ``collide`` run; ``make unit-benches``. The case of a class at one or four header credits
-  beside other classes fails and runs in ``make bench-misses``.
+  configuration testbench (large heads of each class, weight and limit writes); the fault
+  testbench's ``collide`` run; the write-buffer cases and stricter grant-mask trials at the end of
+  ``refill``; ``make unit-benches``. The case of a class at one or four header credits beside
+  other classes fails and runs in ``make bench-misses``.
+
+Layouts and sign-off
+--------------------
+
+Each level has a new layout from the RTL frozen at commit c359596, on its outline, pins, macro
+places, grid and bump map, made by a new run of the flow (no ECO): run 14 (``alkaid_wfq``), run 15
+(``alkaid_wfq128``) and run 16 (``alkaid_wfq_1g2``), each ``SIGNOFF PASS`` with 29 checks passed
+and every own check passing (``runs/closure_1.6.rst``):
+
+==========================  ==========  ==========  ==========  ============  ============
+Level                       Setup SS    Hold FF     Power       Cells placed  SLVT
+==========================  ==========  ==========  ==========  ============  ============
+``alkaid_wfq``              +55.4 ps    +6.8 ps     44.47 mW    76,497        7.8%
+``alkaid_wfq128``           +60.0 ps    +6.6 ps     46.40 mW    94,099        9.8%
+``alkaid_wfq_1g2`` (833 ps) +18.1 ps    +7.4 ps     53.34 mW    80,107        21.0%
+==========================  ==========  ==========  ==========  ============  ============
+
+Power rose by 1.0 mW at 96 functions, 1.3 mW at 128 and 1.0 mW on the grade against releases
+1.3, 1.2 and 1.4; it was not broken down by unit for this release. Open at 1.6: the
+one-credit case (``make bench-misses``), the DRC windows that no seed has drawn on the new
+layouts (69% of the wiring at each level) and the release run.
 
 Release 1.5 (in progress)
 =========================

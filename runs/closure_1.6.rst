@@ -116,8 +116,19 @@ Mutants. The RTL change gave a new draw at both levels. With every testbench the
 of 30 and 18 of 20 at 96, and 29 of 30 and 19 of 20 at 128, each above its bar, also with the
 main testbench alone. The survivors are 24 (stage-2 node 1's mask compare of the current grant,
 bit 4), 27 and 92 (the shared write buffer's room check) and 103 at 96, and 27 and 101 at 128
-(103 and 101 are the same change: class 2's ``robbed`` flag held at 0). The benches never fill the
-write buffer, and no large-head case runs under a completion limit.
+(103 and 101 are the same change: class 2's ``robbed`` flag held at 0). The benches never filled
+the write buffer, and a grant-mask trial whose head came a cycle late went unjudged.
+
+Tests were added after the runs (merged at commit 2c11632): write-buffer cases and stricter
+grant-mask trials at the end of the ``refill`` run, and a large completion head in the
+configuration bench (``large_cpl12``). Each fails on a hand-made copy of mutants 24, 27 and 92
+at 96 and 128 and passes on the RTL; 103 and 101 change no output (design review row 53). The
+sign-off command's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks, run on those tests
+with the layouts of runs 14 and 15 (``--only``, each with its own ``--out``), passed at both
+levels: every bench run passed, coverage stayed at 99.59% and 99.43%, the gate simulations passed
+24 of 24, and the mutants check caught 30 of 30 and 19 of 20, the main testbench alone 93.3% and
+95.0%, with 103 (96) and 101 (128) left. The ``refill`` run grew by 1,967 cycles at 96 and 1,724 at
+128. Run 16 used the benches of c359596, as runs 14 and 15 did.
 
 Run 16: ``alkaid_wfq_1g2``
 --------------------------
