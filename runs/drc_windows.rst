@@ -8,6 +8,15 @@ drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folde
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
 
+Release 1.6: new layouts
+------------------------
+
+Release 1.6 gives every level a new layout, so the windows drawn on the earlier layouts no longer
+count. Runs 14, 15 and 16 each drew their own windows, all clean, and their lists are under
+``runs/drc/LEVEL-1.6/``. Counted with the final DEF of each run, the windows not drawn hold 68.5% of
+``alkaid_wfq``'s routed wiring (313 of 392 windows), 70.6% of ``alkaid_wfq128``'s (360 of 450) and
+69.0% of ``alkaid_wfq_1g2``'s (313 of 392). No further seed has been run on these layouts.
+
 Release 1.5: seeds towards 2% (in progress)
 -------------------------------------------
 
