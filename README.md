@@ -8,100 +8,100 @@ cycle. A head whose class lacks flow-control credit sits out without being reord
 one flat level in ASAP7 with eight SRAM macros, full scan and clock gating, delivered as three
 levels from one RTL:
 
-| Level | What it is | Release |
+| Level | What it is | Layout |
 |---|---|---|
-| `alkaid_wfq` | 96 functions at 1.0 GHz, die 273.24 x 136.62 um | 1.3's layout (run 12) |
-| `alkaid_wfq128` | the same RTL at 128 functions, 1.0 GHz, die 291.60 x 145.80 um | 1.2's layout (run 11) |
-| `alkaid_wfq_1g2` | `alkaid_wfq`'s netlist, outline and pins closed at 1.2 GHz | 1.4's layout (run 13) |
+| `alkaid_wfq` | 96 functions at 1.0 GHz, die 273.24 x 136.62 um | release 1.6 (run 14) |
+| `alkaid_wfq128` | the same RTL at 128 functions, 1.0 GHz, die 291.60 x 145.80 um | release 1.6 (run 15) |
+| `alkaid_wfq_1g2` | `alkaid_wfq`'s netlist, outline and pins closed at 1.2 GHz | release 1.6 (run 16) |
 
-<img src="doc/layout.png" width="480" alt="Final layout of alkaid_wfq, release 1.3">
+<img src="doc/layout.png" width="480" alt="Final layout of alkaid_wfq, release 1.6">
 
-*`alkaid_wfq`'s final layout (release 1.3, half a micron a pixel): intake, configuration and
-state copy I in the west band, the sorter's leaves and tree in the middle, and in the east field
-the four header banks standing against the north edge with state copy G below them, the grant
-loop and egress.*
+*`alkaid_wfq`'s final layout (release 1.6, run 14, half a micron a pixel): intake, configuration
+and state copy I in the west band, the sorter's leaves and tree in the middle, and in the east
+field the four header banks standing against the north edge with state copy G below them, the
+grant loop and egress.*
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
 the design review and the known weaknesses of the verification are in
 [doc/design_review.rst](doc/design_review.rst); how to integrate a level is in
-[doc/integration.rst](doc/integration.rst); the history of releases 1.0 to 1.4, with their commits
-and figures, is in [doc/release_notes.rst](doc/release_notes.rst); and every run is in
+[doc/integration.rst](doc/integration.rst); the history of releases, with their commits and
+figures, is in [doc/release_notes.rst](doc/release_notes.rst); and every run is in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.4 (commit bbc9328) is the latest release; its release record is
-[runs/release.rst](runs/release.rst). Release 1.5 completes the sign-off evidence without
-changing any layout, netlist, constraint or RTL, and is in progress:
+Release 1.6 repairs faults of release 1.5's RTL (commit 2abe012) and gives each level a new
+layout from the repaired RTL, frozen at commit c359596, on the same outlines and pins. Every
+figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq`), run 15
+(`alkaid_wfq128`) and run 16 (`alkaid_wfq_1g2`), recorded in
+[runs/closure_1.6.rst](runs/closure_1.6.rst), unless a cell names another run.
 
-- Closed in 1.5: the main testbench's `errors` reference (a header taken after its function's
-  emptying grant reads copy I) with a directed case on every seed, and a 50-seed sweep at both
-  function counts ([runs/errors_sweep_1.5.rst](runs/errors_sweep_1.5.rst)); directed cases that
-  catch every mutant of both draws by construction, so that the main testbench alone catches 30
-  of 30 and 20 of 20 ([runs/directed_mutants_1.5.rst](runs/directed_mutants_1.5.rst)); the run
-  lists held at twelve runs and the grade's lists held equal to `alkaid_wfq`'s by a test; the
-  cause of the hold gap at the SRAM inputs (the extraction,
-  [runs/hold_correlation.rst](runs/hold_correlation.rst)); and CI within 20 minutes with the three levels (1,012 s).
-- Open: 
-  - the DRC windows that no seed has drawn still hold 7.6% of `alkaid_wfq`'s routed
-    wiring, 9.6% of `alkaid_wfq128`'s and 7.5% of `alkaid_wfq_1g2`'s, against 2%, every
-    drawn window clean ([runs/drc_windows.rst](runs/drc_windows.rst)); the seeds go on in the
-    next sessions;
-  - the release run of 1.5 (each level in one piece, its products byte for byte to its release)
-    has not been made, nor the measurement of a whole sign-off run's peak memory and disk;
-  - the hold gap at the SRAM inputs is explained, and its fix waits for a release that moves a
-    layout.
-
-The design review's findings and the known weaknesses of the verification are in
-[doc/design_review.rst](doc/design_review.rst), rows 33 to 37 for this release.
+- Closed in 1.6: one grant per cycle for every set of 24 backlogged functions that the `rate24`
+  run holds, among them one set per stage-2 node and the set of six stage-1 groups in step on one
+  header bank (0.91 before); a large head under a limited header type refilled in bursts is
+  granted within the hold bound (never before); weight writes of idle functions and limit writes
+  cost no grant cycle; the global-routing stage stops on overflow after either route; the cycles
+  of the interface's rules. Each repair has a test that fails on 2abe012 and passes now (design
+  review rows 38 to 53).
+- Open:
+  - heads of a class at one or four header credits still hold up the other classes: the
+    `scarce` test (`make bench-misses`) leaves 600 of 3,000 cycles without a header while
+    completions wait (design review row 42, `signoff/pending`);
+  - at 128 functions, 32 functions that move in one phase fill the 17-entry write buffer in their
+    first round and `in_ready` falls for some cycles; no bench runs that set;
+  - mutants 103 (`alkaid_wfq`) and 101 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
+    run's gap end, change no output but are not proved equivalent, so they stand as survivors
+    (design review row 53);
+  - the DRC windows that the runs did not draw hold 68.5% (`alkaid_wfq`), 70.6%
+    (`alkaid_wfq128`) and 69.0% (`alkaid_wfq_1g2`) of the new layouts' routed wiring, against 2%;
+    the seeds run on the earlier layouts do not carry over ([runs/drc_windows.rst](runs/drc_windows.rst));
+  - the release run of 1.6 (each level in one piece with the release bars) has not been made.
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.6 | c359596 (runs) | all three on the repaired RTL | [runs/closure_1.6.rst](runs/closure_1.6.rst) |
+| 1.5 | 2abe012 | no layout change; sign-off evidence | [runs/errors_sweep_1.5.rst](runs/errors_sweep_1.5.rst), [runs/directed_mutants_1.5.rst](runs/directed_mutants_1.5.rst) |
 | 1.4 | bbc9328 | `alkaid_wfq_1g2` added; the other two unchanged | [runs/closure_1.4.rst](runs/closure_1.4.rst), [runs/release.rst](runs/release.rst) |
 | 1.3 | 272e73c | `alkaid_wfq` on a new outline; `alkaid_wfq128` unchanged | [runs/closure_1.3.rst](runs/closure_1.3.rst) |
 | 1.2 | fd3bf1e | `alkaid_wfq128` added | [runs/closure_1.2.rst](runs/closure_1.2.rst) |
 | 1.1 | cb82f8c | `alkaid_wfq`, clock gating, 43.84 mW | [runs/closure_1.1.rst](runs/closure_1.1.rst) |
 | 1.0 | 8150a8f | `alkaid_wfq`, first sign-off | [runs/closure.rst](runs/closure.rst) |
 
-Each release rebuilds byte for byte from its commit with `make signoff`; releases 1.0 to 1.2 are
-not signed off again against the limits as they stand after 1.3's outline.
+Each release rebuilds its layouts from its commit with `make signoff`. No ECO or metal patch was
+needed for 1.6's layouts: each is a new run of the flow.
 
 ## Targets
 
-Figures are from the whole sign-off runs that made each layout, run 12 (`alkaid_wfq`, commit
-ad36f26), run 11 (`alkaid_wfq128`, commit 772b97a) and run 13 (`alkaid_wfq_1g2`, commit f898aef),
-unless a cell names another run. The grade shares `alkaid_wfq`'s RTL and benches, so cycle
-counts, coverage and mutants are `alkaid_wfq`'s.
+The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage and mutants are
+`alkaid_wfq`'s, checked again in its own run.
 
 | Target | Required | `alkaid_wfq` | `alkaid_wfq128` | `alkaid_wfq_1g2` | State |
 |---|---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0, 1.0 and 1.2 GHz | +60.8 ps (TT +244.2, FF +311.2) | +50.1 ps (TT +262.8, FF +347.8) | +44.9 ps at 833 ps (TT +138.8, FF +180.8) | closed |
-| Hold, 8 ps uncertainty, both modes | >= 0 | +6.2 ps at FF | +6.3 ps at FF | +4.5 ps at FF; no SLVT flip-flop | closed |
-| Clock gate enables, both modes | timed, >= 0 | +89.2 ps setup, +76.4 ps hold, 327 gates | +72.6, +75.9, 423 gates | +83.0, +76.3, 327 gates | closed |
-| Scan shift clock | 100 MHz | +5.52 ns | +5.58 ns | +5.66 ns | closed |
-| Port budgets | as stated; grade: >= 18 ps at SS in the block, >= 0 from the views | `sdc`, `constrained`, `clocks` pass | pass | pass; +59.1 ps in the block, +9.0 ps from the views (`make readback`) | closed |
-| Power at the peak workload (sign-off `power`) | <= 60, 60 and 72 mW | 43.45 mW | 45.06 mW | 52.38 mW | closed |
-| Grant rate, 24 functions and peak workload | 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | as `alkaid_wfq` | closed |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0, 1.0 and 1.2 GHz | +55.4 ps (TT +267.4, FF +322.1) | +60.0 ps (TT +273.1, FF +346.4) | +18.1 ps at 833 ps (TT +148.0, FF +183.7) | closed |
+| Hold, 8 ps uncertainty, both modes | >= 0 | +6.8 ps at FF | +6.6 ps at FF | +7.4 ps at FF; no SLVT flip-flop | closed |
+| Clock gate enables, both modes (`make gate-timing`) | timed, >= 0 | +119.4 ps setup, +79.2 ps hold, 320 gates | +90.5, +71.5, 416 gates | +49.2, +81.4, 320 gates | closed |
+| Scan shift clock | 100 MHz | +5.56 ns | +5.60 ns | +5.64 ns | closed |
+| Port budgets | as stated; grade: >= 18 ps at SS in the block, >= 0 from the views | `sdc`, `constrained`, `clocks` pass | pass | pass; +71.3 ps in the block, +13.2 ps from the views (`make readback`) | closed |
+| Power at the peak workload (sign-off `power`) | <= 60, 60 and 72 mW | 44.47 mW | 46.40 mW | 53.34 mW | closed |
+| Grant rate, 24 functions (lowest over the `rate24` sets) and peak workload | 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | as `alkaid_wfq` | closed |
 | Idle latency; tag loop | <= 22; <= 12 cycles | 19; 8 | 19; 8 | 19 on the final netlist; 8 | closed |
 | Function count | 96 to 128 | 96 (`make leaf-count`) | 128 | 96 | closed |
-| Outline | 2:1 at 50% starting utilization | 273.24 x 136.62 um, 49.9% | 291.60 x 145.80 um, 50.0% | 1.3's outline and netlist | closed |
-| Size; SLVT share | <= 100,000 cells; <= 32% | 76,756 placed; 1.7% | 95,551; 1.3% | 78,884; 17.5% | closed |
-| Static IR drop at peak; own map at 1.25 x peak | <= 2.4%; <= 3.0% per rail | 0.97/1.09%; 1.43/1.44% | 0.88/0.78%; 1.38/1.16% | 1.32/1.29%; 1.92/1.91% | closed |
-| Clock skew, registers and macro pins | <= 100, 100 and 80 ps | 37.7 and 11.3 ps | 23.6 and 14.3 ps | 23.7 and 12.5 ps | closed |
-| Scan chains; reset | 8 balanced; no unknown output | 1,863 to 1,864, `make scan-sim` 0 errors; none in 143 cycles | 2,226 to 2,227; the same | 1.3's chains; the same | closed |
+| Outline | 2:1 at 50% starting utilization | 273.24 x 136.62 um, 49.9% | 291.60 x 145.80 um, 50.1% | `alkaid_wfq`'s outline and netlist | closed |
+| Size; SLVT share | <= 100,000 cells; <= 32% | 76,497 placed; 7.8% | 94,099; 9.8% | 80,107; 21.0% | closed |
+| Static IR drop at peak; own map at 1.25 x peak | <= 2.4%; <= 3.0% per rail | 0.84/1.34%; 1.37/1.89% | 0.91/1.11%; 1.44/1.82% | 1.29/1.27%; 1.92/1.63% | closed |
+| Clock skew, registers and macro pins (`make clock-report`) | <= 100, 100 and 80 ps | 27.7 and 7.8 ps | 17.0 and 8.6 ps | 20.3 and 13.8 ps | closed |
+| Scan chains; reset | 8 balanced; no unknown output | 1,801 to 1,802, `make scan-sim` 0 errors; none in 143 cycles | 2,177 to 2,178; the same | `alkaid_wfq`'s chains; the same | closed |
 | Layers, pins, abstract | M1-M7 signals; fixed pins; abstract equal to the level's release | `routing` pass; `make lef-compare` equal to 1.3's | equal to 1.2's | equal to 1.3's but the name | closed |
-| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,032 spares; `make eco-test` -80.9 to +45.0 ps; pass | 1,284; -19.3 to +0.2 ps; pass | 1,032; -5.5 to +38.0 ps; pass | closed |
-| Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.2 ps | 8 of 8; 3.2 ps | 8 of 8; 2.2 ps | closed |
+| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,131 cells in 87 clusters; `make eco-test` -10.0 to +30.5 ps; `make functional-eco-test` pass | 1,391; -67.7 to +4.6 ps; pass | 1,131; -22.1 to +13.1 ps; pass | closed |
+| Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.7 ps | 8 of 8; 3.6 ps | 8 of 8; 2.6 ps | closed |
 | Equivalence, RTL match, crossings, LVS, gate simulation | pass | pass | pass | pass | closed |
-| Coverage, lines and branches | >= 90% | 99.55% and 99.40%; 99.3% and 99.1% by the main testbench alone (CI of 928a15e) | 99.55% and 99.40%; 99.3% and 99.1% alone | `alkaid_wfq`'s | closed |
-| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 30 of 30 and 20 of 20 (CI of 928a15e) | 30 of 30 and 20 of 20 (100%, 100%) | 100% and 100% (its own `--only design,bench,mutants`) | closed |
-| `errors` test on any seed | passes | `make errors-sweep`: seeds 1 to 50 pass | 50 of 50 | `alkaid_wfq`'s | closed |
-| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 268 of 392 windows drawn, all clean; the 124 not drawn hold 7.6% of the wiring (12.8% before 1.5) | 312 of 450 windows drawn, all clean; the 138 not drawn hold 9.6% of the wiring (22.6% before 1.5) | 268 of 392 windows drawn, all clean; the 124 not drawn hold 7.5% of the wiring (48.5% before 1.5) | open |
-| Hold at the SRAM inputs against sign-off | cause found | the layout tool reads up to 10.2 ps more on the grade's layout: extraction ([runs/hold_correlation.rst](runs/hold_correlation.rst)); fix waits for a new layout | | | closed |
-| Whole sign-off | SIGNOFF PASS | run 12, 29 passed | run 11, 29 passed | run 13, 29 passed | closed |
-| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.4: 30 passed | 1.4: 30 passed | 1.4: 30 passed in a second run on the same build; 1.5: not yet run | open |
-| CI on a clean clone | <= 20 minutes | 924 s | 997 s | 849 s | closed: 1,012 s |
-
+| Coverage, lines and branches | >= 90% | 99.59% and 99.43%; 99.4% and 99.1% by the main testbench alone | the same | `alkaid_wfq`'s | closed |
+| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 95.0%; with every testbench 30 of 30 and 19 of 20 (the tests of commit 2c11632, sign-off's `bench`, `coverage`, `mutants` and `gatesim` on run 14's layout; run 14 itself 86.7% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 15's layout; run 15 90.0% and 90.0%) | run 16: 86.7% and 90.0%, with the benches of c359596 | closed |
+| One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
+| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 79 of 392 drawn, clean; 68.5% of the wiring not drawn | 90 of 450 drawn, clean; 70.6% | 79 of 392 drawn, clean; 69.0% | open |
+| Whole sign-off | SIGNOFF PASS | run 14, 29 passed | run 15, 29 passed | run 16, 29 passed | closed |
+| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.6: not yet run | not yet run | not yet run | open |
+| CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s | closed: 1,016 s (commit 9692312) |
 
 ## Building and testing
 
@@ -118,18 +118,19 @@ another's results, each with its log in `build/LEVEL/ci-CHAIN.log`:
   (`alkaid_wfq` and `alkaid_wfq128`); the grade, which reads `alkaid_wfq`'s RTL and benches, runs
   lock and design, and `tests/test_grade_lists.py` holds its run lists equal to `alkaid_wfq`'s;
 - `ci-layout`: the flow from synthesis through placement with its report checks (the grade starts
-  from release 1.3's netlist, `make frozen-synth`), the leaf count against the function count, an
+  from `alkaid_wfq`'s frozen netlist, `make frozen-synth`), the leaf count against the function count, an
   equivalence proof of the placed netlist, the floorplan and scan checks, and the sign-off
   command's early constraint check on the placed design;
 - `ci-sims` (`alkaid_wfq` and `alkaid_wfq128`): the simulator's four-state runs of every bench with
-  the output X check (`make xcheck-sims`), and for `alkaid_wfq` the comparison of its port traces
-  with release 1.1's RTL (`make port-compare`).
+  the output X check (`make xcheck-sims`). The comparison of the port traces with release 1.1's
+  RTL (`make port-compare`) stays outside CI, since the repairs of 1.6 change the cycles in which
+  headers leave.
 
-A clean clone of commit 928a15e with an empty home folder passed `.ci/run` in 1,012 s (16.9
-minutes) on an otherwise idle machine: `alkaid_wfq` took 924 s (function checks 920 s, flow and
-netlist checks 829 s, simulations 171 s), `alkaid_wfq128` 997 s (993, 935 and 81 s) and
-`alkaid_wfq_1g2` 849 s (design check 22 s, flow 845 s). The function checks set the time; the
-directed cases of release 1.5 add 1.8% to the cycles of the run lists.
+A clean clone of commit 9692312 with an empty home folder passed `.ci/run` in 1,016 s (16.9
+minutes), its first minute beside the end of a sign-off run: `alkaid_wfq` took 917 s (function
+checks 914 s, flow and netlist checks 610 s, simulations 51 s), `alkaid_wfq128` 1,005 s (1,002,
+699 and 62 s) and `alkaid_wfq_1g2` 643 s (design check 17 s, flow 640 s). The function checks set
+the time.
 
 Every target takes `LEVEL=alkaid_wfq` (the default), `LEVEL=alkaid_wfq128` or
 `LEVEL=alkaid_wfq_1g2`; each level has its design description ([design.json](design.json),
@@ -145,7 +146,10 @@ timing of the clock gates' enables (`make gate-timing`), the final-netlist simul
 final-sims`), the ECO tests (`make eco-test`, `make functional-eco-test`) and the clock and drop
 reports (`make clock-report`, `make ir-map`). `make handoff` copies the built views to `handoff/`,
 `make power` and `make power-record` give the own power figures, `make errors-sweep` runs the main
-testbench's `errors` test over seeds 1 to 50, and `make model` runs the protocol models, outside CI. Stages keep their
+testbench's `errors` test over seeds 1 to 50, `make unit-benches` runs the unit benches at 96 and
+128 functions, `make test-groute-check` tests the global-routing stage's overflow stop, `make
+bench-misses` runs the bench cases that the design does not meet yet (it fails), and `make model`
+runs the protocol models, all outside CI. Stages keep their
 results under `build/`, which may be a link to a cache folder, and run again only when the content
 of their inputs changes. The DRC windows that further seeds draw are counted by
 `scripts/drc_windows.py` ([runs/drc_windows.rst](runs/drc_windows.rst)).
