@@ -37,8 +37,8 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
 [runs/closure_1.6.rst](runs/closure_1.6.rst), unless a cell names another run.
 
 - Closed in 1.6: one grant per cycle for every set of 24 backlogged functions that the `rate24`
-  run holds, among them one set per stage-2 node and the set of six stage-1 groups in step on one
-  header bank (0.91 before); a large head under a limited header type refilled in bursts is
+  run holds, among them one set per stage-2 node (0.91 before) and the set of six stage-1 groups
+  in step on one header bank (`in_ready` low in 9 cycles before); a large head under a limited header type refilled in bursts is
   granted within the hold bound (never before); weight writes of idle functions and limit writes
   cost no grant cycle; the global-routing stage stops on overflow after either route; the cycles
   of the interface's rules. Each repair has a test that fails on 2abe012 and passes now (design
@@ -47,15 +47,17 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
   - heads of a class at one or four header credits still hold up the other classes: the
     `scarce` test (`make bench-misses`) leaves 600 of 3,000 cycles without a header while
     completions wait (design review row 42, `signoff/pending`);
-  - at 128 functions, 32 functions that move in one phase fill the 17-entry write buffer in their
-    first round and `in_ready` falls for some cycles; no bench runs that set;
+  - at 128 functions, 32 functions that move in one phase, and 48 in two adjacent phases at 96,
+    fill the 17-entry write buffer in their first round and `in_ready` falls for some cycles; the
+    `refill` run checks that no header is lost or changed then;
   - mutants 103 (`alkaid_wfq`) and 101 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
     run's gap end, change no output but are not proved equivalent, so they stand as survivors
     (design review row 53);
   - the DRC windows that the runs did not draw hold 68.5% (`alkaid_wfq`), 70.6%
     (`alkaid_wfq128`) and 69.0% (`alkaid_wfq_1g2`) of the new layouts' routed wiring, against 2%;
     the seeds run on the earlier layouts do not carry over ([runs/drc_windows.rst](runs/drc_windows.rst));
-  - the release run of 1.6 (each level in one piece with the release bars) has not been made.
+  - the release run of 1.6 (each level in one piece with the release bars) has not been made;
+    while the one-credit case stands in `signoff/pending`, the release bars fail it.
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
