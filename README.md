@@ -56,8 +56,7 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
   - the DRC windows that the runs did not draw hold 68.5% (`alkaid_wfq`), 70.6%
     (`alkaid_wfq128`) and 69.0% (`alkaid_wfq_1g2`) of the new layouts' routed wiring, against 2%;
     the seeds run on the earlier layouts do not carry over ([runs/drc_windows.rst](runs/drc_windows.rst));
-  - the release run of 1.6 (each level in one piece with the release bars) has not been made;
-    while the one-credit case stands in `signoff/pending`, the release bars fail it.
+  - the release run of 1.6 (each level in one piece with the release bars) has not been made.
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
