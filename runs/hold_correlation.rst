@@ -283,3 +283,29 @@ sign-off's SPEF, the layout tool's timer reads up to 15.7 ps below sign-off's re
 endpoints (12.6 ps among those under 50 ps), for example +35.18 against +47.73 ps at register file
 copy_g1's ``raddr_in[1]``. That is on the safe side and was not traced. Neither fix was tried on a
 layout.
+
+Release 1.6's layouts
+---------------------
+
+The margins of the ECO stage (6 ps, and 4 ps more at the macros' clock pins) are those of release
+1.5, and were checked again on the three new layouts. ``flow/hold_endpoints.tcl`` at FF on each
+run's final SPEF (``VIEW_CORNER=fast``, ``HOLD_PARASITICS`` the level's ``final.spef``), set against
+the endpoint table of that run's sign-off timing at FF in functional mode by
+``scripts/hold_compare.py --kinds 50``, gave, for the endpoints under 50 ps in sign-off, our slack
+minus sign-off's:
+
+=====================  ===========================  ===========================  ===========================
+Endpoints              ``alkaid_wfq``, run 14       ``alkaid_wfq128``, run 15    ``alkaid_wfq_1g2``, run 16
+=====================  ===========================  ===========================  ===========================
+Macro inputs           579: -16.03 to +6.49 ps      513: -13.65 to +5.49 ps      718: -13.24 to +6.26 ps
+Scan inputs            14,389: -1.11 to +3.92 ps    17,376: -0.92 to +3.67 ps    14,338: -1.82 to +4.97 ps
+Other register inputs  7,279: -8.86 to +5.01 ps     8,858: -8.74 to +3.75 ps     7,517: -8.93 to +9.88 ps
+Sign-off's worst       +6.79 ps (a scan input)      +6.55 ps (a scan input)      +7.42 ps (a scan input)
+=====================  ===========================  ===========================  ===========================
+
+On these layouts the macro inputs read at most 6.5 ps above sign-off, within the 10 ps to which the
+ECO stage repairs them, so neither fix above was needed for them. Other register inputs of the
+grade read up to 9.88 ps above sign-off, more than the 6 ps margin covers; sign-off read at least
++7.42 ps at every endpoint of that layout, so none failed, but the margin does not bound that
+difference. The scan inputs, where sign-off's worst endpoints lie at each level, agree within
+5 ps.
