@@ -689,7 +689,7 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        without reading it.
      - Each case fails on a hand-made copy of its mutant at 96 and 128 and passes on the RTL.
        Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the tests of commit
-       2c11632 and the layouts of runs 14 and 15 passed: 30 of 30 and 19 of 20 at both counts,
+       2c11632 and the layouts of runs 14 to 16 passed: 30 of 30 and 19 of 20 at each level,
        the main testbench alone 93.3% and 95.0% (86.7% and 90.0% at 96 in run 14), with 103 and
        101 left.
 

@@ -128,7 +128,9 @@ with the layouts of runs 14 and 15 (``--only``, each with its own ``--out``), pa
 levels: every bench run passed, coverage stayed at 99.59% and 99.43%, the gate simulations passed
 24 of 24, and the mutants check caught 30 of 30 and 19 of 20, the main testbench alone 93.3% and
 95.0%, with 103 (96) and 101 (128) left. The ``refill`` run grew by 1,967 cycles at 96 and 1,724 at
-128. Run 16 used the benches of c359596, as runs 14 and 15 did.
+128. The same checks on the grade's layout of run 16 passed alike: every bench run, the gate
+simulations 24 of 24, and 30 of 30 and 19 of 20 mutants (main testbench alone 93.3% and 95.0%),
+with 103 left.
 
 Run 16: ``alkaid_wfq_1g2``
 --------------------------

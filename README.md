@@ -97,7 +97,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.7 ps | 8 of 8; 3.6 ps | 8 of 8; 2.6 ps | closed |
 | Equivalence, RTL match, crossings, LVS, gate simulation | pass | pass | pass | pass | closed |
 | Coverage, lines and branches | >= 90% | 99.59% and 99.43%; 99.4% and 99.1% by the main testbench alone | the same | `alkaid_wfq`'s | closed |
-| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 95.0%; with every testbench 30 of 30 and 19 of 20 (the tests of commit 2c11632, sign-off's `bench`, `coverage`, `mutants` and `gatesim` on run 14's layout; run 14 itself 86.7% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 15's layout; run 15 90.0% and 90.0%) | run 16: 86.7% and 90.0%, with the benches of c359596 | closed |
+| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 95.0%; with every testbench 30 of 30 and 19 of 20 (the tests of commit 2c11632, sign-off's `bench`, `coverage`, `mutants` and `gatesim` on run 14's layout; run 14 itself 86.7% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 15's layout; run 15 90.0% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 16's layout; run 16 86.7% and 90.0%) | closed |
 | Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 5.5 ps | up to 6.3 ps; other register inputs up to 9.9 ps, above the 6 ps margin, with sign-off at +7.4 ps or more | closed |
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
 | DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 79 of 392 drawn, clean; 68.5% of the wiring not drawn | 90 of 450 drawn, clean; 70.6% | 79 of 392 drawn, clean; 69.0% | open |
