@@ -58,7 +58,7 @@ Level                       Setup SS    Hold FF     Power       Cells placed  SL
 Power rose by 1.0 mW at 96 functions, 1.3 mW at 128 and 1.0 mW on the grade against releases
 1.3, 1.2 and 1.4; it was not broken down by unit for this release. Open at 1.6: the
 one-credit case (``make bench-misses``), the DRC windows that no seed has drawn on the new
-layouts (69% of the wiring at each level) and the release run.
+layouts (16.1%, 23.2% and 15.7% of the wiring, against 2%) and the release run.
 
 Release 1.5 (in progress)
 =========================

@@ -185,4 +185,5 @@ What was not run
 The DRC windows that the runs did not draw are unchecked: 313 of 392 at 96, 360 of 450 at 128 and
 313 of 392 on the grade, holding 68.5%, 70.6% and 69.0% of the routed wiring (``scripts/drc_windows.py`` on the run's window list,
 ``runs/drc/``). The seeds run on release 1.3's to 1.5's layouts do not carry over to the new
-layouts. The release run of 1.6 has not been made.
+layouts; the further seeds run on them, all clean, bring the undrawn wiring to 16.1%, 23.2% and
+15.7% (the DRC window record). The release run of 1.6 has not been made.

@@ -12,10 +12,22 @@ Release 1.6: new layouts
 ------------------------
 
 Release 1.6 gives every level a new layout, so the windows drawn on the earlier layouts no longer
-count. Runs 14, 15 and 16 each drew their own windows, all clean, and their lists are under
-``runs/drc/LEVEL-1.6/``. Counted with the final DEF of each run, the windows not drawn hold 68.5% of
-``alkaid_wfq``'s routed wiring (313 of 392 windows), 70.6% of ``alkaid_wfq128``'s (360 of 450) and
-69.0% of ``alkaid_wfq_1g2``'s (313 of 392). No further seed has been run on these layouts.
+count. Runs 14, 15 and 16 each drew their own windows, all clean, and left 68.5%, 70.6% and 69.0%
+of the routed wiring undrawn. Further seeds ran on each layout with ``--only drc --seed N -j 2`` and
+their own ``--out``, six at a time at most, each in 27 to 33 minutes: seeds 2 to 6 and 10 on
+``alkaid_wfq`` and on the grade, and 5, 8, 9 and 10 on ``alkaid_wfq128``, chosen among those that
+had added most on the earlier layouts of the same die. Every drawn window was clean. The lists are
+under ``runs/drc/LEVEL-1.6/``; counted with each run's final DEF:
+
+==================  =========  =====================  ===================================
+Layout              Runs       Windows drawn          Routed wiring in windows not drawn
+==================  =========  =====================  ===================================
+``alkaid_wfq``      7          227 of 392             16.1%
+``alkaid_wfq128``   5          246 of 450             23.2%
+``alkaid_wfq_1g2``  7          229 of 392             15.7%
+==================  =========  =====================  ===================================
+
+The last seeds added 6 to 18 windows each, so the 2% target needs many more seeds on each layout.
 
 Release 1.5: seeds towards 2% (in progress)
 -------------------------------------------

@@ -53,9 +53,9 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
   - mutants 103 (`alkaid_wfq`) and 101 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
     run's gap end, change no output but are not proved equivalent, so they stand as survivors
     (design review row 53);
-  - the DRC windows that the runs did not draw hold 68.5% (`alkaid_wfq`), 70.6%
-    (`alkaid_wfq128`) and 69.0% (`alkaid_wfq_1g2`) of the new layouts' routed wiring, against 2%;
-    the seeds run on the earlier layouts do not carry over ([runs/drc_windows.rst](runs/drc_windows.rst));
+  - the DRC windows that no run has drawn on the new layouts, after six further seeds on
+    `alkaid_wfq` and the grade and four on `alkaid_wfq128`, all clean, hold 16.1%, 23.2% and
+    15.7% of their routed wiring, against 2% ([runs/drc_windows.rst](runs/drc_windows.rst));
   - the release run of 1.6 (each level in one piece with the release bars) has not been made.
 
 | Release | Commit | Levels | Record |
@@ -100,7 +100,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 95.0%; with every testbench 30 of 30 and 19 of 20 (the tests of commit 2c11632, sign-off's `bench`, `coverage`, `mutants` and `gatesim` on run 14's layout; run 14 itself 86.7% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 15's layout; run 15 90.0% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 16's layout; run 16 86.7% and 90.0%) | closed |
 | Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 5.5 ps | up to 6.3 ps; other register inputs up to 9.9 ps, above the 6 ps margin, with sign-off at +7.4 ps or more | closed |
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
-| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 79 of 392 drawn, clean; 68.5% of the wiring not drawn | 90 of 450 drawn, clean; 70.6% | 79 of 392 drawn, clean; 69.0% | open |
+| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 227 of 392 drawn over 7 runs, clean; 16.1% of the wiring not drawn | 246 of 450 over 5 runs, clean; 23.2% | 229 of 392 over 7 runs, clean; 15.7% | open |
 | Whole sign-off | SIGNOFF PASS | run 14, 29 passed | run 15, 29 passed | run 16, 29 passed | closed |
 | Release run | SIGNOFF PASS `--release`, each level in one piece | 1.6: not yet run | not yet run | not yet run | open |
 | CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s | closed: 1,016 s (commit 9692312) |
