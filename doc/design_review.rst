@@ -768,9 +768,10 @@ not covered by a test that can fail on them.
   of 3,000 cycles idle in the ``scarce`` test, which runs in ``make bench-misses`` and stands in
   ``signoff/pending``.
 * At 128 functions, 32 functions that move in one phase, and two such sets in adjacent phases at
-  either count, fill the 17-entry write buffer in their first round, and ``in_ready`` falls for
-  some cycles (plan, Header store). The ``refill`` run checks that nothing is lost then, but not
-  that ``in_ready`` falls only while the buffer is full, which the ports do not show.
+  either count, fill the 17-entry write buffer, and ``in_ready`` falls for a few cycles, most
+  often in their first round (plan, Header store). The ``refill`` run checks that nothing is lost
+  then, but not that ``in_ready`` falls only while the buffer is full, which the ports do not
+  show.
 * Mutants 103 (96) and 101 (128) change no output (row 53), but the mutants check did not prove
   them equivalent, so they count as survivors.
 * The review cases of rows 47, 48, 50 and 51 rest on scratch benches that are not kept in the

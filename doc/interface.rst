@@ -75,7 +75,7 @@ when the intake buffer is full, because the header at its head has to wait. This
 
 * its function already holds 8 headers (a ninth header),
 * the header store's write buffer is full (functions that move in step can fill it for a few
-  cycles in their first round, see the plan's Header store),
+  cycles, most often in their first round, see the plan's Header store),
 * a grant emptied its function in the previous 2 to 5 cycles,
 * new heads for idle functions are held for a state-word repair or a weight write (for a weight
   write the hold starts 19 cycles after the write leaves the intake buffer and lasts 1 cycle when
@@ -156,7 +156,7 @@ Address                     Register      Data bits  Meaning, reset value
 
 The limits have no reset value. Each credit type is unconfigured after reset until its first limit
 write. Limit and bus number writes take effect before any later header can be granted. A limit
-write is counted from the second cycle after it leaves the intake buffer. A weight write takes
+write is counted from the third cycle after it leaves the intake buffer. A weight write takes
 effect when the function state takes it, at least 19 cycles after its handshake because the
 reciprocal ``floor(65280 / w)`` is computed by a sequential divider. Data headers behind it are
 not held for it.

@@ -234,7 +234,7 @@ Writes wait in one buffer of 17 entries that the four banks share, each entry ho
 row and a word. With reads of banks ``b`` and ``b + 1`` the buffer writes its lowest entry of
 bank ``b + 3``, or of ``b + 2`` when ``b + 3`` has none, and in a cycle without reads ``b`` is
 taken as 0 and 2 in turn. W0 writes its own bank directly when that bank is not read and the
-buffer writes a bank of the other parity, and otherwise joins the buffer. At most two banks are
+buffer writes no bank of the same parity, and otherwise joins the buffer. At most two banks are
 written in a cycle. A slot's entry is dropped in the cycle after its granted read, and the slot's
 next header reaches W0 a cycle later at the earliest, so the buffer holds a slot at most once. A
 read takes W0 when W0 holds its slot, else the buffer's entry, else the bank's word, which is
@@ -249,7 +249,7 @@ bank, because a full queue's only free slot is the one just granted. A refill re
 7 cycles after its granted read at the earliest, so ``n - 8`` refills plus W0 wait for that bank.
 With 24 functions in step that is 17, the buffer's size. At 128 functions 32 in step need 25, and
 two such sets in adjacent phases need more than any buffer of this size, so ``in_ready`` falls for
-some cycles in their first round. The fixed outlines leave no room for more entries.
+a few cycles, most often in their first round. The fixed outlines leave no room for more entries.
 
 Function state
 ==============

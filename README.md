@@ -48,8 +48,8 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
     `scarce` test (`make bench-misses`) leaves 600 of 3,000 cycles without a header while
     completions wait (design review row 42, `signoff/pending`);
   - at 128 functions, 32 functions that move in one phase, and 48 in two adjacent phases at 96,
-    fill the 17-entry write buffer in their first round and `in_ready` falls for some cycles; the
-    `refill` run checks that no header is lost or changed then;
+    fill the 17-entry write buffer and `in_ready` falls for a few cycles, most often in their
+    first round; the `refill` run checks that no header is lost or changed then;
   - mutants 103 (`alkaid_wfq`) and 101 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
     run's gap end, change no output but are not proved equivalent, so they stand as survivors
     (design review row 53);
