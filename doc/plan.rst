@@ -346,7 +346,11 @@ cover every outstanding data credit of the class, and from its 4th cycle also wh
 the class is short any longer. The run then starts afresh.
 
 The short flags are ORed over the leaves per class in two register stages, so the hold starts
-34 cycles after a run starts at the earliest. Allowing for the tournaments in flight, no head of
+34 cycles after a run starts at the earliest. Because the flags arrive two cycles late, a grant
+counts as one past a short head when the flags show a short head of the class in the grant's cycle
+or in either of the two cycles after it. Header and data credits come back together, so right
+after a return a large head fits for a cycle or two, and the small heads already in the tree take
+the header credits and its data credits in those very cycles. Allowing for the tournaments in flight, no head of
 the class is granted from 35 cycles after the run starts at the earliest. The status is loaded
 with the counts after the current grant, so the flags that end a hold in its 4th cycle already
 include the last grant before it. A held class consumes no data credit, and the hold

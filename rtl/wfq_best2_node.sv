@@ -5,8 +5,8 @@
 // the first and slot 2k+1 the second of pair k, first already ahead of second
 // (stage 3: four stage-2 pairs, N = 8; root: two stage-3 pairs, N = 4).
 //
-// A candidate takes part when valid, not masked (function equal to mask a or
-// mask b, each with its own valid) and eligible by the registered credit status.
+// A candidate takes part when valid, not masked (function equal to one of the
+// masks, each with its own valid) and eligible by the registered credit status.
 // Order: tag_before, ties to the lower slot (lower slots hold lower positions).
 // Every needed pair is compared in parallel (within a pair the order is known);
 // a candidate is first when no other taking part is ahead of it and second when
@@ -37,6 +37,9 @@ module wfq_best2_node
   input  logic [FUNC_W-1:0]             ma_func,
   input  logic                          mb_valid,
   input  logic [FUNC_W-1:0]             mb_func,
+  // two more, each with its own valid (stage 2: the root entries, the likely next grant)
+  input  logic [1:0]                    mc_valid,
+  input  logic [1:0][FUNC_W-1:0]        mc_func,
   // registered credit status, per class 0..2
   input  logic [2:0]                    st_hdr_ok,
   input  logic [2:0]                    st_dunl,
@@ -83,7 +86,9 @@ module wfq_best2_node
 
   for (genvar i = 0; i < N; i++) begin : g_v
     logic masked;
-    assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func));
+    assign masked = (ma_valid && (in_func[i] == ma_func)) || (mb_valid && (in_func[i] == mb_func))
+                    || (mc_valid[0] && (in_func[i] == mc_func[0]))
+                    || (mc_valid[1] && (in_func[i] == mc_func[1]));
     assign v[i] = in_valid[i] && !masked && elig(in_cls[i], in_dcred[i], st_hdr_ok, st_dunl, st_dsat);
   end
 

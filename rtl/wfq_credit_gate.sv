@@ -42,8 +42,13 @@
 // is waiting and its header check passes. A run starts in a blocked cycle and
 // lasts until 8 cycles in a row are not waiting. In the 32nd cycle of a run the
 // class is held, which clears its ex_hdr_ok and st_hdr_ok, once a head of the
-// class has been granted in a waiting cycle of the run (robbed), or else in the
-// first later cycle of the run that has such a grant. A class whose heads only
+// class has been granted past a short head in the run (robbed), or else in the
+// first later cycle of the run that has such a grant. Since data_short runs two
+// cycles behind the status, a grant counts as past a short head when the class
+// is waiting in its cycle or in either of the two cycles after it. Header and
+// data credits come back together, so a large head can show as fitting in the
+// cycles just after a return and be robbed by grants in those same cycles; the
+// flag shows those cycles only two cycles later. A class whose heads only
 // wait for returns takes each return with no head short, so it is never held,
 // while small heads that take a large head's credits rob it at once. From the
 // second held cycle the hold ends when the returns of the cycle bring back every
@@ -152,6 +157,8 @@ module wfq_credit_gate
     logic [2:0]  gap_cycles;
     logic [1:0]  held_cycles;
     logic        robbed;
+    logic [1:0]  con_seen;
+    logic        past_short;
 
     assign we_h = lim_we && (lim_sel == 3'(2 * c));
     assign we_d = lim_we && (lim_sel == 3'(2 * c + 1));
@@ -203,6 +210,7 @@ module wfq_credit_gate
     assign returned = $signed(back_d) >= $signed(owed_d);
     assign waiting = data_short[c] && lim_seen[2];
     assign blocked = waiting && hdr_seen[2];
+    assign past_short = waiting && (con || (|con_seen));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -223,7 +231,9 @@ module wfq_credit_gate
         gap_cycles <= '0;
         held_cycles <= '0;
         robbed <= 1'b0;
+        con_seen <= '0;
       end else begin
+        con_seen <= {con_seen[0], con};
         cfg_h[c] <= cfg_h[c] || we_h;
         cfg_d[c] <= cfg_d[c] || we_d;
         lim_h[c] <= lower_h ? lim_value_next[7:0] : we_h ? lim_value[7:0] : lim_h[c];
@@ -250,14 +260,14 @@ module wfq_credit_gate
         end else if (!waiting && (gap_cycles == 3'd7)) begin
           run_cycles <= '0;
           gap_cycles <= '0;
-        end else if ((run_cycles == 5'd31) && (robbed || (waiting && con))) begin
+        end else if ((run_cycles == 5'd31) && (robbed || past_short)) begin
           hold[c] <= 1'b1;
           run_cycles <= '0;
           gap_cycles <= '0;
         end else begin
           run_cycles <= (run_cycles == 5'd31) ? run_cycles : run_cycles + 5'd1;
           gap_cycles <= waiting ? 3'd0 : gap_cycles + 3'd1;
-          robbed <= robbed || (waiting && con);
+          robbed <= robbed || past_short;
         end
       end
     end

@@ -78,6 +78,8 @@ module wfq_root
     .ma_func  (gr_func),
     .mb_valid (pd_valid),
     .mb_func  (pd_func),
+    .mc_valid (2'b00),
+    .mc_func  (rt_func),
     .st_hdr_ok(st_hdr_ok),
     .st_dunl  (st_dunl),
     .st_dsat  (st_dsat),

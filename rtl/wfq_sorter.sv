@@ -5,8 +5,8 @@
 //                               (gp_*, a register of the grant record) and the
 //                               leaves invalidate on it. It also hides the
 //                               likely grant of the cycle (likely_*, below).
-// Stage 2 (NUM_FUNCS/16 nodes): 4 stage-1 outputs -> best two; masks the current
-//                               and the previous grant.
+// Stage 2 (NUM_FUNCS/16 nodes): 4 stage-1 outputs -> best three; masks the
+//                               current, the previous and the likely next grant.
 // Stage 3 (2 nodes):            4 stage-2 pairs -> best two; masks the current
 //                               grant and the likely next grant (pd_*). Slots of
 //                               stage-2 nodes that do not exist (NUM_FUNCS < 128)
@@ -17,10 +17,13 @@
 // pd_* (likely next grant) = the first root register entry that is not the
 // current grant and whose class keeps a header credit after it (exact counts
 // not looked at). Masking it one cycle early keeps the copies of a head that
-// is about to be granted out of stage 3 and the root, so that their best-two
-// slots carry other heads; without it 24 backlogged functions 0..23 lost about
-// one grant in 1,000 cycles, and six full stage-1 groups lost 4%. A wrong
-// guess (the entry fails the credit check) only hides that head for a cycle.
+// is about to be granted out of stages 2 and 3 and the root, so that their
+// places carry other heads; without it 24 backlogged functions 0..23 lost about
+// one grant in 1,000 cycles, and six full stage-1 groups lost 4%. Stage 2 needs
+// it when one node is granted in three cycles running: its three places would
+// otherwise all hold heads already on their way, and its next head would reach
+// the grant register a cycle late. A wrong guess (the entry fails the credit
+// check) keeps that head out of the root register for three cycles.
 // likely_* is pd_* registered among the leaves, so that in cycle G stage 1
 // already hides the head granted in G (gp_* masks it in G+1). The runner-up of
 // a stage-1 group then reaches the grant register in G+5 instead of G+6.
@@ -243,6 +246,8 @@ module wfq_sorter
         .ma_func  (gr_func),
         .mb_valid (gp_valid),
         .mb_func  (gp_func),
+        .mc_valid (pd_pick),
+        .mc_func  (pd_entry),
         .st_hdr_ok(st_hdr_ok),
         .st_dunl  (st_dunl),
         .st_dsat  (st_dsat),
@@ -341,6 +346,8 @@ module wfq_sorter
       .ma_func  (gr_func),
       .mb_valid (1'b0),
       .mb_func  (pd_func),
+      .mc_valid (2'b00),
+      .mc_func  (pd_entry),
       .st_hdr_ok(st_hdr_ok),
       .st_dunl  (st_dunl),
       .st_dsat  (st_dsat),
