@@ -387,11 +387,13 @@ port A (intake tag path), port B (grant loop), the invalidation and the stale re
 
 The root also names the likely next grant. It is the first of its two candidates that is not the
 current grant, passing over one whose class has a single header credit that the current grant
-takes. The exact counts are not looked at, which keeps this path short. Stage 3 and the root
-mask the likely next grant one cycle early, so that its copies leave their best-two places to
-other heads. A register among the leaves takes it as well, and stage 1 hides that head in the
-cycle of its grant. A wrong guess keeps that head out of stage 3 and the root for a cycle. It
-comes back from the stage-2 register and reaches the grant register two cycles later than it
+takes. The exact counts are not looked at, which keeps this path short. Stages 2 and 3 and the
+root mask the likely next grant one cycle early, so that its copies leave their places to other
+heads. Stage 2 needs this when one node is granted in three cycles running: its three places
+would all hold heads already on their way up, and its next head would reach the grant register a
+cycle late. A register among the leaves takes it as well, and stage 1 hides that head in the
+cycle of its grant. A wrong guess keeps that head out of stages 2 and 3 and the root for a cycle.
+It comes back from the stage-1 register and reaches the grant register three cycles later than it
 could have.
 
 A class with exactly one header credit takes at most one of the two places of each best-two

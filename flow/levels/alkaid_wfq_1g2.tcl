@@ -1,11 +1,11 @@
 # Settings of the level alkaid_wfq_1g2: alkaid_wfq at 1.2 GHz
 
 # Release 1.3's outline and pins: 498 rows give the 268.92 x 134.46 um core in which alkaid_wfq's
-# frozen scan netlist of release 1.6 (11,490.2 um2 of cells and 6,554.2 um2 of macros) starts at
+# frozen scan netlist of release 1.7 (11,486.6 um2 of cells and 6,554.2 um2 of macros) starts at
 # 49.9%. The grade places that same netlist, so that its floorplan, grid and bump map are
 # alkaid_wfq's and it stays a drop-in.
 set core_rows 498
-set outline_cell_area 11490.2
+set outline_cell_area 11486.6
 
 set pin_file flow/pins.csv
 
