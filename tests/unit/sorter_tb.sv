@@ -2,15 +2,17 @@
 //
 // The bench keeps an independent cycle model of the sorter plan (leaves, stage 1
 // with the one-cycle-late grant mask and the likely grant of the cycle hidden,
-// stage 2 keeping the best three, stage 3 taking the first two of each node's
-// three that are neither the current nor the likely next grant, root with both
-// masks, at most one head of a class with one header credit in every register,
-// grant select with the exact credit check, credit gate as limit - outstanding,
-// large-head hold once a head was granted while another was short) and
-// compares, every cycle: the grant record, expired_out, the credit counts, the
-// exact check values, the registered status, data_short and the hold. The model
-// picks candidates by a linear scan (strictly earlier tag replaces, so ties go
-// to the lower tree position), not by the RTL's pairwise ranks.
+// stage 2 masking the current, previous and likely next grant and keeping the
+// best three, stage 3 taking the first two of each node's three that are
+// neither the current nor the likely next grant, root with both masks, at most
+// one head of a class with one header credit in every register, grant select
+// with the exact credit check, credit gate as limit - outstanding, large-head
+// hold once a head was granted while another was short in that cycle or up to
+// two cycles later) and compares, every cycle: the grant record, expired_out,
+// the credit counts, the exact check values, the registered status, data_short
+// and the hold. The model picks candidates by a linear scan (strictly earlier
+// tag replaces, so ties go to the lower tree position), not by the RTL's
+// pairwise ranks.
 // Independent properties: a head is granted at most once and only while it is
 // in the tree; no grant without credit (counts before the grant's consumption);
 // returns never exceed what the partner holds; no grant of a class in the cycle
@@ -182,6 +184,7 @@ module sorter_tb;
   bit          m_hold[3];
   int          m_run[3], m_gap[3], m_held[3];
   bit          m_robbed[3];
+  bit          m_con1[3], m_con2[3];          // grant of the class one and two cycles ago
   int          n_hold = 0;     // holds entered
 
   cand_t cbuf[8];
@@ -276,6 +279,8 @@ module sorter_tb;
       m_gap[c] = 0;
       m_held[c] = 0;
       m_robbed[c] = 0;
+      m_con1[c] = 0;
+      m_con2[c] = 0;
       for (int k = 0; k < 3; k++) begin
         m_hdrq[k][c] = 0;
         m_limq[k][c] = 0;
@@ -361,22 +366,22 @@ module sorter_tb;
       end
       best2(n_s1[k], dummy);
     end
-    // stage 2: current and previous grant
-    for (int j = 0; j < N2; j++) begin
-      cn = 4;
-      for (int i = 0; i < 4; i++) begin
-        cbuf[i] = m_s1[4*j+i];
-        cbuf[i].v = cbuf[i].v && !(m_gr.v && cbuf[i].fn == m_gr.fn) && !(m_gpv && cbuf[i].fn == m_gpf)
-                    && elig_st(cbuf[i].cls, cbuf[i].dc);
-      end
-      best3(n_s2[j][0], n_s2[j][1], n_s2[j][2]);
-    end
     // likely next grant: first root candidate that is not the current grant and
     // whose class does not lose its only header credit to the current grant
     pd = '0;
     for (int k = 1; k >= 0; k--)
       if (m_rt[k].v && !(m_gr.v && m_rt[k].fn == m_gr.fn)
           && !(m_gr.v && m_gr.cls == m_rt[k].cls && one_credit(m_rt[k].cls))) pd = m_rt[k];
+    // stage 2: current, previous and likely next grant
+    for (int j = 0; j < N2; j++) begin
+      cn = 4;
+      for (int i = 0; i < 4; i++) begin
+        cbuf[i] = m_s1[4*j+i];
+        cbuf[i].v = cbuf[i].v && !(m_gr.v && cbuf[i].fn == m_gr.fn) && !(m_gpv && cbuf[i].fn == m_gpf)
+                    && !(pd.v && cbuf[i].fn == pd.fn) && elig_st(cbuf[i].cls, cbuf[i].dc);
+      end
+      best3(n_s2[j][0], n_s2[j][1], n_s2[j][2]);
+    end
     // stage 3: from each stage-2 node the first two of its three that are neither
     // the current nor the likely next grant, no masks of its own
     for (int m = 0; m < 2; m++) begin
@@ -443,15 +448,20 @@ module sorter_tb;
     end
     // hold: in the 32nd cycle of a run that starts in a blocked cycle and ends after
     // 8 cycles with no head short, header credit or not, or later, once a head of the
-    // class has been granted in a cycle of the run with a head short; ends from the second held
-    // cycle when every data credit is back (by the counts after this cycle), or from
-    // the fourth when nothing is short
+    // class has been granted past a short head; ends from the second held cycle when
+    // every data credit is back (by the counts after this cycle), or from the fourth
+    // when nothing is short
     for (int c = 0; c < 3; c++) begin
-      bit blocked, waiting, back, taken;
+      bit blocked, waiting, back, con, taken;
       int cd;
       blocked = m_sh2[c] && m_limq[2][c] && m_hdrq[2][c];
       waiting = m_sh2[c] && m_limq[2][c];
-      taken = waiting && m_gr.v && m_gr.cls == 2'(c);
+      con = m_gr.v && m_gr.cls == 2'(c);
+      // The short flag runs two cycles late, so a grant of this cycle or of the two
+      // before counts as past a short head while the class is waiting.
+      taken = waiting && (con || m_con1[c] || m_con2[c]);
+      m_con2[c] = m_con1[c];
+      m_con1[c] = con;
       cd = mcnt_d(c);
       back = cd >= 0 && cd >= m_lim[2*c+1];
       if (m_hold[c]) begin
