@@ -97,6 +97,9 @@ plusargs = [
   "+test=large_ph7 +seed=62",
   "+test=large_np7 +seed=63",
   "+test=large_cpl12 +seed=68",
+  "+test=large_pd256 +seed=69",
+  "+test=large_npd256 +seed=70",
+  "+test=large_cpld256 +seed=71",
   "+test=weight_idle +seed=64",
   "+test=weight_lone +seed=65",
   "+test=weight_credit +seed=66",

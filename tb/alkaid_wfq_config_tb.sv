@@ -6,16 +6,21 @@ module alkaid_wfq_config_tb;
   `include "wfq_tb_harness.svh"
   `include "wfq_tb_faults.svh"
 
-  // A large head at its leaf with the earliest tag must leave within this many cycles. A
-  // blocked run starts within 2 cycles (the blocked flags pass two registers) and the hold 34
-  // cycles into it. Grants already in the tree leave by 6 cycles later, and the partner's
-  // return of their credits reaches the credit gate 35 cycles after that eg_valid (33 cycles,
-  // the port register and the top's input register). The hold ends at the latest 2 cycles
-  // later, and the head then takes one cycle of status and 5 of tree to the grant register
-  // and 6 more to eg_valid: 2 + 34 + 6 + 35 + 2 + 6 + 6 = 91. The rest covers the tag mirror,
-  // which learns of grants only on egress.
-  localparam int LARGE_BOUND = 120;
+  // A large head at its leaf with the earliest tag must leave within a bound set by the
+  // partner's delay D from eg_valid to the return of the credits. A blocked run starts within
+  // 2 cycles (the blocked flags pass two registers) and the hold 34 cycles into it. Grants
+  // already in the tree leave by 6 cycles later, and the partner's return of their credits
+  // reaches the credit gate D + 2 cycles after that eg_valid (the port register and the top's
+  // input register). The hold ends at the latest 2 cycles later, and the head then takes one
+  // cycle of status and 5 of tree to the grant register and 6 more to eg_valid:
+  // 2 + 34 + 6 + (D + 2) + 2 + 6 + 6 = 58 + D. A run starts only while the class has a header
+  // credit, so with two or three header credits it may first wait 6 + D + 2 cycles for a
+  // return. The last 29 cycles cover the tag mirror, which learns of grants only on egress.
+  localparam int MIRROR_SLACK = 29;
   localparam int RETURN_DELAY = 33;
+  localparam int LARGE_BOUND = 58 + RETURN_DELAY + MIRROR_SLACK;
+  localparam int TIGHT_DELAY_MIN = 5;
+  localparam int TIGHT_DELAY_MAX = 38;
   localparam int LARGE_FUNC = 62;
   localparam int LARGE_LEAD = 300;
   // cycles for the small heads to pass the tag of a large head of weight 1
@@ -186,10 +191,11 @@ module alkaid_wfq_config_tb;
   // Large head under a limited header type refilled in bursts
 
   // Seven functions keep the class backlogged with 1 to 16 DW of data (1 to 8 when
-  // non-posted), and every credit comes back 33 cycles after its eg_valid. A head of 256 data
-  // credits for the function at the given weight must leave within LARGE_BOUND of the cycle
-  // from which it is at its leaf with the earliest tag.
-  task automatic large_head(string label, int cls, int header_limit, int weight, int cap);
+  // non-posted), and every credit comes back delay_min to delay_max cycles after its eg_valid.
+  // A head of 256 data credits for the function at the given weight must leave within the
+  // bound from the cycle from which it is at its leaf with the earliest tag.
+  task automatic large_head(string label, int cls, int header_limit, int data_limit, int weight,
+                            int delay_min, int delay_max, int bound, int cap);
     int taken_at;
     int earliest_at;
     int left_at;
@@ -197,15 +203,14 @@ module alkaid_wfq_config_tb;
     int small_seen;
     int small_left;
 
-    begin_run();
     for (int kind = 0; kind < 6; kind++)
-      partner_policy(kind, MODE_RANDOM, RETURN_DELAY, RETURN_DELAY);
+      partner_policy(kind, MODE_RANDOM, delay_min, delay_max);
     mirror_reset();
     mirror_on = 1;
     case (cls)
-      CLS_P: set_limits(header_limit, 259, 0, 0, 0, 0);
-      CLS_NP: set_limits(0, 0, header_limit, 259, 0, 0);
-      default: set_limits(0, 0, 0, 0, header_limit, 259);
+      CLS_P: set_limits(header_limit, data_limit, 0, 0, 0, 0);
+      CLS_NP: set_limits(0, 0, header_limit, data_limit, 0, 0);
+      default: set_limits(0, 0, 0, 0, header_limit, data_limit);
     endcase
     set_weight(LARGE_FUNC, weight);
     wait_sent();
@@ -245,13 +250,13 @@ module alkaid_wfq_config_tb;
       note($sformatf("%s: head taken at cycle %0d left at %0d, %0d cycles after its tag became the earliest, %0d small headers meanwhile",
                      label, taken_at, left_at, left_at - earliest_at, small_left));
       $display("FIGURE %s_wait %0d", label, left_at - earliest_at);
-      if (left_at - earliest_at > LARGE_BOUND)
+      if (left_at - earliest_at > bound)
         fail($sformatf("%s: head of 256 data credits left %0d cycles after its tag became the earliest, bound %0d",
-                       label, left_at - earliest_at, LARGE_BOUND));
+                       label, left_at - earliest_at, bound));
     end else if (earliest_at >= 0) begin
       $display("FIGURE %s_wait %0d", label, cycle - earliest_at);
       fail($sformatf("%s: head of 256 data credits of function %0d not granted %0d cycles after its tag became the earliest (cycle %0d), bound %0d; %0d small headers of its class left meanwhile",
-                     label, LARGE_FUNC, cycle - earliest_at, earliest_at, LARGE_BOUND, small_left));
+                     label, LARGE_FUNC, cycle - earliest_at, earliest_at, bound, small_left));
     end else begin
       fail($sformatf("%s: bench: head of function %0d neither granted nor the earliest %0d cycles after its handshake",
                      label, LARGE_FUNC, cycle - taken_at));
@@ -274,12 +279,48 @@ module alkaid_wfq_config_tb;
     if (!$value$plusargs("large_cap=%d", cap))
       cap = 3000;
     max_cycles = 2 * LARGE_LEAD + REACH_LIMIT + cap + 6000;
+    begin_run();
     case (variant)
-      "ph12": large_head("large_ph12", CLS_P, 12, 255, cap);
-      "ph7": large_head("large_ph7", CLS_P, 7, 1, cap);
-      "cpl12": large_head("large_cpl12", CLS_CPL, 12, 255, cap);
-      default: large_head("large_np7", CLS_NP, 7, 1, cap);
+      "ph12": large_head("large_ph12", CLS_P, 12, 259, 255, RETURN_DELAY, RETURN_DELAY,
+                         LARGE_BOUND, cap);
+      "ph7": large_head("large_ph7", CLS_P, 7, 259, 1, RETURN_DELAY, RETURN_DELAY, LARGE_BOUND,
+                        cap);
+      "cpl12": large_head("large_cpl12", CLS_CPL, 12, 259, 255, RETURN_DELAY, RETURN_DELAY,
+                          LARGE_BOUND, cap);
+      default: large_head("large_np7", CLS_NP, 7, 259, 1, RETURN_DELAY, RETURN_DELAY,
+                          LARGE_BOUND, cap);
     endcase
+  endtask
+
+  // Data limit 256, the largest head's own need, with two and then three header credits. The
+  // partner keeps one delay from 5 to 38 cycles for a run, so a header's credits come back
+  // together, and a return lets the large head fit for a cycle or two while small heads
+  // already in the tree take the credits again.
+  task automatic run_large_tight(int cls);
+    int cap;
+    int delay;
+    int bound;
+    string name;
+    string label;
+    if (!$value$plusargs("large_cap=%d", cap))
+      cap = 3000;
+    max_cycles = 2 * (2 * LARGE_LEAD + REACH_LIMIT + cap + 6000);
+    name = class_name(cls);
+    name = name.tolower();
+    begin_run();
+    for (int header_limit = 2; header_limit <= 3; header_limit++) begin
+      // the tag mirror starts from V = 0
+      if (header_limit > 2) begin
+        apply_reset(2);
+        wait_ready();
+      end
+      delay = urange(TIGHT_DELAY_MIN, TIGHT_DELAY_MAX);
+      bound = 58 + delay + (6 + delay + 2) + MIRROR_SLACK;
+      label = $sformatf("large_%sd256_%sh%0d", name, name, header_limit);
+      note($sformatf("%s: credits returned %0d cycles after eg_valid, bound %0d", label, delay,
+                     bound));
+      large_head(label, cls, header_limit, 256, 255, delay, delay, bound, cap);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -606,6 +647,9 @@ module alkaid_wfq_config_tb;
       "large_ph7": run_large("ph7");
       "large_np7": run_large("np7");
       "large_cpl12": run_large("cpl12");
+      "large_pd256": run_large_tight(CLS_P);
+      "large_npd256": run_large_tight(CLS_NP);
+      "large_cpld256": run_large_tight(CLS_CPL);
       "weight_idle": weight_idle();
       "weight_lone": weight_lone();
       "weight_credit": weight_credit();
