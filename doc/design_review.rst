@@ -7,7 +7,7 @@ the RTL was written. A second review of the plan added four cases (rows S1 to S4
 are cases that the testbench lacked after the first signed-off layout, with the checks that now
 cover them, and rows C1 to C4 the cases of the clock gates of release 1.1. Rows 19 to 23 are the
 review of the 128-function derivative (release 1.2), rows 24 to 27 that of the area recovery of
-release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), rows 33 to 37 that of the sign-off completion (release 1.5), and rows 38 to 53 the repairs of release 1.6: the faults found in release 1.5 and the review of the changed plan. The last column names the test or run that covers the fix and what it showed.
+release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (release 1.4), rows 33 to 37 that of the sign-off completion (release 1.5), rows 38 to 53 the repairs of release 1.6: the faults found in release 1.5 and the review of the changed plan, and rows 54 and 55 the repairs of release 1.7. The last column names the test or run that covers the fix and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        of them could take more than the group limit allows.
      - medium
      - Bench run ``rate24`` adds that set at equal weights and with 16, 20, 24 and 28 at weight
-       255, and ``grant_rate_24`` is the lowest rate of its four sets. The heavy group is
+       255, and ``grant_rate_24`` is the lowest rate of all its sets. The heavy group is
        followed with reference tags. Each of its grants less than 5 cycles after the previous
        one must follow a new head of the group that came ahead of its stage-1 winner, as Sorter
        in the plan allows.
@@ -630,7 +630,8 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
      - A wrong likely-grant guess keeps the head out of stage 3 and the root for a cycle, more
        than "one cycle" of delay.
      - low
-     - The plan states the delay (two cycles at the grant register).
+     - The plan states the delay at the grant register (three cycles since stage 2 masks the
+       likely grant too, row 55).
      - Analysis of the pipeline; no run.
    * - 47
      - Two limit writes to one type in consecutive cycles could count the first twice.
@@ -692,6 +693,29 @@ release 1.3, and rows 28 to 32 that of the speed grade ``alkaid_wfq_1g2`` (relea
        2c11632 and the layouts of runs 14 to 16 passed: 30 of 30 and 19 of 20 at each level,
        the main testbench alone 93.3% and 95.0% (86.7% and 90.0% at 96 in run 14), with 103 and
        101 left.
+   * - 54
+     - With a data limit of exactly 256 and two or three header credits, returned with the data
+       credits, a head of 256 data credits was never granted: no hold started. The short flags
+       run two cycles behind the status, so the grants that took its credits right after each
+       return fell in cycles whose flags still showed it fitting, and none counted as a grant
+       past a short head.
+     - high
+     - A grant counts as past a short head when the flags show the class short in the grant's
+       cycle or in either of the two cycles after it (plan, Large heads).
+     - ``alkaid_wfq_config_tb`` runs ``large_pd256``, ``large_npd256`` and ``large_cpld256``
+       (header limits 2 and 3, partner delay fixed per run at 5 to 38 cycles, bound 95 cycles
+       plus twice the delay): waits of 48 to 84 cycles at 96 and 128 functions. On the RTL of
+       release 1.6 each waits 3,000 cycles and fails.
+   * - 55
+     - One full stage-2 node beside two more stage-1 groups, with random classes and lengths,
+       lost about one header in 40,000 cycles. Three grants of the node in three cycles running
+       filled its three places with heads already on their way up, and its next head reached
+       the grant register a cycle late.
+     - high
+     - Stage 2 masks the likely next grant as stage 3 and the root do (plan, Sorter).
+     - Bench run ``rate24``, mixed set (stage-2 node 4 with groups 2 and 7, node 5 at 128),
+       four rounds of 20,000 cycles: 80,000 headers in 80,000 cycles at 96 and 128 functions,
+       and ``grant_rate_24`` takes it. The RTL of release 1.6 gives 79,997 and fails.
 
 Known weaknesses of the verification
 ------------------------------------
@@ -778,3 +802,10 @@ not covered by a test that can fail on them.
   project.
 * An RTL assertion that fires prints its message but leaves the bench's verdict at BENCH PASS.
 * The unit benches under ``tests/unit`` run by hand or by ``make unit-benches``, not in CI.
+* The large-head tests of row 54 keep the partner's delay fixed within a run. With a new random
+  delay for each header, the RTL of release 1.6 granted the large head within 124 cycles in all
+  240 runs tried, so only the fixed delays catch that fault.
+* The mixed set of row 55 loses a header on the RTL of release 1.6 only about twice in 80,000
+  cycles, and its failure there rests on the seeds that each round draws. The rounds reseed the
+  simulator's one random stream; a simulator with a stream per process would draw other lengths,
+  and such a draw need not lose any header.
