@@ -8,7 +8,9 @@ west and east edges only, it is powered through M9 from bumps directly above it,
 clock and one reset, both synchronous. The ports and the rules seen at them are given in the
 Alkaid-WFQ interface document. Figures taken from a layout come from run 14 of the run table, the
 whole sign-off run of release 1.6's layout on the RTL frozen at commit c359596 (run record *Runs
-14 to 16: the repaired RTL of release 1.6 at each level*). The release notes and the Status section
+14 to 16: the repaired RTL of release 1.6 at each level*). Release 1.7's layouts (runs 17 to 19, run record
+*Runs 17 to 19: the repaired RTL of release 1.7 at each level*) keep the outline, pins, macro
+places, grid and bump map, but their figures differ and are given in that record, not here. The release notes and the Status section
 of the project's readme give the sign-off verdict.
 
 Deliverables

@@ -2,6 +2,52 @@
 Alkaid-WFQ release notes
 =========================
 
+Release 1.7 (in progress)
+=========================
+
+Release 1.7 repairs two faults found in the RTL of release 1.6 (commit ce694f1) and makes a new
+layout of each level from the repaired RTL. The outlines, pins, macro places, grid and bump maps
+stay as they were.
+
+What changed
+------------
+
+* A grant counts as one past a short head when the short flags show its class short in the
+  grant's cycle or in either of the two cycles after it. A head of 256 data credits under a data
+  limit of exactly 256 and two or three header credits was never granted, because the flags run
+  two cycles behind the status and no grant counted; it now waits at most 84 cycles in the tests.
+* Stage 2 of the sorter masks the likely next grant, as stage 3 and the root already did. One
+  stage-2 node and two more groups with random classes and lengths lost about one header in
+  40,000 cycles when the node was granted three cycles running; none is lost now. A wrong guess
+  keeps its head from the grant register for three cycles instead of two.
+* The interface counts a limit write from the third cycle after it leaves the intake buffer, says
+  that the write buffer fills most often, not only, in the first round, and the plan states when
+  W0 writes its bank directly.
+* New tests: ``large_pd256``, ``large_npd256`` and ``large_cpld256`` in the configuration
+  testbench, and a mixed set of four rounds of 20,000 cycles in ``rate24``, which now prints its
+  rate to six places. Both fail on the RTL of release 1.6. The one-credit case stays in ``make
+  bench-misses``.
+
+Layouts and sign-off
+--------------------
+
+Each level has a new layout from the RTL frozen at commit 395b1a6, made by a new run of the flow
+(no ECO) and signed off on commit 81c6b85: run 17 (``alkaid_wfq``), run 18 (``alkaid_wfq128``) and
+run 19 (``alkaid_wfq_1g2``), each ``SIGNOFF PASS`` with 29 checks passed and every own check
+passing (``runs/closure_1.7.rst``):
+
+==========================  ==========  ==========  ==========  ============  ============
+Level                       Setup SS    Hold FF     Power       Cells placed  SLVT
+==========================  ==========  ==========  ==========  ============  ============
+``alkaid_wfq``              +60.5 ps    +3.7 ps     44.45 mW    76,015        2.6%
+``alkaid_wfq128``           +50.8 ps    +7.9 ps     46.50 mW    94,844        2.9%
+``alkaid_wfq_1g2`` (833 ps) +7.5 ps     +6.6 ps     53.50 mW    81,095        20.3%
+==========================  ==========  ==========  ==========  ============  ============
+
+Open at 1.7: the one-credit case (``make bench-misses``), the DRC windows that no seed has drawn
+on the new layouts (28.6%, 29.3% and 28.3% of the wiring, against 2%), the integration notes'
+layout figures, which are still release 1.6's, and the release run.
+
 Release 1.6 (in progress)
 =========================
 

@@ -8,6 +8,25 @@ drawn. ``scripts/drc_windows.py`` places each window layout of a run's drc folde
 Given the layout's DEF (``--def``), it also measures the routed wiring inside every window, so
 that we can say how much wiring the windows not drawn hold.
 
+Release 1.7: new layouts
+------------------------
+
+Release 1.7 gives every level a new layout again. Runs 17, 18 and 19 drew 79, 90 and 79 windows,
+all clean. Seeds 2 to 4 on ``alkaid_wfq`` and the grade and 5, 8 and 9 on ``alkaid_wfq128``
+followed (``--only drc --seed N -j 2``, their own ``--out``, three at a time beside the sign-off
+runs), all clean. The lists are under ``runs/drc/LEVEL-1.7/``; counted with each run's final DEF:
+
+==================  =========  =====================  ===================================
+Layout              Runs       Windows drawn          Routed wiring in windows not drawn
+==================  =========  =====================  ===================================
+``alkaid_wfq``      4          188 of 392             28.6%
+``alkaid_wfq128``   4          221 of 450             29.3%
+``alkaid_wfq_1g2``  4          189 of 392             28.3%
+==================  =========  =====================  ===================================
+
+A seed draws nearly the same windows on a layout of the same die (seed 2 on runs 14 and 17 shared
+70 of 79), so the seeds that served release 1.6 are the ones to run next.
+
 Release 1.6: new layouts
 ------------------------
 

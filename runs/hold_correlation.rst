@@ -309,3 +309,26 @@ grade read up to 9.88 ps above sign-off, more than the 6 ps margin covers; sign-
 +7.42 ps at every endpoint of that layout, so none failed, but the margin does not bound that
 difference. The scan inputs, where sign-off's worst endpoints lie at each level, agree within
 5 ps.
+
+Release 1.7's layouts
+---------------------
+
+The same comparison on runs 17 to 19 (``flow/hold_endpoints.tcl`` at FF on each final SPEF
+against the run's sign-off endpoint table, ``scripts/hold_compare.py --kinds 50``), our slack
+minus sign-off's for the endpoints under 50 ps in sign-off:
+
+=====================  ===========================  ===========================  ===========================
+Endpoints              ``alkaid_wfq``, run 17       ``alkaid_wfq128``, run 18    ``alkaid_wfq_1g2``, run 19
+=====================  ===========================  ===========================  ===========================
+Macro inputs           664: -12.55 to +6.55 ps      447: -11.01 to +6.49 ps      708: -14.74 to +5.72 ps
+Scan inputs            14,380: -2.52 to +3.74 ps    17,382: -1.61 to +3.14 ps    14,331: -2.20 to +4.21 ps
+Other register inputs  7,307: -8.63 to +4.83 ps     8,954: -12.42 to +4.04 ps    7,547: -9.10 to +7.52 ps
+Sign-off's worst       +3.68 ps (``cr_cpld[2]``'s   +7.86 ps (a scan input)      +6.61 ps (a scan input)
+                       input register)
+=====================  ===========================  ===========================  ===========================
+
+The macro inputs again read at most 6.6 ps above sign-off, within the ECO stage's 10 ps. The
+grade's other register inputs read up to 7.52 ps above sign-off, more than the 6 ps margin; every
+sign-off hold slack of that layout is +6.61 ps or more, so none failed. Run 17's worst endpoint
+is an input register, whose port delay the block's constraints set, and our own table read it at
++6.69 ps.

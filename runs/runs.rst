@@ -32,6 +32,9 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow   DRC  
 16c    ce359a0     trial        -31.5      -5,205     +7.3 FF   0          n/a    n/a         ``closure_1.6.rst``
 16d    500dcfc     trial        -32.5      -4,016     +6.8 FF   0          n/a    n/a         ``closure_1.6.rst``
 16     c359596     sign-off     +18.1      0          +7.4 FF   0          0      12,603      ``closure_1.6.rst``
+17     81c6b85     sign-off     +60.5      0          +3.7 FF   0          0      12,324      ``closure_1.7.rst``
+18     81c6b85     sign-off     +50.8      0          +7.9 FF   0          0      15,264      ``closure_1.7.rst``
+19     81c6b85     sign-off     +7.5       0          +6.6 FF   0          0      12,683      ``closure_1.7.rst``
 =====  ==========  ===========  =========  =========  ========  =========  =====  ==========  ============================
 
 Runs 1 and 2 are at ``NUM_FUNCS`` = 128, runs 3 to 8 at 96 (the value chosen from them). Run 4 is
@@ -82,3 +85,7 @@ outline and pins: the whole runs, with ``--record``, of ``alkaid_wfq`` (14), ``a
 and ``alkaid_wfq_1g2`` (16, at 833 ps). Runs 16a to 16d are the grade's layouts of the RTL commits
 before the freeze, judged by the final stage's own report at 833 ps; their hold is that report's
 at the fast corner, and their area was not kept.
+Runs 17, 18 and 19 are release 1.7, the RTL repaired again and frozen at commit 395b1a6 on the
+same outlines and pins: the whole runs, with ``--record``, on commit 81c6b85 (which adds the
+tests), of ``alkaid_wfq`` (17), ``alkaid_wfq128`` (18) and ``alkaid_wfq_1g2`` (19, at 833 ps),
+one at a time. Run 17's hold is an input register's (``cr_cpld[2]``).

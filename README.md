@@ -10,13 +10,13 @@ levels from one RTL:
 
 | Level | What it is | Layout |
 |---|---|---|
-| `alkaid_wfq` | 96 functions at 1.0 GHz, die 273.24 x 136.62 um | release 1.6 (run 14) |
-| `alkaid_wfq128` | the same RTL at 128 functions, 1.0 GHz, die 291.60 x 145.80 um | release 1.6 (run 15) |
-| `alkaid_wfq_1g2` | `alkaid_wfq`'s netlist, outline and pins closed at 1.2 GHz | release 1.6 (run 16) |
+| `alkaid_wfq` | 96 functions at 1.0 GHz, die 273.24 x 136.62 um | release 1.7 (run 17) |
+| `alkaid_wfq128` | the same RTL at 128 functions, 1.0 GHz, die 291.60 x 145.80 um | release 1.7 (run 18) |
+| `alkaid_wfq_1g2` | `alkaid_wfq`'s netlist, outline and pins closed at 1.2 GHz | release 1.7 (run 19) |
 
-<img src="doc/layout.png" width="480" alt="Final layout of alkaid_wfq, release 1.6">
+<img src="doc/layout.png" width="480" alt="Final layout of alkaid_wfq, release 1.7">
 
-*`alkaid_wfq`'s final layout (release 1.6, run 14, half a micron a pixel): intake, configuration
+*`alkaid_wfq`'s final layout (release 1.7, run 17, half a micron a pixel): intake, configuration
 and state copy I in the west band, the sorter's leaves and tree in the middle, and in the east
 field the four header banks standing against the north edge with state copy G below them, the
 grant loop and egress.*
@@ -30,19 +30,18 @@ figures, is in [doc/release_notes.rst](doc/release_notes.rst); and every run is 
 
 ## Status
 
-Release 1.6 repairs faults of release 1.5's RTL (commit 2abe012) and gives each level a new
-layout from the repaired RTL, frozen at commit c359596, on the same outlines and pins. Every
-figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq`), run 15
-(`alkaid_wfq128`) and run 16 (`alkaid_wfq_1g2`), recorded in
-[runs/closure_1.6.rst](runs/closure_1.6.rst), unless a cell names another run.
+Release 1.7 repairs two faults of release 1.6's RTL (commit ce694f1) and gives each level a new
+layout from the repaired RTL, frozen at commit 395b1a6, on the same outlines and pins. Every
+figure below is from the whole sign-off runs of commit 81c6b85, which adds the tests: run 17
+(`alkaid_wfq`), run 18 (`alkaid_wfq128`) and run 19 (`alkaid_wfq_1g2`), recorded in
+[runs/closure_1.7.rst](runs/closure_1.7.rst), unless a cell names another run.
 
-- Closed in 1.6: one grant per cycle for every set of 24 backlogged functions that the `rate24`
-  run holds, among them one set per stage-2 node (0.91 before) and the set of six stage-1 groups
-  in step on one header bank (`in_ready` low in 9 cycles before); a large head under a limited header type refilled in bursts is
-  granted within the hold bound (never before); weight writes of idle functions and limit writes
-  cost no grant cycle; the global-routing stage stops on overflow after either route; the cycles
-  of the interface's rules. Each repair has a test that fails on 2abe012 and passes now (design
-  review rows 38 to 53).
+- Closed in 1.7: a head of 256 data credits under a data limit of exactly 256 and two or three
+  header credits is granted within the hold bound (never before); one stage-2 node beside two
+  more groups with random classes and lengths gets one grant per cycle over 80,000 cycles (three
+  headers lost before). Each repair has a test that fails on ce694f1 and passes now (design
+  review rows 54 and 55). Release 1.6 closed the other grant-rate, write-buffer, hold and
+  configuration cases of its rows 38 to 53.
 - Open:
   - heads of a class at one or four header credits still hold up the other classes: the
     `scarce` test (`make bench-misses`) leaves 600 of 3,000 cycles without a header while
@@ -50,16 +49,21 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
   - at 128 functions, 32 functions that move in one phase, and 48 in two adjacent phases at 96,
     fill the 17-entry write buffer and `in_ready` falls for a few cycles, most often in their
     first round; the `refill` run checks that no header is lost or changed then;
-  - mutants 103 (`alkaid_wfq`) and 101 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
+  - mutants 104 (`alkaid_wfq`) and 102 (`alkaid_wfq128`), class 2's `robbed` flag held at 0 at a
     run's gap end, change no output but are not proved equivalent, so they stand as survivors
     (design review row 53);
-  - the DRC windows that no run has drawn on the new layouts, after six further seeds on
-    `alkaid_wfq` and the grade and four on `alkaid_wfq128`, all clean, hold 16.1%, 23.2% and
-    15.7% of their routed wiring, against 2% ([runs/drc_windows.rst](runs/drc_windows.rst));
-  - the release run of 1.6 (each level in one piece with the release bars) has not been made.
+  - the tests of rows 54 and 55 catch their faults only under the conditions that the design
+    review's list of weaknesses gives (a fixed partner delay; the simulator's one random stream);
+  - the DRC windows that no run has drawn on the new layouts, after three further seeds on each,
+    all clean, hold 28.6%, 29.3% and 28.3% of their routed wiring, against 2%
+    ([runs/drc_windows.rst](runs/drc_windows.rst));
+  - the integration notes ([doc/integration.rst](doc/integration.rst)) still give the layout
+    figures of release 1.6's runs 14 to 16; release 1.7's are in its run record;
+  - the release run of 1.7 (each level in one piece with the release bars) has not been made.
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
+| 1.7 | 81c6b85 (runs) | all three on the repaired RTL of 395b1a6 | [runs/closure_1.7.rst](runs/closure_1.7.rst) |
 | 1.6 | c359596 (runs) | all three on the repaired RTL | [runs/closure_1.6.rst](runs/closure_1.6.rst) |
 | 1.5 | 2abe012 | no layout change; sign-off evidence | [runs/errors_sweep_1.5.rst](runs/errors_sweep_1.5.rst), [runs/directed_mutants_1.5.rst](runs/directed_mutants_1.5.rst) |
 | 1.4 | bbc9328 | `alkaid_wfq_1g2` added; the other two unchanged | [runs/closure_1.4.rst](runs/closure_1.4.rst), [runs/release.rst](runs/release.rst) |
@@ -69,7 +73,7 @@ figure below is from the whole sign-off runs of that commit: run 14 (`alkaid_wfq
 | 1.0 | 8150a8f | `alkaid_wfq`, first sign-off | [runs/closure.rst](runs/closure.rst) |
 
 Each release rebuilds its layouts from its commit with `make signoff`. No ECO or metal patch was
-needed for 1.6's layouts: each is a new run of the flow.
+needed for 1.6's or 1.7's layouts: each is a new run of the flow.
 
 ## Targets
 
@@ -78,31 +82,31 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 
 | Target | Required | `alkaid_wfq` | `alkaid_wfq128` | `alkaid_wfq_1g2` | State |
 |---|---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0, 1.0 and 1.2 GHz | +55.4 ps (TT +267.4, FF +322.1) | +60.0 ps (TT +273.1, FF +346.4) | +18.1 ps at 833 ps (TT +148.0, FF +183.7) | closed |
-| Hold, 8 ps uncertainty, both modes | >= 0 | +6.8 ps at FF | +6.6 ps at FF | +7.4 ps at FF; no SLVT flip-flop | closed |
-| Clock gate enables, both modes (`make gate-timing`) | timed, >= 0 | +119.4 ps setup, +79.2 ps hold, 320 gates | +90.5, +71.5, 416 gates | +49.2, +81.4, 320 gates | closed |
-| Scan shift clock | 100 MHz | +5.56 ns | +5.60 ns | +5.64 ns | closed |
-| Port budgets | as stated; grade: >= 18 ps at SS in the block, >= 0 from the views | `sdc`, `constrained`, `clocks` pass | pass | pass; +71.3 ps in the block, +13.2 ps from the views (`make readback`) | closed |
-| Power at the peak workload (sign-off `power`) | <= 60, 60 and 72 mW | 44.47 mW | 46.40 mW | 53.34 mW | closed |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0, 1.0 and 1.2 GHz | +60.5 ps (TT +264.0, FF +337.2) | +50.8 ps (TT +244.3, FF +307.7) | +7.5 ps at 833 ps (TT +136.1, FF +176.8) | closed |
+| Hold, 8 ps uncertainty, both modes | >= 0 | +3.7 ps at FF | +7.9 ps at FF | +6.6 ps at FF; no SLVT flip-flop | closed |
+| Clock gate enables, both modes (`make gate-timing`) | timed, >= 0 | +104.2 ps setup, +82.6 ps hold, 320 gates | +59.0, +82.9, 416 gates | +62.7, +66.8, 320 gates | closed |
+| Scan shift clock | 100 MHz | +5.55 ns | +5.52 ns | +5.64 ns | closed |
+| Port budgets | as stated; grade: >= 18 ps at SS in the block, >= 0 from the views | `sdc`, `constrained`, `clocks` pass | pass | pass; +56.5 ps in the block, +9.6 ps from the views (`make readback`) | closed |
+| Power at the peak workload (sign-off `power`) | <= 60, 60 and 72 mW | 44.45 mW | 46.50 mW | 53.50 mW | closed |
 | Grant rate, 24 functions (lowest over the `rate24` sets) and peak workload | 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | as `alkaid_wfq` | closed |
 | Idle latency; tag loop | <= 22; <= 12 cycles | 19; 8 | 19; 8 | 19 on the final netlist; 8 | closed |
 | Function count | 96 to 128 | 96 (`make leaf-count`) | 128 | 96 | closed |
-| Outline | 2:1 at 50% starting utilization | 273.24 x 136.62 um, 49.9% | 291.60 x 145.80 um, 50.1% | `alkaid_wfq`'s outline and netlist | closed |
-| Size; SLVT share | <= 100,000 cells; <= 32% | 76,497 placed; 7.8% | 94,099; 9.8% | 80,107; 21.0% | closed |
-| Static IR drop at peak; own map at 1.25 x peak | <= 2.4%; <= 3.0% per rail | 0.84/1.34%; 1.37/1.89% | 0.91/1.11%; 1.44/1.82% | 1.29/1.27%; 1.92/1.63% | closed |
-| Clock skew, registers and macro pins (`make clock-report`) | <= 100, 100 and 80 ps | 27.7 and 7.8 ps | 17.0 and 8.6 ps | 20.3 and 13.8 ps | closed |
-| Scan chains; reset | 8 balanced; no unknown output | 1,801 to 1,802, `make scan-sim` 0 errors; none in 143 cycles | 2,177 to 2,178; the same | `alkaid_wfq`'s chains; the same | closed |
+| Outline | 2:1 at 50% starting utilization | 273.24 x 136.62 um, 49.9% | 291.60 x 145.80 um, 50.2% | `alkaid_wfq`'s outline and netlist | closed |
+| Size; SLVT share | <= 100,000 cells; <= 32% | 76,015 placed; 2.6% | 94,844; 2.9% | 81,095; 20.3% | closed |
+| Static IR drop at peak; own map at 1.25 x peak | <= 2.4%; <= 3.0% per rail | 0.88/1.11%; 1.36/1.52% | 0.93/1.15%; 1.61/1.73% | 1.15/1.30%; 1.60/1.80% | closed |
+| Clock skew, registers and macro pins (`make clock-report`) | <= 100, 100 and 80 ps | 18.4 and 7.5 ps | 22.2 and 14.9 ps | 34.2 and 10.1 ps | closed |
+| Scan chains; reset | 8 balanced; no unknown output | 1,802 to 1,803, `make scan-sim` 0 errors; none in 143 cycles | 2,178 to 2,179; the same | `alkaid_wfq`'s chains; the same | closed |
 | Layers, pins, abstract | M1-M7 signals; fixed pins; abstract equal to the level's release | `routing` pass; `make lef-compare` equal to 1.3's | equal to 1.2's | equal to 1.3's but the name | closed |
-| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,131 cells in 87 clusters; `make eco-test` -10.0 to +30.5 ps; `make functional-eco-test` pass | 1,391; -67.7 to +4.6 ps; pass | 1,131; -22.1 to +13.1 ps; pass | closed |
-| Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.7 ps | 8 of 8; 3.6 ps | 8 of 8; 2.6 ps | closed |
+| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,131 cells in 87 clusters; `make eco-test` -42.7 to +15.8 ps; `make functional-eco-test` pass | 1,404; -6.3 to +24.8 ps; pass | 1,131; -41.6 to +2.5 ps; pass | closed |
+| Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.9 ps | 8 of 8; 3.6 ps | 8 of 8; 3.4 ps | closed |
 | Equivalence, RTL match, crossings, LVS, gate simulation | pass | pass | pass | pass | closed |
 | Coverage, lines and branches | >= 90% | 99.59% and 99.43%; 99.4% and 99.1% by the main testbench alone | the same | `alkaid_wfq`'s | closed |
-| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 95.0%; with every testbench 30 of 30 and 19 of 20 (the tests of commit 2c11632, sign-off's `bench`, `coverage`, `mutants` and `gatesim` on run 14's layout; run 14 itself 86.7% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 15's layout; run 15 90.0% and 90.0%) | 93.3% and 95.0%; 30 of 30 and 19 of 20 (the same on run 16's layout; run 16 86.7% and 90.0%) | closed |
-| Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 5.5 ps | up to 6.3 ps; other register inputs up to 9.9 ps, above the 6 ps margin, with sign-off at +7.4 ps or more | closed |
+| Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 90.0%; with every testbench 30 of 30 and 19 of 20 (run 17) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 18) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 19) | closed |
+| Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 6.5 ps | +6.6 ps at FF; no SLVT flip-flopCMP | closed |
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
-| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 227 of 392 drawn over 7 runs, clean; 16.1% of the wiring not drawn | 246 of 450 over 5 runs, clean; 23.2% | 229 of 392 over 7 runs, clean; 15.7% | open |
-| Whole sign-off | SIGNOFF PASS | run 14, 29 passed | run 15, 29 passed | run 16, 29 passed | closed |
-| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.6: not yet run | not yet run | not yet run | open |
+| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 188 of 392 drawn over 4 runs, clean; 28.6% of the wiring not drawn | 221 of 450 over 4 runs, clean; 29.3% | 189 of 392 over 4 runs, clean; 28.3% | open |
+| Whole sign-off | SIGNOFF PASS | run 17, 29 passed | run 18, 29 passed | run 19, 29 passed | closed |
+| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.7: not yet run | not yet run | not yet run | open |
 | CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s | closed: 1,016 s (commit 9692312) |
 
 ## Building and testing
