@@ -189,7 +189,8 @@ outstanding under an unlimited limit must not be given a limit before the next r
 * Per class, once heads have lacked data credits for 35 cycles from a cycle in which the class had
   a header credit, in a data type written with a limit other than 0 (an unconfigured or unlimited
   one starts no hold), and a header of the class was granted in one of those cycles while another
-  lacked data credits (or else from the first such grant after them), no header of that class is granted until the class's heads all fit its data
+  lacked data credits in that cycle or in one of the two before it (or else from the first such
+  grant after them), no header of that class is granted until the class's heads all fit its data
   credits, or until every data credit of the class has been returned. Gaps of fewer than 8 cycles
   in which no head lacks data credits do not restart the count, whether the class has a header
   credit or not. A head that needs more than its type's limit can never be granted, and the rate of its

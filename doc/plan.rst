@@ -338,12 +338,12 @@ fits for a cycle or two can lose those credits to a grant already in the tree an
 and a limited header type that is refilled in bursts has no credit in most cycles. In the run's
 32nd cycle the class enters hold, provided that a head of the class was granted in a cycle of the
 run in which another was short, and otherwise at the first such grant after that. A class whose
-heads only wait for returns, with none granted past a short head, is therefore never held. In
-hold no head of the class is eligible, in the tree or at the root. A hold lasts at least 2
-cycles, which clears the
-class from every stage of the tree. From its 2nd cycle it ends when the returns of the cycle
-cover every outstanding data credit of the class, and from its 4th cycle also when no head of
-the class is short any longer. The run then starts afresh.
+heads only wait for returns is held only when one of its grants falls within two cycles of a
+cycle in which a head of it was short. In hold no head of the class is eligible, in the tree or
+at the root. A hold lasts at least 2 cycles, which clears the class from every stage of the
+tree. From its 2nd cycle it ends when the returns of the cycle cover every outstanding data
+credit of the class, and from its 4th cycle also when no head of the class is short any longer.
+The run then starts afresh.
 
 The short flags are ORed over the leaves per class in two register stages, so the hold starts
 34 cycles after a run starts at the earliest. Because the flags arrive two cycles late, a grant

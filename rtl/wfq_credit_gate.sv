@@ -49,8 +49,9 @@
 // data credits come back together, so a large head can show as fitting in the
 // cycles just after a return and be robbed by grants in those same cycles; the
 // flag shows those cycles only two cycles later. A class whose heads only
-// wait for returns takes each return with no head short, so it is never held,
-// while small heads that take a large head's credits rob it at once. From the
+// wait for returns is held only when one of its grants falls within two cycles
+// of a cycle in which a head of it was short, while small heads that take a
+// large head's credits rob it at once. From the
 // second held cycle the hold ends when the returns of the cycle bring back every
 // data credit outstanding, and from the fourth when no head is short, since
 // data_short then reflects the counts after the last grant of the class (the

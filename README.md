@@ -102,7 +102,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | Equivalence, RTL match, crossings, LVS, gate simulation | pass | pass | pass | pass | closed |
 | Coverage, lines and branches | >= 90% | 99.59% and 99.43%; 99.4% and 99.1% by the main testbench alone | the same | `alkaid_wfq`'s | closed |
 | Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 90.0%; with every testbench 30 of 30 and 19 of 20 (run 17) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 18) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 19) | closed |
-| Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 6.5 ps | +6.6 ps at FF; no SLVT flip-flopCMP | closed |
+| Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 6.5 ps | up to 5.7 ps; other register inputs up to 7.5 ps, above the 6 ps margin, with sign-off at +6.6 ps or more | closed |
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
 | DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 188 of 392 drawn over 4 runs, clean; 28.6% of the wiring not drawn | 221 of 450 over 4 runs, clean; 29.3% | 189 of 392 over 4 runs, clean; 28.3% | open |
 | Whole sign-off | SIGNOFF PASS | run 17, 29 passed | run 18, 29 passed | run 19, 29 passed | closed |
