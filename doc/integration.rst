@@ -6,12 +6,11 @@ Alkaid-WFQ integration
 with ``NUM_FUNCS`` = 96, eight SRAM macros, full scan and clock gating. Its signal pins lie on the
 west and east edges only, it is powered through M9 from bumps directly above it, and it takes one
 clock and one reset, both synchronous. The ports and the rules seen at them are given in the
-Alkaid-WFQ interface document. Figures taken from a layout come from run 14 of the run table, the
-whole sign-off run of release 1.6's layout on the RTL frozen at commit c359596 (run record *Runs
-14 to 16: the repaired RTL of release 1.6 at each level*). Release 1.7's layouts (runs 17 to 19, run record
-*Runs 17 to 19: the repaired RTL of release 1.7 at each level*) keep the outline, pins, macro
-places, grid and bump map, but their figures differ and are given in that record, not here. The release notes and the Status section
-of the project's readme give the sign-off verdict.
+Alkaid-WFQ interface document. Figures taken from a layout come from run 17 of the run table, the
+whole sign-off run of release 1.7's layout on the RTL frozen at commit 395b1a6. Those of the two
+other levels at the end of this document come from runs 18 and 19 on the same RTL, and the run
+record *Runs 17 to 19: the repaired RTL of release 1.7 at each level* covers all three. The release
+notes and the Status section of the project's readme give the sign-off verdict.
 
 Deliverables
 ============
@@ -65,9 +64,9 @@ Shape              rectangle, twice as wide (west to east) as tall    specificat
 Utilization        50% of the core at the start, cells and macros     specification
 Die                273.24 x 136.62 um, 37,330.0 um2                   fixed at the 1.3 RTL freeze
 Core               268.92 x 134.46 um, from (2.16, 1.08) um           fixed at the 1.3 RTL freeze
-Utilization        49.9% of the core at the start (11,490.2 um2 of    ``make check-floorplan``,
-                   cells and 6,554.2 um2 of macros)                   run 14
-Placed cells       76,497, of which 1,131 spare and tie cells         run 14
+Utilization        49.9% of the core at the start (11,486.6 um2 of    ``make check-floorplan``,
+                   cells and 6,554.2 um2 of macros)                   run 17
+Placed cells       76,015, of which 1,131 spare and tie cells         run 17
 =================  =================================================  ==============================
 
 Signal pins are on M4 and M6, at least two tracks apart, and every pin stands where
@@ -109,10 +108,10 @@ one of the layout checks that ``make signoff`` runs, and ``make lef-compare-self
 failing on an abstract 0.054 um wider, on one with ``clk`` moved north by 0.048 um and on one
 without ``eg_valid``.
 
-The abstract of release 1.6 equals this list, so 1.6 is a drop-in at the abstract level for a
+The abstract of release 1.7 equals this list, so 1.7 is a drop-in at the abstract level for a
 chip floorplanned on release 1.3 or a later one. The layout inside is new, made from the RTL of
-1.6 on the same outline, pins, macro places, grid and bump map. Such a chip keeps its floorplan,
-pin plan and bump map, and takes from 1.6:
+1.7 on the same outline, pins, macro places, grid and bump map. Such a chip keeps its floorplan,
+pin plan and bump map, and takes from 1.7:
 
 * the timing views, the SPEF, both netlists and the GDS, with which it redoes its timing, LVS and
   DRC,
@@ -149,14 +148,13 @@ equals it for the fixed outline.
 
 Static drop must stay within 3% per rail at 1.25 times the power of the peak workload, which is
 2.4% at the peak workload's power. The analysis holds the feed points at the supply, and the drop
-in the package and the bumps counts against the chip's own budget. The block takes 44.47 mW at
-the peak workload by sign-off in run 14, of which 1.22 mW is leakage. The sign-off report's power
-check splits it into 26.52 mW in the macros, 8.37 mW in the registers, 4.81 mW in the clock tree
-and 4.77 mW in the other logic. At that power run 14 measured 0.84% on VDD and 1.34% on VSS. Our
-own map (``make ir-map``) counts 49.34 mW at the peak workload and reads 1.37% on VDD and 1.89% on
-VSS against 3% at 1.25 times that power (61.67 mW). The worst drop on VDD lies at the south end of
-the gap between banks 2 and 3, and on VSS between copy G's register files. The plan's Power grid
-section has the grid's layer table and both maps.
+in the package and the bumps counts against the chip's own budget. The block takes 44.45 mW at
+the peak workload by sign-off in run 17, of which 1.17 mW is leakage. The sign-off report's power
+check splits it into 26.52 mW in the macros, 8.41 mW in the registers, 4.75 mW in the clock tree
+and 4.76 mW in the other logic. At that power run 17 measured 0.88% on VDD and 1.11% on VSS. Our
+own map (``make ir-map``) counts 49.26 mW at the peak workload and reads 1.36% on VDD and 1.52% on
+VSS against 3% at 1.25 times that power (61.58 mW). The worst drop of both rails lies between copy
+G's register files. The plan's Power grid section has the grid's layer table and both maps.
 
 Clocking
 ========
@@ -166,7 +164,7 @@ clock in shift mode. The chip selects the test clock ahead of the block. The tre
 a root buffer at the centre of the sorter's registers and is balanced through the 320 clock gates
 to the register and macro clock pins. Each of the 12 macro clock pins sits behind a clock gate of
 its own, which the tree balances like the gates of the register groups. The tree is routed on M4
-to M7 and built for 30 ps of skew and 60 ps of slew (27.7 ps of register skew at SS in run 14).
+to M7 and built for 30 ps of skew and 60 ps of slew (18.4 ps of register skew at SS in run 17).
 
 The chip must balance its own tree to the block's insertion delay, treating the ``clk`` pin as a
 sink whose registers are clocked one insertion delay later. ``make clock-report`` writes the
@@ -177,21 +175,21 @@ macro clock pin with the clock gate it comes through, if any, and its arrival in
 The report fails when a macro clock pin cannot be traced back to ``clk`` through buffers,
 inverters and the clock inputs of clock gates. The final stage also sums up the tree in
 ``final_clock.txt``, and the timing views carry the latency as the clock-tree path of ``clk`` at
-each corner. These figures change with every layout. For run 14 they are, from the ``clk`` pin
+each corner. These figures change with every layout. For run 17 they are, from the ``clk`` pin
 with the port driver of the constraints and without derates:
 
 ======  =====================  ==============  =============  =========================
 Corner  Registers, min-max     Register mean   Register skew  Macro pins from the mean
 ======  =====================  ==============  =============  =========================
-SS      227.2 to 254.9 ps      246.6 ps        27.7 ps        -9.4 to -1.5 ps
-TT      169.7 to 190.1 ps      182.9 ps        20.4 ps        -5.3 to +1.9 ps
-FF      137.6 to 154.4 ps      147.3 ps        16.9 ps        -3.1 to +3.8 ps
+SS      242.9 to 261.3 ps      252.2 ps        18.4 ps        -10.4 to -3.8 ps
+TT      181.5 to 195.7 ps      188.6 ps        14.2 ps        -8.0 to -1.0 ps
+FF      146.6 to 160.6 ps      153.2 ps        14.0 ps        -6.9 to +0.6 ps
 ======  =====================  ==============  =============  =========================
 
 Shift mode has the same tree and the same figures.
 
 A chip balances its tree to the views of the release it takes. The register mean at SS was
-245.6 ps in release 1.3's layout, so a chip that moves from it to 1.6 balances again.
+246.6 ps in release 1.6's layout (run 14), so a chip that moves from it to 1.7 balances again.
 
 ``make gate-timing`` reports the setup and hold slack at the enable (ENA) and test (SE) pins of
 every clock gate, again in one session for each corner and mode, and writes the tables to
@@ -200,14 +198,14 @@ and inverters are listed on their own with that pin. The check fails on negative
 session that finds no clock gate or does not finish, on a table line that it cannot read, and on
 an enable that is neither timed nor held by case analysis. Both modes hold ``scan_en``, so the
 test pins have no timing and are shown as held at 0 in functional mode and at 1 in shift mode.
-The least slack at ENA over the 320 gates of run 14, in functional mode, is:
+The least slack at ENA over the 320 gates of run 17, in functional mode, is:
 
 ======  =========  ========
 Corner  Setup      Hold
 ======  =========  ========
-SS      119.4 ps   167.3 ps
-TT      366.8 ps   111.9 ps
-FF      500.0 ps   79.2 ps
+SS      104.2 ps   165.8 ps
+TT      358.0 ps   113.9 ps
+FF      500.5 ps   82.6 ps
 ======  =========  ========
 
 In shift mode hold is the same and setup 9 ns larger. ``make gate-timing-selftest`` shows the
@@ -260,13 +258,13 @@ Every flip-flop is a scan flip-flop in one of 8 chains, from ``scan_in[i]`` on t
 ``scan_out[i]`` on the east edge. ``scan_en`` high selects shift. The chains are stitched by
 location after placement. The flip-flops are cut into 8 bands of equal count from south to north,
 and each band is walked west to east in 10 um columns, up one column and down the next. Chain
-lengths differ by one at most (1,801 or 1,802 of the 14,412 flip-flops in run 14). The 87 spare
+lengths differ by one at most (1,802 or 1,803 of the 14,418 flip-flops in run 17). The 87 spare
 flip-flops are on no chain, with their scan inputs and clocks on tie cells.
 
 The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so the
 shifted data is inverted at every flip-flop. The buffers on the chains never invert, and
 inverters appear on them only in pairs (``make scan-sim`` measured each chain's polarity on run
-14's final netlist). A bit applied at ``scan_in[i]`` thus leaves ``scan_out[i]`` inverted once for
+17's final netlist). A bit applied at ``scan_in[i]`` thus leaves ``scan_out[i]`` inverted once for
 each flip-flop of the chain, and the pattern generator must take each chain's polarity from the
 netlist. ``scan_chains.txt`` has for
 each chain a line ``chain i scan_in[i] scan_out[i] length``, followed by the instance names of
@@ -290,25 +288,25 @@ without the port drivers, because the model would otherwise count a driver into 
 clock port. The chip times the ports with its own drivers.
 
 =================  =====================  ====================================
-View               Corner                 Slack in run 14, setup/hold (ps)
+View               Corner                 Slack in run 17, setup/hold (ps)
 =================  =====================  ====================================
-``func_ss``        SS, 0.63 V, 100 C      +55.4 / +17.5
-``func_tt``        TT, 0.70 V, 25 C       +267.4 / +11.9
-``func_ff``        FF, 0.77 V, 0 C        +322.1 / +6.8
-``shift_ss``       SS                     +5,564 / +17.5
-``shift_ff``       FF                     +5,722 / +6.8
+``func_ss``        SS, 0.63 V, 100 C      +60.5 / +7.7
+``func_tt``        TT, 0.70 V, 25 C       +264.0 / +8.9
+``func_ff``        FF, 0.77 V, 0 C        +337.2 / +3.7
+``shift_ss``       SS                     +5,550 / +7.7
+``shift_ff``       FF                     +5,737 / +3.7
 =================  =====================  ====================================
 
 Two properties of the views matter when the chip reads them. The clock-to-output arcs are
 nominal delays, while the setup and hold arcs already hold the block's 5% variation, so the chip
 must apply its own cell-delay derate to the views as it does to its cells. With the 5% derate the
 views agreed with the block's own output timing to 0.3 ps on run 8's layout, and without it the
-outputs read 14 to 30 ps better than they are at SS. Later layouts, run 14's included, were read
+outputs read 14 to 30 ps better than they are at SS. Later layouts, run 17's included, were read
 back with the derate only (``make readback`` below), so these two figures were not measured on
 them. The block's own output slack also counts the clock-reconvergence credit between its
-reference register and the launching register (up to 12.6 ps at SS and 11.1 ps at FF in run 14),
+reference register and the launching register (up to 13.5 ps at SS and 11.7 ps at FF in run 17),
 which the views cannot carry, so the chip sees less output slack than the block's timing shows,
-for example 162.3 ps of setup slack on ``eg_*`` at SS where the block reads 177.2 ps.
+for example 239.5 ps of setup slack on ``eg_*`` at SS where the block reads 255.9 ps.
 
 ``make readback`` reads the committed abstract and the SS and FF functional views the way the
 chip does. It instantiates the block in a top level, gives each port the budget, driver and load
@@ -316,11 +314,11 @@ of the constraints, and reports the setup and hold slack of each port group at b
 fails when any group or port differs from the block's own timing of the same ports by more than
 5 ps. The top level's clock driver sees the view's clock pin as one lumped capacitance, where the
 block's sees the resistive net, and the view's tables are interpolated. Together these moved the
-port slacks of run 14 by 1.2 to 2.7 ps, and the two parts were not measured apart. It also fails
+port slacks of run 17 by 2.0 to 2.9 ps, and the two parts were not measured apart. It also fails
 when a port is missing from the abstract or a pin is not where ``flow/pins.csv`` puts it.
 ``make readback-selftest`` shows it failing on a view with one arc removed, on an abstract with
 one pin moved to the north edge, on the slow view given as the fast one and on a cut file. The
-largest difference in run 14 is 2.7 ps.
+largest difference in run 17 is 2.9 ps.
 
 Spare cells and ECOs
 ====================
@@ -328,8 +326,8 @@ Spare cells and ECOs
 The layout carries 87 clusters of spare cells, 1,044 cells and 87 tie cells, listed with their
 master and place in ``doc/spares.csv``. Each cluster has two each of INVx1, BUFx2, NAND2x1 and
 NOR2x1, and one each of AOI21x1, OAI21x1, AO22x1 and SDFHx1 (LVT), all inputs on one TIELOx1 and
-the outputs open. The clusters follow the logic, and run 14 has 51 in the sorter, 12 in the grant
-loop, 14 in the header store with egress and 10 in intake. The spare flip-flops are on no scan
+the outputs open. The clusters follow the logic, and run 17 has 53 in the sorter, 11 in the grant
+loop, 15 in the header store with egress and 8 in intake. The spare flip-flops are on no scan
 chain and their clock pins are tied low.
 
 A timing ECO is a stage of the flow. ``flow/eco.tcl`` reads the routed database, extracts it,
@@ -382,20 +380,20 @@ configuration, with ``-D build=FOLDER -D start=DEF``), and the whole sign-off mu
 folder. ``make functional-eco-test`` runs the example on a copy of the signed-off layout in
 ``build/functional-eco-test``, in about 7 minutes:
 
-=============  ==========================================  ==========================================
+=============  ==========================================  =========================================
 Check          Input                                       Result
-=============  ==========================================  ==========================================
+=============  ==========================================  =========================================
 ECO            its own source folder, a misspelt net, one  refused, each with its reason
                inverter more than there are spares
 ECO            the example                                 1 spare used, 3 nets routed again, 0
                                                            router violations
-Layers         the example against the source              only M2 to M7 and V1 to V6 changed
+Layers         the example against the source              only M2 to M6 and V1 to V5 changed
 Layers         a moved and an added cell                   fails
 Equivalence    the patched RTL                             equal
 Equivalence    the unpatched RTL                           a difference at ``eg_err_corr``
 ``frozen``     the example                                 passes, no cell added, removed or moved
 ``frozen``     a moved and an added cell                   fails on the base layers
-=============  ==========================================  ==========================================
+=============  ==========================================  =========================================
 
 Checks at the top level
 =======================
@@ -412,8 +410,9 @@ The chip must repeat these checks with the block in place:
   the bumps,
 * DRC and LVS of the chip with the block's GDS and netlist with supply pins, and the antenna
   check of the chip's nets that reach the block's pins, since the abstract carries no antenna
-  data; the block's own DRC in run 14 drew 79 of the die's 392 windows, listed in
-  ``runs/drc/alkaid_wfq-1.6/``, and the other windows were not checked,
+  data; the block's own DRC in run 17 drew 79 of the die's 392 windows, listed in
+  ``runs/drc/alkaid_wfq-1.7/`` with those of seeds 2 to 4 on the same layout (188 windows in
+  all), and the windows that no run drew were not checked,
 * after a functional ECO, the equivalence, ``frozen`` and whole sign-off runs named above,
 * a shift simulation through all 8 chains in the order of the chain file and with each chain's
   polarity, as ``make scan-sim`` runs it on the block's final netlist,
@@ -426,14 +425,14 @@ The derivative alkaid_wfq128
 ``alkaid_wfq128`` is the same RTL with 128 functions, for an endpoint that exposes all of them. It
 is a block of its own: another outline, other timing and other views, with the same ports, pin
 order, clocks, modes, scan chains, memories and power rules. Everything above holds for it, with
-the changes below. Its figures come from run 15 of the run table, the whole sign-off run of its
-layout of release 1.6, on the same RTL commit as ``alkaid_wfq``'s. Its outline and pins are those
-of release 1.2, so 1.6 is a drop-in at the abstract level for a chip floorplanned on 1.2 or a
+the changes below. Its figures come from run 18 of the run table, the whole sign-off run of its
+layout of release 1.7, on the same RTL commit as ``alkaid_wfq``'s. Its outline and pins are those
+of release 1.2, so 1.7 is a drop-in at the abstract level for a chip floorplanned on 1.2 or a
 later release, which takes the new views, netlists, SPEF, GDS, scan chains and spare list as
 listed under Outline and pins.
 
-A chip takes it by running ``make handoff LEVEL=alkaid_wfq128`` in a checkout of the release
-commit. Its views are committed as ``handoff/alkaid_wfq128.lef``, ``handoff/alkaid_wfq128_func.sdc``,
+A chip takes it by running ``make handoff LEVEL=alkaid_wfq128`` in a checkout of the release commit.
+Its views are committed as ``handoff/alkaid_wfq128.lef``, ``handoff/alkaid_wfq128_func.sdc``,
 ``_shift.sdc`` and ``handoff/alkaid_wfq128_func_ss.lib`` to ``_shift_ff.lib``, its spare list is
 ``doc/alkaid_wfq128_spares.csv``, and its build products land in ``build/alkaid_wfq128/``. The
 cell of the abstract, the Liberty cell and its libraries (``alkaid_wfq128_func_ss`` and so on),
@@ -452,19 +451,19 @@ Figure             Value                                              Source
 =================  =================================================  ==============================
 Die                291.60 x 145.80 um, 42,515.3 um2                   fixed at its RTL freeze
 Core               287.28 x 143.64 um, from (2.16, 1.08) um           fixed at its RTL freeze
-Utilization        50.1% of the core at the start (14,117.5 um2 of    ``make check-floorplan``,
-                   cells and 6,554.2 um2 of macros)                   run 15
-Placed cells       94,099, of which 1,391 spare and tie cells         run 15
-Spare cells        107 clusters, 1,284 cells and 107 tie cells        ``make handoff``, run 15
-Clock gates        416, least ENA slack +90.5 ps setup (SS) and       ``make gate-timing``, run 15
-                   +71.5 ps hold (FF)
-Insertion delay    280.2 ps mean at SS (208.4 TT, 168.3 FF)           ``make clock-report``, run 15
-Register skew      17.0 ps SS, 13.8 TT, 13.2 FF                       ``make clock-report``, run 15
-Macro pins         -5.0 to +3.5 ps from the register mean at SS       ``make clock-report``, run 15
-Setup, hold        +60.0 ps at SS, +6.6 ps at FF                      sign-off, run 15
-Power              46.40 mW at the peak workload, 1.29 mW leakage     sign-off, run 15
-Static drop        0.91% VDD, 1.11% VSS at that power                 sign-off, run 15
-Own drop map       1.44% VDD, 1.82% VSS at 65.19 mW                   ``make ir-map``, run 15
+Utilization        50.2% of the core at the start (14,171.4 um2 of    ``make check-floorplan``,
+                   cells and 6,554.2 um2 of macros)                   run 18
+Placed cells       94,844, of which 1,404 spare and tie cells         run 18
+Spare cells        108 clusters, 1,296 cells and 108 tie cells        ``make handoff``, run 18
+Clock gates        416, least ENA slack +59.0 ps setup (SS) and       ``make gate-timing``, run 18
+                   +82.9 ps hold (FF)
+Insertion delay    273.2 ps mean at SS (199.5 TT, 158.9 FF)           ``make clock-report``, run 18
+Register skew      22.2 ps SS, 19.1 TT, 21.3 FF                       ``make clock-report``, run 18
+Macro pins         -3.7 to +8.9 ps from the register mean at SS       ``make clock-report``, run 18
+Setup, hold        +50.8 ps at SS, +7.9 ps at FF                      sign-off, run 18
+Power              46.50 mW at the peak workload, 1.21 mW leakage     sign-off, run 18
+Static drop        0.93% VDD, 1.15% VSS at that power                 sign-off, run 18
+Own drop map       1.61% VDD, 1.73% VSS at 65.37 mW                   ``make ir-map``, run 18
 =================  =================================================  ==============================
 
 The pins come from ``flow/levels/alkaid_wfq128_pins.csv``, written by ``scripts/pin_plan.py`` from
@@ -483,28 +482,28 @@ credit return (``cr_*``)                   E     M4 and M6 in turn  55.644 to 77
 =========================================  ====  =================  ================
 
 The bump feed points for the derivative's grid are in ``signoff/alkaid_wfq128.bumps.toml``, 140 for
-each rail on the same 40 um checkerboard. Its eight scan chains hold 2,177 or 2,178 of the 17,420
-flip-flops each, in the order of ``build/alkaid_wfq128/scan_chains.txt``, and its 107 spare
+each rail on the same 40 um checkerboard. Its eight scan chains hold 2,178 or 2,179 of the 17,426
+flip-flops each, in the order of ``build/alkaid_wfq128/scan_chains.txt``, and its 108 spare
 flip-flops are on no chain. The chip must re-time the block with the derivative's views and
-balance its clock to the derivative's insertion delay, which is 33.6 ps longer at SS than
+balance its clock to the derivative's insertion delay, which is 21.0 ps longer at SS than
 ``alkaid_wfq``'s, and run the checks at the top level above with the derivative's files in place
-of ``alkaid_wfq``'s. Its DRC in run 15 drew 90 of the die's 450 windows, listed in
-``runs/drc/alkaid_wfq128-1.6/``.
+of ``alkaid_wfq``'s. Its DRC in run 18 drew 90 of the die's 450 windows, listed in
+``runs/drc/alkaid_wfq128-1.7/``.
 
 The speed grade alkaid_wfq_1g2
 ==============================
 
 ``alkaid_wfq_1g2`` is ``alkaid_wfq`` closed at 1.2 GHz (833 ps) for a chip that needs the faster
-bin or more margin. It places ``alkaid_wfq``'s synthesized netlist of release 1.6 (``synth.v``,
-SHA-256 16d24342...) on the same outline, pins, macro places, power grid and bump map, so it is a
+bin or more margin. It places ``alkaid_wfq``'s synthesized netlist of release 1.7 (``synth.v``,
+SHA-256 47caa05c...) on the same outline, pins, macro places, power grid and bump map, so it is a
 drop-in for ``alkaid_wfq``'s floorplan: its abstract equals ``alkaid_wfq``'s in size and in every
 pin and shape, and only the cell name differs (``make lef-compare LEVEL=alkaid_wfq_1g2`` against
-``runs/lef_pins_1.3.txt``). A chip floorplanned on the grade of release 1.4 takes 1.6's grade in
+``runs/lef_pins_1.3.txt``). A chip floorplanned on the grade of release 1.4 takes 1.7's grade in
 the same way, with the new files listed under Outline and pins. Its ports, clocks, modes, reset,
 scan ports and memories are ``alkaid_wfq``'s, and it behaves as ``alkaid_wfq`` cycle for cycle, so
-its latency and rate in cycles are the same. Its figures come from run 16 of the run table.
+its latency and rate in cycles are the same. Its figures come from run 19 of the run table.
 
-The layout inside is its own. The repairs at 833 ps made 21.0% of the cells SLVT and resized
+The layout inside is its own. The repairs at 833 ps made 20.3% of the cells SLVT and resized
 others, so the tree, the hold buffers and the spare cells' places differ from ``alkaid_wfq``'s. The
 scan chains are stitched after the first global placement, which the period does not change, so
 ``build/alkaid_wfq_1g2/scan_chains.txt`` equals ``alkaid_wfq``'s line for line, with the same
@@ -522,32 +521,32 @@ bump map and scan patterns and changes these:
 * the clock: 833 ps at ``clk`` in functional mode, and the tree balanced to the grade's insertion
   delay,
 * the spare list, ``doc/alkaid_wfq_1g2_spares.csv``,
-* the power budget: 53.34 mW at the peak workload in sign-off, with 1.33 mW of leakage.
+* the power budget: 53.50 mW at the peak workload in sign-off, with 1.33 mW of leakage.
 
 =================  =================================================  ==============================
 Figure             Value                                              Source
 =================  =================================================  ==============================
 Die                273.24 x 136.62 um, 37,330.0 um2                   ``alkaid_wfq``'s outline
 Clock              833 ps in ``func``, 10 ns in ``shift``             the grade's limits
-Placed cells       80,107, of which 1,131 spare and tie cells         run 16
-SLVT               16,818 cells (21.0%), no flip-flop                 ``make check-final``, run 16
-Clock gates        320, least ENA slack +49.2 ps setup (SS) and       ``make gate-timing``, run 16
-                   +81.4 ps hold (FF)
-Insertion delay    257.3 ps mean at SS (192.0 TT, 155.8 FF)           ``make clock-report``, run 16
-Register skew      20.3 ps SS, 18.2 TT, 18.3 FF                       ``make clock-report``, run 16
-Macro pins         -7.7 to +3.5 ps from the register mean at SS       ``make clock-report``, run 16
-Setup, hold        +18.1 ps at SS, +7.4 ps at FF                      sign-off, run 16
-Static drop        1.29% VDD, 1.27% VSS at 53.34 mW                   sign-off, run 16
-Own drop map       1.92% VDD, 1.63% VSS at 74.05 mW                   ``make ir-map``, run 16
+Placed cells       81,095, of which 1,131 spare and tie cells         run 19
+SLVT               16,447 cells (20.3%), no flip-flop                 ``make check-final``, run 19
+Clock gates        320, least ENA slack +62.7 ps setup (SS) and       ``make gate-timing``, run 19
+                   +66.8 ps hold (FF)
+Insertion delay    264.0 ps mean at SS (198.2 TT, 162.1 FF)           ``make clock-report``, run 19
+Register skew      34.2 ps SS, 30.5 TT, 29.3 FF                       ``make clock-report``, run 19
+Macro pins         -0.2 to +8.6 ps from the register mean at SS       ``make clock-report``, run 19
+Setup, hold        +7.5 ps at SS, +6.6 ps at FF                       sign-off, run 19
+Static drop        1.15% VDD, 1.30% VSS at 53.50 mW                   sign-off, run 19
+Own drop map       1.60% VDD, 1.80% VSS at 74.17 mW                   ``make ir-map``, run 19
 =================  =================================================  ==============================
 
 The port budgets stay those of the interface document in picoseconds (400 ps for intake and
 configuration, 500 ps for credit return, 450 ps for egress), since the neighbours' launch and
 wire delays do not shrink with the clock. Inside the block every port group meets them at SS
-with at least 18 ps in run 16 (71.3 ps for the intake outputs, 74.6 ps for the intake inputs,
-80.0 ps for the credit inputs, 82.4 ps for egress). The views, which lack the block's clock
-reconvergence credit, read +67.5 ps for egress at SS and at least +13.2 ps for any group at
-either corner (``cr_*`` hold at FF). The grade's register mean at SS is 10.7 ps more than
-``alkaid_wfq``'s (246.6 ps), so a chip that swaps one level for the other balances its tree again
-to the views it takes. Its DRC in run 16 drew 79 of the die's 392 windows, listed in
-``runs/drc/alkaid_wfq_1g2-1.6/``.
+with at least 18 ps in run 19 (56.5 ps for the intake outputs, 62.7 ps for the credit inputs,
+77.6 ps for the intake inputs, 87.5 ps for egress). The views, which lack the block's clock
+reconvergence credit, read +72.4 ps for egress at SS and at least +9.6 ps for any group at
+either corner (``cr_*`` hold at FF). The grade's register mean at SS is 11.8 ps more than
+``alkaid_wfq``'s (252.2 ps), so a chip that swaps one level for the other balances its tree again
+to the views it takes. Its DRC in run 19 drew 79 of the die's 392 windows, listed in
+``runs/drc/alkaid_wfq_1g2-1.7/``.
