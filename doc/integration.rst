@@ -361,8 +361,8 @@ For example, ``tests/cases/eco_invert_err_corr.txt`` inverts ``eg_err_corr`` at 
 
 ``make functional-eco FUNCTIONAL_ECO=FILE`` reads ``final.odb`` from ``FUNCTIONAL_ECO_SOURCE``
 (the build by default) and writes a new ``final.odb``, ``final.def``, ``final.v``, ``final_pg.v``,
-``final.spef`` and ``final.gds`` into ``FUNCTIONAL_ECO_BUILD`` (``build/functional-eco`` by
-default). It never writes into its source or into ``build/alkaid_wfq``. Each gate goes on the free
+``final.spef`` and ``final.gds`` into ``FUNCTIONAL_ECO_BUILD`` (``build/alkaid_wfq-functional-eco``
+by default). It never writes into its source or into ``build/alkaid_wfq``. Each gate goes on the free
 spare of its type whose summed distance to the pins of its nets is smallest, a spare being free
 while its inputs are on the tie cell and its output is open. Every net whose pins changed, the tie
 nets included, is routed again by the incremental global router and the detailed router. No cell
@@ -378,7 +378,7 @@ with scan held off, the sign-off command's ``frozen`` check must pass against th
 with ``keep = ["base_layers", "pins", "outline"]`` (``tests/eco/functional_eco.toml`` is such a
 configuration, with ``-D build=FOLDER -D start=DEF``), and the whole sign-off must pass on the new
 folder. ``make functional-eco-test`` runs the example on a copy of the signed-off layout in
-``build/functional-eco-test``, in about 7 minutes:
+``build/alkaid_wfq-functional-eco-test``, in about 5 minutes on run 17's layout:
 
 =============  ==========================================  =========================================
 Check          Input                                       Result
