@@ -117,7 +117,7 @@ DRC, LVS                               clean                    0 markers judged
                                                                 windows), LVS pass
 Abstract against 1.3's reference       equal but the name       379 pins, 593 shapes
 Spare cells                            1 to 2% of the cells     1,131 in 87 clusters
-ECO stage test                         repairs a weakened path  -41.6 -> +2.5 ps
+ECO stage test                         repairs a weakened path  -41.6 -> +9.6 ps (the design +2.5 ps)
 Functional ECO test                    pass                     pass
 =====================================  =======================  ====================================
 

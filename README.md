@@ -97,7 +97,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | Clock skew, registers and macro pins (`make clock-report`) | <= 100, 100 and 80 ps | 18.4 and 7.5 ps | 22.2 and 14.9 ps | 34.2 and 10.1 ps | closed |
 | Scan chains; reset | 8 balanced; no unknown output | 1,802 to 1,803, `make scan-sim` 0 errors; none in 143 cycles | 2,178 to 2,179; the same | `alkaid_wfq`'s chains; the same | closed |
 | Layers, pins, abstract | M1-M7 signals; fixed pins; abstract equal to the level's release | `routing` pass; `make lef-compare` equal to 1.3's | equal to 1.2's | equal to 1.3's but the name | closed |
-| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,131 cells in 87 clusters; `make eco-test` -42.7 to +15.8 ps; `make functional-eco-test` pass | 1,404; -6.3 to +24.8 ps; pass | 1,131; -41.6 to +2.5 ps; pass | closed |
+| Spares; ECO stage; functional ECO | 1-2% of cells; scripted; metal only | 1,131 cells in 87 clusters; `make eco-test` -42.7 to +15.8 ps; `make functional-eco-test` pass | 1,404; -6.3 to +24.8 ps; pass | 1,131; -41.6 to +9.6 ps; pass | closed |
 | Hand-off views | committed, rebuilt, read back | `rebuilt` 8 of 8; read-back 2.9 ps | 8 of 8; 3.6 ps | 8 of 8; 3.4 ps | closed |
 | Equivalence, RTL match, crossings, LVS, gate simulation | pass | pass | pass | pass | closed |
 | Coverage, lines and branches | >= 90% | 99.59% and 99.43%; 99.4% and 99.1% by the main testbench alone | the same | `alkaid_wfq`'s | closed |
