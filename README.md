@@ -57,8 +57,6 @@ figure below is from the whole sign-off runs of commit 81c6b85, which adds the t
   - the DRC windows that no run has drawn on the new layouts, after three further seeds on each,
     all clean, hold 28.6%, 29.3% and 28.3% of their routed wiring, against 2%
     ([runs/drc_windows.rst](runs/drc_windows.rst));
-  - the integration notes ([doc/integration.rst](doc/integration.rst)) still give the layout
-    figures of release 1.6's runs 14 to 16; release 1.7's are in its run record;
   - the release run of 1.7 (each level in one piece with the release bars) has not been made.
 
 | Release | Commit | Levels | Record |
