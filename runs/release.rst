@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 1.7
+-----------
+
+The release run of 1.7 rebuilt commit de370a1 from a clean clone with an empty build folder and
+ran ``make release LEVEL=LEVEL THREADS=4 SIGNOFF_ARGS="-j 8"`` for ``alkaid_wfq``,
+``alkaid_wfq128`` and ``alkaid_wfq_1g2`` one after the other, starting at 16:05 UTC on 28
+December, beside DRC window runs of two cores each. The three levels ended after 2,051 s, 2,526 s
+and 2,092 s, each with ``make`` exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS alkaid_wfq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS alkaid_wfq128: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS alkaid_wfq_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       27 of 27 items passed            (each level)
+   signoff and own checks: exit 0                    (each level)
+
+The clone's folder had no copy of the specification's limits beside it when the first two levels
+ran, so their ``lock`` check compared nothing. The limits were made reachable before the grade's
+sign-off started, and its ``lock`` check passed in the run. The check was then run alone in the
+same clone for the other two, ``signoff run signoff/LEVEL.toml --only lock --out
+build/signoff/LEVEL-lock``, and passed 2 of 2 items at both. Every other check is that of the
+whole runs above.
+
+Every own check passed at all three levels (the same list as in release 1.4), and each level's
+recorded figures lie within 2% of its run's (runs 17, 18 and 19), 27 of 27. Under the release bars
+the main testbench alone caught 28 of 30 mutants (survivors 12 and 15) and 18 of 20 control
+mutants at each level (102 and 104 at ``alkaid_wfq`` and the grade, 100 and 102 at
+``alkaid_wfq128``), against bars of 85% and 70%, and covered 99.39% of lines and 99.14% of
+branches.
+
+The build products of the release clone equal those of runs 17, 18 and 19 byte for byte:
+
+==============================================  ===========  ================================================================
+File                                            Bytes        SHA-256
+==============================================  ===========  ================================================================
+``alkaid_wfq/final.gds``                        121,553,312  94ae3a0916edabac746b12dd48f82af3513a44dd53d9c123851ea3d4fb434963
+``alkaid_wfq/final.spef``                       110,264,046  3989ded4e135b977db45ff87b67a2ac4d7189a64eb0bad598bd72b94aeb4df30
+``alkaid_wfq/final.v``                          10,635,359   032c308019ccfa94c6161485a43bf7277ffd50cea4ae8dfa02c69a3aaccfb661
+``alkaid_wfq/final.def``                        104,770,239  873f3b237eafdcf068ecb3485efa0281c87eecc3fb7e2d0a40d451e33f8af9c1
+``alkaid_wfq/handoff/alkaid_wfq_pg.v``          16,935,950   5ea8c8e5eab9a776771a8fe432cf6b178e6913e1ea4110cacd6889bae3b8babc
+``alkaid_wfq128/final.gds``                     152,244,384  a36b581cfc737d4f96403a5c9b187a3feb32fce10adb03654595f82258a93a2b
+``alkaid_wfq128/final.spef``                    137,307,276  449f88b9e77567a4dd2d17de5bbb431dfa1cf310a02a90e5b9c1b21db340e811
+``alkaid_wfq128/final.v``                       13,308,225   87af6f2fc80fec0838d7f6fe6364e1c1000d106fd014e7fdf17a96299e1eb52d
+``alkaid_wfq128/final.def``                     131,200,671  28338e46fd1e56e8d96da4a607e3c8639b085c06d1a33244954476a8afb84548
+``alkaid_wfq128/handoff/alkaid_wfq128_pg.v``    20,898,167   d48f7eac834e279e118b5032adecdbf9d154ce830ae6be3d1d52de9f3f7f400c
+``alkaid_wfq128/handoff/alkaid_wfq128.gds``     152,244,388  c4f1503d9be788e776f6028ed71a4aa9e12232a89f93019ffd89ae2fd0aefcd5
+``alkaid_wfq128/handoff/alkaid_wfq128.v``       13,308,325   7adf6fcca9dc9672feea7e0a0962cb92b73dcb2c563cd1bf2d93e9480344dea5
+``alkaid_wfq128/handoff/alkaid_wfq128.spef``    137,307,376  2a5882d7a6ebbb2688c601544dfd818a3d56d2d7e1fcd4ef0a4ded5a6c85a3dc
+``alkaid_wfq_1g2/final.gds``                    123,907,706  7e2f3151b7b6e31507fe41bb5527a25cc4b88ff65953753139018c56f1bf52e8
+``alkaid_wfq_1g2/final.spef``                   109,440,740  c254aabf03d0a860a032a099f64f317c9e10a054e5b71bb3e857f636d058a629
+``alkaid_wfq_1g2/final.v``                      11,078,226   424ddf5de2902d3197581e1ea55ab4f1eab5f6d1842bd503169acfd16307b777
+``alkaid_wfq_1g2/final.def``                    106,638,780  2a2cfd97937c04f905ab23f530f956954b8cca648a05057057a5f0177c95c12d
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2_pg.v``  17,285,564   56c4d76bc373027ee3d8004945eb7ba7b79a256c695159579e4f035b627651b0
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.gds``   123,907,710  7260a5a2029569d902bb6204999628c33e4cbaaa0c8b01e7be6f1f56809ccdff
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.v``     11,078,328   a340ca4bc2cfee2ae01dd523efe3d70bcde8fc65eb9bc7677d4058c0aa839b96
+``alkaid_wfq_1g2/handoff/alkaid_wfq_1g2.spef``  109,440,842  7723a4763c0dff74695a73a025154dad93ca9239520cf1c8ce347a8bdfcc0e19
+==============================================  ===========  ================================================================
+
 Release 1.4
 -----------
 
