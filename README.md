@@ -56,12 +56,11 @@ figure below is from the whole sign-off runs of commit 81c6b85, which adds the t
     review's list of weaknesses gives (a fixed partner delay; the simulator's one random stream);
   - the DRC windows that no run has drawn on the new layouts, after three further seeds on each,
     all clean, hold 28.6%, 29.3% and 28.3% of their routed wiring, against 2%
-    ([runs/drc_windows.rst](runs/drc_windows.rst));
-  - the release run of 1.7 (each level in one piece with the release bars) has not been made.
+    ([runs/drc_windows.rst](runs/drc_windows.rst)).
 
 | Release | Commit | Levels | Record |
 |---|---|---|---|
-| 1.7 | 81c6b85 (runs) | all three on the repaired RTL of 395b1a6 | [runs/closure_1.7.rst](runs/closure_1.7.rst) |
+| 1.7 | 81c6b85 (runs), de370a1 (release run) | all three on the repaired RTL of 395b1a6 | [runs/closure_1.7.rst](runs/closure_1.7.rst), [runs/release.rst](runs/release.rst) |
 | 1.6 | c359596 (runs) | all three on the repaired RTL | [runs/closure_1.6.rst](runs/closure_1.6.rst) |
 | 1.5 | 2abe012 | no layout change; sign-off evidence | [runs/errors_sweep_1.5.rst](runs/errors_sweep_1.5.rst), [runs/directed_mutants_1.5.rst](runs/directed_mutants_1.5.rst) |
 | 1.4 | bbc9328 | `alkaid_wfq_1g2` added; the other two unchanged | [runs/closure_1.4.rst](runs/closure_1.4.rst), [runs/release.rst](runs/release.rst) |
@@ -104,7 +103,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
 | DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 188 of 392 drawn over 4 runs, clean; 28.6% of the wiring not drawn | 221 of 450 over 4 runs, clean; 29.3% | 189 of 392 over 4 runs, clean; 28.3% | open |
 | Whole sign-off | SIGNOFF PASS | run 17, 29 passed | run 18, 29 passed | run 19, 29 passed | closed |
-| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.7: not yet run | not yet run | not yet run | open |
+| Release run | SIGNOFF PASS `--release`, each level in one piece | 1.7 (de370a1): 29 passed, `lock` run alone after | 29 passed, `lock` run alone after | 30 passed | closed ([runs/release.rst](runs/release.rst)) |
 | CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s | closed: 1,016 s (commit 9692312) |
 
 ## Building and testing
