@@ -146,7 +146,7 @@ $(POWER_DIR)/signoff.breakdown.json: $(POWER_DIR)/inputs.sha $(SIGNOFF_POWER_TAB
 # this build's side by side
 POWER_BEFORE_DIR ?=
 POWER_RECORD ?= $(if $(POWER_BEFORE_DIR),runs/power.rst,runs/power_baseline.rst)
-POWER_RECORD_VARIABLES := POWER_BUILD_NAME POWER_BEFORE_DIR POWER_BEFORE_NAME POWER_NETLIST POWER_SPEF POWER_ODB POWER_DEF \
+POWER_RECORD_VARIABLES := POWER_RECORD POWER_BUILD_NAME POWER_BEFORE_DIR POWER_BEFORE_NAME POWER_NETLIST POWER_SPEF POWER_ODB POWER_DEF \
                           POWER_DIR SIGNOFF_POWER_TABLE SIGNOFF_REPORT
 power-record: $(POWER_DIR)/signoff.breakdown.json $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).breakdown.json)
 	$(if $(POWER_BUILD_NAME),,$(error POWER_BUILD_NAME must name the build, such as "release 1.0 (commit 8150a8f)"))
