@@ -362,11 +362,11 @@ For example, ``tests/cases/eco_invert_err_corr.txt`` inverts ``eg_err_corr`` at 
 ``make functional-eco FUNCTIONAL_ECO=FILE`` reads ``final.odb`` from ``FUNCTIONAL_ECO_SOURCE``
 (the build by default) and writes a new ``final.odb``, ``final.def``, ``final.v``, ``final_pg.v``,
 ``final.spef`` and ``final.gds`` into ``FUNCTIONAL_ECO_BUILD`` (``build/alkaid_wfq-functional-eco``
-by default). It never writes into its source or into ``build/alkaid_wfq``. Each gate goes on the free
-spare of its type whose summed distance to the pins of its nets is smallest, a spare being free
-while its inputs are on the tie cell and its output is open. Every net whose pins changed, the tie
-nets included, is routed again by the incremental global router and the detailed router. No cell
-moves and the fill is not touched. The ECO stops without writing a layout if a name does not
+by default). It never writes into its source or into ``build/alkaid_wfq``. Each gate goes on the
+free spare of its type whose summed distance to the pins of its nets is smallest, a spare being
+free while its inputs are on the tie cell and its output is open. Every net whose pins changed,
+the tie nets included, is routed again by the incremental global router and the detailed router.
+No cell moves and the fill is not touched. The ECO stops without writing a layout if a name does not
 exist, if no free spare of a type is left, or if a net would end with two drivers or none.
 ``functional_eco.txt`` lists each gate with its spare, the nets routed again and the router's
 violations, and ``functional_eco_timing.txt`` gives setup and hold at both corners with the paths
@@ -411,8 +411,8 @@ The chip must repeat these checks with the block in place:
 * DRC and LVS of the chip with the block's GDS and netlist with supply pins, and the antenna
   check of the chip's nets that reach the block's pins, since the abstract carries no antenna
   data; the block's own DRC in run 17 drew 79 of the die's 392 windows, listed in
-  ``runs/drc/alkaid_wfq-1.7/`` with those of seeds 2 to 4 on the same layout (188 windows in
-  all), and the windows that no run drew were not checked,
+  ``runs/drc/alkaid_wfq-1.7/`` with those of 19 further seeds on the same layout (282 windows
+  in all, 6.9% of the routed wiring left out), and the windows that no run drew were not checked,
 * after a functional ECO, the equivalence, ``frozen`` and whole sign-off runs named above,
 * a shift simulation through all 8 chains in the order of the chain file and with each chain's
   polarity, as ``make scan-sim`` runs it on the block's final netlist,
@@ -487,8 +487,8 @@ flip-flops each, in the order of ``build/alkaid_wfq128/scan_chains.txt``, and it
 flip-flops are on no chain. The chip must re-time the block with the derivative's views and
 balance its clock to the derivative's insertion delay, which is 21.0 ps longer at SS than
 ``alkaid_wfq``'s, and run the checks at the top level above with the derivative's files in place
-of ``alkaid_wfq``'s. Its DRC in run 18 drew 90 of the die's 450 windows, listed in
-``runs/drc/alkaid_wfq128-1.7/``.
+of ``alkaid_wfq``'s. Its DRC in run 18 drew 90 of the die's 450 windows, and with 17 further seeds
+326, listed in ``runs/drc/alkaid_wfq128-1.7/``.
 
 The speed grade alkaid_wfq_1g2
 ==============================
@@ -548,5 +548,5 @@ with at least 18 ps in run 19 (56.5 ps for the intake outputs, 62.7 ps for the c
 reconvergence credit, read +72.4 ps for egress at SS and at least +9.6 ps for any group at
 either corner (``cr_*`` hold at FF). The grade's register mean at SS is 11.8 ps more than
 ``alkaid_wfq``'s (252.2 ps), so a chip that swaps one level for the other balances its tree again
-to the views it takes. Its DRC in run 19 drew 79 of the die's 392 windows, listed in
-``runs/drc/alkaid_wfq_1g2-1.7/``.
+to the views it takes. Its DRC in run 19 drew 79 of the die's 392 windows, and with 19 further
+seeds 283, listed in ``runs/drc/alkaid_wfq_1g2-1.7/``.

@@ -44,9 +44,12 @@ Level                       Setup SS    Hold FF     Power       Cells placed  SL
 ``alkaid_wfq_1g2`` (833 ps) +7.5 ps     +6.6 ps     53.50 mW    81,095        20.3%
 ==========================  ==========  ==========  ==========  ============  ============
 
-Open at 1.7: the one-credit case (``make bench-misses``), the DRC windows that no seed has drawn
-on the new layouts (28.6%, 29.3% and 28.3% of the wiring, against 2%), the integration notes'
-layout figures, which are still release 1.6's, and the release run.
+The release run of commit de370a1 rebuilt every level from a clean clone and passed sign-off under
+the release bars, with every product equal to runs 17 to 19 byte for byte (``runs/release.rst``).
+The integration notes give the figures of runs 17 to 19.
+
+Open at 1.7: the one-credit case (``make bench-misses``) and the DRC windows that no seed has
+drawn on the new layouts (6.9%, 6.6% and 6.9% of the wiring, against 2%).
 
 Release 1.6 (in progress)
 =========================

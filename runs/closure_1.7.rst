@@ -129,9 +129,9 @@ at 0.833 ns.
 What was not run
 ----------------
 
-The DRC windows that no run drew are unchecked. Seeds 2 to 4 on ``alkaid_wfq`` and the grade and
-5, 8 and 9 on ``alkaid_wfq128`` (``--only drc --seed N -j 2``, each with its own ``--out``, all
-clean) bring the windows drawn to 188 of 392, 221 of 450 and 189 of 392, leaving 28.6%, 29.3%
-and 28.3% of the routed wiring undrawn (the DRC window record). The integration notes were not
-brought to these layouts, the power was not broken down by unit, and the release run of 1.7 has
-not been made.
+The DRC windows that no run drew are unchecked. Further seeds on each layout (``--only drc --seed
+N -j 2``, each with its own ``--out``, all clean) bring the windows drawn to 282 of 392, 326 of 450
+and 283 of 392, leaving 6.9%, 6.6% and 6.9% of the routed wiring undrawn, against 2% (the DRC
+window record). The release run of 1.7 on commit de370a1 passed at every level (the release
+record), and the power of the three layouts is broken down by unit in ``power_1.7.rst`` and
+``power_128_1.7.rst``.

@@ -12,20 +12,38 @@ Release 1.7: new layouts
 ------------------------
 
 Release 1.7 gives every level a new layout again. Runs 17, 18 and 19 drew 79, 90 and 79 windows,
-all clean. Seeds 2 to 4 on ``alkaid_wfq`` and the grade and 5, 8 and 9 on ``alkaid_wfq128``
-followed (``--only drc --seed N -j 2``, their own ``--out``, three at a time beside the sign-off
-runs), all clean. The lists are under ``runs/drc/LEVEL-1.7/``; counted with each run's final DEF:
+all clean. Further seeds followed on each layout (``--only drc --seed N -j 2``, each with its own
+``--out``, three to six at a time, 27 to 30 minutes of the check each when no sign-off ran beside
+them), all clean:
+
+==================  ===========================================================================
+Layout              Seeds
+==================  ===========================================================================
+``alkaid_wfq``      1 to 5, 7, 9, 10, 12 to 17, 21, 23, 28, 32, 35
+``alkaid_wfq128``   1 to 6, 8 to 13, 15, 21, 22, 25, 26
+``alkaid_wfq_1g2``  1 to 6, 9, 10, 12 to 17, 21, 23, 28, 32, 35
+==================  ===========================================================================
+
+A seed draws nearly the same windows on a layout of the same die (seed 2 on runs 14 and 17 shared
+70 of 79), so the seeds were taken in the order of the routed wiring that they would add, judged
+by the windows that they had drawn on the earlier layouts of the same die. Seeds not run before
+(7, 14, 16 to 20, 22, 24, 26 to 36 on ``alkaid_wfq``'s layout and 7, 13 to 26 on
+``alkaid_wfq128``'s) were judged by cutting their windows and stopping the run, as under Release
+1.5 below. ``alkaid_wfq``'s cuts served the grade too, since the two layouts share the die and
+nearly all their wiring. The lists are under ``runs/drc/LEVEL-1.7/``; counted with each run's
+final DEF:
 
 ==================  =========  =====================  ===================================
 Layout              Runs       Windows drawn          Routed wiring in windows not drawn
 ==================  =========  =====================  ===================================
-``alkaid_wfq``      4          188 of 392             28.6%
-``alkaid_wfq128``   4          221 of 450             29.3%
-``alkaid_wfq_1g2``  4          189 of 392             28.3%
+``alkaid_wfq``      20         282 of 392             6.9%
+``alkaid_wfq128``   18         326 of 450             6.6%
+``alkaid_wfq_1g2``  20         283 of 392             6.9%
 ==================  =========  =====================  ===================================
 
-A seed draws nearly the same windows on a layout of the same die (seed 2 on runs 14 and 17 shared
-70 of 79), so the seeds that served release 1.6 are the ones to run next.
+Each of the last three seeds on a layout drew at most two windows that no other run drew. Most windows not drawn lie in the east field, over the
+header banks and copy G of the function state, where the macros leave little routed wiring and
+the draw, which follows the wiring, seldom goes. The 2% target is still missed at every layout.
 
 Release 1.6: new layouts
 ------------------------

@@ -54,8 +54,8 @@ figure below is from the whole sign-off runs of commit 81c6b85, which adds the t
     (design review row 53);
   - the tests of rows 54 and 55 catch their faults only under the conditions that the design
     review's list of weaknesses gives (a fixed partner delay; the simulator's one random stream);
-  - the DRC windows that no run has drawn on the new layouts, after three further seeds on each,
-    all clean, hold 28.6%, 29.3% and 28.3% of their routed wiring, against 2%
+  - the DRC windows that no run has drawn on the new layouts, after 19, 17 and 19 further seeds,
+    all clean, hold 6.9%, 6.6% and 6.9% of their routed wiring, against 2%
     ([runs/drc_windows.rst](runs/drc_windows.rst)).
 
 | Release | Commit | Levels | Record |
@@ -101,7 +101,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | Mutants by the main testbench alone | >= 85% of 30, >= 70% of 20 | 93.3% and 90.0%; with every testbench 30 of 30 and 19 of 20 (run 17) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 18) | 93.3% and 90.0%; 30 of 30 and 19 of 20 (run 19) | closed |
 | Hold at the SRAM inputs against sign-off | within the ECO stage's 10 ps macro margin | up to 6.5 ps above sign-off ([runs/hold_correlation.rst](runs/hold_correlation.rst)) | up to 6.5 ps | up to 5.7 ps; other register inputs up to 7.5 ps, above the 6 ps margin, with sign-off at +6.6 ps or more | closed |
 | One-credit class beside other classes (`make bench-misses`) | no idle cycle while other classes wait | 600 of 3,000 cycles idle | 600 | as `alkaid_wfq` | open |
-| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 188 of 392 drawn over 4 runs, clean; 28.6% of the wiring not drawn | 221 of 450 over 4 runs, clean; 29.3% | 189 of 392 over 4 runs, clean; 28.3% | open |
+| DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 282 of 392 drawn over 20 runs, clean; 6.9% of the wiring not drawn | 326 of 450 over 18 runs, clean; 6.6% | 283 of 392 over 20 runs, clean; 6.9% | open |
 | Whole sign-off | SIGNOFF PASS | run 17, 29 passed | run 18, 29 passed | run 19, 29 passed | closed |
 | Release run | SIGNOFF PASS `--release`, each level in one piece | 1.7 (de370a1): 29 passed, `lock` run alone after | 29 passed, `lock` run alone after | 30 passed | closed ([runs/release.rst](runs/release.rst)) |
 | CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s (levels on 9692312) | closed: 968 s (commit 029ab12) |
