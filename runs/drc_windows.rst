@@ -41,9 +41,10 @@ Layout              Runs       Windows drawn          Routed wiring in windows n
 ``alkaid_wfq_1g2``  20         283 of 392             6.9%
 ==================  =========  =====================  ===================================
 
-Each of the last three seeds on a layout drew at most two windows that no other run drew. Most windows not drawn lie in the east field, over the
-header banks and copy G of the function state, where the macros leave little routed wiring and
-the draw, which follows the wiring, seldom goes. The 2% target is still missed at every layout.
+Each of the last three seeds on a layout drew at most two windows that no other run drew. Most
+windows not drawn lie in the east field, over the header banks and copy G of the function state,
+where the macros leave little routed wiring and the draw, which follows the wiring, seldom goes.
+The 2% target is still missed at every layout.
 
 Release 1.6: new layouts
 ------------------------

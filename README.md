@@ -104,7 +104,7 @@ The grade shares `alkaid_wfq`'s RTL and benches, so its cycle counts, coverage a
 | DRC windows not drawn | <= 2% of the routed wiring, drawn windows clean | 282 of 392 drawn over 20 runs, clean; 6.9% of the wiring not drawn | 326 of 450 over 18 runs, clean; 6.6% | 283 of 392 over 20 runs, clean; 6.9% | open |
 | Whole sign-off | SIGNOFF PASS | run 17, 29 passed | run 18, 29 passed | run 19, 29 passed | closed |
 | Release run | SIGNOFF PASS `--release`, each level in one piece | 1.7 (de370a1): 29 passed, `lock` run alone after | 29 passed, `lock` run alone after | 30 passed | closed ([runs/release.rst](runs/release.rst)) |
-| CI on a clean clone | <= 20 minutes | 917 s | 1,005 s | 643 s (levels on 9692312) | closed: 968 s (commit 029ab12) |
+| CI on a clean clone | <= 20 minutes | 725 s | 760 s | 434 s | closed: 767 s (commit 183c9c1), 968 s in the CI run of 029ab12 |
 
 ## Building and testing
 
@@ -129,11 +129,11 @@ another's results, each with its log in `build/LEVEL/ci-CHAIN.log`:
   RTL (`make port-compare`) stays outside CI, since the repairs of 1.6 change the cycles in which
   headers leave.
 
-The CI run of commit 029ab12 passed in 968 s. A clean clone of commit 9692312 with an empty home
-folder passed `.ci/run` in 1,016 s (16.9 minutes), its first minute beside the end of a sign-off
-run: `alkaid_wfq` took 917 s (function checks 914 s, flow and netlist checks 610 s, simulations
-51 s), `alkaid_wfq128` 1,005 s (1,002, 699 and 62 s) and `alkaid_wfq_1g2` 643 s (design check
-17 s, flow 640 s). The function checks set the time.
+The CI run of commit 029ab12 passed in 968 s. A clean clone of commit 183c9c1 with an empty home
+folder passed `.ci/run` in 767 s (12.8 minutes), beside three DRC window runs of two cores each
+for its first minutes: `alkaid_wfq` took 725 s (function checks 722 s, flow and netlist checks
+423 s, simulations 45 s), `alkaid_wfq128` 760 s (757, 489 and 52 s) and `alkaid_wfq_1g2` 434 s
+(design check 12 s, flow 431 s). The function checks set the time.
 
 Every target takes `LEVEL=alkaid_wfq` (the default), `LEVEL=alkaid_wfq128` or
 `LEVEL=alkaid_wfq_1g2`; each level has its design description ([design.json](design.json),
